@@ -1,0 +1,268 @@
+Tulip-FBC interface
+===================
+
+This is what is seen at the block's ports and registers. The stream format,
+the rate allocation and the pipelines are in :doc:`specification`.
+
+Ports
+-----
+
+Every data port is registered inside the block. All four wide buses stand on
+the south edge in the display fabric's order, and the ring, clock, reset and
+test pins on the north edge.
+
+Pixel input (core_clk)
+~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  =====  =====  ==========================================================
+port                   dir    width  meaning
+=====================  =====  =====  ==========================================================
+enc_pix_valid          in     1      a segment is offered
+enc_pix_ready          out    1      the encoder takes the segment at this edge
+enc_pix_sof            in     1      first segment of a frame
+enc_pix_eol            in     1      last segment of a line
+enc_pix_data           in     240    eight 30-bit pixels, pixel i in bits 30i+29 to 30i
+=====================  =====  =====  ==========================================================
+
+Compressed output (core_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  =====  =====  ==========================================================
+port                   dir    width  meaning
+=====================  =====  =====  ==========================================================
+enc_cmp_valid          out    1      a word is offered
+enc_cmp_ready          in     1      the memory port takes the word at this edge
+enc_cmp_sof            out    1      first word of a frame
+enc_cmp_eol            out    1      last word of a line
+enc_cmp_data           out    128    stream bits, the earliest in bit 0
+=====================  =====  =====  ==========================================================
+
+Compressed input (core_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  =====  =====  ==========================================================
+port                   dir    width  meaning
+=====================  =====  =====  ==========================================================
+dec_cmp_valid          in     1      a word is offered
+dec_cmp_ready          out    1      the decoder takes the word at this edge
+dec_cmp_sof            in     1      first word of a frame
+dec_cmp_eol            in     1      last word of a line
+dec_cmp_data           in     128    stream bits, the earliest in bit 0
+=====================  =====  =====  ==========================================================
+
+Pixel output (core_clk)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  =====  =====  ==========================================================
+port                   dir    width  meaning
+=====================  =====  =====  ==========================================================
+dec_pix_valid          out    1      a segment is offered
+dec_pix_ready          in     1      scanout takes the segment at this edge
+dec_pix_sof            out    1      first segment of a frame
+dec_pix_eol            out    1      last segment of a line
+dec_pix_data           out    240    eight 30-bit pixels, pixel i in bits 30i+29 to 30i
+=====================  =====  =====  ==========================================================
+
+Ring, clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  =====  =====  ========  ==============================================
+port                   dir    width  clock     meaning
+=====================  =====  =====  ========  ==============================================
+ring_in_valid          in     1      ring_clk  a ring beat arrives
+ring_in_data           in     16     ring_clk  the beat
+ring_out_valid         out    1      ring_clk  a beat leaves for the next node
+ring_out_data          out    16     ring_clk  the beat
+core_clk               in     1                core clock, 937.5 MHz
+core_rst_n             in     1                core reset, active low, asynchronous assertion
+ring_clk               in     1                ring clock, 100 MHz
+ring_rst_n             in     1                ring reset, active low, asynchronous assertion
+scan_en                in     1                scan shift enable, also the clock gates' test enable
+test_mode              in     1                bypasses the reset synchronizers
+scan_in                in     17               chain inputs: 0 to 15 on core_clk, 16 on ring_clk
+scan_out               out    17               chain outputs, as scan_in
+=====================  =====  =====  ========  ==============================================
+
+In functional mode ``scan_en`` and ``test_mode`` are 0. ``scan_out`` is tied
+low in the RTL and driven by the chains after scan stitching.
+
+Handshakes
+----------
+
+A transfer happens at a rising edge of core_clk at which valid and ready are
+both high. A source keeps valid high and its data and markers unchanged until
+the transfer. The block's outputs keep this rule, and its input ready signals
+may rise and fall whether valid is high or not. Every ready and valid output is
+driven by a register, gated by the domain's reset so that it falls as soon as
+the reset asserts.
+
+Register ring
+-------------
+
+Protocol
+~~~~~~~~
+
+The ring is a daisy chain of nodes on ring_clk. Each node copies every beat
+from ``ring_in`` to ``ring_out`` one ring_clk cycle later, changing only the
+packets that it executes. A packet is two beats in consecutive cycles: a header
+and a data beat. A header is a valid beat that follows a cycle without a valid
+beat, and the data beat is the valid beat right after it. Any further valid
+beats of the same run are copied unchanged and otherwise ignored, and a header
+with no data beat is copied and ignored.
+
+Header fields:
+
+=======  ==========  ========================================================
+bits     field       meaning
+=======  ==========  ========================================================
+15:12    hops        nodes still to pass; the node that sees 0 executes
+11       write       1 for a write, 0 for a read
+10       done        set by the node that executed the packet
+9:8      reserved    copied unchanged
+7:0      address     register address
+=======  ==========  ========================================================
+
+A node that receives a header with done = 0 and hops = 0 executes the packet
+and sends the header on with done = 1. For a write it stores the data beat in
+the addressed register, and for a read it replaces the data beat with the
+register's value. A header with done = 0 and hops > 0 is sent on with hops
+decreased by one. A header with done = 1 is copied unchanged. A write to a
+read-only or unmapped address changes nothing, and a read of an unmapped
+address returns 0. Tulip-FBC is one node.
+
+Register map
+~~~~~~~~~~~~
+
+Registers are 16 bits. Bits not listed read 0 and ignore writes.
+
+=======  ==========  ====  ==========  ================================================================
+address  name        kind  reset       fields
+=======  ==========  ====  ==========  ================================================================
+0x00     ID          RO    0x7FBC      block identifier
+0x01     RATIO       RW    0           [1:0] 0 for 2:1, 1 for 3:1, 2 or 3 for 4:1
+0x02     SEGMENTS    RW    256         [8:0] nseg; a write below 16 stores 16, above 256 stores 256
+0x03     CARRY_CAP   RW    128         [7:0] carry cap in bits; a write above 128 stores 128
+0x04     STATUS      RO    0           sticky flags of the last completed frame of each half (below)
+0x05     ENC_FRAMES  RO    0           frames started at the encoder, modulo 65,536
+0x06     DEC_FRAMES  RO    0           frames started at the decoder, modulo 65,536
+0x07     ESCAPES     RO    0           reserved for the escaped-segment count; reads 0 in this revision
+=======  ==========  ====  ==========  ================================================================
+
+STATUS bits:
+
+=====  ==================  ======================================================================
+bit    name                set when, during the frame
+=====  ==================  ======================================================================
+0      enc_sof_error       enc_pix_sof came with a segment that is not the first of a line
+1      enc_eol_error       enc_pix_eol came with a segment that is not the last of a line, or
+                           was missing on the last
+2      enc_no_sof          segments were dropped while waiting for a start of frame
+3      dec_sof_error       dec_cmp_sof came with a word that is not the first of a line
+4      dec_eol_error       dec_cmp_eol came with a word that is not the last of a line, or was
+                           missing on the last
+5      dec_no_sof          words were dropped while waiting for a start of frame
+6      dec_section_error   a coded section was longer than its budget
+15     reserved            for the escaped-segment count's overflow; reads 0 in this revision
+=====  ==================  ======================================================================
+
+Each half keeps its flags from one start of frame to the next. When a start of
+frame is taken, the half's flags and frame count go into the status snapshot,
+its flags are cleared, and the snapshot is posted to the ring domain, where
+STATUS, ENC_FRAMES and DEC_FRAMES read it. A flag raised before the first start
+of frame after a reset is reported at that start of frame.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ring domain holds RATIO, SEGMENTS and CARRY_CAP and posts them to the core
+after every write to one of them, after its own reset, and whenever the core
+asks. The core takes a posted configuration whole. Each half applies the
+newest configuration that the core holds when it takes a start of frame (the
+encoder at its input, the decoder when its parser takes the word with
+``dec_cmp_sof``), and keeps it to the end of that frame. A write during a frame
+therefore takes effect at the next start of frame of each half. Writes to the
+same register are applied in ring order, and the last one before a start of
+frame wins.
+
+Sequences and outcomes
+----------------------
+
+Markers at the encoder input
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The encoder counts segments and ends each line after nseg segments, whatever
+the markers say.
+
+===========================================  ======================================================
+case                                         outcome
+===========================================  ======================================================
+sof on the first segment of a line           a new frame starts with that segment
+no sof yet since reset                       segments are taken and dropped, enc_no_sof is set
+sof on any other segment                     the segment is coded as usual, enc_sof_error is set
+eol on a segment that is not the line's      the line goes on to nseg segments, enc_eol_error is
+last, or missing on the last                 set
+===========================================  ======================================================
+
+Markers at the decoder input
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decoder ends each line after nseg sections. The rest of the word that holds
+the last bit of the line is dropped, and the next word starts the next line.
+
+===========================================  ======================================================
+case                                         outcome
+===========================================  ======================================================
+sof on the first word of a line              a new frame starts with that word
+no sof yet since reset                       words are taken and dropped, dec_no_sof is set
+sof on any other word                        the word is parsed as usual, dec_sof_error is set
+eol on a word that is not the line's last,   the line goes on to nseg sections, dec_eol_error is
+or missing on the last                       set; later lines may be misparsed until the next
+                                             start of frame
+a coded section longer than its budget       its carry is taken as 0, dec_section_error is set
+===========================================  ======================================================
+
+Back-pressure, FIFOs and memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===========================================  ======================================================
+case                                         outcome
+===========================================  ======================================================
+enc_cmp_ready low                            words wait in the encoder's 128-word FIFO; when it
+                                             nears full the encoder pipeline stops and
+                                             enc_pix_ready falls; no word is lost
+encoder FIFO empty                           enc_cmp_valid is low
+dec_pix_ready low                            the decoder pipeline stops, its FIFO fills, then
+                                             dec_cmp_ready falls; no segment is lost
+decoder FIFO full                            dec_cmp_ready is low
+decoder FIFO empty                           the parser waits; segments already parsed go on
+a read and a write of one line buffer pair   the write goes first, and the read is held until
+                                             the pair has been written
+a line with an odd number of segments        one extra cycle a line in each half
+===========================================  ======================================================
+
+Resets
+~~~~~~
+
+===========================================  ======================================================
+case                                         outcome
+===========================================  ======================================================
+core_rst_n asserted                          enc_pix_ready, enc_cmp_valid, dec_cmp_ready and
+                                             dec_pix_valid fall at once; no transfer completes at
+                                             or after the assertion; words and pixels in flight
+                                             are lost
+core_rst_n released                          the core asks the ring domain for the configuration;
+                                             both halves stay not ready until it has arrived,
+                                             then wait for a start of frame; the register bank
+                                             keeps its values
+ring_rst_n asserted                          ring_out_valid falls; the register bank returns to
+                                             its reset values, which are posted to the core and
+                                             applied at each half's next start of frame; core
+                                             traffic goes on
+ring_rst_n released                          beats in the first two ring_clk cycles after the
+                                             release are ignored and not copied; the node takes
+                                             beats from the third cycle on
+===========================================  ======================================================
+
+The outcomes hold whatever state the other domain's handshake was in, and
+after any number of earlier ring writes. An input transfer is taken in the
+first cycle after a half becomes ready again.

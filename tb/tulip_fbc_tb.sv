@@ -1,0 +1,1120 @@
+module tulip_fbc_tb;
+  import tulip_tb_pkg::*;
+
+  localparam int LATENCY_LIMIT = 12;
+  localparam int LOOP_TO_OUTPUT = 5;
+  localparam int FILE_ENTRIES = 16384;
+  localparam int PRINT_LIMIT = 10;
+
+  // clocks and resets
+  real core_period_ns = 1.0667;
+  real core_high_ns = 0.533;
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  bit ring_clock_enabled = 1;
+  longint cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    core_high_ns = $rtoi(core_period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(core_period_ns - core_high_ns) core_clk = 1'b1;
+      #(core_high_ns) core_clk = 1'b0;
+    end
+  end
+
+  // the ring clock stops low while disabled
+  initial begin
+    #3.3;
+    forever begin
+      #5.0;
+      if (ring_clock_enabled || ring_clk) ring_clk = ~ring_clk;
+    end
+  end
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  // ports
+  logic enc_pix_valid = 1'b0;
+  logic enc_pix_ready;
+  logic enc_pix_sof = 1'b0;
+  logic enc_pix_eol = 1'b0;
+  logic [239:0] enc_pix_data = '0;
+  logic enc_cmp_valid;
+  logic enc_cmp_ready = 1'b0;
+  logic enc_cmp_sof;
+  logic enc_cmp_eol;
+  logic [127:0] enc_cmp_data;
+  logic dec_cmp_valid = 1'b0;
+  logic dec_cmp_ready;
+  logic dec_cmp_sof = 1'b0;
+  logic dec_cmp_eol = 1'b0;
+  logic [127:0] dec_cmp_data = '0;
+  logic dec_pix_valid;
+  logic dec_pix_ready = 1'b0;
+  logic dec_pix_sof;
+  logic dec_pix_eol;
+  logic [239:0] dec_pix_data;
+  logic ring_in_valid;
+  logic [15:0] ring_in_data;
+  logic ring_out_valid;
+  logic [15:0] ring_out_data;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [16:0] scan_in = '0;
+  logic [16:0] scan_out;
+
+  tulip_fbc dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .enc_pix_valid(enc_pix_valid),
+    .enc_pix_ready(enc_pix_ready),
+    .enc_pix_sof(enc_pix_sof),
+    .enc_pix_eol(enc_pix_eol),
+    .enc_pix_data(enc_pix_data),
+    .enc_cmp_valid(enc_cmp_valid),
+    .enc_cmp_ready(enc_cmp_ready),
+    .enc_cmp_sof(enc_cmp_sof),
+    .enc_cmp_eol(enc_cmp_eol),
+    .enc_cmp_data(enc_cmp_data),
+    .dec_cmp_valid(dec_cmp_valid),
+    .dec_cmp_ready(dec_cmp_ready),
+    .dec_cmp_sof(dec_cmp_sof),
+    .dec_cmp_eol(dec_cmp_eol),
+    .dec_cmp_data(dec_cmp_data),
+    .dec_pix_valid(dec_pix_valid),
+    .dec_pix_ready(dec_pix_ready),
+    .dec_pix_sof(dec_pix_sof),
+    .dec_pix_eol(dec_pix_eol),
+    .dec_pix_data(dec_pix_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  tulip_ring_agent ring (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  // errors and the verdict
+  string test_name = "";
+  int unsigned seed = 1;
+  int errors = 0;
+  int word_mismatches = 0;
+  int segment_mismatches = 0;
+  bit outputs_known = 0;
+
+  task automatic report_error(input string message);
+    errors++;
+    if (errors <= 3 * PRINT_LIMIT) $display("ERROR at cycle %0d: %s", cycle, message);
+  endtask
+
+  task automatic finish_test();
+    int total;
+    total = errors + ring.errors;
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors in the bench and %0d at the ring", errors, ring.errors);
+      $display("BENCH FAIL");
+    end
+    $finish(0);
+  endtask
+
+  task automatic fail_now(input string message);
+    report_error(message);
+    finish_test();
+  endtask
+
+  // case files
+  string case_directory = "tests/cases";
+  tulip_case case_list[$];
+  logic [31:0] config_file [0:7];
+  logic [241:0] pixel_file [0:FILE_ENTRIES-1];
+  logic [129:0] word_file [0:FILE_ENTRIES-1];
+  logic [241:0] decoded_file [0:FILE_ENTRIES-1];
+  logic [31:0] section_file [0:FILE_ENTRIES-1];
+
+  task automatic need_file(input string path);
+    int descriptor;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0) fail_now($sformatf("case file %s is missing", path));
+    $fclose(descriptor);
+  endtask
+
+  // the entry after the last is marked so that a file of the wrong length shows
+  task automatic load_case(input string name, output tulip_case loaded);
+    tulip_case entry;
+    string prefix;
+    string problem;
+    int segments;
+    int words;
+    foreach (case_list[i]) begin
+      if (case_list[i].name == name) begin
+        loaded = case_list[i];
+        return;
+      end
+    end
+    prefix = {case_directory, "/", name};
+    need_file({prefix, "_config.hex"});
+    need_file({prefix, "_pixels.hex"});
+    need_file({prefix, "_words.hex"});
+    need_file({prefix, "_decoded.hex"});
+    need_file({prefix, "_sections.hex"});
+    $readmemh({prefix, "_config.hex"}, config_file);
+    entry = new(name);
+    entry.ratio = config_file[0];
+    entry.nseg = config_file[1];
+    entry.carry_cap = config_file[2];
+    entry.frames = config_file[3];
+    entry.lines = config_file[4];
+    segments = config_file[5];
+    words = config_file[6];
+    if (segments < 1 || segments >= FILE_ENTRIES || words < 1 || words >= FILE_ENTRIES) begin
+      fail_now($sformatf("case %s states %0d segments and %0d words", name, segments, words));
+    end
+    pixel_file[segments - 1] = '1;
+    pixel_file[segments] = '1;
+    word_file[words - 1] = '1;
+    word_file[words] = '1;
+    decoded_file[segments - 1] = '1;
+    decoded_file[segments] = '1;
+    section_file[segments - 1] = '1;
+    section_file[segments] = '1;
+    $readmemh({prefix, "_pixels.hex"}, pixel_file);
+    $readmemh({prefix, "_words.hex"}, word_file);
+    $readmemh({prefix, "_decoded.hex"}, decoded_file);
+    $readmemh({prefix, "_sections.hex"}, section_file);
+    if (pixel_file[segments - 1] === '1 || pixel_file[segments] !== '1) fail_now($sformatf("%s_pixels.hex does not hold %0d segments", prefix, segments));
+    if (word_file[words - 1] === '1 || word_file[words] !== '1) fail_now($sformatf("%s_words.hex does not hold %0d words", prefix, words));
+    if (decoded_file[segments - 1] === '1 || decoded_file[segments] !== '1) fail_now($sformatf("%s_decoded.hex does not hold %0d segments", prefix, segments));
+    if (section_file[segments - 1] === '1 || section_file[segments] !== '1) fail_now($sformatf("%s_sections.hex does not hold %0d entries", prefix, segments));
+    for (int i = 0; i < segments; i++) begin
+      entry.pixels.push_back(pixel_file[i]);
+      entry.decoded.push_back(decoded_file[i]);
+      entry.sections.push_back(int'(section_file[i]));
+    end
+    for (int i = 0; i < words; i++) entry.words.push_back(word_file[i]);
+    problem = entry.index_frames();
+    if (problem != "") fail_now($sformatf("case %s: %s", name, problem));
+    entry.id = case_list.size();
+    case_list.push_back(entry);
+    $display("case %s: ratio %0d, nseg %0d, carry_cap %0d, %0d frames of %0d lines, %0d words", name, entry.ratio, entry.nseg, entry.carry_cap, entry.frames, entry.lines, words);
+    loaded = entry;
+  endtask
+
+  // encoder input
+  source_item_t source_queue[$];
+  int source_position = 0;
+  int source_restart = 0;
+  int source_restart_seen = 0;
+  int source_gap_percent = 0;
+  int unsigned source_random = 1;
+  bit source_watch_ready = 0;
+  longint enc_line_starts[$];
+
+  always @(posedge core_clk) begin
+    bit offered;
+    offered = enc_pix_valid;
+    if (enc_pix_valid && enc_pix_ready === 1'b1) begin
+      if (!core_rst_n) report_error("enc_pix transfer while core_rst_n is low");
+      if (source_queue[source_position].line_start) enc_line_starts.push_back(cycle);
+      source_position++;
+      offered = 0;
+    end
+    if (source_watch_ready && enc_pix_ready === 1'b1) begin
+      source_watch_ready = 0;
+      if (enc_pix_valid) $display("enc_pix_ready rose at cycle %0d and a segment was taken in that cycle", cycle);
+      else report_error("no segment was offered in the first cycle of enc_pix_ready");
+    end
+    if (source_restart != source_restart_seen) begin
+      source_restart_seen = source_restart;
+      offered = 0;
+    end
+    if (!offered) begin
+      if (source_position < source_queue.size() && !chance(source_random, source_gap_percent)) begin
+        enc_pix_valid <= 1'b1;
+        enc_pix_sof <= source_queue[source_position].segment.sof;
+        enc_pix_eol <= source_queue[source_position].segment.eol;
+        enc_pix_data <= source_queue[source_position].segment.data;
+      end else begin
+        enc_pix_valid <= 1'b0;
+      end
+    end
+  end
+
+  // encoder output and the memory port, which keeps each line's word count
+  expected_word_t expected_words[$];
+  int expected_word_position = 0;
+  int cmp_ready_percent = 100;
+  int unsigned cmp_random = 2;
+  bit cmp_holding = 0;
+  word_t cmp_held;
+  word_t memory_words[$];
+  int memory_line_start[$];
+  int memory_line_count[$];
+  bit memory_line_sof[$];
+  int memory_open_start = 0;
+  int memory_open_words = 0;
+  bit memory_open_sof = 0;
+  int memory_lines_visible = 0;
+
+  task automatic take_word(input word_t actual);
+    expected_word_t expected;
+    int slot;
+    slot = 0;
+    if (expected_word_position >= expected_words.size()) begin
+      report_error($sformatf("enc_cmp gave a word that no case expects: sof %b eol %b data %032h", actual.sof, actual.eol, actual.data));
+    end else begin
+      expected = expected_words[expected_word_position];
+      slot = expected.slot;
+      if (actual !== expected.word) begin
+        word_mismatches++;
+        if (word_mismatches <= PRINT_LIMIT) begin
+          report_error($sformatf("enc_cmp mismatch, case %s line %0d word %0d: sof %b eol %b data %032h, expected sof %b eol %b data %032h",
+                                 case_list[expected.case_id].name, expected.line, expected.index, actual.sof, actual.eol, actual.data,
+                                 expected.word.sof, expected.word.eol, expected.word.data));
+        end else begin
+          errors++;
+        end
+      end
+      expected_word_position++;
+    end
+
+    if (memory_open_words == 0) begin
+      memory_open_start = memory_words.size();
+      memory_open_sof = actual.sof;
+    end
+    memory_words.push_back(actual);
+    memory_open_words++;
+    if (actual.eol) begin
+      if (slot > 0 && memory_open_words > slot) report_error($sformatf("a line of %0d words overflows its slot of %0d", memory_open_words, slot));
+      memory_line_start.push_back(memory_open_start);
+      memory_line_count.push_back(memory_open_words);
+      memory_line_sof.push_back(memory_open_sof);
+      memory_open_words = 0;
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    if (cmp_holding && core_rst_n) begin
+      if (enc_cmp_valid !== 1'b1 || {enc_cmp_sof, enc_cmp_eol, enc_cmp_data} !== cmp_held) begin
+        report_error("enc_cmp_valid or its word changed before the transfer");
+      end
+    end
+    if (enc_cmp_valid === 1'b1 && enc_cmp_ready) begin
+      if (!core_rst_n) report_error("enc_cmp transfer while core_rst_n is low");
+      take_word({enc_cmp_sof, enc_cmp_eol, enc_cmp_data});
+    end
+    cmp_holding = enc_cmp_valid === 1'b1 && !enc_cmp_ready;
+    cmp_held = {enc_cmp_sof, enc_cmp_eol, enc_cmp_data};
+    enc_cmp_ready <= chance(cmp_random, 100 - cmp_ready_percent) ? 1'b0 : 1'b1;
+    memory_lines_visible <= memory_line_start.size();
+  end
+
+  // decoder input, fed by the memory port from complete lines, with raw words put in before chosen lines
+  word_t feed_raw[$];
+  int feed_raw_line[$];
+  int feed_raw_position = 0;
+  int feed_line = 0;
+  int feed_word = 0;
+  int feed_offered = 0;
+  int feed_restart = 0;
+  int feed_restart_seen = 0;
+  int feed_gap_percent = 0;
+  int feed_interval = 0;
+  longint feed_last_cycle = 0;
+  bit [1:0] feed_marks [int];
+  longint accept_cycle [int];
+  int unsigned feed_random = 3;
+  bit feed_watch_ready = 0;
+
+  always @(posedge core_clk) begin
+    bit offered;
+    bit go;
+    bit raw;
+    int index;
+    bit sof;
+    bit eol;
+    offered = dec_cmp_valid;
+    if (dec_cmp_valid && dec_cmp_ready === 1'b1) begin
+      if (!core_rst_n) report_error("dec_cmp transfer while core_rst_n is low");
+      if (feed_offered < 0) begin
+        feed_raw_position++;
+      end else begin
+        accept_cycle[feed_offered] = cycle;
+        feed_word++;
+        if (feed_word >= memory_line_count[feed_line]) begin
+          feed_line++;
+          feed_word = 0;
+        end
+      end
+      feed_last_cycle = cycle;
+      offered = 0;
+    end
+    if (feed_watch_ready && dec_cmp_ready === 1'b1) begin
+      feed_watch_ready = 0;
+      if (dec_cmp_valid) $display("dec_cmp_ready rose at cycle %0d and a word was taken in that cycle", cycle);
+      else report_error("no word was offered in the first cycle of dec_cmp_ready");
+    end
+    if (feed_restart != feed_restart_seen) begin
+      feed_restart_seen = feed_restart;
+      offered = 0;
+    end
+    if (!offered) begin
+      go = !chance(feed_random, feed_gap_percent) && (cycle + 1 - feed_last_cycle >= longint'(feed_interval));
+      raw = feed_raw_position < feed_raw.size() && feed_word == 0 && feed_line >= feed_raw_line[feed_raw_position];
+      if (go && raw) begin
+        feed_offered = -1;
+        dec_cmp_valid <= 1'b1;
+        dec_cmp_sof <= feed_raw[feed_raw_position].sof;
+        dec_cmp_eol <= feed_raw[feed_raw_position].eol;
+        dec_cmp_data <= feed_raw[feed_raw_position].data;
+      end else if (go && feed_line < memory_lines_visible) begin
+        index = memory_line_start[feed_line] + feed_word;
+        sof = feed_word == 0 && memory_line_sof[feed_line];
+        eol = feed_word == memory_line_count[feed_line] - 1;
+        if (feed_marks.exists(index)) {sof, eol} = feed_marks[index];
+        feed_offered = index;
+        dec_cmp_valid <= 1'b1;
+        dec_cmp_sof <= sof;
+        dec_cmp_eol <= eol;
+        dec_cmp_data <= memory_words[index].data;
+      end else begin
+        dec_cmp_valid <= 1'b0;
+      end
+    end
+  end
+
+  // decoder output
+  expected_segment_t expected_segments[$];
+  int expected_segment_position = 0;
+  int pix_ready_percent = 100;
+  int unsigned pix_random = 4;
+  bit pix_holding = 0;
+  segment_t pix_held;
+  longint dec_line_starts[$];
+  bit measure_latency = 0;
+  bit latency_has_predecessor = 0;
+  longint last_out_cycle = 0;
+  int latency_max = 0;
+  int latency_min = 1000000;
+  int latency_errors = 0;
+
+  task automatic take_segment(input segment_t actual);
+    expected_segment_t expected;
+    longint start;
+    int latency;
+    if (expected_segment_position >= expected_segments.size()) begin
+      report_error($sformatf("dec_pix gave a segment that no case expects: sof %b eol %b", actual.sof, actual.eol));
+      return;
+    end
+    expected = expected_segments[expected_segment_position];
+    expected_segment_position++;
+    if (!expected.check_data) begin
+      actual.data = expected.segment.data;
+    end
+    if (actual !== expected.segment) begin
+      segment_mismatches++;
+      if (segment_mismatches <= PRINT_LIMIT) begin
+        report_error($sformatf("dec_pix mismatch, case %s line %0d segment %0d (section ends in word %0d): sof %b eol %b data %060h, expected sof %b eol %b data %060h",
+                               case_list[expected.case_id].name, expected.line, expected.index, expected.case_word,
+                               actual.sof, actual.eol, actual.data, expected.segment.sof, expected.segment.eol, expected.segment.data));
+      end else begin
+        errors++;
+      end
+    end
+    if (expected.index == 0) dec_line_starts.push_back(cycle);
+
+    if (measure_latency) begin
+      if (!accept_cycle.exists(expected.section_word)) begin
+        report_error($sformatf("case %s line %0d segment %0d left before the word holding its section came in", case_list[expected.case_id].name, expected.line, expected.index));
+      end else begin
+        start = accept_cycle[expected.section_word];
+        if (latency_has_predecessor && last_out_cycle - longint'(LOOP_TO_OUTPUT) > start) start = last_out_cycle - longint'(LOOP_TO_OUTPUT);
+        latency = int'(cycle - start);
+        if (latency > latency_max) latency_max = latency;
+        if (latency < latency_min) latency_min = latency;
+        if (latency > LATENCY_LIMIT) begin
+          latency_errors++;
+          if (latency_errors <= PRINT_LIMIT) report_error($sformatf("case %s line %0d segment %0d took %0d cycles, more than %0d", case_list[expected.case_id].name, expected.line, expected.index, latency, LATENCY_LIMIT));
+          else errors++;
+        end
+      end
+    end
+    last_out_cycle = cycle;
+    latency_has_predecessor = 1;
+  endtask
+
+  always @(posedge core_clk) begin
+    if (pix_holding && core_rst_n) begin
+      if (dec_pix_valid !== 1'b1 || {dec_pix_sof, dec_pix_eol, dec_pix_data} !== pix_held) begin
+        report_error("dec_pix_valid or its segment changed before the transfer");
+      end
+    end
+    if (dec_pix_valid === 1'b1 && dec_pix_ready) begin
+      if (!core_rst_n) report_error("dec_pix transfer while core_rst_n is low");
+      take_segment({dec_pix_sof, dec_pix_eol, dec_pix_data});
+    end
+    pix_holding = dec_pix_valid === 1'b1 && !dec_pix_ready;
+    pix_held = {dec_pix_sof, dec_pix_eol, dec_pix_data};
+    dec_pix_ready <= chance(pix_random, 100 - pix_ready_percent) ? 1'b0 : 1'b1;
+  end
+
+  // handshake outputs known once the first reset has acted
+  always @(posedge core_clk) begin
+    if (outputs_known && $isunknown({enc_pix_ready, enc_cmp_valid, dec_cmp_ready, dec_pix_valid})) begin
+      report_error($sformatf("a handshake output is unknown: enc_pix_ready %b enc_cmp_valid %b dec_cmp_ready %b dec_pix_valid %b",
+                             enc_pix_ready, enc_cmp_valid, dec_cmp_ready, dec_pix_valid));
+    end
+  end
+
+  // words and lines in memory once every queued frame is stored
+  int memory_plan = 0;
+  int memory_plan_lines = 0;
+
+  task automatic queue_encoder_frame(input tulip_case entry, input int frame);
+    source_item_t item;
+    expected_word_t expected;
+    for (int segment = entry.frame_segment[frame]; segment < entry.frame_segment[frame + 1]; segment++) begin
+      item.segment = entry.pixels[segment];
+      item.line_start = segment % entry.nseg == 0;
+      source_queue.push_back(item);
+    end
+    for (int word = entry.frame_word[frame]; word < entry.frame_word[frame + 1]; word++) begin
+      expected.word = entry.words[word];
+      expected.case_id = entry.id;
+      expected.line = entry.word_line[word];
+      expected.index = entry.word_index[word];
+      expected.slot = slot_words(entry.ratio, entry.nseg);
+      expected_words.push_back(expected);
+    end
+  endtask
+
+  // memory_base is the memory's index of the frame's first word
+  task automatic queue_decoder_frame(input tulip_case entry, input int frame, input int memory_base);
+    expected_segment_t expected;
+    for (int segment = entry.frame_segment[frame]; segment < entry.frame_segment[frame + 1]; segment++) begin
+      expected.segment = entry.decoded[segment];
+      expected.case_id = entry.id;
+      expected.line = segment / entry.nseg;
+      expected.index = segment % entry.nseg;
+      expected.case_word = entry.sections[segment];
+      expected.section_word = memory_base + entry.sections[segment] - entry.frame_word[frame];
+      expected.check_data = 1;
+      expected_segments.push_back(expected);
+    end
+  endtask
+
+  task automatic queue_frame(input tulip_case entry, input int frame);
+    queue_encoder_frame(entry, frame);
+    queue_decoder_frame(entry, frame, memory_plan);
+    memory_plan += entry.frame_word[frame + 1] - entry.frame_word[frame];
+    memory_plan_lines += entry.lines;
+  endtask
+
+  task automatic queue_case(input tulip_case entry);
+    for (int frame = 0; frame < entry.frames; frame++) queue_frame(entry, frame);
+  endtask
+
+  function automatic int progress();
+    return source_position + expected_word_position + expected_segment_position + feed_line + feed_raw_position;
+  endfunction
+
+  task automatic wait_drained(input string what);
+    int seen;
+    longint moved;
+    seen = -1;
+    moved = cycle;
+    forever begin
+      @(negedge core_clk);
+      if (source_position >= source_queue.size() && expected_word_position >= expected_words.size() && expected_segment_position >= expected_segments.size()) break;
+      if (progress() != seen) begin
+        seen = progress();
+        moved = cycle;
+      end else if (cycle - moved > 5000) begin
+        report_error($sformatf("%s stopped: %0d of %0d segments in, %0d of %0d words out, %0d of %0d segments out, memory line %0d of %0d fed",
+                               what, source_position, source_queue.size(), expected_word_position, expected_words.size(),
+                               expected_segment_position, expected_segments.size(), feed_line, memory_line_start.size()));
+        finish_test();
+      end
+    end
+  endtask
+
+  // waits until the decoder has given out the segment at this position of its expected stream
+  task automatic wait_decoded(input int position);
+    longint start;
+    start = cycle;
+    while (expected_segment_position <= position) begin
+      @(negedge core_clk);
+      if (cycle - start > 20000) fail_now($sformatf("decoder output stopped at %0d of %0d segments", expected_segment_position, expected_segments.size()));
+    end
+  endtask
+
+  task automatic settle_idle();
+    repeat (100) @(negedge core_clk);
+    if (feed_line != memory_line_start.size() || feed_raw_position != feed_raw.size()) begin
+      report_error($sformatf("the decoder took %0d of %0d stored lines and %0d of %0d raw words", feed_line, memory_line_start.size(), feed_raw_position, feed_raw.size()));
+    end
+    if (memory_open_words != 0) report_error("the encoder left a line without enc_cmp_eol");
+  endtask
+
+  function automatic real mean_interval(input longint starts[$], input int first);
+    if (starts.size() < first + 2) return 0.0;
+    return real'(starts[starts.size() - 1] - starts[first]) / real'(starts.size() - 1 - first);
+  endfunction
+
+  function automatic int round_cycles(input real value);
+    return $rtoi(value + 0.5);
+  endfunction
+
+  // abandon everything in flight; the memory keeps its first lines and the decoder restarts at a line
+  task automatic abort_streams(input int keep_lines, input int restart_line);
+    source_position = source_queue.size();
+    source_restart++;
+    expected_word_position = expected_words.size();
+    expected_segment_position = expected_segments.size();
+    while (memory_line_start.size() > keep_lines) begin
+      void'(memory_line_start.pop_back());
+      void'(memory_line_count.pop_back());
+      void'(memory_line_sof.pop_back());
+    end
+    memory_plan = keep_lines == 0 ? 0 : memory_line_start[keep_lines - 1] + memory_line_count[keep_lines - 1];
+    memory_plan_lines = keep_lines;
+    while (memory_words.size() > memory_plan) void'(memory_words.pop_back());
+    memory_open_words = 0;
+    memory_lines_visible = keep_lines;
+    feed_line = restart_line;
+    feed_word = 0;
+    feed_restart++;
+    feed_raw_position = feed_raw.size();
+    accept_cycle.delete();
+    latency_has_predecessor = 0;
+  endtask
+
+  // configuration
+  task automatic settle_ring();
+    repeat (10) @(posedge ring_clk);
+    @(negedge core_clk);
+  endtask
+
+  task automatic configure(input tulip_case entry);
+    ring.write(8'h01, 16'(entry.ratio));
+    ring.write(8'h02, 16'(entry.nseg));
+    ring.write(8'h03, 16'(entry.carry_cap));
+    settle_ring();
+  endtask
+
+  // writes only the fields that differ, so that a change in the middle of a frame is quick
+  task automatic reconfigure(input tulip_case from, input tulip_case to);
+    if (to.ratio != from.ratio) ring.write(8'h01, 16'(to.ratio));
+    if (to.nseg != from.nseg) ring.write(8'h02, 16'(to.nseg));
+    if (to.carry_cap != from.carry_cap) ring.write(8'h03, 16'(to.carry_cap));
+    settle_ring();
+  endtask
+
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #40.4;
+    core_rst_n = 1'b1;
+    #18.1;
+    ring_rst_n = 1'b1;
+    outputs_known = 1;
+    wait_ready("power-on");
+    repeat (3) @(posedge ring_clk);
+  endtask
+
+  task automatic wait_ready(input string what);
+    longint start;
+    start = cycle;
+    while (!(enc_pix_ready === 1'b1 && dec_cmp_ready === 1'b1)) begin
+      @(negedge core_clk);
+      if (cycle - start > 2000) fail_now($sformatf("the halves did not become ready after %s", what));
+    end
+  endtask
+
+  task automatic read_expect(input logic [7:0] address, input logic [15:0] expected, input string what);
+    logic [15:0] value;
+    ring.read(address, value);
+    if (value !== expected) report_error($sformatf("%s reads %04h, expected %04h", what, value, expected));
+  endtask
+
+  task automatic set_traffic(input int source_gap, input int feed_gap, input int cmp_ready, input int pix_ready);
+    source_gap_percent = source_gap;
+    feed_gap_percent = feed_gap;
+    cmp_ready_percent = cmp_ready;
+    pix_ready_percent = pix_ready;
+  endtask
+
+  // sustained 2:1 traffic: throughput, latency and the activity for power
+  task automatic test_workload();
+    tulip_case workload;
+    real enc_mean;
+    real dec_mean;
+    load_case("workload", workload);
+    configure(workload);
+    set_traffic(0, 0, 100, 100);
+    measure_latency = 1;
+    enc_line_starts.delete();
+    dec_line_starts.delete();
+    queue_case(workload);
+    queue_case(workload);
+    wait_drained("workload");
+    settle_idle();
+    enc_mean = mean_interval(enc_line_starts, 1);
+    dec_mean = mean_interval(dec_line_starts, 1);
+    $display("workload: %0d lines in, %0d out, mean line cycles %.2f in and %.2f out, latency %0d to %0d",
+             enc_line_starts.size(), dec_line_starts.size(), enc_mean, dec_mean, latency_min, latency_max);
+    $display("FIGURE enc_line_cycles %0d", round_cycles(enc_mean));
+    $display("FIGURE dec_line_cycles %0d", round_cycles(dec_mean));
+    $display("FIGURE dec_latency_cycles %0d", latency_max);
+    if (round_cycles(enc_mean) > workload.nseg) report_error($sformatf("the encoder takes %.2f cycles a line", enc_mean));
+    if (round_cycles(dec_mean) > workload.nseg) report_error($sformatf("the decoder takes %.2f cycles a line", dec_mean));
+  endtask
+
+  // 3:1 and 4:1 with stalls on every port, and a configuration write in the middle of the last frame
+  task automatic test_ratios();
+    tulip_case first;
+    tulip_case second;
+    int last_frame_start;
+    if (seed % 2 == 1) begin
+      load_case("ratio3", first);
+      load_case("ratio4", second);
+    end else begin
+      load_case("ratio4", first);
+      load_case("ratio3", second);
+    end
+    configure(first);
+    set_traffic(20, 20, 70, 70);
+    for (int frame = 0; frame < first.frames - 1; frame++) queue_frame(first, frame);
+    last_frame_start = expected_segments.size();
+    queue_frame(first, first.frames - 1);
+    wait_decoded(last_frame_start);
+    reconfigure(first, second);
+    if (source_position >= source_queue.size()) report_error("the encoder finished the frame before the configuration write");
+    queue_case(second);
+    wait_drained("ratios");
+    settle_idle();
+  endtask
+
+  // one word every few cycles shows the plain pipeline latency
+  task automatic test_starved();
+    tulip_case workload;
+    load_case("workload", workload);
+    configure(workload);
+    set_traffic(0, 0, 100, 100);
+    feed_interval = 4;
+    measure_latency = 1;
+    queue_frame(workload, 0);
+    wait_drained("starved");
+    settle_idle();
+    $display("starved decoder: latency %0d to %0d", latency_min, latency_max);
+    $display("FIGURE dec_starved_latency_cycles %0d", latency_max);
+  endtask
+
+  task automatic test_short();
+    tulip_case short_lines;
+    load_case("short", short_lines);
+    configure(short_lines);
+    set_traffic(0, 0, 60, 60);
+    queue_case(short_lines);
+    queue_case(short_lines);
+    wait_drained("short");
+    settle_idle();
+  endtask
+
+  // the design review's directed cases, each back to back with every port free
+  task automatic test_directed();
+    string names[$];
+    tulip_case entry;
+    real enc_mean;
+    real dec_mean;
+    int allowed;
+    names = '{"zerospend2", "zerospend3", "zerospend4", "flat2", "flat3", "flat4", "odd", "carrycap", "carrycap64", "frames3"};
+    set_traffic(0, 0, 100, 100);
+    measure_latency = 1;
+    foreach (names[i]) begin
+      load_case(names[i], entry);
+      configure(entry);
+      enc_line_starts.delete();
+      dec_line_starts.delete();
+      queue_case(entry);
+      wait_drained(names[i]);
+      settle_idle();
+      enc_mean = mean_interval(enc_line_starts, 1);
+      dec_mean = mean_interval(dec_line_starts, 1);
+      allowed = entry.nseg + entry.nseg % 2;
+      $display("%s: mean line cycles %.2f in and %.2f out, %0d allowed", names[i], enc_mean, dec_mean, allowed);
+      if (enc_line_starts.size() > 2 && round_cycles(enc_mean) > allowed) report_error($sformatf("%s: the encoder takes %.2f cycles a line", names[i], enc_mean));
+    end
+    $display("directed cases: latency %0d to %0d", latency_min, latency_max);
+  endtask
+
+  task automatic assert_core_reset();
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1'b0;
+    #0.05;
+    if (enc_pix_ready !== 1'b0 || enc_cmp_valid !== 1'b0 || dec_cmp_ready !== 1'b0 || dec_pix_valid !== 1'b0) begin
+      report_error($sformatf("core_rst_n fell but enc_pix_ready %b enc_cmp_valid %b dec_cmp_ready %b dec_pix_valid %b",
+                             enc_pix_ready, enc_cmp_valid, dec_cmp_ready, dec_pix_valid));
+    end
+  endtask
+
+  task automatic release_core_reset();
+    @(posedge core_clk);
+    #0.4;
+    core_rst_n = 1'b1;
+    source_watch_ready = 1;
+    feed_watch_ready = 1;
+  endtask
+
+  // a reset of the core alone, after an odd and after an even number of ring writes
+  task automatic test_core_reset();
+    tulip_case first;
+    tulip_case second;
+    int pass_lines;
+    int resume;
+    load_case("ratio3", first);
+    load_case("ratio4", second);
+    set_traffic(0, 0, 80, 80);
+    configure(first);
+    if (ring.config_writes % 2 == 0) ring.write(8'h03, 16'(first.carry_cap));
+
+    // a complete pass that the memory keeps
+    queue_case(first);
+    wait_drained("first pass");
+    pass_lines = memory_line_start.size();
+
+    // core reset in the middle of a pass, with the ring clock stopped so the configuration cannot arrive
+    resume = expected_segments.size() + first.nseg + 20;
+    queue_case(first);
+    wait_decoded(resume);
+    $display("core reset after %0d ring writes", ring.config_writes);
+    assert_core_reset();
+    abort_streams(pass_lines, 0);
+    for (int frame = 0; frame < first.frames; frame++) queue_decoder_frame(first, frame, first.frame_word[frame]);
+    queue_case(first);
+    ring_clock_enabled = 0;
+    repeat (20) @(negedge core_clk);
+    release_core_reset();
+    repeat (300) begin
+      @(negedge core_clk);
+      if (enc_pix_ready !== 1'b0 || dec_cmp_ready !== 1'b0) begin
+        report_error("a half became ready before the ring clock ran to send the configuration");
+        break;
+      end
+    end
+    ring_clock_enabled = 1;
+    wait_ready("the first core reset");
+    wait_drained("the pass after the first core reset");
+    read_expect(8'h01, 16'(first.ratio), "RATIO after a core reset");
+    read_expect(8'h02, 16'(first.nseg), "SEGMENTS after a core reset");
+
+    // core reset while a ring write is posted, after an even number of writes
+    pass_lines = memory_line_start.size();
+    resume = expected_segments.size() + first.nseg + 20;
+    queue_case(first);
+    wait_decoded(resume);
+    if (second.nseg != first.nseg) ring.write(8'h02, 16'(second.nseg));
+    if (second.carry_cap != first.carry_cap) ring.write(8'h03, 16'(second.carry_cap));
+    if (ring.config_writes % 2 == 0) ring.write(8'h02, 16'(second.nseg));
+    fork
+      ring.write(8'h01, 16'(second.ratio));
+      begin
+        wait (ring.config_writes % 2 == 0);
+        repeat (2) @(posedge core_clk);
+        $display("core reset after %0d ring writes", ring.config_writes);
+        assert_core_reset();
+      end
+    join
+    abort_streams(pass_lines, pass_lines);
+    queue_case(second);
+    repeat (15) @(negedge core_clk);
+    release_core_reset();
+    wait_ready("the second core reset");
+    wait_drained("the pass after the second core reset");
+    read_expect(8'h01, 16'(second.ratio), "RATIO after a core reset");
+    settle_idle();
+  endtask
+
+  task automatic check_ring_protocol();
+    logic [15:0] value;
+    read_expect(8'h00, 16'h7FBC, "ID");
+    read_expect(8'h01, 16'd0, "RATIO after reset");
+    read_expect(8'h02, 16'd256, "SEGMENTS after reset");
+    read_expect(8'h03, 16'd128, "CARRY_CAP after reset");
+    read_expect(8'h07, 16'd0, "ESCAPES");
+    read_expect(8'h08, 16'd0, "an unmapped address");
+    ring.write(8'h00, 16'h1234);
+    read_expect(8'h00, 16'h7FBC, "ID after a write");
+    ring.write(8'h40, 16'h5555);
+    read_expect(8'h40, 16'd0, "an unmapped address after a write");
+    ring.write(8'h02, 16'd5);
+    read_expect(8'h02, 16'd16, "SEGMENTS after a write of 5");
+    ring.write(8'h02, 16'h01FF);
+    read_expect(8'h02, 16'd256, "SEGMENTS after a write of 511");
+    ring.write(8'h03, 16'd200);
+    read_expect(8'h03, 16'd128, "CARRY_CAP after a write of 200");
+    ring.write(8'h03, 16'd0);
+    read_expect(8'h03, 16'd0, "CARRY_CAP after a write of 0");
+    ring.write(8'h01, 16'hFFF3);
+    read_expect(8'h01, 16'd3, "RATIO after a write of FFF3");
+
+    // packets for other nodes, a done packet, a lone header and a run of three beats
+    ring.send('{{1'b1, 16'h2801}, {1'b1, 16'h0001}});
+    ring.send('{{1'b1, 16'h0C01}, {1'b1, 16'h0002}});
+    ring.send('{{1'b1, 16'h0803}});
+    ring.send('{{1'b1, 16'h0803}, {1'b1, 16'd100}, {1'b1, 16'd50}});
+    read_expect(8'h01, 16'd3, "RATIO after packets for other nodes");
+    read_expect(8'h03, 16'd100, "CARRY_CAP after a run of three beats");
+    ring.read(8'h04, value);
+    $display("STATUS %04h before any frame", value);
+  endtask
+
+  // a ring reset in the middle of a frame, with beats in the first and the third ring cycle after its release
+  task automatic ring_reset_midframe(input tulip_case entry, input bit with_write);
+    tulip_case defaults;
+    int executed;
+    int reads;
+    find_default_case(defaults);
+    queue_frame(entry, 0);
+    wait_decoded(expected_segments.size() - entry.lines * entry.nseg + entry.nseg / 2);
+    if (with_write) begin
+      fork
+        ring.write(8'h01, 16'(entry.ratio));
+        begin
+          executed = ring.packets_executed;
+          wait (ring.packets_executed != executed);
+          @(negedge ring_clk);
+          $display("ring reset after %0d ring writes, one of them in flight", ring.config_writes);
+          ring_rst_n = 1'b0;
+        end
+      join
+    end else begin
+      @(negedge ring_clk);
+      #1.7;
+      $display("ring reset after %0d ring writes", ring.config_writes);
+      ring_rst_n = 1'b0;
+    end
+    if (source_position >= source_queue.size()) report_error("the encoder finished the frame before the ring reset");
+    repeat (3) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    executed = ring.packets_executed;
+    reads = ring.reads_seen;
+    ring.drive('{{1'b1, ring.header(1'b1, 8'h03)}, {1'b1, 16'd5}, {1'b1, ring.header(1'b0, 8'h00)}, {1'b1, 16'h0000}});
+    if (ring.packets_executed != executed + 1 || ring.reads_seen != reads + 1) report_error("the beats after the ring reset were not taken as expected");
+    read_expect(8'h01, 16'd0, "RATIO after a ring reset");
+    read_expect(8'h02, 16'd256, "SEGMENTS after a ring reset");
+    read_expect(8'h03, 16'd128, "CARRY_CAP after a ring reset");
+    settle_ring();
+    queue_frame(defaults, 0);
+    wait_drained("the frame after a ring reset");
+  endtask
+
+  task automatic find_default_case(output tulip_case found);
+    load_case("workload", found);
+    if (found.ratio != 0 || found.nseg != 256 || found.carry_cap != 128) fail_now("the workload does not use the reset configuration");
+  endtask
+
+  task automatic test_ring_reset();
+    tulip_case first;
+    tulip_case second;
+    load_case("ratio3", first);
+    load_case("ratio4", second);
+    set_traffic(10, 10, 80, 80);
+    check_ring_protocol();
+    configure(first);
+    if (ring.config_writes % 2 == 0) ring.write(8'h03, 16'(first.carry_cap));
+    ring_reset_midframe(first, 0);
+    configure(second);
+    if (ring.config_writes % 2 == 0) ring.write(8'h03, 16'(second.carry_cap));
+    ring_reset_midframe(second, 1);
+    settle_idle();
+  endtask
+
+  // case word of a frame's line and index, or -1
+  function automatic int frame_word_at(input tulip_case entry, input int frame, input int line, input int index);
+    int target;
+    target = frame * entry.lines + line;
+    if (index < 0) begin
+      for (int word = entry.frame_word[frame + 1] - 1; word >= entry.frame_word[frame]; word--) begin
+        if (entry.word_line[word] == target) return word;
+      end
+      return -1;
+    end
+    for (int word = entry.frame_word[frame]; word < entry.frame_word[frame + 1]; word++) begin
+      if (entry.word_line[word] == target && entry.word_index[word] == index) return word;
+    end
+    return -1;
+  endfunction
+
+  task automatic mark_word(input tulip_case entry, input int frame, input int memory_base, input int line, input int index, input bit sof, input bit eol);
+    int word;
+    word = frame_word_at(entry, frame, line, index);
+    if (word < 0 || frame_word_at(entry, frame, line, -1) == frame_word_at(entry, frame, line, 0)) begin
+      fail_now($sformatf("case %s has no word %0d in line %0d of frame %0d, or that line has one word", entry.name, index, line, frame));
+    end
+    feed_marks[memory_base + word - entry.frame_word[frame]] = {sof, eol};
+  endtask
+
+  // a frame for the decoder alone whose first section is coded with a stride too long for its budget
+  task automatic queue_overlong_frame(input tulip_case entry);
+    expected_segment_t expected;
+    word_t word;
+    int stride;
+    stride = (nominal_bits(entry.ratio) - 7) / 8 + 1;
+    if (entry.nseg * 2 != 128) fail_now("the overlong frame needs a case of 64 segments a line");
+    for (int line = 0; line < entry.lines; line++) begin
+      word = '0;
+      word.sof = line == 0;
+      if (line == 0) begin
+        word.data[6:0] = {5'(stride), 2'd2};
+        feed_raw.push_back(word);
+        feed_raw_line.push_back(memory_plan_lines);
+        word = '0;
+      end
+      word.eol = 1'b1;
+      feed_raw.push_back(word);
+      feed_raw_line.push_back(memory_plan_lines);
+      for (int segment = 0; segment < entry.nseg; segment++) begin
+        expected.segment = '0;
+        expected.segment.sof = line == 0 && segment == 0;
+        expected.segment.eol = segment == entry.nseg - 1;
+        expected.case_id = entry.id;
+        expected.line = line;
+        expected.index = segment;
+        expected.case_word = -1;
+        expected.section_word = -1;
+        expected.check_data = 0;
+        expected_segments.push_back(expected);
+      end
+    end
+  endtask
+
+  // wrong markers at both inputs, the STATUS flags they raise and a configuration write in the middle of a frame
+  task automatic test_markers();
+    tulip_case entry;
+    tulip_case next;
+    source_item_t item;
+    word_t word;
+    logic [15:0] status [0:6];
+    int frame;
+    int source_base;
+    int memory_base;
+    int frame_start;
+    int last;
+    int decoder_frames;
+    load_case("ratio3", entry);
+    load_case("ratio4", next);
+    configure(entry);
+    set_traffic(0, 0, 100, 100);
+    status = '{16'h0024, 16'h0000, 16'h0009, 16'h0012, 16'h0012, 16'h0040, 16'h0000};
+
+    // a line without sof at both inputs, taken and dropped
+    for (int segment = entry.frame_segment[1]; segment < entry.frame_segment[1] + entry.nseg; segment++) begin
+      item.segment = entry.pixels[segment];
+      item.segment.sof = 1'b0;
+      item.line_start = 0;
+      source_queue.push_back(item);
+    end
+    for (int index = entry.frame_word[1]; entry.word_line[index] == entry.lines; index++) begin
+      word = entry.words[index];
+      word.sof = 1'b0;
+      feed_raw.push_back(word);
+      feed_raw_line.push_back(0);
+    end
+
+    last = entry.lines - 1;
+    decoder_frames = 0;
+    for (int step = 0; step < 7; step++) begin
+      frame = step % 2;
+      source_base = source_queue.size();
+      memory_base = memory_plan;
+      if (step == 5) begin
+        queue_overlong_frame(entry);
+        decoder_frames++;
+      end
+      frame_start = expected_segments.size();
+      if (step == 6) queue_frame(next, 0);
+      else queue_frame(entry, frame);
+      decoder_frames++;
+      case (step)
+        1: begin
+          source_queue[source_base + entry.nseg + 5].segment.sof = 1'b1;
+          mark_word(entry, frame, memory_base, 1, 1, 1'b1, entry.words[frame_word_at(entry, frame, 1, 1)].eol);
+        end
+        2: begin
+          source_queue[source_base + last * entry.nseg + 3].segment.eol = 1'b1;
+          mark_word(entry, frame, memory_base, last, 0, 1'b0, 1'b1);
+        end
+        3: begin
+          source_queue[source_base + (last + 1) * entry.nseg - 1].segment.eol = 1'b0;
+          mark_word(entry, frame, memory_base, last, -1, 1'b0, 1'b0);
+        end
+        default: ;
+      endcase
+
+      // both halves have taken the start of frame once its first segment leaves the decoder
+      wait_decoded(frame_start);
+      if (step == 5) begin
+        reconfigure(entry, next);
+        if (source_position >= source_queue.size()) report_error("the encoder finished the frame before the configuration write");
+      end
+      settle_ring();
+      read_expect(8'h04, status[step], $sformatf("STATUS after start of frame %0d", step));
+      read_expect(8'h05, 16'(step + 1), $sformatf("ENC_FRAMES after start of frame %0d", step));
+      read_expect(8'h06, 16'(decoder_frames), $sformatf("DEC_FRAMES after start of frame %0d", step));
+    end
+    wait_drained("markers");
+    settle_idle();
+  endtask
+
+  initial begin
+    string plusarg_cases;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("cases=%s", plusarg_cases)) case_directory = plusarg_cases;
+    source_random = 32'h9E3779B9 ^ (seed * 32'd2654435761);
+    cmp_random = 32'h7F4A7C15 ^ (seed * 32'd40503);
+    feed_random = 32'h1234567 ^ (seed * 32'd69069);
+    pix_random = 32'hB5297A4D ^ (seed * 32'd1103515245);
+    $display("test %s, seed %0d, core period %.4f ns", test_name, seed, core_period_ns);
+    power_on();
+    case (test_name)
+      "workload": test_workload();
+      "ratios": test_ratios();
+      "starved": test_starved();
+      "short": test_short();
+      "directed": test_directed();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "markers": test_markers();
+      default: report_error($sformatf("no test named '%s'", test_name));
+    endcase
+    finish_test();
+  end
+
+  // watchdog
+  initial begin
+    #400000;
+    fail_now("the watchdog ended the run after 400 us");
+  end
+
+endmodule

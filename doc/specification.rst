@@ -163,18 +163,22 @@ Nominal budgets
 ~~~~~~~~~~~~~~~
 
 On the first line of a frame every nominal is A. On every later line the first
-four nominals are A, and the rest follow the previous line's spends:
+four nominals are A, and the rest follow the lengths of the previous line's
+sections:
 
-* nominal(s) = min(128, L + floor(spend'(s) x S / 256)) for s >= 4,
-* S = min(32767, floor(256 x R / P)), or 0 when P = 0,
+* nominal(s) = min(128, L + floor(w(s) x S / 256)) for s >= 4,
+* S = min(32767, floor(256 x R / P)),
 * R = nseg x A - 4A - (nseg - 4) x L,
-* P = the sum of spend'(s) for s = 4 to nseg - 1,
+* P = the sum of w(s) for s = 4 to nseg - 1,
 
-where spend'(s) is the spend of segment s of the line above and L = 32 is the
-least nominal, enough for a flat section and for one bit a sample in an
-escape. Every division and product rounds down. The limit on S changes no
-nominal, because any segment with a nonzero spend reaches the 128-bit ceiling
-from S = 24,576 on, and it bounds S to 15 bits.
+where w(s) = spend'(s) + 2 is the length of section s of the line above,
+spend'(s) its spend, and L = 32 the least nominal, enough for a flat section
+and for one bit a sample in an escape. Every division and product rounds down.
+Because every section is at least 2 bits long, P is never zero, and a line
+under a line of zero sections gets an even share of the remainder rather than
+the least nominal everywhere. The limit on S changes no nominal, because every
+weight reaches the 128-bit ceiling from S = 12,288 on, and it bounds S to 15
+bits.
 
 Invariants
 ~~~~~~~~~~

@@ -99,7 +99,17 @@ def photo(height, width, rng):
     return np.clip(np.rint(image), 0, 1023).astype(np.int64)
 
 
+def quiet(height, width, rng, amplitude=1):
+    # a random walk down from 512, so that the frame's first line is zero-coded and every later line stays
+    # within reach of the coded mode
+    image = np.full((height, width, 3), 512, dtype=np.int64)
+    for y in range(1, height):
+        image[y] = image[y - 1] + rng.integers(-amplitude, amplitude + 1, size=(width, 3))
+    return np.clip(image, 0, 1023)
+
+
 IMAGES = {
+    "quiet": quiet,
     "gradient": gradient,
     "text": text,
     "flat": flat,
@@ -147,11 +157,12 @@ def workload(config, rng):
         halves(2, width, rng, "flat", "noise"),
     ))
     second = np.concatenate((
-        mosaic(3, width, rng, ("photo", "text", "gradient", "colour_bars")),
+        mosaic(3, width, rng, ("quiet", "text", "gradient", "colour_bars")),
         black(1, width),
         halves(1, width, rng, "gradient", "photo"),
         flat_under_noise(1, width, rng),
     ))
+    second[:5, :width // 4] = quiet(5, width // 4, rng)
     return [first, second]
 
 
@@ -224,6 +235,13 @@ def carry(config, rng):
     ))]
 
 
+def coded_lines(amplitude):
+    def build(config, rng):
+        width = config.width
+        return [np.concatenate((quiet(6, width // 2, rng, amplitude), quiet(6, width - width // 2, rng, 1)), axis=1)]
+    return build
+
+
 def three_frames(config, rng):
     width = config.width
     return [photo(3, width, rng), text(3, width, rng), mosaic(3, width, rng, ("noise", "gradient"))]
@@ -244,6 +262,8 @@ CASES = [
     Case("carrycap", tm.Config(0, 64, 0), carry),
     Case("carrycap64", tm.Config(0, 64, 64), carry),
     Case("frames3", tm.Config(0, 32), three_frames),
+    Case("coded2", tm.Config(0, 64), coded_lines(2)),
+    Case("coded3", tm.Config(1, 64), coded_lines(1)),
 ]
 
 

@@ -158,12 +158,15 @@ class Allocation(unittest.TestCase):
     def test_nominals(self):
         config = tm.Config(2, 16)
 
-        # R = 960 - 240 - 12 x 32 = 336, P = 6 x 58 = 348, S = 86016 // 348 = 247
-        # 32 + 58 x 247 // 256 = 32 + 55
+        # weights are the sections' lengths, spend + 2
+        # R = 960 - 240 - 12 x 32 = 336, P = 6 x 2 + 6 x 60 = 372, S = 86016 // 372 = 231
+        # 32 + 2 x 231 // 256 = 32 + 1 and 32 + 60 x 231 // 256 = 32 + 54
         spends = [58] * 4 + [0] * 6 + [58] * 6
-        self.assertEqual(tm.nominals(config, spends), [60] * 4 + [32] * 6 + [87] * 6)
+        self.assertEqual(tm.nominals(config, spends), [60] * 4 + [33] * 6 + [86] * 6)
         self.assertEqual(tm.nominals(config, None), [60] * 16)
-        self.assertEqual(tm.nominals(config, [200] * 4 + [0] * 12), [60] * 4 + [32] * 12)
+
+        # under a zero-coded line the budget is spread evenly: P = 24, S = 3584, 32 + 2 x 3584 // 256 = 60
+        self.assertEqual(tm.nominals(config, [200] * 4 + [0] * 12), [60] * 16)
 
     def test_scale_limit(self):
         config = tm.Config(0, 256)
@@ -196,7 +199,8 @@ class Allocation(unittest.TestCase):
         for _ in range(16):
             budgets.append(allocator.budget())
             allocator.account(2)
-        self.assertEqual(budgets, [80] * 4 + [32] * 12)
+        # P = 24, S = 256 x 576 // 24 = 6144, every nominal 32 + 48
+        self.assertEqual(budgets, [80] * 16)
 
 
 class Invariants(unittest.TestCase):

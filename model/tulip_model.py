@@ -229,11 +229,11 @@ def nominals(config, previous_spends):
     a = config.nominal
     if previous_spends is None:
         return [a] * config.nseg
-    rest = previous_spends[FIXED_NOMINALS:]
+    rest = [spend + HEADER_BITS for spend in previous_spends[FIXED_NOMINALS:]]
     remainder = config.line_budget - FIXED_NOMINALS * a - (config.nseg - FIXED_NOMINALS) * LEAST_NOMINAL
     total = sum(rest)
-    scale = 0 if total == 0 else min(SCALE_LIMIT, (256 * remainder) // total)
-    shares = [spend * scale // 256 for spend in rest]
+    scale = min(SCALE_LIMIT, (256 * remainder) // total)
+    shares = [weight * scale // 256 for weight in rest]
     result = [a] * FIXED_NOMINALS + [min(NOMINAL_CEILING, LEAST_NOMINAL + share) for share in shares]
 
     # invariants 1 and 2

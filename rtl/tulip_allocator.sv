@@ -1,0 +1,316 @@
+module tulip_allocator (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       take,
+  input  logic       line_first,
+  input  logic       line_last,
+  input  logic       frame_first,
+  input  logic [1:0] ratio,
+  input  logic [8:0] nseg,
+  input  logic [7:0] carry_cap,
+  input  logic [7:0] spend,
+  output logic [7:0] nominal,
+  output logic [7:0] cap
+);
+
+  localparam int FIXED_NOMINALS = 4;
+  localparam int SLOTS = 3;
+
+  // frame configuration
+  logic [6:0]  nominal_a_q;
+  logic [7:0]  carry_cap_q;
+  logic [8:0]  nseg_q;
+  logic [14:0] remainder_q;
+
+  logic [6:0]  nominal_a_in;
+  logic [7:0]  scaled_segments;
+  logic [14:0] remainder_in;
+
+  assign nominal_a_in = 7'(tulip_fbc_pkg::nominal_budget(ratio));
+
+  assign scaled_segments = 8'(nseg - 9'(FIXED_NOMINALS));
+
+  // line budget less the fixed nominals and the least nominal of the rest
+  always_comb begin
+    case (ratio)
+      2'd0: remainder_in = 15'(scaled_segments) * 15'd88;
+      2'd1: remainder_in = 15'(scaled_segments) * 15'd48;
+      default: remainder_in = 15'(scaled_segments) * 15'd28;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      nominal_a_q <= 7'd120;
+      carry_cap_q <= 8'd128;
+      nseg_q <= 9'd256;
+      remainder_q <= 15'd0;
+    end else if (take && frame_first) begin
+      nominal_a_q <= nominal_a_in;
+      carry_cap_q <= carry_cap;
+      nseg_q <= nseg;
+      remainder_q <= remainder_in;
+    end
+  end
+
+  // position of the segment in the loop stage
+  logic [7:0]  index_q;
+  logic        first_line_q;
+  logic        line_parity_q;
+
+  logic [7:0]  index;
+  logic        first_line;
+  logic [7:0]  next_index;
+
+  assign index = line_first ? 8'd0 : index_q;
+  assign first_line = frame_first || first_line_q;
+  assign next_index = index + 8'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      index_q <= 8'd0;
+      first_line_q <= 1'b1;
+      line_parity_q <= 1'b0;
+    end else if (take && line_last) begin
+      index_q <= 8'd0;
+      first_line_q <= 1'b0;
+      line_parity_q <= !line_parity_q;
+    end else if (take) begin
+      index_q <= next_index;
+      first_line_q <= first_line;
+    end
+  end
+
+  // spend of segments 4 and up, and the divisor at the end of a line
+  logic [15:0] spend_sum_q;
+  logic [15:0] spend_sum;
+  logic        counted;
+
+  assign counted = index >= 8'(FIXED_NOMINALS);
+  assign spend_sum = (line_first ? 16'd0 : spend_sum_q) + (counted ? 16'(spend) : 16'd0);
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      spend_sum_q <= spend_sum;
+    end
+  end
+
+  // scale division, five quotient bits a cycle over three cycles
+  logic [1:0]  division_phase_q;
+  logic [15:0] divisor_q;
+  logic [15:0] partial_q;
+  logic [14:0] scale_q;
+  logic        divisor_zero_q;
+  logic        scale_overflow_q;
+
+  logic [4:0]  dividend_bits;
+  logic [16:0] partial [6];
+  logic [4:0]  quotient_bits;
+
+  always_comb begin
+    case (division_phase_q)
+      2'd1: dividend_bits = remainder_q[6:2];
+      2'd2: dividend_bits = {remainder_q[1:0], 3'd0};
+      default: dividend_bits = 5'd0;
+    endcase
+  end
+
+  always_comb begin
+    partial[0] = (division_phase_q == 2'd1) ? {9'd0, remainder_q[14:7]} : {1'b0, partial_q};
+    for (int i = 0; i < 5; i++) begin
+      logic [17:0] trial;
+      trial = {partial[i], dividend_bits[4 - i]} - {2'd0, divisor_q};
+      quotient_bits[4 - i] = !trial[17];
+      partial[i + 1] = trial[17] ? {partial[i][15:0], dividend_bits[4 - i]} : trial[16:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      division_phase_q <= 2'd0;
+    end else if (take && line_last) begin
+      division_phase_q <= 2'd1;
+    end else if (division_phase_q == 2'd3) begin
+      division_phase_q <= 2'd0;
+    end else if (division_phase_q != 2'd0) begin
+      division_phase_q <= division_phase_q + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take && line_last) begin
+      divisor_q <= spend_sum;
+    end
+    if (division_phase_q == 2'd1) begin
+      divisor_zero_q <= divisor_q == 16'd0;
+      scale_overflow_q <= {8'd0, remainder_q[14:7]} >= divisor_q;
+    end
+    if (division_phase_q != 2'd0) begin
+      partial_q <= partial[5][15:0];
+    end
+    if (division_phase_q == 2'd3 && divisor_zero_q) begin
+      scale_q <= 15'd0;
+    end else if (division_phase_q == 2'd3 && scale_overflow_q) begin
+      scale_q <= 15'(tulip_fbc_pkg::SCALE_LIMIT);
+    end else if (division_phase_q != 2'd0) begin
+      scale_q <= {scale_q[9:0], quotient_bits};
+    end
+  end
+
+  // spend memory, two spends a word
+  logic        pending_write_q;
+  logic [7:0]  pending_address_q;
+  logic [31:0] pending_data_q;
+  logic [7:0]  held_spend_q;
+  logic [8:0]  previous_segments_q;
+
+  logic        pair_done;
+
+  assign pair_done = take && (index[0] || line_last);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_write_q <= 1'b0;
+      previous_segments_q <= 9'd0;
+    end else begin
+      pending_write_q <= pair_done;
+      if (take && line_last) begin
+        previous_segments_q <= 9'(index) + 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take && !index[0]) begin
+      held_spend_q <= spend;
+    end
+    if (pair_done) begin
+      pending_address_q <= {line_parity_q, index[7:1]};
+      pending_data_q <= index[0] ? {8'd0, spend, 8'd0, held_spend_q} : {16'd0, 8'd0, spend};
+    end
+  end
+
+  // read-ahead of the previous line's spends, words 2 and up
+  logic        reads_on_q;
+  logic [7:0]  read_word_q;
+  logic        landing_q;
+  logic [1:0]  count_q;
+  logic [15:0] slot_q [SLOTS];
+
+  logic [7:0]  previous_words;
+  logic        line_restart;
+  logic        pop;
+  logic [2:0]  occupied;
+  logic        issue;
+  logic        land;
+  logic [1:0]  landing_slot;
+  logic [31:0] memory_read_data;
+
+  assign previous_words = previous_segments_q[8:1] + 8'(previous_segments_q[0]);
+  assign line_restart = take && line_last;
+  assign occupied = 3'(count_q) + 3'(landing_q) - 3'(pop);
+  assign issue = reads_on_q && !pending_write_q && read_word_q < previous_words && occupied < 3'(SLOTS) && !line_restart;
+  assign land = landing_q && !line_restart;
+  assign landing_slot = count_q - 2'(pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reads_on_q <= 1'b0;
+      read_word_q <= 8'd2;
+      landing_q <= 1'b0;
+      count_q <= 2'd0;
+    end else if (line_restart) begin
+      reads_on_q <= 1'b0;
+      read_word_q <= 8'd2;
+      landing_q <= 1'b0;
+      count_q <= 2'd0;
+    end else begin
+      if (take && line_first && !frame_first) begin
+        reads_on_q <= 1'b1;
+      end
+      landing_q <= issue;
+      count_q <= 2'(occupied);
+      if (issue) begin
+        read_word_q <= read_word_q + 8'd1;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic [15:0] shifted;
+
+    if (i == SLOTS - 1) begin : g_top
+      assign shifted = slot_q[i];
+    end else begin : g_inner
+      assign shifted = pop ? slot_q[i + 1] : slot_q[i];
+    end
+
+    always_ff @(posedge clk) begin
+      if (land && landing_slot == 2'(i)) begin
+        slot_q[i] <= {memory_read_data[23:16], memory_read_data[7:0]};
+      end else begin
+        slot_q[i] <= shifted;
+      end
+    end
+  end
+
+  tulip_sram_256x32 u_spend_memory (
+    .clk        (clk),
+    .enable     (pending_write_q || issue),
+    .write      (pending_write_q),
+    .address    (pending_write_q ? pending_address_q : {!line_parity_q, read_word_q[6:0]}),
+    .write_data (pending_data_q),
+    .read_data  (memory_read_data)
+  );
+
+  // nominal and cap of the next segment
+  logic        scaled;
+  logic [7:0]  previous_spend;
+  logic [22:0] product;
+  logic [14:0] share;
+  logic [6:0]  next_a;
+  logic [7:0]  nominal_q;
+  logic [7:0]  cap_q;
+
+  assign scaled = !first_line && !line_last && next_index >= 8'(FIXED_NOMINALS);
+  assign pop = take && scaled && (next_index[0] || 9'(next_index) + 9'd1 == previous_segments_q);
+  assign previous_spend = next_index[0] ? slot_q[0][15:8] : slot_q[0][7:0];
+  assign product = previous_spend * scale_q;
+  assign share = product[22:8];
+  assign next_a = frame_first ? nominal_a_in : nominal_a_q;
+
+  always_ff @(posedge clk) begin
+    if (take && scaled) begin
+      nominal_q <= (share >= 15'd96) ? 8'd128 : 8'(share) + 8'(tulip_fbc_pkg::LEAST_NOMINAL);
+    end else if (take) begin
+      nominal_q <= {1'b0, next_a};
+    end
+    if (take) begin
+      cap_q <= frame_first ? carry_cap : carry_cap_q;
+    end
+  end
+
+  assign nominal = nominal_q;
+  assign cap = cap_q;
+
+  // invariants
+  logic [15:0] nominal_sum_q;
+  logic [15:0] nominal_sum;
+  logic [15:0] line_budget;
+
+  assign nominal_sum = (line_first ? 16'd0 : nominal_sum_q) + (line_first ? 16'(next_a) : 16'(nominal_q));
+  assign line_budget = nseg_q * nominal_a_q;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      nominal_sum_q <= nominal_sum;
+    end
+  end
+
+  nominals_within_line : assert property (@(posedge clk) disable iff (!rst_n) (take && line_last) |-> nominal_sum <= line_budget);
+  nominal_ceiling : assert property (@(posedge clk) disable iff (!rst_n) take |-> nominal_q <= 8'd128);
+  spend_ceiling : assert property (@(posedge clk) disable iff (!rst_n) take |-> spend <= 8'd254);
+  spend_read_after_write : assert property (@(posedge clk) disable iff (!rst_n) issue |-> !first_line_q && read_word_q < previous_words);
+  spend_present : assert property (@(posedge clk) disable iff (!rst_n) (take && scaled) |-> count_q != 2'd0 && division_phase_q == 2'd0);
+
+endmodule

@@ -81,17 +81,17 @@ module tulip_allocator (
     end
   end
 
-  // spend of segments 4 and up, and the divisor at the end of a line
-  logic [15:0] spend_sum_q;
-  logic [15:0] spend_sum;
+  // section lengths of segments 4 and up, and the divisor at the end of a line
+  logic [15:0] length_sum_q;
+  logic [15:0] length_sum;
   logic        counted;
 
   assign counted = index >= 8'(FIXED_NOMINALS);
-  assign spend_sum = (line_first ? 16'd0 : spend_sum_q) + (counted ? 16'(spend) : 16'd0);
+  assign length_sum = (line_first ? 16'd0 : length_sum_q) + (counted ? 16'(spend) + 16'd2 : 16'd0);
 
   always_ff @(posedge clk) begin
     if (take) begin
-      spend_sum_q <= spend_sum;
+      length_sum_q <= length_sum;
     end
   end
 
@@ -100,7 +100,6 @@ module tulip_allocator (
   logic [15:0] divisor_q;
   logic [15:0] partial_q;
   logic [14:0] scale_q;
-  logic        divisor_zero_q;
   logic        scale_overflow_q;
 
   logic [4:0]  dividend_bits;
@@ -139,18 +138,15 @@ module tulip_allocator (
 
   always_ff @(posedge clk) begin
     if (take && line_last) begin
-      divisor_q <= spend_sum;
+      divisor_q <= length_sum;
     end
     if (division_phase_q == 2'd1) begin
-      divisor_zero_q <= divisor_q == 16'd0;
       scale_overflow_q <= {8'd0, remainder_q[14:7]} >= divisor_q;
     end
     if (division_phase_q != 2'd0) begin
       partial_q <= partial[5][15:0];
     end
-    if (division_phase_q == 2'd3 && divisor_zero_q) begin
-      scale_q <= 15'd0;
-    end else if (division_phase_q == 2'd3 && scale_overflow_q) begin
+    if (division_phase_q == 2'd3 && scale_overflow_q) begin
       scale_q <= 15'(tulip_fbc_pkg::SCALE_LIMIT);
     end else if (division_phase_q != 2'd0) begin
       scale_q <= {scale_q[9:0], quotient_bits};
@@ -266,8 +262,9 @@ module tulip_allocator (
   // nominal and cap of the next segment
   logic        scaled;
   logic [7:0]  previous_spend;
-  logic [22:0] product;
-  logic [14:0] share;
+  logic [8:0]  previous_length;
+  logic [23:0] product;
+  logic [15:0] share;
   logic [6:0]  next_a;
   logic [7:0]  nominal_q;
   logic [7:0]  cap_q;
@@ -275,13 +272,14 @@ module tulip_allocator (
   assign scaled = !first_line && !line_last && next_index >= 8'(FIXED_NOMINALS);
   assign pop = take && scaled && (next_index[0] || 9'(next_index) + 9'd1 == previous_segments_q);
   assign previous_spend = next_index[0] ? slot_q[0][15:8] : slot_q[0][7:0];
-  assign product = previous_spend * scale_q;
-  assign share = product[22:8];
+  assign previous_length = 9'(previous_spend) + 9'd2;
+  assign product = 24'(previous_length) * 24'(scale_q);
+  assign share = product[23:8];
   assign next_a = frame_first ? nominal_a_in : nominal_a_q;
 
   always_ff @(posedge clk) begin
     if (take && scaled) begin
-      nominal_q <= (share >= 15'd96) ? 8'd128 : 8'(share) + 8'(tulip_fbc_pkg::LEAST_NOMINAL);
+      nominal_q <= (share >= 16'd96) ? 8'd128 : 8'(share) + 8'(tulip_fbc_pkg::LEAST_NOMINAL);
     end else if (take) begin
       nominal_q <= {1'b0, next_a};
     end

@@ -7,6 +7,7 @@ module tulip_reset_sync (
 
   logic first_stage;
   logic second_stage;
+  logic released;
 
   // The first stage is the only flop with an asynchronous clear, because the
   // kit's scan flops have none. The second stage is an ordinary scan flop, so
@@ -24,6 +25,17 @@ module tulip_reset_sync (
     second_stage <= first_stage;
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : (first_stage & second_stage);
+  assign released = first_stage & second_stage;
+
+  // The bypass is a kit cell so that test_mode at 0 blocks the raw reset in
+  // the netlist. A synthesized mux may add a consensus term that leaves the
+  // raw reset a live path to every register in functional mode.
+  AO22x1_ASAP7_75t_R u_bypass (
+    .Y  (rst_out_n),
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (!test_mode),
+    .B2 (released)
+  );
 
 endmodule

@@ -31,7 +31,6 @@ module tulip_ring_node (
   logic execute;
   logic execute_write;
   logic [7:0] execute_address;
-  logic valid_reg;
   logic [15:0] data_reg;
   logic header;
   logic data_beat;
@@ -82,21 +81,17 @@ module tulip_ring_node (
   // beat copy
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_reg <= 1'b0;
       data_reg <= 16'd0;
+    end else if (header) begin
+      data_reg <= header_out;
+    end else if (data_beat && execute && !execute_write) begin
+      data_reg <= read_value;
     end else begin
-      valid_reg <= ring_in_valid;
-      if (header) begin
-        data_reg <= header_out;
-      end else if (data_beat && execute && !execute_write) begin
-        data_reg <= read_value;
-      end else begin
-        data_reg <= ring_in_data;
-      end
+      data_reg <= ring_in_data;
     end
   end
 
-  assign ring_out_valid = valid_reg && rst_n;
+  assign ring_out_valid = previous_valid && rst_n;
   assign ring_out_data = data_reg;
 
   // register writes with clamping

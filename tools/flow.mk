@@ -1,0 +1,54 @@
+# synthesis
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/tulip_fbc.v
+SYNTH_SDC := constraints/tulip_fbc_func.sdc
+
+# A constraint that matches nothing is only a warning (SDC-002) in synthesis, so the log is searched for it.
+define synthesize
+	mkdir -p $(1)
+	gatesyn tools/synth.tcl $(1) $(SYNTH_SDC) $(2) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	! grep -h "SDC-002" $(1)/synth.log
+	grep -q "^macros *14$$" $(1)/cells.txt || { echo "synthesis: not 14 macros"; exit 1; }
+	cat $(1)/cells.txt
+endef
+
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC)
+	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
+
+# QMAX sweep on copies of the package
+QMAX_VALUES ?= 8 12 16
+QMAX_RUNS := $(foreach value,$(QMAX_VALUES),$(SYNTH_DIR)/qmax$(value)/cells.txt)
+
+$(SYNTH_DIR)/qmax%/cells.txt: tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC)
+	mkdir -p $(@D)
+	sed 's/localparam int QMAX = [0-9]*;/localparam int QMAX = $*;/' rtl/tulip_fbc_pkg.sv > $(@D)/tulip_fbc_pkg.sv
+	grep -q "localparam int QMAX = $*;" $(@D)/tulip_fbc_pkg.sv
+	$(call synthesize,$(@D),$(@D)/tulip_fbc_pkg.sv $(filter-out rtl/tulip_fbc_pkg.sv,$(RTL_FILES)))
+
+# equivalence against the RTL
+EQUIVALENCE = tools/eqcheck.sh $(1) $(2) $(SYNTH_DIR)/stages $(RTL_FILES) > $(1).log 2>&1 \
+	|| { tail -5 $(1).log; exit 1; }; tail -1 $(1).log
+
+# Only a verdict of not equal (exit 1) passes on the netlist with a planted fault.
+EQUIVALENCE_FAULT = status=0; tools/eqcheck.sh --fault $(1) $(2) $(SYNTH_DIR)/stages $(RTL_FILES) > $(1).log 2>&1 \
+	|| status=$$?; tail -1 $(1).log; test $$status -eq 1
+
+# layout, through global placement; each stage reads the database of the one before
+LAYOUT_DIR := build/layout
+LAYOUT_THREADS := 8
+LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(SYNTH_SDC)
+LAYOUT_RUN = mkdir -p $(LAYOUT_DIR) && LAYOUT_NETLIST=$(SYNTH_NETLIST) LAYOUT_DIR=$(LAYOUT_DIR) \
+	laypnr -exit -no_init -threads $(LAYOUT_THREADS) -log $(LAYOUT_DIR)/$(1).log $(2) > /dev/null
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/pins.tcl $(LAYOUT_COMMON)
+	$(call LAYOUT_RUN,1_floorplan,flow/floorplan.tcl)
+
+$(LAYOUT_DIR)/2_scan.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/scan_swap.tcl
+	$(call LAYOUT_RUN,2_scan,flow/scan_swap.tcl)
+
+$(LAYOUT_DIR)/3_grid.odb: $(LAYOUT_DIR)/2_scan.odb flow/power_grid.tcl
+	$(call LAYOUT_RUN,3_grid,flow/power_grid.tcl)
+
+# the placed netlist for the equivalence check, without the tap cells, which have no function
+$(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb tools/netlist.tcl
+	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_STAGE=$* laypnr -exit -no_init -log $(LAYOUT_DIR)/$*_netlist.log tools/netlist.tcl > /dev/null

@@ -1,0 +1,81 @@
+include = "signoff/tulip_fbc.limits.toml"
+design = "design.json"
+patience = 2
+
+[files]
+synth = "build/synth/tulip_fbc.v"
+def = "build/layout/6_final.def"
+gds = "build/layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tulip_fbc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tulip_fbc_shift.sdc"]
+
+# macros of the kit, with the project's simulation models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# configuration, ring to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.config_toggle*"]
+reason = "the configuration toggle enters a two-stage synchronizer on core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.config_hold*"]
+reason = "the configuration word is held while its toggle is in flight and is taken when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.config_seen*", "u_config.config_request*"]
+reason = "the acknowledge and the core's request level return through two-stage synchronizers on ring_clk"
+
+# status, core to ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.status_toggle*"]
+reason = "the status toggle enters a two-stage synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.status_hold*"]
+reason = "the status snapshot is held while its toggle is in flight and is taken when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.status_seen*"]
+reason = "the acknowledge returns through a two-stage synchronizer on core_clk"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "assertion clears the first synchronizer stage at once, and release passes two stages of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n", "test_mode"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives each reset as a plain input of its clock"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched into chains after global placement"

@@ -107,8 +107,10 @@ from ``ring_in`` to ``ring_out`` one ring_clk cycle later, changing only the
 packets that it executes. A packet is two beats in consecutive cycles: a header
 and a data beat. A header is a valid beat that follows a cycle without a valid
 beat, and the data beat is the valid beat right after it. Any further valid
-beats of the same run are copied unchanged and otherwise ignored, and a header
-with no data beat is copied and ignored.
+beats of the same run are copied unchanged and otherwise ignored. A header
+with no data beat leaves the node as if the packet had been executed or passed
+on (done set, or hops decreased), because the node sends each beat on before
+it sees the next, but nothing is executed.
 
 Header fields:
 
@@ -169,7 +171,11 @@ Each half keeps its flags from one start of frame to the next. When a start of
 frame is taken, the half's flags and frame count go into the status snapshot,
 its flags are cleared, and the snapshot is posted to the ring domain, where
 STATUS, ENC_FRAMES and DEC_FRAMES read it. A flag raised before the first start
-of frame after a reset is reported at that start of frame.
+of frame after a reset is reported at that start of frame. Snapshots that
+follow one another faster than the ring domain takes them (about six ring_clk
+cycles) are merged, and the newest is read. After a ring reset the three
+registers read 0 until either half next takes a start of frame. After a core
+reset they keep their values until then, and the frame counts restart from 1.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -391,4 +391,10 @@ module tulip_dec_parser
     section_first_line <= first_line || take_sof;
   end
 
+  // checks
+  budget_ceiling : assert property (@(posedge clk) disable iff (!rst_n) advance |-> budget <= 9'd256);
+  carry_ceiling : assert property (@(posedge clk) disable iff (!rst_n) advance |-> carry_next <= 9'd254);
+  ring_bounds : assert property (@(posedge clk) disable iff (!rst_n) count <= 3'd4 && {1'b0, leaving} <= count);
+  section_in_ring : assert property (@(posedge clk) disable iff (!rst_n) advance |-> {1'b0, words_done} <= count);
+
 endmodule

@@ -277,13 +277,16 @@ module tulip_allocator (
   assign share = product[23:8];
   assign next_a = frame_first ? nominal_a_in : nominal_a_q;
 
+  // reset so that the loop never meets an unknown cap, also on segment 0 where it has no effect
   always_ff @(posedge clk) begin
-    if (take && scaled) begin
+    if (!rst_n) begin
+      nominal_q <= 8'd120;
+      cap_q <= 8'd128;
+    end else if (take && scaled) begin
       nominal_q <= (share >= 16'd96) ? 8'd128 : 8'(share) + 8'(tulip_fbc_pkg::LEAST_NOMINAL);
+      cap_q <= carry_cap_q;
     end else if (take) begin
       nominal_q <= {1'b0, next_a};
-    end
-    if (take) begin
       cap_q <= frame_first ? carry_cap : carry_cap_q;
     end
   end

@@ -78,7 +78,7 @@ module tulip_enc_words (
 
   logic [1:0]   pushed;
   logic         pop;
-  logic [129:0] new_entry [3];
+  logic [129:0] new_entry [4];
 
   assign pushed = push ? new_words : 2'd0;
   assign pop = count_q != 3'd0 && word_ready;
@@ -91,6 +91,8 @@ module tulip_enc_words (
     assign last = section_line_last && 2'(w + 1) == new_words;
     assign new_entry[w] = {first, last, joined[128 * w +: 128]};
   end
+
+  assign new_entry[3] = '0;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic [1:0] place;

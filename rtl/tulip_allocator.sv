@@ -95,32 +95,56 @@ module tulip_allocator (
     end
   end
 
-  // scale division, five quotient bits a cycle over three cycles
+  // scale division in radix 4: two, three and two quotient digits in three cycles.
+  // Every weight is at least 2, so S is at most 128 (A - 32) = 11,264 and the
+  // limit of 32,767 never applies: fourteen quotient bits suffice.
   logic [1:0]  division_phase_q;
   logic [15:0] divisor_q;
+  logic [17:0] triple_q;
   logic [15:0] partial_q;
-  logic [14:0] scale_q;
-  logic        scale_overflow_q;
+  logic [13:0] scale_q;
 
-  logic [4:0]  dividend_bits;
-  logic [16:0] partial [6];
-  logic [4:0]  quotient_bits;
+  logic [17:0] divisor_triple;
+  logic [17:0] triple;
+  logic [5:0]  dividend_bits;
+  logic [15:0] partial [4];
+  logic [5:0]  digits;
+
+  assign divisor_triple = {2'd0, divisor_q} + {1'b0, divisor_q, 1'b0};
+  assign triple = (division_phase_q == 2'd1) ? divisor_triple : triple_q;
 
   always_comb begin
     case (division_phase_q)
-      2'd1: dividend_bits = remainder_q[6:2];
-      2'd2: dividend_bits = {remainder_q[1:0], 3'd0};
-      default: dividend_bits = 5'd0;
+      2'd1: dividend_bits = {remainder_q[5:2], 2'd0};
+      2'd2: dividend_bits = {remainder_q[1:0], 4'd0};
+      default: dividend_bits = 6'd0;
     endcase
   end
 
   always_comb begin
-    partial[0] = (division_phase_q == 2'd1) ? {9'd0, remainder_q[14:7]} : {1'b0, partial_q};
-    for (int i = 0; i < 5; i++) begin
-      logic [17:0] trial;
-      trial = {partial[i], dividend_bits[4 - i]} - {2'd0, divisor_q};
-      quotient_bits[4 - i] = !trial[17];
-      partial[i + 1] = trial[17] ? {partial[i][15:0], dividend_bits[4 - i]} : trial[16:0];
+    partial[0] = (division_phase_q == 2'd1) ? {7'd0, remainder_q[14:6]} : partial_q;
+    for (int i = 0; i < 3; i++) begin
+      logic [17:0] shifted;
+      logic [18:0] less_one;
+      logic [18:0] less_two;
+      logic [18:0] less_three;
+      shifted = {partial[i], dividend_bits[5 - 2 * i -: 2]};
+      less_one = {1'b0, shifted} - {3'd0, divisor_q};
+      less_two = {1'b0, shifted} - {2'd0, divisor_q, 1'b0};
+      less_three = {1'b0, shifted} - {1'b0, triple};
+      if (!less_three[18]) begin
+        digits[5 - 2 * i -: 2] = 2'd3;
+        partial[i + 1] = less_three[15:0];
+      end else if (!less_two[18]) begin
+        digits[5 - 2 * i -: 2] = 2'd2;
+        partial[i + 1] = less_two[15:0];
+      end else if (!less_one[18]) begin
+        digits[5 - 2 * i -: 2] = 2'd1;
+        partial[i + 1] = less_one[15:0];
+      end else begin
+        digits[5 - 2 * i -: 2] = 2'd0;
+        partial[i + 1] = shifted[15:0];
+      end
     end
   end
 
@@ -141,15 +165,17 @@ module tulip_allocator (
       divisor_q <= length_sum;
     end
     if (division_phase_q == 2'd1) begin
-      scale_overflow_q <= {8'd0, remainder_q[14:7]} >= divisor_q;
+      triple_q <= divisor_triple;
     end
-    if (division_phase_q != 2'd0) begin
-      partial_q <= partial[5][15:0];
-    end
-    if (division_phase_q == 2'd3 && scale_overflow_q) begin
-      scale_q <= 15'(tulip_fbc_pkg::SCALE_LIMIT);
+    if (division_phase_q == 2'd2) begin
+      partial_q <= partial[3];
     end else if (division_phase_q != 2'd0) begin
-      scale_q <= {scale_q[9:0], quotient_bits};
+      partial_q <= partial[2];
+    end
+    if (division_phase_q == 2'd2) begin
+      scale_q <= {scale_q[7:0], digits};
+    end else if (division_phase_q != 2'd0) begin
+      scale_q <= {scale_q[9:0], digits[5:2]};
     end
   end
 
@@ -263,8 +289,8 @@ module tulip_allocator (
   logic        scaled;
   logic [7:0]  previous_spend;
   logic [8:0]  previous_length;
-  logic [23:0] product;
-  logic [15:0] share;
+  logic [22:0] product;
+  logic [14:0] share;
   logic [6:0]  next_a;
   logic [7:0]  nominal_q;
   logic [7:0]  cap_q;
@@ -273,8 +299,8 @@ module tulip_allocator (
   assign pop = take && scaled && (next_index[0] || 9'(next_index) + 9'd1 == previous_segments_q);
   assign previous_spend = next_index[0] ? slot_q[0][15:8] : slot_q[0][7:0];
   assign previous_length = 9'(previous_spend) + 9'd2;
-  assign product = 24'(previous_length) * 24'(scale_q);
-  assign share = product[23:8];
+  assign product = 23'(previous_length) * 23'(scale_q);
+  assign share = product[22:8];
   assign next_a = frame_first ? nominal_a_in : nominal_a_q;
 
   // reset so that the loop never meets an unknown cap, also on segment 0 where it has no effect
@@ -283,7 +309,7 @@ module tulip_allocator (
       nominal_q <= 8'd120;
       cap_q <= 8'd128;
     end else if (take && scaled) begin
-      nominal_q <= (share >= 16'd96) ? 8'd128 : 8'(share) + 8'(tulip_fbc_pkg::LEAST_NOMINAL);
+      nominal_q <= (share >= 15'd96) ? 8'd128 : 8'(share) + 8'(tulip_fbc_pkg::LEAST_NOMINAL);
       cap_q <= carry_cap_q;
     end else if (take) begin
       nominal_q <= {1'b0, next_a};
@@ -312,6 +338,7 @@ module tulip_allocator (
   nominal_ceiling : assert property (@(posedge clk) disable iff (!rst_n) take |-> nominal_q <= 8'd128);
   spend_ceiling : assert property (@(posedge clk) disable iff (!rst_n) take |-> spend <= 8'd254);
   spend_read_after_write : assert property (@(posedge clk) disable iff (!rst_n) issue |-> !first_line_q && read_word_q < previous_words);
+  scale_fits : assert property (@(posedge clk) disable iff (!rst_n) division_phase_q == 2'd1 |-> {7'd0, remainder_q[14:6]} < divisor_q);
   spend_present : assert property (@(posedge clk) disable iff (!rst_n) (take && scaled) |-> count_q != 2'd0 && division_phase_q == 2'd0);
 
 endmodule

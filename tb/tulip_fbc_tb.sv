@@ -11,8 +11,8 @@ module tulip_fbc_tb;
   real core_high_ns = 0.533;
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
   bit ring_clock_enabled = 1;
   longint cycle = 0;
 
@@ -624,13 +624,16 @@ module tulip_fbc_tb;
     if (to.ratio != from.ratio) ring.write(8'h01, 16'(to.ratio));
     if (to.nseg != from.nseg) ring.write(8'h02, 16'(to.nseg));
     if (to.carry_cap != from.carry_cap) ring.write(8'h03, 16'(to.carry_cap));
+    if (source_position >= source_queue.size()) report_error("the encoder finished its frame before the configuration write");
+    if (expected_segment_position >= expected_segments.size()) report_error("the decoder finished its frame before the configuration write");
     settle_ring();
   endtask
 
   task automatic power_on();
+    #0.2;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    #40.4;
+    #40.2;
     core_rst_n = 1'b1;
     #18.1;
     ring_rst_n = 1'b1;
@@ -706,7 +709,6 @@ module tulip_fbc_tb;
     queue_frame(first, first.frames - 1);
     wait_decoded(last_frame_start);
     reconfigure(first, second);
-    if (source_position >= source_queue.size()) report_error("the encoder finished the frame before the configuration write");
     queue_case(second);
     wait_drained("ratios");
     settle_idle();
@@ -776,12 +778,13 @@ module tulip_fbc_tb;
     end
   endtask
 
-  task automatic release_core_reset();
+  // the bench offers a segment, and a word when the memory holds one, for the first cycle of ready
+  task automatic release_core_reset(input bit word_waiting);
     @(posedge core_clk);
     #0.4;
     core_rst_n = 1'b1;
     source_watch_ready = 1;
-    feed_watch_ready = 1;
+    feed_watch_ready = word_waiting;
   endtask
 
   // a reset of the core alone, after an odd and after an even number of ring writes
@@ -812,7 +815,7 @@ module tulip_fbc_tb;
     queue_case(first);
     ring_clock_enabled = 0;
     repeat (20) @(negedge core_clk);
-    release_core_reset();
+    release_core_reset(1);
     repeat (300) begin
       @(negedge core_clk);
       if (enc_pix_ready !== 1'b0 || dec_cmp_ready !== 1'b0) begin
@@ -822,6 +825,10 @@ module tulip_fbc_tb;
     end
     ring_clock_enabled = 1;
     wait_ready("the first core reset");
+    wait_decoded(expected_segment_position);
+    settle_ring();
+    read_expect(8'h05, 16'd1, "ENC_FRAMES at the first frame after a core reset");
+    read_expect(8'h06, 16'd1, "DEC_FRAMES at the first frame after a core reset");
     wait_drained("the pass after the first core reset");
     read_expect(8'h01, 16'(first.ratio), "RATIO after a core reset");
     read_expect(8'h02, 16'(first.nseg), "SEGMENTS after a core reset");
@@ -846,7 +853,7 @@ module tulip_fbc_tb;
     abort_streams(pass_lines, pass_lines);
     queue_case(second);
     repeat (15) @(negedge core_clk);
-    release_core_reset();
+    release_core_reset(0);
     wait_ready("the second core reset");
     wait_drained("the pass after the second core reset");
     read_expect(8'h01, 16'(second.ratio), "RATIO after a core reset");
@@ -915,11 +922,17 @@ module tulip_fbc_tb;
     if (source_position >= source_queue.size()) report_error("the encoder finished the frame before the ring reset");
     repeat (3) @(posedge ring_clk);
     @(negedge ring_clk);
-    ring_rst_n = 1'b1;
     executed = ring.packets_executed;
     reads = ring.reads_seen;
-    ring.drive('{{1'b1, ring.header(1'b1, 8'h03)}, {1'b1, 16'd5}, {1'b1, ring.header(1'b0, 8'h00)}, {1'b1, 16'h0000}});
+    ring.push('{{1'b1, ring.header(1'b1, 8'h03)}, {1'b1, 16'd5}, {1'b1, ring.header(1'b0, 8'h00)}, {1'b1, 16'h0000}});
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring.drain();
     if (ring.packets_executed != executed + 1 || ring.reads_seen != reads + 1) report_error("the beats after the ring reset were not taken as expected");
+    read_expect(8'h04, 16'd0, "STATUS after a ring reset");
+    read_expect(8'h05, 16'd0, "ENC_FRAMES after a ring reset");
+    read_expect(8'h06, 16'd0, "DEC_FRAMES after a ring reset");
     read_expect(8'h01, 16'd0, "RATIO after a ring reset");
     read_expect(8'h02, 16'd256, "SEGMENTS after a ring reset");
     read_expect(8'h03, 16'd128, "CARRY_CAP after a ring reset");
@@ -1014,7 +1027,7 @@ module tulip_fbc_tb;
     tulip_case next;
     source_item_t item;
     word_t word;
-    logic [15:0] status [0:6];
+    logic [15:0] status [0:7];
     int frame;
     int source_base;
     int memory_base;
@@ -1025,7 +1038,7 @@ module tulip_fbc_tb;
     load_case("ratio4", next);
     configure(entry);
     set_traffic(0, 0, 100, 100);
-    status = '{16'h0024, 16'h0000, 16'h0009, 16'h0012, 16'h0012, 16'h0040, 16'h0000};
+    status = '{16'h0024, 16'h0000, 16'h0009, 16'h0012, 16'h0012, 16'h0040, 16'h0000, 16'h0000};
 
     // a line without sof at both inputs, taken and dropped
     for (int segment = entry.frame_segment[1]; segment < entry.frame_segment[1] + entry.nseg; segment++) begin
@@ -1043,7 +1056,7 @@ module tulip_fbc_tb;
 
     last = entry.lines - 1;
     decoder_frames = 0;
-    for (int step = 0; step < 7; step++) begin
+    for (int step = 0; step < 8; step++) begin
       frame = step % 2;
       source_base = source_queue.size();
       memory_base = memory_plan;
@@ -1052,7 +1065,7 @@ module tulip_fbc_tb;
         decoder_frames++;
       end
       frame_start = expected_segments.size();
-      if (step == 6) queue_frame(next, 0);
+      if (step == 7) queue_frame(next, 0);
       else queue_frame(entry, frame);
       decoder_frames++;
       case (step)
@@ -1073,9 +1086,8 @@ module tulip_fbc_tb;
 
       // both halves have taken the start of frame once its first segment leaves the decoder
       wait_decoded(frame_start);
-      if (step == 5) begin
+      if (step == 6) begin
         reconfigure(entry, next);
-        if (source_position >= source_queue.size()) report_error("the encoder finished the frame before the configuration write");
       end
       settle_ring();
       read_expect(8'h04, status[step], $sformatf("STATUS after start of frame %0d", step));

@@ -36,8 +36,6 @@ module tulip_ring_agent (
   // what ring_out must show at the next edge
   bit expected_valid = 0;
   logic [15:0] expected_data = '0;
-  logic [15:0] expected_alternative = '0;
-  bit expected_header = 0;
   bit expected_read = 0;
   bit expected_any_data = 0;
 
@@ -48,6 +46,9 @@ module tulip_ring_agent (
     ring_in_valid = 1'b0;
     ring_in_data = '0;
   end
+
+  // nothing is judged before the first reset
+  bit armed = 0;
 
   task automatic report(input string message);
     errors++;
@@ -88,6 +89,7 @@ module tulip_ring_agent (
 
   // ring_rst_n takes the outputs down at once
   always @(negedge ring_rst_n) begin
+    armed = 1;
     #0.1;
     if (ring_out_valid !== 1'b0) report("ring_out_valid still high after ring_rst_n fell");
   end
@@ -97,13 +99,12 @@ module tulip_ring_agent (
 
     // output against the expectation of the last edge
     if (!ring_rst_n) expected_valid = 0;
-    if (ring_out_valid !== expected_valid) begin
+    if (!armed) begin
+      expected_valid = 0;
+    end else if (ring_out_valid !== expected_valid) begin
       report($sformatf("ring_out_valid %b, expected %b", ring_out_valid, expected_valid));
     end else if (expected_valid && !expected_any_data && ring_out_data !== expected_data) begin
-      // a header whose data beat never came can leave either way, because the node sends it before it knows
-      if (!(expected_header && !ring_in_valid && ring_out_data === expected_alternative)) begin
-        report($sformatf("ring_out_data %04h, expected %04h", ring_out_data, expected_data));
-      end
+      report($sformatf("ring_out_data %04h, expected %04h", ring_out_data, expected_data));
     end
     if (expected_read && expected_valid && ring_out_valid === 1'b1) begin
       read_value = ring_out_data;
@@ -112,7 +113,6 @@ module tulip_ring_agent (
 
     // next output from this edge's input
     expected_valid = 0;
-    expected_header = 0;
     expected_read = 0;
     expected_any_data = 0;
     if (!ring_rst_n) begin
@@ -134,8 +134,6 @@ module tulip_ring_agent (
         expected_valid = 1;
         expected_data = ring_in_data;
         if (!previous_valid) begin
-          expected_header = 1;
-          expected_alternative = ring_in_data;
           execute = 0;
           if (!ring_in_data[10] && ring_in_data[15:12] == 4'd0) begin
             expected_data[10] = 1'b1;
@@ -169,22 +167,31 @@ module tulip_ring_agent (
     end
   end
 
-  // beats[i] = {valid, data}; the first is driven at once, the rest at the following edges
-  task automatic drive(input logic [16:0] beats[$]);
-    foreach (beats[i]) begin
-      if (i > 0) @(posedge ring_clk);
-      ring_in_valid <= beats[i][16];
-      ring_in_data <= beats[i][15:0];
+  // beats are driven one a ring cycle from the next edge on, always followed by an idle cycle
+  logic [16:0] beat_queue[$];
+
+  always @(posedge ring_clk) begin
+    if (beat_queue.size() > 0) begin
+      {ring_in_valid, ring_in_data} <= beat_queue.pop_front();
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_data <= '0;
     end
-    @(posedge ring_clk);
-    ring_in_valid <= 1'b0;
-    ring_in_data <= '0;
-    repeat (3) @(posedge ring_clk);
+  end
+
+  task automatic push(input logic [16:0] beats[$]);
+    foreach (beats[i]) beat_queue.push_back(beats[i]);
+    beat_queue.push_back('0);
+  endtask
+
+  task automatic drain();
+    while (beat_queue.size() > 0) @(posedge ring_clk);
+    repeat (4) @(posedge ring_clk);
   endtask
 
   task automatic send(input logic [16:0] beats[$]);
-    @(posedge ring_clk);
-    drive(beats);
+    push(beats);
+    drain();
   endtask
 
   function automatic logic [15:0] header(input bit write, input logic [7:0] address);

@@ -12,7 +12,7 @@ proc read_constraints {} {
   read_sdc $::sdc_file
   log_end
   set channel [open $log]
-  set dropped [regexp -all -line -inline {^\[(WARNING|ERROR) STA-.*$} [read $channel]]
+  set dropped [regexp -all -line -inline {^\[(?:WARNING|ERROR) STA-.*$} [read $channel]]
   close $channel
   if {[llength $dropped]} {
     error "constraints: [llength $dropped] lines matched nothing or were dropped:\n[join $dropped \n]"

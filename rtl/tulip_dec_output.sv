@@ -51,14 +51,28 @@ module tulip_dec_output (
   always_ff @(posedge clk) begin
     if (skid_to_output) begin
       out_pixels <= skid_pixels;
-      out_flags <= skid_flags;
     end else if (to_output) begin
       out_pixels <= segment_pixels;
-      out_flags <= segment_flags;
     end
     if (to_skid) begin
       skid_pixels <= segment_pixels;
-      skid_flags <= segment_flags;
+    end
+  end
+
+  // markers are reset so that the ports show no unknown value after a reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_flags <= 3'd0;
+      skid_flags <= 3'd0;
+    end else begin
+      if (skid_to_output) begin
+        out_flags <= skid_flags;
+      end else if (to_output) begin
+        out_flags <= segment_flags;
+      end
+      if (to_skid) begin
+        skid_flags <= segment_flags;
+      end
     end
   end
 

@@ -303,7 +303,8 @@ module tulip_allocator (
   assign share = product[22:8];
   assign next_a = frame_first ? nominal_a_in : nominal_a_q;
 
-  // reset so that the loop never meets an unknown cap, also on segment 0 where it has no effect
+  // The cap is reset so that the loop never meets an unknown value on a line's
+  // first segment, where it has no effect.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       nominal_q <= 8'd120;

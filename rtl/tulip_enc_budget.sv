@@ -57,7 +57,9 @@ module tulip_enc_budget (
     flat_q <= flat;
   end
 
-  // E6 budget loop; carry_q is the unspent budget of the previous segment, uncapped
+  // E6 budget loop
+  // The loop register holds the previous segment's carry before the cap, which
+  // is applied in the next segment's cycle together with its nominal.
   logic [8:0]  carry_q;
 
   logic [8:0]  base;
@@ -81,7 +83,8 @@ module tulip_enc_budget (
   assign candidate_length[1] = 10'd32;
   assign candidate_length[2] = coded_length;
 
-  // budget left after each candidate, with and without the cap, so the cap compare runs beside the subtractions
+  // the budget left after each candidate is formed with the carry and with the
+  // cap, so the cap compare runs beside the subtractions
   for (genvar i = 0; i < 3; i++) begin : g_candidate
     assign left_carry[i] = 11'(base) + 11'(carry) - 11'(candidate_length[i]);
     assign left_cap[i] = 11'(base) + 11'(cap) - 11'(candidate_length[i]);
@@ -113,7 +116,7 @@ module tulip_enc_budget (
     end
   end
 
-  // payload bits for the allocator; an escape spends its budget less the header
+  // spend for the allocator
   always_comb begin
     case (selected_mode)
       tulip_fbc_pkg::MODE_ZERO: spend = 8'd0;

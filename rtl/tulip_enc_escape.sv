@@ -35,7 +35,7 @@ module tulip_enc_escape (
       for (genvar p = 0; p < 10; p++) begin : g_plane
         assign planes[24 * p + J] = pixels[LOW + 9 - p] && keep[24 * p + J];
 
-        // a dropped range is rebuilt at its middle: its first bit set, the rest clear
+        // a dropped range is rebuilt at its middle, its top bit set and the rest clear
         if (p == 0) begin : g_top
           assign truncated[LOW + 9] = keep[J] ? pixels[LOW + 9] : 1'b1;
         end else begin : g_lower

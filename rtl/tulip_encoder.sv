@@ -22,8 +22,8 @@ module tulip_encoder (
 
   localparam int STAGES = 11;
 
-  // words still to come after a stall is raised: three from the last section
-  // in flight, two of lag and the queue of four, so 112 leaves a margin
+  // After the stall is raised, three words of the last section, two cycles of
+  // lag and a full queue of four can still arrive, so 112 leaves a margin.
   localparam logic [8:0] STALL_LEVEL = 9'd112;
 
   logic         advance;

@@ -133,6 +133,8 @@ module tulip_line_buffer (
   end
 
   // read-ahead slots, oldest pair in slot 0
+  // With three slots a read can wait a cycle behind a write and still reach its
+  // window in time, whatever the stalls on either side.
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     logic landing_here;
     logic [479:0] shifted;

@@ -337,6 +337,7 @@ module tulip_allocator (
 
   nominals_within_line : assert property (@(posedge clk) disable iff (!rst_n) (take && line_last) |-> nominal_sum <= line_budget);
   nominal_ceiling : assert property (@(posedge clk) disable iff (!rst_n) take |-> nominal_q <= 8'd128);
+  length_sum_fits : assert property (@(posedge clk) disable iff (!rst_n) take |-> 17'(line_first ? 16'd0 : length_sum_q) + 17'(spend) + 17'd2 <= 17'hffff);
   spend_ceiling : assert property (@(posedge clk) disable iff (!rst_n) take |-> spend <= 8'd254);
   spend_read_after_write : assert property (@(posedge clk) disable iff (!rst_n) issue |-> !first_line_q && read_word_q < previous_words);
   scale_fits : assert property (@(posedge clk) disable iff (!rst_n) division_phase_q == 2'd1 |-> {7'd0, remainder_q[14:6]} < divisor_q);

@@ -39,6 +39,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 buffer_ports
 repair_design
+detailed_placement
 
 # every supply pin on its net, new buffers too
 global_connect

@@ -33,20 +33,39 @@ pdngen -failed_via_report $results_dir/3_grid_failed_vias.rpt
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# bump sites over the M9 straps, one rail every bump pitch in both directions, the other rail
-# half a pitch away diagonally
+# bump sites on the M9 straps at the bump pitch in both directions; VSS sits half a pitch up and on
+# the VSS strap nearest half a pitch over, so the two rails form a checkerboard
+proc strap_centres {net} {
+  set centres {}
+  foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box getDY] > [$box getDX]} {
+        lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+      }
+    }
+  }
+  lsort -real -unique $centres
+}
+
 set core [[ord::get_db_block] getCoreArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set core_left [expr {[$core xMin] / double($dbu)}]
-set core_right [expr {[$core xMax] / double($dbu)}]
-set core_bottom [expr {[$core yMin] / double($dbu)}]
-set core_top [expr {[$core yMax] / double($dbu)}]
+set power_straps [strap_centres VDD]
+set ground_straps [strap_centres VSS]
+set first_column [lindex $power_straps 0]
+set half [expr {$bump_pitch / 2}]
+set ground_shift $bump_pitch
+foreach centre $ground_straps {
+  if {abs($centre - $first_column - $half) < abs($ground_shift - $half)} {
+    set ground_shift [expr {$centre - $first_column}]
+  }
+}
 set sites [open $results_dir/bump_sites.txt w]
-foreach net {VDD VSS} shift {0.0 0.5} {
-  set x [expr {$core_left + $m9_offset + $shift * $m9_pitch}]
-  for {} {$x < $core_right} {set x [expr {$x + $bump_pitch}]} {
-    set y [expr {$core_bottom + $bump_pitch / 4 + $shift * $bump_pitch}]
-    for {} {$y < $core_top} {set y [expr {$y + $bump_pitch}]} {
+foreach net {VDD VSS} straps [list $power_straps $ground_straps] shift [list 0.0 $ground_shift] rise [list 0.0 $half] {
+  for {set x [expr {$first_column + $shift}]} {$x < [$core xMax] / double($dbu)} {set x [expr {$x + $bump_pitch}]} {
+    if {![llength [lmap centre $straps { expr {abs($centre - $x) < 0.01 ? 1 : [continue]} }]]} {
+      error "grid: no $net strap under the bump column at $x um"
+    }
+    for {set y [expr {[$core yMin] / double($dbu) + $bump_pitch / 4 + $rise}]} {$y < [$core yMax] / double($dbu)} {set y [expr {$y + $bump_pitch}]} {
       puts $sites [format "%s M9 %.3f %.3f" $net $x $y]
     }
   }

@@ -44,9 +44,9 @@ set north_pin_pitch 0.864
 
 # power grid
 set rail_width 0.018
-set m9_width 1.6
-set m9_pitch 25.0
-set m9_offset 6.25
+set m9_width 0.8
+set m9_pitch 12.5
+set m9_offset 3.125
 set m8_width 0.4
 set m8_pitch 1.62
 set m8_spacing 0.41

@@ -12,8 +12,8 @@ SETTINGS = ROOT / "flow" / "settings.tcl"
 PLAIN_FLOP = re.compile(r"^DFF[HL]Q(N?)x\d+_ASAP7_75t_")
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
-BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
+INVERTER = re.compile(r"^(INV|CKINV)")
 NORTH_PINS = re.compile(r"^(ring_|core_clk$|core_rst_n$|scan_|test_mode$)")
 LAYER_LEVEL = re.compile(r"^M(\d+)$")
 

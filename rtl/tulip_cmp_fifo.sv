@@ -1,7 +1,6 @@
 module tulip_cmp_fifo (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
   input  logic         in_valid,
   output logic         in_ready,
   input  logic [127:0] in_data,
@@ -22,27 +21,27 @@ module tulip_cmp_fifo (
   logic ready_reg;
   logic valid_reg;
   logic in_flight;
-  logic skid_valid;
   logic [1:0] mark_memory [128];
   logic [1:0] flight_marks;
   logic [127:0] read_data;
-  logic [127:0] skid_data;
-  logic [1:0] skid_marks;
-  logic skid_clk;
+  logic [1:0] skid_count;
+  logic [127:0] skid_data [2];
+  logic [1:0] skid_marks [2];
+  logic [1:0] occupied;
   logic push;
   logic pop;
   logic read;
-  logic [1:0] staged;
   logic out_load;
+  logic [7:0] held_kept;
+  logic [7:0] held_popped;
 
   assign push = in_valid && ready_reg;
   assign pop = valid_reg && out_ready;
 
-  // words in the output register and skid register, plus the word arriving
-  assign staged = {1'b0, valid_reg} + {1'b0, skid_valid} + {1'b0, in_flight} - {1'b0, pop};
-
-  // a read is issued only when its word will find a free stage register
-  assign read = (stored != 8'd0) && (staged <= 2'd1);
+  // a read is issued while the output and skid registers have room for it
+  // whatever the reader does, so that out_ready reaches no pointer or macro pin
+  assign occupied = {1'b0, valid_reg} + skid_count + {1'b0, in_flight};
+  assign read = (stored != 8'd0) && (occupied <= 2'd2);
 
   // storage
   tulip_regfile_128x64 u_low (
@@ -78,6 +77,11 @@ module tulip_cmp_fifo (
   end
 
   // pointers and counts
+  // Both outcomes of the reader's handshake are formed ahead, so that
+  // out_ready only selects between them.
+  assign held_kept = held + {7'd0, push};
+  assign held_popped = held + {7'd0, push} - 8'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 7'd0;
@@ -90,42 +94,51 @@ module tulip_cmp_fifo (
       write_pointer <= write_pointer + {6'd0, push};
       read_pointer <= read_pointer + {6'd0, read};
       stored <= stored + {7'd0, push} - {7'd0, read};
-      held <= held + {7'd0, push} - {7'd0, pop};
-      ready_reg <= (held + {7'd0, push} - {7'd0, pop}) < DEPTH;
+      held <= pop ? held_popped : held_kept;
+      ready_reg <= pop ? (held_popped < DEPTH) : (held_kept < DEPTH);
       in_flight <= read;
     end
   end
 
-  // skid register
-  // The skid register takes every word that leaves the macros, so its clock
-  // runs only in the cycle after a read. A word that goes straight to the
-  // output register leaves a copy here that nothing reads.
-  tulip_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (in_flight),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
+  // skid registers, oldest first
+  assign out_load = (pop || !valid_reg) && ((skid_count != 2'd0) || in_flight);
 
-  always_ff @(posedge skid_clk) begin
-    skid_data <= read_data;
-    skid_marks <= flight_marks;
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      if (skid_count != 2'd0) begin
+        skid_data[0] <= skid_data[1];
+        skid_marks[0] <= skid_marks[1];
+        if (skid_count == 2'd1) begin
+          skid_data[0] <= read_data;
+          skid_marks[0] <= flight_marks;
+        end
+      end
+    end else if (in_flight) begin
+      if (skid_count == 2'd0) begin
+        skid_data[0] <= read_data;
+        skid_marks[0] <= flight_marks;
+      end
+    end
+    if (in_flight) begin
+      if ((skid_count == 2'd1 && !out_load) || (skid_count == 2'd2 && out_load)) begin
+        skid_data[1] <= read_data;
+        skid_marks[1] <= flight_marks;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_valid <= 1'b0;
+      skid_count <= 2'd0;
     end else begin
-      skid_valid <= valid_reg && ((skid_valid && !pop) || (in_flight && (skid_valid || !pop)));
+      skid_count <= skid_count + {1'b0, in_flight && !(out_load && skid_count == 2'd0)} - {1'b0, out_load && skid_count != 2'd0};
     end
   end
 
   // output register
-  assign out_load = (pop || !valid_reg) && (skid_valid || in_flight);
-
   always_ff @(posedge clk) begin
     if (out_load) begin
-      out_data <= skid_valid ? skid_data : read_data;
+      out_data <= (skid_count != 2'd0) ? skid_data[0] : read_data;
     end
   end
 
@@ -134,9 +147,9 @@ module tulip_cmp_fifo (
       valid_reg <= 1'b0;
       out_marks <= 2'b00;
     end else begin
-      valid_reg <= skid_valid || in_flight || (valid_reg && !out_ready);
+      valid_reg <= out_load || (valid_reg && !out_ready);
       if (out_load) begin
-        out_marks <= skid_valid ? skid_marks : flight_marks;
+        out_marks <= (skid_count != 2'd0) ? skid_marks[0] : flight_marks;
       end
     end
   end
@@ -151,8 +164,8 @@ module tulip_cmp_fifo (
   no_read_when_empty: assert property (@(posedge clk) disable iff (!rst_n) !(read && stored == 8'd0));
   no_write_when_full: assert property (@(posedge clk) disable iff (!rst_n) !(push && stored == DEPTH));
   no_collision: assert property (@(posedge clk) disable iff (!rst_n) !(push && read && write_pointer == read_pointer));
-  stage_fits: assert property (@(posedge clk) disable iff (!rst_n) !(skid_valid && in_flight && !pop));
+  skid_fits: assert property (@(posedge clk) disable iff (!rst_n) !(skid_count == 2'd2 && in_flight && !out_load));
   count_agrees: assert property (@(posedge clk) disable iff (!rst_n)
-                                 held == stored + {7'd0, in_flight} + {7'd0, valid_reg} + {7'd0, skid_valid});
+                                 held == stored + {7'd0, in_flight} + {7'd0, valid_reg} + {6'd0, skid_count});
 
 endmodule

@@ -54,7 +54,6 @@ module tulip_decoder
   tulip_cmp_fifo u_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_en   (scan_en),
     .in_valid  (input_valid),
     .in_ready  (input_ready),
     .in_data   (input_data),

@@ -308,7 +308,6 @@ module tulip_encoder (
   tulip_cmp_fifo u_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_en   (scan_en),
     .in_valid  (word_valid),
     .in_ready  (word_ready),
     .in_data   (word_data),

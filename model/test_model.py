@@ -72,9 +72,14 @@ class SampleCodes(unittest.TestCase):
         self.assertEqual(self.codes(511, 512, 0), (0b01, 2))
 
     def test_escaped_sample(self):
-        # e = -512, v = 1023, q = 1023: twelve ones, then x = 0
-        self.assertEqual(self.codes(0, 512, 0), (4095, 22))
-        self.assertEqual(self.codes(700, 0, 2), (4095 | 700 << 12, 22))
+        # e = -512, v = 1023, q = 1023: QMAX = 8 ones, then x = 0
+        self.assertEqual(tm.QMAX, 8)
+        self.assertEqual(self.codes(0, 512, 0), (255, 18))
+        self.assertEqual(self.codes(700, 0, 2), (255 | 700 << 8, 18))
+
+    def test_quotient_just_below_escape(self):
+        # e = 7, v = 14, k = 1: q = 7 < QMAX, seven ones, a zero, remainder 0
+        self.assertEqual(self.codes(519, 512, 1), (0b0_0_1111111, 9))
 
     def test_unmap(self):
         for e in range(-512, 512):

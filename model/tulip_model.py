@@ -2,7 +2,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-QMAX = 12
+QMAX = 8
 EDGE_THRESHOLD = 16
 FIRST_LINE_PREDICTION = 512
 FIRST_LINE_K = 7

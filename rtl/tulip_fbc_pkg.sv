@@ -1,7 +1,7 @@
 package tulip_fbc_pkg;
 
   // sizing
-  localparam int QMAX = 12;
+  localparam int QMAX = 8;
   localparam int LANES = 8;
   localparam int PIXEL_BITS = 30;
   localparam int SEGMENT_BITS = LANES * PIXEL_BITS;

@@ -73,10 +73,12 @@
       "+test=workload",
       "+test=ratios +seed=1",
       "+test=ratios +seed=2",
+      "+test=ratios +seed=3",
       "+test=starved",
       "+test=short +seed=3",
       "+test=directed",
       "+test=core_reset +seed=1",
+      "+test=core_reset +seed=2",
       "+test=ring_reset +seed=1",
       "+test=markers"
     ]

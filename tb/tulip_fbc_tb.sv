@@ -475,6 +475,22 @@ module tulip_fbc_tb;
     dec_pix_ready <= chance(pix_random, 100 - pix_ready_percent) ? 1'b0 : 1'b1;
   end
 
+  // offers refused while the core runs, which shows that back-pressure reached an input
+  int enc_refused = 0;
+  int dec_refused = 0;
+
+  always @(posedge core_clk) begin
+    if (outputs_known && core_rst_n) begin
+      if (enc_pix_valid && enc_pix_ready === 1'b0) enc_refused++;
+      if (dec_cmp_valid && dec_cmp_ready === 1'b0) dec_refused++;
+    end
+  end
+
+  task automatic expect_refusals(input string what);
+    $display("%s: enc_pix_ready refused %0d offers and dec_cmp_ready %0d", what, enc_refused, dec_refused);
+    if (enc_refused == 0 || dec_refused == 0) report_error($sformatf("%s never filled both FIFOs", what));
+  endtask
+
   // handshake outputs known once the first reset has acted
   always @(posedge core_clk) begin
     if (outputs_known && $isunknown({enc_pix_ready, enc_cmp_valid, dec_cmp_ready, dec_pix_valid})) begin
@@ -703,8 +719,12 @@ module tulip_fbc_tb;
       load_case("ratio3", second);
     end
     configure(first);
-    set_traffic(20, 20, 70, 70);
+    if (seed % 2 == 1) set_traffic(20, 20, 70, 70);
+    else set_traffic(5, 5, 35, 35);
     for (int frame = 0; frame < first.frames - 1; frame++) queue_frame(first, frame);
+
+    // the last frame starts from empty pipes, so that the write lands in the middle of it in both halves
+    wait_drained("ratios");
     last_frame_start = expected_segments.size();
     queue_frame(first, first.frames - 1);
     wait_decoded(last_frame_start);
@@ -712,6 +732,7 @@ module tulip_fbc_tb;
     queue_case(second);
     wait_drained("ratios");
     settle_idle();
+    if (seed % 2 == 0) expect_refusals("ratios");
   endtask
 
   // one word every few cycles shows the plain pipeline latency
@@ -733,11 +754,12 @@ module tulip_fbc_tb;
     tulip_case short_lines;
     load_case("short", short_lines);
     configure(short_lines);
-    set_traffic(0, 0, 60, 60);
+    set_traffic(0, 0, 35, 20);
     queue_case(short_lines);
     queue_case(short_lines);
     wait_drained("short");
     settle_idle();
+    expect_refusals("short");
   endtask
 
   // the design review's directed cases, each back to back with every port free
@@ -747,7 +769,7 @@ module tulip_fbc_tb;
     real enc_mean;
     real dec_mean;
     int allowed;
-    names = '{"zerospend2", "zerospend3", "zerospend4", "flat2", "flat3", "flat4", "odd", "carrycap", "carrycap64", "frames3"};
+    names = '{"zerospend2", "zerospend3", "zerospend4", "flat2", "flat3", "flat4", "coded2", "coded3", "odd", "carrycap", "carrycap64", "frames3"};
     set_traffic(0, 0, 100, 100);
     measure_latency = 1;
     foreach (names[i]) begin
@@ -767,7 +789,17 @@ module tulip_fbc_tb;
     $display("directed cases: latency %0d to %0d", latency_min, latency_max);
   endtask
 
+  // the reset falls while all four core ports carry traffic
   task automatic assert_core_reset();
+    longint start;
+    start = cycle;
+    while (!(enc_pix_valid && dec_cmp_valid && enc_cmp_valid === 1'b1 && dec_pix_valid === 1'b1)) begin
+      @(negedge core_clk);
+      if (cycle - start > 500) begin
+        report_error("the core reset found no cycle with traffic on all four ports");
+        break;
+      end
+    end
     @(posedge core_clk);
     #0.3;
     core_rst_n = 1'b0;

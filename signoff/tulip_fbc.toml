@@ -1,4 +1,4 @@
-include = "signoff/tulip_fbc.limits.toml"
+include = ["signoff/tulip_fbc.limits.toml", "signoff/tulip_fbc.power.toml"]
 design = "design.json"
 patience = 2
 

@@ -1,5 +1,6 @@
 # synthesis
-SYNTH_DIR := build/synth
+BUILD_ROOT ?= build
+SYNTH_DIR := $(BUILD_ROOT)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/tulip_fbc.v
 SYNTH_SDC := constraints/tulip_fbc_func.sdc
 
@@ -34,7 +35,7 @@ EQUIVALENCE_FAULT = status=0; tools/eqcheck.sh --fault $(1) $(2) $(SYNTH_DIR)/st
 	|| status=$$?; tail -1 $(1).log; test $$status -eq 1
 
 # layout, through global placement; each stage reads the database of the one before
-LAYOUT_DIR := build/layout
+LAYOUT_DIR := $(BUILD_ROOT)/layout
 LAYOUT_THREADS := 8
 LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(SYNTH_SDC)
 LAYOUT_RUN = mkdir -p $(LAYOUT_DIR) && LAYOUT_NETLIST=$(SYNTH_NETLIST) LAYOUT_DIR=$(LAYOUT_DIR) \
@@ -48,6 +49,12 @@ $(LAYOUT_DIR)/2_scan.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/scan_swap.tcl
 
 $(LAYOUT_DIR)/3_grid.odb: $(LAYOUT_DIR)/2_scan.odb flow/power_grid.tcl
 	$(call LAYOUT_RUN,3_grid,flow/power_grid.tcl)
+
+$(LAYOUT_DIR)/4_global.odb: $(LAYOUT_DIR)/3_grid.odb flow/global_place.tcl
+	$(call LAYOUT_RUN,4_global,flow/global_place.tcl)
+
+$(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/4_global.odb flow/detail_place.tcl flow/place_report.tcl
+	$(call LAYOUT_RUN,5_place,flow/detail_place.tcl)
 
 # the placed netlist for the equivalence check, without the tap cells, which have no function
 $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb tools/netlist.tcl

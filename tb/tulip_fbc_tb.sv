@@ -337,6 +337,7 @@ module tulip_fbc_tb;
   int feed_restart_seen = 0;
   int feed_gap_percent = 0;
   int feed_interval = 0;
+  bit feed_hold = 0;
   longint feed_last_cycle = 0;
   bit [1:0] feed_marks [int];
   longint accept_cycle [int];
@@ -376,7 +377,7 @@ module tulip_fbc_tb;
       offered = 0;
     end
     if (!offered) begin
-      go = !chance(feed_random, feed_gap_percent) && (cycle + 1 - feed_last_cycle >= longint'(feed_interval));
+      go = !feed_hold && !chance(feed_random, feed_gap_percent) && (cycle + 1 - feed_last_cycle >= longint'(feed_interval));
       raw = feed_raw_position < feed_raw.size() && feed_word == 0 && feed_line >= feed_raw_line[feed_raw_position];
       if (go && raw) begin
         feed_offered = -1;
@@ -598,7 +599,7 @@ module tulip_fbc_tb;
     return $rtoi(value + 0.5);
   endfunction
 
-  // abandon everything in flight; the memory keeps its first lines and the decoder restarts at a line
+  // drops everything in flight, keeps the memory's first lines and restarts the decoder at a line
   task automatic abort_streams(input int keep_lines, input int restart_line);
     source_position = source_queue.size();
     source_restart++;
@@ -762,13 +763,14 @@ module tulip_fbc_tb;
     expect_refusals("short");
   endtask
 
-  // the design review's directed cases, each back to back with every port free
+  // directed cases, each back to back with every port free, the decoder reading from a full memory
   task automatic test_directed();
     string names[$];
     tulip_case entry;
     real enc_mean;
     real dec_mean;
     int allowed;
+    longint start;
     names = '{"zerospend2", "zerospend3", "zerospend4", "flat2", "flat3", "flat4", "coded2", "coded3", "odd", "carrycap", "carrycap64", "frames3"};
     set_traffic(0, 0, 100, 100);
     measure_latency = 1;
@@ -777,7 +779,14 @@ module tulip_fbc_tb;
       configure(entry);
       enc_line_starts.delete();
       dec_line_starts.delete();
+      feed_hold = 1;
       queue_case(entry);
+      start = cycle;
+      while (expected_word_position < expected_words.size() || memory_lines_visible < memory_plan_lines) begin
+        @(negedge core_clk);
+        if (cycle - start > 20000) fail_now($sformatf("%s: the encoder stopped at word %0d of %0d", names[i], expected_word_position, expected_words.size()));
+      end
+      feed_hold = 0;
       wait_drained(names[i]);
       settle_idle();
       enc_mean = mean_interval(enc_line_starts, 1);
@@ -785,6 +794,7 @@ module tulip_fbc_tb;
       allowed = entry.nseg + entry.nseg % 2;
       $display("%s: mean line cycles %.2f in and %.2f out, %0d allowed", names[i], enc_mean, dec_mean, allowed);
       if (enc_line_starts.size() > 2 && round_cycles(enc_mean) > allowed) report_error($sformatf("%s: the encoder takes %.2f cycles a line", names[i], enc_mean));
+      if (dec_line_starts.size() > 2 && round_cycles(dec_mean) > allowed) report_error($sformatf("%s: the decoder takes %.2f cycles a line", names[i], dec_mean));
     end
     $display("directed cases: latency %0d to %0d", latency_min, latency_max);
   endtask

@@ -69,7 +69,7 @@ reason = "assertion clears the first synchronizer stage at once, and release pas
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "ring_rst_n", "test_mode"]
+from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives each reset as a plain input of its clock"
 

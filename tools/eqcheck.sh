@@ -2,7 +2,7 @@
 # tools/eqcheck.sh [--fault] WORK_DIR NETLIST HINTS_DIR RTL_FILES..
 set -euo pipefail
 
-# --fault turns one AND2 of the netlist into an OR2, a copy that must be found unequal
+# --fault turns an AND2 that drives an output port into an OR2, a copy that must be found unequal
 fault=0
 if [ "$1" = "--fault" ]; then
   fault=1
@@ -36,9 +36,13 @@ python3 - "$netlist" "$work/in/netlist.v" $fault <<'EOF'
 import re, sys
 text = open(sys.argv[1]).read()
 if sys.argv[3] == "1":
-    text, count = re.subn(r"\bAND2x2_ASAP7_75t_(R|L|SL) ", r"OR2x2_ASAP7_75t_\1 ", text, count=1)
-    if count != 1:
-        sys.exit("no AND2x2 to change in " + sys.argv[1])
+    outputs = set(re.findall(r"^\s*output\s+(?:\[[^]]*\]\s*)?(\w+)\s*;", text, re.M))
+    for gate in re.finditer(r"\bAND2x2_ASAP7_75t_(R|L|SL) (\S+) \(\s*\.Y\((\w+)", text):
+        if gate.group(3) in outputs:
+            text = text[:gate.start()] + "OR2x2_ASAP7_75t_" + text[gate.start(1):]
+            break
+    else:
+        sys.exit("no AND2x2 drives an output port in " + sys.argv[1])
 head, body = text.split(";", 1)
 head = re.sub(r",\s*scan_out\b", "", head)
 body, count = re.subn(r"\boutput\s+(\[16:0\]\s+)?scan_out\s*;", r"wire \1scan_out;", body, count=1)

@@ -74,3 +74,9 @@ set loop_registers {
   decoder_pointer *u_dec*u_parser*offset*
 }
 set placed_utilization_limit 0.60
+
+# scan stitching
+set scan_core_chains 16
+set scan_port_buffer BUFx2_ASAP7_75t_R
+set scan_end_exceptions {*first_stage*}
+

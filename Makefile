@@ -45,7 +45,8 @@ early: $(LAYOUT_DIR)/$(PLACED_STAGE).odb
 floorplan-check: $(LAYOUT_DIR)/$(PLACED_STAGE).odb
 	python3 scripts/check_floorplan.py $(LAYOUT_DIR) $(PLACED_STAGE)
 
-# CI: the bench beside the implementation, each step with its log and time in build/ci
+# CI: the bench beside the implementation, each step with its log and time in build/ci, where the
+# implementation is built afresh
 CI_DIR := build/ci
 
 define ci_step
@@ -71,11 +72,11 @@ ci-bench:
 	$(call ci_step,mutants,grep -q "^PASS bench" $(CI_DIR)/steps.txt && signoff run $(SIGNOFF_CONFIG) --only mutants)
 
 ci-implementation:
-	$(call ci_step,synthesis,$(MAKE) --no-print-directory synth)
-	$(call ci_step,layout,$(MAKE) --no-print-directory place)
-	$(call ci_step,equivalence,$(MAKE) --no-print-directory equivalence-placed)
-	$(call ci_step,early,$(MAKE) --no-print-directory early)
-	$(call ci_step,floorplan,$(MAKE) --no-print-directory floorplan-check)
+	$(call ci_step,synthesis,$(MAKE) --no-print-directory BUILD_ROOT=$(CI_DIR) synth)
+	$(call ci_step,layout,$(MAKE) --no-print-directory BUILD_ROOT=$(CI_DIR) place)
+	$(call ci_step,equivalence,$(MAKE) --no-print-directory BUILD_ROOT=$(CI_DIR) equivalence-placed)
+	$(call ci_step,early,$(MAKE) --no-print-directory BUILD_ROOT=$(CI_DIR) early)
+	$(call ci_step,floorplan,$(MAKE) --no-print-directory BUILD_ROOT=$(CI_DIR) floorplan-check)
 
 # sign-off's power sources from the grid's bump sites
 POWER_SOURCES := signoff/tulip_fbc.power.toml
@@ -90,3 +91,11 @@ power-sources: $(LAYOUT_DIR)/3_grid.odb
 	      $$1 == net { printf "%s[\"%s\", %s, %s]", (count++ ? ", " : ""), $$2, $$3, $$4 } \
 	      END { print "]"; if (!count) exit 1 }' $(LAYOUT_DIR)/bump_sites.txt; \
 	  done; } > $(POWER_SOURCES)
+
+# the whole sign-off on the final layout, outside CI
+FINAL_STAGE := 10_final
+
+.PHONY: signoff
+
+signoff: $(SYNTH_NETLIST) $(LAYOUT_DIR)/$(FINAL_STAGE).def $(LAYOUT_DIR)/$(FINAL_STAGE).gds
+	signoff run $(SIGNOFF_CONFIG)

@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/synth/tulip_fbc.v"
-def = "build/layout/6_final.def"
-gds = "build/layout/6_final.gds"
+def = "build/layout/10_final.def"
+gds = "build/layout/10_final.gds"
 
 [[mode]]
 name = "func"

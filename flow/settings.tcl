@@ -80,3 +80,22 @@ set scan_core_chains 16
 set scan_port_buffer BUFx2_ASAP7_75t_R
 set scan_end_exceptions {*first_stage*}
 
+# corners after placement
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+  lappend fast_libs {*}[glob $lib_dir/asap7sc7p5t_*_${vt}_FF_nldm_2\[12\]*.lib*]
+}
+set clock_wire_layer M5
+
+# clock tree
+set sram_clock_pins {clk rclk wclk}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set clock_tree_options {}
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_hold_uncertainty 18
+set cts_setup_margin 10
+set cts_hold_margin 5
+

@@ -99,3 +99,12 @@ set sram_hold_uncertainty 18
 set cts_setup_margin 10
 set cts_hold_margin 5
 
+# routing
+set route_bottom_layer M2
+set route_top_layer M7
+set route_layer_adjustment 0.25
+set route_congestion_iterations 100
+set route_setup_margin 5
+set route_hold_margin 5
+set route_iterations 64
+

@@ -108,3 +108,8 @@ set route_setup_margin 5
 set route_hold_margin 5
 set route_iterations 64
 
+# finish
+set fill_cells [concat {*}[lmap vt $vt_flavours { lmap size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { string cat ${size}_ASAP7_75t_$vt } }]]
+set cell_gds [lmap vt $vt_flavours { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set gds_allow_empty {fakeram.*|fakeregfile.*}

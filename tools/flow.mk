@@ -38,7 +38,8 @@ EQUIVALENCE_FAULT = status=0; tools/eqcheck.sh --fault $(1) $(2) $(SYNTH_DIR)/st
 LAYOUT_DIR := $(BUILD_ROOT)/layout
 LAYOUT_THREADS := 8
 LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(SYNTH_SDC)
-LAYOUT_RUN = mkdir -p $(LAYOUT_DIR) && LAYOUT_NETLIST=$(SYNTH_NETLIST) LAYOUT_DIR=$(LAYOUT_DIR) \
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+LAYOUT_RUN = mkdir -p $(LAYOUT_DIR) && LAYOUT_NETLIST=$(SYNTH_NETLIST) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	laypnr -exit -no_init -threads $(LAYOUT_THREADS) -log $(LAYOUT_DIR)/$(1).log $(2) > /dev/null
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/pins.tcl $(LAYOUT_COMMON)
@@ -55,6 +56,23 @@ $(LAYOUT_DIR)/4_global.odb: $(LAYOUT_DIR)/3_grid.odb flow/global_place.tcl
 
 $(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/4_global.odb flow/detail_place.tcl flow/place_report.tcl
 	$(call LAYOUT_RUN,5_place,flow/detail_place.tcl)
+
+# after placement: chains, clock tree, routing, and the final database with its DEF, netlist and GDS
+LAYOUT_TIMED := flow/corners.tcl $(LAYOUT_HOOKS)
+
+$(LAYOUT_DIR)/6_stitch.odb: $(LAYOUT_DIR)/5_place.odb flow/scan_stitch.tcl flow/scan_trace.tcl
+	$(call LAYOUT_RUN,6_stitch,flow/scan_stitch.tcl)
+
+$(LAYOUT_DIR)/7_cts.odb: $(LAYOUT_DIR)/6_stitch.odb flow/cts.tcl $(LAYOUT_TIMED)
+	$(call LAYOUT_RUN,7_cts,flow/cts.tcl)
+
+$(LAYOUT_DIR)/9_route.odb: $(LAYOUT_DIR)/7_cts.odb flow/route.tcl $(LAYOUT_TIMED)
+	$(call LAYOUT_RUN,9_route,flow/route.tcl)
+
+$(LAYOUT_DIR)/10_final.odb: $(LAYOUT_DIR)/9_route.odb flow/finish.tcl flow/merge_gds.py flow/scan_trace.tcl $(LAYOUT_TIMED)
+	$(call LAYOUT_RUN,10_final,flow/finish.tcl)
+
+$(LAYOUT_DIR)/10_final.def $(LAYOUT_DIR)/10_final.gds: $(LAYOUT_DIR)/10_final.odb ;
 
 # the placed netlist for the equivalence check, without the tap cells, which have no function
 $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb tools/netlist.tcl

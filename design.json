@@ -92,7 +92,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/tulip_fbc_func.sdc"
     ]

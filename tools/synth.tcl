@@ -5,8 +5,9 @@ set kit_lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 file mkdir $out_dir
 
 # libraries at the slow corner, macros last
+# SLVT is left to the layout's timing repair, which puts it only on the paths that need it.
 set cell_groups {AO INVBUF OA SIMPLE}
-foreach vt {LVT RVT SLVT} {
+foreach vt {LVT RVT} {
   foreach group $cell_groups {
     read_liberty [glob $kit_lib/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
   }
@@ -18,8 +19,8 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64} {
 
 # cells
 # The platform's bars hold, and every flop must have a scan twin, so DFFHQx4 and DFFLQx4 stay out. Scan
-# flops are swapped in after the floorplan, and flops stay LVT or RVT.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* *DFF*_ASAP7_75t_SL DH* DL*}
+# flops are swapped in after the floorplan.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DH* DL*}
 
 # design
 read_rtl -top tulip_fbc $rtl_files
@@ -40,7 +41,7 @@ report_estimate > $out_dir/estimate.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 report_cell_usage > $out_dir/cell_usage.txt
 
-# cell counts by Vt, kind and unit
+# cell counts by Vt, kind and unit, and the worst slack by ideal clocks and by the layout estimate
 # The netlist is flat, so units are counted by their registers' names.
 set counts [dict create cells 0]
 set area 0.0
@@ -66,10 +67,13 @@ foreach key [lsort [dict keys $counts]] {
   puts $report [format "%-20s %8d" $key [dict get $counts $key]]
 }
 foreach vt {L R SL} {
-  if {[dict exists $counts cells_$vt]} {
-    puts $report [format "%-20s %8.1f" share_$vt [expr {100.0 * [dict get $counts cells_$vt] / [dict get $counts cells]}]]
-  }
+  set count [expr {[dict exists $counts cells_$vt] ? [dict get $counts cells_$vt] : 0}]
+  puts $report [format "%-20s %8.1f" share_$vt [expr {100.0 * $count / [dict get $counts cells]}]]
 }
 puts $report [format "%-20s %8.1f" area_um2 $area]
-puts $report [format "%-20s %8.1f" worst_slack_ps [worst_slack -max]]
+puts $report [format "%-20s %8.1f" ideal_slack_ps [worst_slack -max]]
+set channel [open $out_dir/estimate.txt]
+regexp {slack (-?[0-9.]+)} [read $channel] -> estimate_slack
+close $channel
+puts $report [format "%-20s %8.1f" estimate_slack_ps $estimate_slack]
 close $report

@@ -135,7 +135,9 @@ address returns 0. Tulip-FBC is one node.
 Register map
 ~~~~~~~~~~~~
 
-Registers are 16 bits. Bits not listed read 0 and ignore writes.
+Registers are 16 bits. Bits not listed read 0 and ignore writes. The clamps of
+SEGMENTS and CARRY_CAP compare the whole 16-bit data beat, so a write of 512
+to SEGMENTS stores 256.
 
 =======  ==========  ====  ==========  ================================================================
 address  name        kind  reset       fields

@@ -71,7 +71,8 @@ otherwise (0 to 1023). The decoder inverts this with e = v >> 1 for even v and
 e = -((v + 1) >> 1) for odd v, then x = (p + e) mod 1024.
 
 With q = v >> k, a sample is coded as follows. ``QMAX`` is the design's sizing
-parameter, 8 to 16, and is 12 in this revision.
+parameter, 8 to 16, and is 8 in this revision, the value that comes nearest
+the planned cell count.
 
 ================  ===============================================  ==============
 case              code                                             length (bits)
@@ -167,7 +168,7 @@ four nominals are A, and the rest follow the lengths of the previous line's
 sections:
 
 * nominal(s) = min(128, L + floor(w(s) x S / 256)) for s >= 4,
-* S = min(32767, floor(256 x R / P)),
+* S = floor(256 x R / P),
 * R = nseg x A - 4A - (nseg - 4) x L,
 * P = the sum of w(s) for s = 4 to nseg - 1,
 
@@ -176,9 +177,8 @@ spend'(s) its spend, and L = 32 the least nominal, enough for a flat section
 and for one bit a sample in an escape. Every division and product rounds down.
 Because every section is at least 2 bits long, P is never zero, and a line
 under a line of zero sections gets an even share of the remainder rather than
-the least nominal everywhere. The limit on S changes no nominal, because every
-weight reaches the 128-bit ceiling from S = 12,288 on, and it bounds S to 15
-bits.
+the least nominal everywhere. Since R = (nseg - 4)(A - 32) and
+P >= 2(nseg - 4), S is at most 128(A - 32) = 11,264 and fits 14 bits.
 
 Invariants
 ~~~~~~~~~~
@@ -191,8 +191,8 @@ The following hold on every line and are asserted by the testbench.
    n segments the sections hold at most 128n + 128 bits, so the packer and the
    parser, which each move one word a cycle, fall at most one word behind.
 #. No value read from an SRAM is used before it was written in the same frame.
-   The first line of a frame reads nothing from the line buffer or the spend
-   memory.
+   On the first line of a frame nothing read from the line buffer or the
+   spend memory is used.
 #. B(s) fits the 9-bit budget register (at most 256), and the line's running
    sums fit 16 bits.
 
@@ -272,14 +272,19 @@ segment s as
 
 in clock cycles, where out is the cycle of the output transfer and acc the
 cycle of the completing word's transfer at the input. This leaves out queueing
-behind earlier segments, which scanout does not see.
+behind earlier segments, which scanout does not see. A segment that is not
+queued behind its predecessor has a latency of exactly 10 cycles: D1 to D4,
+one cycle from the FIFO's output register into the parser's word window, and
+D5 to D9.
 
 Throughput
 ~~~~~~~~~~
 
 Each half moves one segment a cycle. A line with an odd number of segments
-costs one extra cycle in each half, because the line buffer alternates reads of
-the previous line with writes of pairs of the current line. A 2,048-pixel line
+costs one extra cycle in each half on average (the encoder spends exactly one
+after each odd line, and the decoder's lines alternate between nseg and
+nseg + 2 cycles), because the line buffer alternates reads of the previous
+line with writes of pairs of the current line. A 2,048-pixel line
 takes 256 cycles back to back at every ratio.
 
 Memories
@@ -299,8 +304,9 @@ compressed word FIFO  fakeregfile_128x64      2         128 words of 128 bits
 
 A single-port memory alternates a read of the previous line's next pair with a
 write of the current line's last pair. Writes have priority. A read of a pair
-is held until that pair has been written in the same frame, and reads keep one
-pair ahead of the segment that needs it. Every SRAM read is registered before
+is held until that pair has been written in the same frame, and reads run up
+to three pairs ahead of the segment that needs it, so that a single bubble on
+the input does not make a read wait on a write. Every SRAM read is registered before
 any logic uses it, in the cycle that the data appears. No design relies on an
 SRAM output holding while the SRAM is not enabled.
 

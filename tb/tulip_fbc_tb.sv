@@ -412,6 +412,8 @@ module tulip_fbc_tb;
   bit measure_latency = 0;
   bit latency_has_predecessor = 0;
   longint last_out_cycle = 0;
+  // the decoder's pipeline from the completing word to the pixels, with nothing queued ahead
+  localparam int PIPELINE_LATENCY = 10;
   int latency_max = 0;
   int latency_min = 1000000;
   int latency_errors = 0;
@@ -749,6 +751,9 @@ module tulip_fbc_tb;
     settle_idle();
     $display("starved decoder: latency %0d to %0d", latency_min, latency_max);
     $display("FIGURE dec_starved_latency_cycles %0d", latency_max);
+    if (latency_max != PIPELINE_LATENCY) begin
+      fail_now($sformatf("starved decoder: plain pipeline latency %0d, specified %0d", latency_max, PIPELINE_LATENCY));
+    end
   endtask
 
   task automatic test_short();

@@ -242,6 +242,14 @@ def coded_lines(amplitude):
     return build
 
 
+def spikes(config, rng):
+    # quiet lines with one sample in a hundred pushed far off, so that coded sections carry escaped samples
+    image = quiet(8, config.width, rng)
+    far = rng.random(image.shape) < 0.01
+    far[0] = False
+    return [np.where(far, (image + 300) % 1024, image)]
+
+
 def three_frames(config, rng):
     width = config.width
     return [photo(3, width, rng), text(3, width, rng), mosaic(3, width, rng, ("noise", "gradient"))]
@@ -264,6 +272,7 @@ CASES = [
     Case("frames3", tm.Config(0, 32), three_frames),
     Case("coded2", tm.Config(0, 64), coded_lines(2)),
     Case("coded3", tm.Config(1, 64), coded_lines(1)),
+    Case("spikes2", tm.Config(0, 64), spikes),
 ]
 
 

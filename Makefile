@@ -99,3 +99,44 @@ FINAL_STAGE := 10_final
 
 signoff: $(SYNTH_NETLIST) $(LAYOUT_DIR)/$(FINAL_STAGE).def $(LAYOUT_DIR)/$(FINAL_STAGE).gds
 	signoff run $(SIGNOFF_CONFIG)
+
+# the project's own checks of the final layout, beside sign-off; each prints a closing PASS or FAIL line
+CHECKS_DIR := $(BUILD_ROOT)/checks
+FINAL_NETLIST := $(LAYOUT_DIR)/$(FINAL_STAGE).v
+FINAL_DEF := $(LAYOUT_DIR)/$(FINAL_STAGE).def
+# The floorplan check counts fill cells into the placed utilization, so it reads the routed layout before fill.
+ROUTED_STAGE := 9_route
+
+.PHONY: checks checks-fault
+
+checks: $(FINAL_NETLIST) $(FINAL_DEF) $(LAYOUT_DIR)/$(ROUTED_STAGE).odb
+	mkdir -p $(CHECKS_DIR)
+	status=0; \
+	python3 scripts/scan_shift.py $(FINAL_NETLIST) $(LAYOUT_DIR)/scan_chains.txt $(CHECKS_DIR)/scan_shift | tee $(CHECKS_DIR)/scan_shift.txt || status=1; \
+	python3 scripts/xcheck.py $(FINAL_NETLIST) $(CHECKS_DIR)/xcheck | tee $(CHECKS_DIR)/xcheck.txt || status=1; \
+	python3 scripts/vt_share.py $(FINAL_DEF) | tee $(CHECKS_DIR)/vt_share.txt || status=1; \
+	$(call CLOCK_REPORT,$(CHECKS_DIR)/clock_report,$(LAYOUT_DIR)) | tee $(CHECKS_DIR)/clock_report.txt || status=1; \
+	python3 scripts/check_floorplan.py $(LAYOUT_DIR) $(ROUTED_STAGE) | tee $(CHECKS_DIR)/floorplan.txt || status=1; \
+	exit $$status
+
+# Each check must fail on a planted fault or a missing input, with a closing line that names the reason.
+FAULTS_DIR := $(CHECKS_DIR)/faults
+
+define expect_failure
+	$(3) > $(FAULTS_DIR)/$(1).txt 2>&1 && { echo "$(1): the check passed"; exit 1; } || true; \
+	last="$$(tail -1 $(FAULTS_DIR)/$(1).txt)"; echo "$(1): $$last"; [[ "$$last" == "$(2)"* ]]
+endef
+
+checks-fault: $(FINAL_NETLIST) $(FINAL_DEF)
+	rm -rf $(FAULTS_DIR)
+	mkdir -p $(FAULTS_DIR)/empty
+	$(call expect_failure,scan_shift_rewired,FAIL scan_shift: 1 of,python3 scripts/scan_shift.py --fault $(FINAL_NETLIST) $(LAYOUT_DIR)/scan_chains.txt $(FAULTS_DIR)/scan_shift)
+	$(call expect_failure,scan_shift_missing,FAIL scan_shift could not run,python3 scripts/scan_shift.py $(FAULTS_DIR)/empty/$(FINAL_STAGE).v $(LAYOUT_DIR)/scan_chains.txt $(FAULTS_DIR)/scan_shift)
+	$(call expect_failure,xcheck_undriven,FAIL xcheck: dec_pix_valid,python3 scripts/xcheck.py --fault $(FINAL_NETLIST) $(FAULTS_DIR)/xcheck)
+	sed -E 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' $(FINAL_DEF) > $(FAULTS_DIR)/slvt.def
+	$(call expect_failure,vt_share_slvt,FAIL vt_share: SLVT,python3 scripts/vt_share.py $(FAULTS_DIR)/slvt.def)
+	head -c 1000000 $(FINAL_DEF) > $(FAULTS_DIR)/cut.def
+	$(call expect_failure,vt_share_cut,FAIL vt_share could not run,python3 scripts/vt_share.py $(FAULTS_DIR)/cut.def)
+	$(call expect_failure,clock_report_late,FAIL clock_report: port registers beyond,CLOCK_REPORT_FAULT=1 $(call CLOCK_REPORT,$(FAULTS_DIR)/clock_report,$(LAYOUT_DIR)))
+	$(call expect_failure,clock_report_missing,FAIL clock_report could not run,$(call CLOCK_REPORT,$(FAULTS_DIR)/clock_report_missing,$(FAULTS_DIR)/empty))
+	rm -f $(FAULTS_DIR)/slvt.def $(FAULTS_DIR)/cut.def

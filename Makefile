@@ -97,7 +97,9 @@ FINAL_STAGE := 10_final
 
 .PHONY: signoff
 
-signoff: $(SYNTH_NETLIST) $(LAYOUT_DIR)/$(FINAL_STAGE).def $(LAYOUT_DIR)/$(FINAL_STAGE).gds
+# The power sources are written again from this layout's grid, so a changed outline shows as a change
+# of the committed file.
+signoff: $(SYNTH_NETLIST) $(LAYOUT_DIR)/$(FINAL_STAGE).def $(LAYOUT_DIR)/$(FINAL_STAGE).gds power-sources
 	signoff run $(SIGNOFF_CONFIG)
 
 # the project's own checks of the final layout, beside sign-off; each prints a closing PASS or FAIL line

@@ -45,11 +45,13 @@ report_cell_usage > $out_dir/cell_usage.txt
 # The netlist is flat, so units are counted by their registers' names.
 set counts [dict create cells 0]
 set area 0.0
+set macro_area 0.0
 foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
   set area [expr {$area + [get_property $cell area]}]
   if {[string match fakeram* $master] || [string match fakeregfile* $master]} {
     dict incr counts macros
+    set macro_area [expr {$macro_area + [get_property $cell area]}]
     continue
   }
   dict incr counts cells
@@ -71,6 +73,7 @@ foreach vt {L R SL} {
   puts $report [format "%-20s %8.1f" share_$vt [expr {100.0 * $count / [dict get $counts cells]}]]
 }
 puts $report [format "%-20s %8.1f" area_um2 $area]
+puts $report [format "%-20s %8.1f" macro_area_um2 $macro_area]
 puts $report [format "%-20s %8.1f" ideal_slack_ps [worst_slack -max]]
 set channel [open $out_dir/estimate.txt]
 regexp {slack (-?[0-9.]+)} [read $channel] -> estimate_slack

@@ -127,8 +127,9 @@ within 53 ps of the clock's mean arrival at every corner, which is 5% of the
 core period.
 
 Every pipeline stage has its own integrated clock gate, enabled from a
-register, with its test enable on ``scan_en``. Every flip-flop but the two
-reset synchronizers' first stages is a scan flip-flop. The chains are
+register, with its test enable on ``scan_en``. Every flip-flop is a scan
+flip-flop except the four stages of the two reset synchronizers, which are
+cleared asynchronously and have no scan twin in the kit. The chains are
 stitched by location after global placement: sixteen on core_clk and one on
 ring_clk, balanced by length.
 

@@ -334,7 +334,8 @@ Datapath registers have no reset. The reset outcomes are specified in
 :doc:`interface`.
 
 The modes are func (``scan_en`` and ``test_mode`` at 0) and shift (both at 1,
-both clocks at 10 ns). Every register is on a scan chain except the reset
-synchronizers' first stages: sixteen chains on core_clk and one on ring_clk,
+both clocks at 10 ns). Every register is on a scan chain except the two
+stages of each reset synchronizer, which need an asynchronous clear that no
+scan flip-flop of the kit has: sixteen chains on core_clk and one on ring_clk,
 balanced by length. Clock gates are integrated clock gating cells with their
 test enable on ``scan_en``.

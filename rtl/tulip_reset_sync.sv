@@ -7,12 +7,10 @@ module tulip_reset_sync (
 
   logic first_stage;
   logic second_stage;
-  logic released;
 
-  // The first stage is the only flop with an asynchronous clear, because the
-  // kit's scan flops have none. The second stage is an ordinary scan flop, so
-  // the output takes both stages: it falls at once with the first and rises
-  // only after the second has sampled it a cycle later.
+  // Both stages are cleared at once by the raw reset and released one edge
+  // apart. The kit has no scan flop with an asynchronous clear, so these two
+  // flops stay off the scan chains.
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       first_stage <= 1'b0;
@@ -21,11 +19,13 @@ module tulip_reset_sync (
     end
   end
 
-  always_ff @(posedge clk) begin
-    second_stage <= first_stage;
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      second_stage <= 1'b0;
+    end else begin
+      second_stage <= first_stage;
+    end
   end
-
-  assign released = first_stage & second_stage;
 
   // The bypass is a kit cell so that test_mode at 0 blocks the raw reset in
   // the netlist. A synthesized mux may add a consensus term that leaves the
@@ -35,7 +35,7 @@ module tulip_reset_sync (
     .A1 (test_mode),
     .A2 (rst_in_n),
     .B1 (!test_mode),
-    .B2 (released)
+    .B2 (second_stage)
   );
 
 endmodule

@@ -20,7 +20,7 @@ def read_chains(path):
         if len(words) != 6 or not words[0].isdigit():
             raise RuntimeError(f"{path}: unparsed line '{line}'")
         chains[int(words[0])] = {"clock": words[1], "length": int(words[2]), "first": words[3].replace("\\", ""),
-                                 "inversions": int(words[5])}
+                                 "last": words[4].replace("\\", ""), "inversions": int(words[5])}
     if sorted(chains) != list(range(CHAINS)):
         raise RuntimeError(f"{path} lists chains {sorted(chains)}, not 0 to {CHAINS - 1}")
     return chains
@@ -59,6 +59,12 @@ def main():
     folder.mkdir(parents=True, exist_ok=True)
     chains = read_chains(arguments.chains)
     netlist = rvt_netlist(arguments.netlist, folder)
+
+    # a table from another stitch names flops that this netlist may lack
+    instances = set(re.findall(r"^ SDF[HL]x\w+ \\(\S+) ", netlist.read_text(), re.M))
+    strangers = [name for entry in chains.values() for name in (entry["first"], entry["last"]) if name not in instances]
+    if strangers:
+        raise RuntimeError(f"{len(strangers)} chain ends are no scan flops of the netlist, such as {strangers[0]}")
     if arguments.fault:
         rewire_chain(netlist, chains)
 

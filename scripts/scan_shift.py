@@ -61,7 +61,7 @@ def main():
     netlist = rvt_netlist(arguments.netlist, folder)
 
     # a table from another stitch names flops that this netlist may lack
-    instances = set(re.findall(r"^ SDF[HL]x\w+ \\(\S+) ", netlist.read_text(), re.M))
+    instances = set(re.findall(r"^ SDF[HL]x\w+ \\?(\S+) ", netlist.read_text(), re.M))
     strangers = [name for entry in chains.values() for name in (entry["first"], entry["last"]) if name not in instances]
     if strangers:
         raise RuntimeError(f"{len(strangers)} chain ends are no scan flops of the netlist, such as {strangers[0]}")

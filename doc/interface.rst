@@ -2,7 +2,7 @@ Tulip-FBC interface
 ===================
 
 This is what is seen at the block's ports and registers. The stream format,
-the rate allocation and the pipelines are in :doc:`specification`.
+the rate allocation and the pipelines are in ``doc/specification.rst``.
 
 Ports
 -----

@@ -14,8 +14,8 @@ The algorithm follows the reference paper *Display Driver with on-chip frame
 buffer and a scalable image compression engine*, section 2.1 (DPCM with an
 accurate predictor, a Golomb-Rice-like code with a predicted divider, and
 segment bit-rate distribution) and section 3 (eight pixels per clock). The
-ports, registers and the ring protocol are in :doc:`interface`, and the
-floorplan, clocking and power grid in :doc:`implementation`.
+ports, registers and the ring protocol are in ``doc/interface.rst``, and the
+floorplan, clocking and power grid in ``doc/implementation.rst``.
 
 Stream format
 -------------
@@ -331,7 +331,7 @@ assertion acts at once and its release passes a two-stage synchronizer, which
 ``test_mode`` bypasses. Registers below the synchronizers are reset
 synchronously, because the kit's scan flip-flops have no asynchronous reset.
 Datapath registers have no reset. The reset outcomes are specified in
-:doc:`interface`.
+``doc/interface.rst``.
 
 The modes are func (``scan_en`` and ``test_mode`` at 0) and shift (both at 1,
 both clocks at 10 ns). Every register is on a scan chain except the two

@@ -1,0 +1,165 @@
+Tulip-FBC verification
+======================
+
+The block is verified at its ports by one self-checking testbench, written
+from the specification, against the streams of a bit-exact reference model.
+The sign-off command runs the testbench in Verilator on the RTL and on the
+netlists, measures coverage and draws mutants. The project's own scripts cover
+what the command does not: the scan chains, unknown values after reset, the
+threshold-voltage mix and the clock arrival at the port registers.
+
+Reference model
+---------------
+
+``model/tulip_model.py`` is an independent reading of the specification in
+Python. It encodes lines of pixels into words and decodes them again, asserts
+the four invariants of the rate allocation on every line, and checks that the
+decoder reproduces the encoder's reconstruction exactly. ``model/test_model.py``
+holds hand-worked examples of each section mode, an escape section, the
+nominals and the budget loop, and checks that each invariant's assertion fails
+on a broken input.
+
+``model/make_cases.py`` makes the test images itself (gradients, text, flat
+areas, flat areas under noise, noise, colour bars, a smooth synthetic photo, a
+quiet random walk) and writes each case to ``tests/cases/`` as five files:
+configuration, input segments, expected words, expected decoded segments, and
+the word that completes each section. ``--check`` fails when a committed file
+differs from what the model makes.
+
+====================  ======  =====  ========  ==================================================
+case                  ratio   nseg   lines     purpose
+====================  ======  =====  ========  ==================================================
+workload              2:1     256    2 x 6     throughput, latency and power; flat then noisy
+                                               lines, cheap then detailed halves
+ratio3, ratio4        3:1,    64     2 x 4     other ratios
+                      4:1
+short                 2:1     16     16        128-pixel lines back to back
+odd                   3:1     17     6         odd segment count
+flat2, flat3, flat4   each    32     6         black, white and flat lines exact from line 1
+zerospend2, 3, 4      each    256,   3         nominals near the line budget under many zero
+                              64               sections
+carrycap, carrycap64  2:1     64     4         carry cap 0 and 64
+frames3               2:1     32     3 x 3     first-line rules between frames
+coded2, coded3        2:1,    64     6         coded sections
+                      3:1
+spikes2               2:1     64     8         coded sections with escaped samples
+====================  ======  =====  ========  ==================================================
+
+Image quality
+~~~~~~~~~~~~~
+
+``model/psnr.py`` gives the PSNR of the decoded images over R, G and B with a
+peak of 1,023, on 2,048-pixel lines of the project's own images, with
+``QMAX`` at 8:
+
+=====  =======  ======  ======  =======  ========
+ratio  PSNR dB  zero %  flat %  coded %  escape %
+=====  =======  ======  ======  =======  ========
+2:1    42.63    40.8    4.2     9.4      45.6
+3:1    31.34    40.9    4.1     1.9      53.1
+4:1    26.34    40.9    4.1     0.0      55.0
+=====  =======  ======  ======  =======  ========
+
+Flat areas, black, white and colour bars decode exactly from their second line.
+Detailed content escapes on most segments, because the first line of a frame is
+predicted from 512 and later lines from truncated samples, so its quality is
+that of truncation at the budget's bit depth. This is a property of the
+specified algorithm, not of the implementation.
+
+Testbench
+---------
+
+``tb/tulip_fbc_tb.sv`` drives the block at its ports. It configures it over
+the register ring, feeds the cases' segments, checks every word against the
+expected stream, stores the words in a model of the memory port that keeps each
+line's word count and returns only those words, and checks every decoded
+segment. It also checks that every line fits its slot and that valid and data
+hold until each transfer. ``tb/tulip_ring_agent.sv`` drives the ring and checks
+every beat on ``ring_out`` against a model of the node.
+
+=========================  ===================================================================
+run                        what it shows
+=========================  ===================================================================
+workload                   the workload case twice, 24 lines back to back at 2:1 with both
+                           outputs ready; prints enc_line_cycles, dec_line_cycles and
+                           dec_latency_cycles; the activity for power
+ratios (seeds 1 to 3)      3:1 and 4:1 with random input gaps and back-pressure on both
+                           outputs, both FIFOs filled, a configuration write in mid-frame
+starved                    one word every four cycles; the plain pipeline latency must be
+                           exactly 10 cycles
+short                      128-pixel lines with heavy output stalls
+directed                   every other case back to back, with the line rate and latency
+                           checked in both halves
+core_reset (seeds 1, 2)    core reset alone under full traffic after odd and even numbers of
+                           ring writes: ports fall at once, nothing transfers in reset, ready
+                           only after the configuration, a transfer in the first ready cycle
+ring_reset                 ring reset alone after odd and even numbers of writes, with a post
+                           in flight; beats in cycles 1 and 2 after release ignored, cycle 3
+                           taken; register values and core traffic
+markers                    missing sof, sof in mid-line, early and late eol at both inputs, an
+                           overlong coded section, STATUS and frame counts after each frame
+=========================  ===================================================================
+
+The invariants that the ports cannot show (nominals within the line budget,
+budgets within 256 bits, no line-buffer pair read before it is written, the
+line's running sum within 16 bits) are assertions in the RTL, in
+``tulip_allocator``, ``tulip_enc_budget``, ``tulip_dec_parser`` and
+``tulip_line_buffer``, and are checked in every run.
+
+Each check was seen to fail once on a bad input: a corrupted expected word and
+decoded segment, a slot ten words short, and faults planted in a scratch copy
+of the RTL (a ready output not gated by the reset, a configuration taken during
+reset, ``ring_out_valid`` not gated by the reset, decoded data changing while
+stalled).
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's coverage and mutant checks pass on the RTL. In the run
+of commit 1f94e2f two mutants survived of 50:
+
+* an inverted bit of the payload length in one comparator of the escape
+  plane mask in ``tulip_dec_fields``. The mask of the first 30 payload bits is
+  constant, because no budget is below 32 bits, so a mutant on one of those
+  comparators changes no output; a test cannot reach it, and the proof that it
+  is redundant needs the budget's lower bound from another module.
+* the clock of the decoder's first stage gate inverted. It shortened the
+  pipeline by one cycle, which the bench then held only to its ceiling of 12.
+  The specification now states the plain latency of 10 cycles, and the
+  starved run fails at 9; the mutant is caught since commit b569162.
+
+The project's own checks
+------------------------
+
+``make checks`` runs these on the final layout. Each prints PASS or FAIL and
+fails when it cannot run, and ``make checks-fault`` shows each one failing on a
+bad input.
+
+=============================================================================================  ============================================================
+script                                                                                         check
+=============================================================================================  ============================================================
+``scripts/scan_shift.py``                                                                      a pattern through each of the 17 chains of the final netlist
+                                                                                               in shift mode, arriving after exactly the traced length with
+                                                                                               the traced inversion parity
+``scripts/xcheck.py``                                                                          a four-state simulation of the final netlist through ring
+                                                                                               writes, traffic and both resets, in which no valid, ready,
+                                                                                               sof or eol output is unknown after reset
+``scripts/vt_share.py``                                                                        SLVT at most 35% of the cells of the final layout
+``scripts/clock_report.tcl``                                                                   insertion delay and skew of each clock, and port registers
+                                                                                               within 53 ps of the mean clock arrival, at the slow, typical
+                                                                                               and fast corners
+``scripts/check_floorplan.py`` outline, utilization, halos, blockages, pin sides and order,
+                                                                                               macro orientations, routing layers and scan flip-flops
+=============================================================================================  ============================================================
+
+The scan and four-state simulations use the kit's behavioural cell models,
+which exist for RVT cells only, so LVT and SLVT cells are simulated as their
+RVT twins.
+
+Not verified
+------------
+
+* Image quality beyond the PSNR table: no customer image was used.
+* Gate-level runs of the testbench outside the sign-off command.
+* The late changes' revision, which is a patch in ``eco/`` and has its own
+  cases; see ``runs/``.

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 
-load_corners 7_cts 1
+load_corners 7_shift 1
 set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $route_layer_adjustment
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_layers
 

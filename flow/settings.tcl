@@ -98,6 +98,8 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_hold_uncertainty 18
 set cts_setup_margin 10
 set cts_hold_margin 5
+set shift_sdc_file constraints/tulip_fbc_shift.sdc
+set shift_hold_margin 5
 
 # routing
 set route_bottom_layer M2

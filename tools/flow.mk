@@ -66,7 +66,10 @@ $(LAYOUT_DIR)/6_stitch.odb: $(LAYOUT_DIR)/5_place.odb flow/scan_stitch.tcl flow/
 $(LAYOUT_DIR)/7_cts.odb: $(LAYOUT_DIR)/6_stitch.odb flow/cts.tcl $(LAYOUT_TIMED)
 	$(call LAYOUT_RUN,7_cts,flow/cts.tcl)
 
-$(LAYOUT_DIR)/9_route.odb: $(LAYOUT_DIR)/7_cts.odb flow/route.tcl $(LAYOUT_TIMED)
+$(LAYOUT_DIR)/7_shift.odb: $(LAYOUT_DIR)/7_cts.odb flow/shift_hold.tcl constraints/tulip_fbc_shift.sdc $(LAYOUT_TIMED)
+	$(call LAYOUT_RUN,7_shift,flow/shift_hold.tcl)
+
+$(LAYOUT_DIR)/9_route.odb: $(LAYOUT_DIR)/7_shift.odb flow/route.tcl $(LAYOUT_TIMED)
 	$(call LAYOUT_RUN,9_route,flow/route.tcl)
 
 $(LAYOUT_DIR)/10_final.odb: $(LAYOUT_DIR)/9_route.odb flow/finish.tcl flow/merge_gds.py flow/scan_trace.tcl $(LAYOUT_TIMED)

@@ -86,3 +86,8 @@ $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb tools/netlist.tcl
 export SIMULATION_COMMAND := poppy sim --timescale 1ns/1ps -nospecify --threads 4 --build-threads 4 --seed 1 --top {top} -f {files}
 CLOCK_REPORT = LAYOUT_DIR=$(2) CHECKS_DIR=$(1) laypnr -exit -no_init -threads 4 -log $(1).log scripts/clock_report.tcl \
 	| grep -v -E '^(\[(INFO|WARNING)|read |wrote |generated-by: )'
+
+# picture of the routed layout
+runs/layout_routed.png: $(LAYOUT_DIR)/10_final.def flow/image_routed.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_IMAGE_DEF=$< LAYOUT_IMAGE=$@ openroad -no_init -exit flow/image_routed.tcl \
+		> $(LAYOUT_DIR)/image_routed.log 2>&1

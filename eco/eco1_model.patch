@@ -46,8 +46,8 @@
  import sys
  from dataclasses import dataclass
  from pathlib import Path
-@@ -242,6 +243,22 @@
-     return build
+@@ -250,6 +251,22 @@
+     return [np.where(far, (image + 300) % 1024, image)]
  
  
 +def zero_head(config, rng):
@@ -69,15 +69,15 @@
  def three_frames(config, rng):
      width = config.width
      return [photo(3, width, rng), text(3, width, rng), mosaic(3, width, rng, ("noise", "gradient"))]
-@@ -264,6 +281,7 @@
-     Case("frames3", tm.Config(0, 32), three_frames),
+@@ -273,6 +290,7 @@
      Case("coded2", tm.Config(0, 64), coded_lines(2)),
      Case("coded3", tm.Config(1, 64), coded_lines(1)),
+     Case("spikes2", tm.Config(0, 64), spikes),
 +    Case("zerohead", tm.Config(0, 16), zero_head),
  ]
  
  
-@@ -277,9 +295,11 @@
+@@ -286,9 +304,11 @@
      return sof << (width + 1) | eol << width | data
  
  
@@ -90,7 +90,18 @@
      assert len({image.shape for image in frames}) == 1
      lines_per_frame = frames[0].shape[0]
      segments = tm.frames_to_segments(frames)
-@@ -315,11 +335,12 @@
+@@ -300,8 +320,9 @@
+             if line.line > 0:
+                 assert np.array_equal(line.pixels, frames[line.frame][line.line]), (case.name, line.frame, line.line)
+ 
++    # the last word is the revision: 1 for the first late change
+     config = (case.config.ratio, case.config.nseg, case.config.carry_cap, len(frames), lines_per_frame,
+-              len(segments), len(encoded.words), 0)
++              len(segments), len(encoded.words), int(case.config.eco1))
+     sections = [index for line in encoded.lines for index in line.section_words()]
+     files = {
+         "config": hex_lines(config, 8),
+@@ -324,11 +345,12 @@
      parser = argparse.ArgumentParser()
      parser.add_argument("--check", action="store_true", help="compare with the files on disk and write nothing")
      parser.add_argument("--dir", type=Path, default=CASES_DIR)
@@ -145,3 +156,34 @@
  
  class Invariants(unittest.TestCase):
      def test_line_over_budget_fails(self):
+@@ -335,9 +367,9 @@
+ 
+         config = values["config"]
+         self.assertEqual(len(config), 8)
+-        ratio, nseg, carry_cap, frames, lines_per_frame, segment_count, word_count, spare = config
++        ratio, nseg, carry_cap, frames, lines_per_frame, segment_count, word_count, revision = config
+         self.assertEqual((ratio, nseg, carry_cap), (case.config.ratio, case.config.nseg, case.config.carry_cap))
+-        self.assertEqual(spare, 0)
++        self.assertIn(revision, (0, 1))
+         self.assertEqual(segment_count, frames * lines_per_frame * nseg)
+         self.assertEqual(len(values["pixels"]), segment_count)
+         self.assertEqual(len(values["decoded"]), segment_count)
+@@ -357,7 +389,7 @@
+         self.assertEqual(sum(word[1] for word in words), frames * lines_per_frame)
+         self.assertEqual(sum(word[0] for word in words), frames)
+ 
+-        config_model = tm.Config(ratio, nseg, carry_cap)
++        config_model = tm.Config(ratio, nseg, carry_cap, bool(revision))
+         encoded = tm.encode_stream(config_model, pixels)
+         self.assertEqual(encoded.words, words)
+         result = tm.decode_stream(config_model, words)
+@@ -380,7 +412,8 @@
+ 
+     def run_check(self, folder):
+         saved = sys.argv
+-        sys.argv = ["make_cases.py", "--check", "--dir", str(folder)]
++        _, lines = read_hex(folder / "flat3_config.hex")
++        sys.argv = ["make_cases.py", "--check", "--dir", str(folder)] + (["--eco1"] if int(lines[7], 16) else [])
+         try:
+             with contextlib.redirect_stdout(io.StringIO()):
+                 return make_cases.main()

@@ -142,3 +142,56 @@ checks-fault: $(FINAL_NETLIST) $(FINAL_DEF)
 	$(call expect_failure,clock_report_late,FAIL clock_report: port registers beyond,CLOCK_REPORT_FAULT=1 $(call CLOCK_REPORT,$(FAULTS_DIR)/clock_report,$(LAYOUT_DIR)))
 	$(call expect_failure,clock_report_missing,FAIL clock_report could not run,$(call CLOCK_REPORT,$(FAULTS_DIR)/clock_report_missing,$(FAULTS_DIR)/empty))
 	rm -f $(FAULTS_DIR)/slvt.def $(FAULTS_DIR)/cut.def
+
+# hand-off views of the final layout in build/handoff, each read back by the open tools: the GDS against the
+# abstract, the abstract against every corner's timing model, and the netlist, each mode's constraints and
+# the extraction together
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,tulip_fbc.gds tulip_fbc.lef $(HANDOFF_CORNERS:%=tulip_fbc_%.lib) \
+	tulip_fbc.v tulip_fbc.spef $(HANDOFF_MODES:%=tulip_fbc_%.sdc))
+HANDOFF_GDS_CHECK = klayout -zz -r flow/handoff_gds.py -rd gds=$(1)/tulip_fbc.gds -rd lef=$(1)/tulip_fbc.lef
+HANDOFF_CHECK = ( mkdir -p $(1)/logs; status=0; \
+	HANDOFF_DIR=$(1) HANDOFF_CHECK=$(2) openroad -no_init -exit -threads $(HANDOFF_THREADS) flow/handoff_check.tcl \
+	> $(1)/logs/check_$(2).txt 2>&1 || status=$$?; tail -1 $(1)/logs/check_$(2).txt; exit $$status )
+
+.PHONY: handoff handoff-fault
+
+handoff: $(HANDOFF_VIEWS)
+	status=0; \
+	$(call HANDOFF_GDS_CHECK,$(HANDOFF_DIR)) || status=1; \
+	for check in abstract $(HANDOFF_MODES); do $(call HANDOFF_CHECK,$(HANDOFF_DIR),$$check) || status=1; done; \
+	ls -l $(HANDOFF_VIEWS); \
+	exit $$status
+
+$(HANDOFF_DIR)/tulip_fbc.gds: $(LAYOUT_DIR)/10_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# the final stage's one extraction, which the timing of every corner reads
+$(HANDOFF_DIR)/tulip_fbc.spef: $(LAYOUT_DIR)/10_final.odb
+	mkdir -p $(@D)
+	cp $(LAYOUT_DIR)/10_final.spef $@
+
+# Each check must fail on a view with a planted fault, in a copy of the views.
+handoff-fault: FAULTS_DIR := $(HANDOFF_DIR)/faults
+handoff-fault: $(HANDOFF_VIEWS)
+	rm -rf $(FAULTS_DIR)
+	for fault in renamed_lib_pin renamed_lef_pin covered_pin missing_lef unmatched_port cut_gds; do \
+	  mkdir -p $(FAULTS_DIR)/$$fault; ln -s $(abspath $(HANDOFF_VIEWS)) $(FAULTS_DIR)/$$fault; \
+	done
+	rm $(FAULTS_DIR)/renamed_lib_pin/tulip_fbc_TT.lib
+	sed 's/pin("enc_pix_valid")/pin("enc_pix_valid_n")/' $(HANDOFF_DIR)/tulip_fbc_TT.lib > $(FAULTS_DIR)/renamed_lib_pin/tulip_fbc_TT.lib
+	$(call expect_failure,renamed_lib_pin,FAIL handoff abstract: read_liberty tulip_fbc_TT.lib,$(call HANDOFF_CHECK,$(FAULTS_DIR)/renamed_lib_pin,abstract))
+	rm $(FAULTS_DIR)/renamed_lef_pin/tulip_fbc.lef
+	sed -E 's/^(  (PIN|END) enc_pix_valid)$$/\1_n/' $(HANDOFF_DIR)/tulip_fbc.lef > $(FAULTS_DIR)/renamed_lef_pin/tulip_fbc.lef
+	$(call expect_failure,renamed_lef_pin,FAIL handoff abstract: read_liberty tulip_fbc_SS.lib,$(call HANDOFF_CHECK,$(FAULTS_DIR)/renamed_lef_pin,abstract))
+	rm $(FAULTS_DIR)/covered_pin/tulip_fbc.lef
+	sed '/^    LAYER M5 ;$$/a\     RECT  0 0 5 1 ;' $(HANDOFF_DIR)/tulip_fbc.lef > $(FAULTS_DIR)/covered_pin/tulip_fbc.lef
+	$(call expect_failure,covered_pin,FAIL handoff abstract: 1 pins under obstructions,$(call HANDOFF_CHECK,$(FAULTS_DIR)/covered_pin,abstract))
+	rm $(FAULTS_DIR)/missing_lef/tulip_fbc.lef
+	$(call expect_failure,missing_lef,FAIL handoff abstract: read_lef,$(call HANDOFF_CHECK,$(FAULTS_DIR)/missing_lef,abstract))
+	rm $(FAULTS_DIR)/unmatched_port/tulip_fbc_func.sdc
+	{ cat $(HANDOFF_DIR)/tulip_fbc_func.sdc; echo "set_load 5 [get_ports enc_pix_done]"; } > $(FAULTS_DIR)/unmatched_port/tulip_fbc_func.sdc
+	$(call expect_failure,unmatched_port,FAIL handoff func: read_sdc,$(call HANDOFF_CHECK,$(FAULTS_DIR)/unmatched_port,func))
+	rm $(FAULTS_DIR)/cut_gds/tulip_fbc.gds
+	head -c 1000000 $(HANDOFF_DIR)/tulip_fbc.gds > $(FAULTS_DIR)/cut_gds/tulip_fbc.gds
+	$(call expect_failure,cut_gds,FAIL handoff gds: could not read,$(call HANDOFF_GDS_CHECK,$(FAULTS_DIR)/cut_gds))

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# options that only the router at hand takes
+# options that only the layout tool at hand takes
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
@@ -25,6 +25,19 @@ proc load_corners {stage {tree_built 0}} {
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   }
+}
+
+proc macro_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin $::sram_clock_pins {
+      if {[$inst findITerm $pin] ne "NULL"} {
+        lappend pins [get_pins [$inst getName]/$pin]
+      }
+    }
+  }
+  return $pins
 }
 
 # timing summary of a stage at both corners

@@ -71,8 +71,15 @@ dict for {name terms} $macro_roots {
     error "clock tree: $root has no leaf buffer for $name"
   }
   set sibling [lindex [lsort -integer -index 0 $nearest] 0 1]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "[string map {. _} $name]_clock_buffer"]
-  $buffer setLocation [expr {$x < [[$macro getBBox] xMin] + [[$macro getBBox] dx] / 2 ? [[$macro getBBox] xMin] - [um $macro_halo_x] - [[$buffer getMaster] getWidth] : [[$macro getBBox] xMax] + [um $macro_halo_x]}] $y
+  set master [[ord::get_db] findMaster $sram_clock_buffer]
+  set macro_box [$macro getBBox]
+  if {$x < [$macro_box xMin] + [$macro_box dx] / 2} {
+    set buffer_x [expr {[$macro_box xMin] - [um $macro_halo_x] - [$master getWidth]}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + [um $macro_halo_x]}]
+  }
+  set buffer [odb::dbInst_create $block $master "[string map {. _} $name]_clock_buffer"]
+  $buffer setLocation $buffer_x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [[$sibling findITerm A] getNet]
   set net [odb::dbNet_create $block "[string map {. _} $name]_clock"]
@@ -93,7 +100,7 @@ read_constraints
 # Hold repair covers the shift paths too, since their hold checks are those of functional mode. The
 # SRAMs' inputs keep more hold in hand, because their timing views are typical only.
 unset_case_analysis [get_ports scan_en]
-set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins [lmap item $macro_clocks { string cat [[[lindex $item 0] getInst] getName] / [[[lindex $item 0] getMTerm] getName] }]]
+set_clock_uncertainty -hold $sram_hold_uncertainty [macro_clock_pins]
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin

@@ -11,7 +11,7 @@ estimate_parasitics -global_routing
 
 # repair on global routes, with the shift paths' hold as after the tree
 unset_case_analysis [get_ports scan_en]
-set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "name =~ *clk"]
+set_clock_uncertainty -hold $sram_hold_uncertainty [macro_clock_pins]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin

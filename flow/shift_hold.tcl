@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 
-# Shift mode checks hold and removal where functional mode cuts them: test_mode passes each raw reset to
-# its registers as a plain input, and its release must come after the first synchronizer stage's clock.
+# Shift mode is repaired for hold under its own constraints too, because it makes hold and removal checks
+# that functional mode cuts or can't see, such as a raw reset that test_mode passes to its registers.
 set sdc_file $shift_sdc_file
 load_corners 7_cts 1
 estimate_parasitics -placement

@@ -1,0 +1,30 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Figures are
+from the flow's own reports unless the run is a sign-off run. Setup is at the
+slow corner (SS, 0.63 V, 100 C) with 5% derates and 32 ps of uncertainty;
+hold is at the fast corner unless stated. Area gives the placed cells and the
+utilization of the core.
+
+=========  =================  ==============  ===============  ======  ============  ========  ================  =================
+run        RTL and flow       stage reached   setup WNS (SS)   TNS     hold WNS      overflow  DRC               area
+=========  =================  ==============  ===============  ======  ============  ========  ================  =================
+place-1    d858ab0, QMAX 12;  detailed        +29.7 ps         0       +21.8 ps      n/a       n/a               88,165 cells,
+           6595136            placement       (ideal clocks)           (ideal)                                   49.5%
+route-1    8412ed6, QMAX 8;   routed, GDS     +25.1 ps         0       +8.7 ps (FF)  none      29,623            core 283 x 186 um
+           a2a5b22                                                                             (router, V8)
+route-2    ebb79f1;           routed, GDS     +38.7 ps         0       +5.9 ps (FF)  none      29,623            96,509 cells,
+           2b34dbb                                                                             (router, V8)      51.0%
+signoff-1  as route-2         whole sign-off  +47.0 ps func,   0 func  +6.1 ps (FF)  none      8,368 (V8.S.1-2)  51.0%,
+                                              -443.8 ps shift                                                    101.6 mW
+=========  =================  ==============  ===============  ======  ============  ========  ================  =================
+
+Records:
+
+* ``qmax.rst``: the ``QMAX`` sweep and the cell count against the plan.
+* ``place_first.rst``: the first placement at full size (place-1).
+* ``route_first.rst``: the first routed layouts (route-1, route-2).
+* ``signoff_first.rst``: the first whole sign-off run (signoff-1).
+* ``eco1_rehearsal.rst``: the first late change rehearsed on the placed
+  database.

@@ -13,6 +13,13 @@ set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# resets
+# The tester holds both resets inactive through the whole shift. With test_mode passing them straight to the
+# port valid and ready gates, leaving them free would time a path from an input port to an output port that
+# the 5 ns budgets on both sides leave no time for, and that never toggles in this mode.
+set_case_analysis 1 [get_ports core_rst_n]
+set_case_analysis 1 [get_ports ring_rst_n]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

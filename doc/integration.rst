@@ -57,7 +57,7 @@ Test
 
 In scan shift mode ``test_mode`` and ``scan_en`` are both 1 and both clocks
 run at 10 ns. ``test_mode`` bypasses the reset synchronizers, so the tester
-drives both resets directly. Sixteen chains run on core_clk (``scan_in[15:0]``
+drives both resets directly, and holds both inactive while it shifts. Sixteen chains run on core_clk (``scan_in[15:0]``
 to ``scan_out[15:0]``) and one on ring_clk (``scan_in[16]`` to
 ``scan_out[16]``). The kit's scan flip-flops have only an inverted output, so a
 chain with an odd number of inversions delivers its pattern inverted; the

@@ -1,15 +1,10 @@
-"""Cone transplant for a functional change on a placed database.
+"""Copies the fan-in cones of the registers that a change of RTL alters from the synthesized netlist into
+the netlist of a placed database, and writes the edits as Tcl lists for the layout script.
 
-Both netlists are simulated with random words, registers, macro outputs and ports taken as free inputs and
-paired by name. A register whose data input differs, or that is new, is a changed register. Its fan-in cone
-in the synthesized netlist is copied and cut at nets that equal a net of the placed netlist, and the result
-is written as a Tcl list for the layout script that edits the database.
-
-Random words can make two functions look equal that differ only on rare inputs, so a cut is taken only where
-it is exact: at a register, a port or a macro pin, at a net that the synthesized netlist keeps by name and the
-placed netlist holds at a register's data input (--same), or where both functions depend on at most
-EXHAUSTIVE_INPUTS free inputs and agree on every combination of them. The equivalence check of the edited
-database remains the proof.
+Random simulation can make two functions look equal that differ only on rare inputs, so a cone is cut only
+where the cut is exact: at a kept net that the placed netlist holds at a register's data input (--same), or
+where both nets agree on every value of their free inputs, tried one by one for up to EXHAUSTIVE_INPUTS of
+them and by the SMT solver beyond. The equivalence check of the edited database remains the proof.
 """
 
 import argparse
@@ -313,19 +308,22 @@ class Design:
             self.trees[function] = parse_function(function)
         return self.trees[function]
 
+    def state_inverted(self, cell):
+        """The state holds the complement of D in functional mode, with every other input low."""
+        if cell.name not in self.inverted_state:
+            names = set(re.findall(r"[A-Za-z_]\w*", cell.state_polarity))
+            levels = {name: MASK if name == "D" else 0 for name in names}
+            self.inverted_state[cell.name] = evaluate(self.tree(cell.state_polarity), levels) == 0
+        return self.inverted_state[cell.name]
+
     def free_value(self, instance, pin):
         """Value of an output that is a free input: a register's state, a macro's or a clock gate's pin."""
         cell = self.cells.get(instance.master)
         if cell is not None and cell.sequential and cell.state_polarity is not None:
             state = self.draw.word("register " + register_key(instance.name))
             stored, complement = cell.state
-            # the state holds D, or its complement, in functional mode (every other input low)
-            if cell.name not in self.inverted_state:
-                names = set(re.findall(r"[A-Za-z_]\w*", cell.state_polarity))
-                levels = {name: MASK if name == "D" else 0 for name in names}
-                self.inverted_state[cell.name] = evaluate(self.tree(cell.state_polarity), levels) == 0
             mask = self.draw.mask
-            values = {stored: (~state & mask) if self.inverted_state[cell.name] else state}
+            values = {stored: (~state & mask) if self.state_inverted(cell) else state}
             values[complement] = ~values[stored] & mask
             return evaluate(self.tree(cell.outputs[pin]), values, mask)
         return self.draw.word(f"pin {instance.name}/{pin}")
@@ -426,9 +424,8 @@ class Design:
                 instance, pin = self.driver.get(current, (None, None))
                 cell = self.cells.get(instance.master) if instance is not None else None
                 if cell is not None and cell.sequential and cell.state_polarity is not None:
-                    self.free_value(instance, pin)
                     stored, complement = cell.state
-                    inverted = self.inverted_state[cell.name]
+                    inverted = self.state_inverted(cell)
                     state = {stored: f"(not {variable})" if inverted else variable}
                     state[complement] = variable if inverted else f"(not {variable})"
                     lines.append(f"(define-fun {symbol} () Bool {smt_term(self.tree(cell.outputs[pin]), state)})")
@@ -712,6 +709,15 @@ def write_edits(arguments, transplant, targets, placed, changed):
     for key, instance, old in targets:
         if old is not None:
             lines.append(f"  {{{old.name} D {{{mapped[instance.pins['D']]}}}}}")
+    lines.append("}")
+
+    # registers whose kind the change alters keep their data but take the synthesized name
+    lines.append("set eco_renamed {")
+    placed_registers = placed.registers()
+    for key, instance in sorted(changed.registers().items()):
+        old = placed_registers.get(key)
+        if old is not None and old.name != instance.name:
+            lines.append(f"  {{{old.name} {instance.name}}}")
     lines.append("}")
     arguments.tcl.write_text("\n".join(lines) + "\n")
 

@@ -25,7 +25,7 @@ proc find_net {name} {
   return $net
 }
 
-# new nets, cells and registers; registers become scan flip-flops as in the scan swap
+# new nets, cells and registers, the registers as scan flip-flops
 foreach item $eco_connections {
   set name [lindex $item 2]
   if {[string match eco1_* $name] && [$block findNet $name] eq "NULL"} {
@@ -51,7 +51,7 @@ foreach item $eco_connections {
   [[$block findInst $name] findITerm $pin] connect [find_net $net]
 }
 
-# changed registers take their new data; the nets they leave are kept for the sweep below
+# new data for the changed registers, keeping the nets they leave for the sweep below
 set left {}
 foreach item $eco_rewired {
   lassign $item name pin net
@@ -184,7 +184,14 @@ puts $counts "new_registers [llength $registers]"
 puts $counts "removed $gone"
 puts $counts "moved $moved"
 puts $counts "rewired_registers [llength $eco_rewired]"
+puts $counts "renamed_registers [llength $eco_renamed]"
 close $counts
+
+# registers named as the synthesis of the changed RTL names them
+foreach item $eco_renamed {
+  lassign $item old new
+  [$block findInst $old] rename $new
+}
 
 estimate_parasitics -placement
 eco1_report $results_dir/eco1_after.rpt $results_dir/eco1_after_paths.rpt

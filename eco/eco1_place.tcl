@@ -93,13 +93,28 @@ while {[llength $left]} {
     }
   }
   if {$loads || [llength [$net getBTerms]] || $driver eq "" || [[$driver getMaster] isSequential]} continue
+
+  # a cell with a second output, such as a full adder, goes only when that output is unread too
+  set outputs {}
+  set read 0
+  foreach term [$driver getITerms] {
+    set other [$term getNet]
+    if {![$term isOutputSignal] || $other eq "NULL"} continue
+    lappend outputs $other
+    if {[llength [$other getITerms]] > 1 || [llength [$other getBTerms]]} {
+      set read 1
+    }
+  }
+  if {$read} continue
   foreach term [$driver getITerms] {
     if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
       lappend left [$term getNet]
     }
   }
   odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
+  foreach other $outputs {
+    odb::dbNet_destroy $other
+  }
 }
 
 # New cells go to the median of the cells they connect to, in three passes for chains of new cells. Nets

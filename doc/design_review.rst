@@ -72,8 +72,9 @@ covers it. A finding whose test or run does not exist yet says so.
      - serious
      - The first line of a frame reads nothing from the spend memory, and the
        late change treats every spend as nonzero there.
-     - Gate-level runs from random SRAM contents (sign-off gatesim); case
-       ``frames3``. The late change itself is not implemented yet.
+     - Gate-level runs from three random starts and all ones (sign-off
+       gatesim, 22 of 22 in run signoff-1); case ``frames3``. With the late
+       change, its patched bench's case ``zerohead`` (``eco/``).
    * - 8
      - A reset of one domain alone depended on history.
      - serious
@@ -99,19 +100,24 @@ covers it. A finding whose test or run does not exist yet says so.
      - serious
      - The base loop already compares the carry with a registered cap; the
        late change alters only what loads the cap register.
-     - Not covered yet: the rehearsal of the late change on the placed
-       database.
+     - ``runs/eco1_rehearsal.rst``: the change on the placed database keeps
+       the loops within 32 ps of their slack, but the cap register's load
+       now follows the next nominal's multiplier and misses by 96 to 117 ps.
+       Open: the base allocator must form the next nominal a segment earlier
+       before RTL freeze.
    * - 12
      - The stage budget assumed SLVT flops.
      - serious
      - The budget is restated for LVT scan flops, and the packer takes one
        merge level a stage.
-     - Placed timing at the slow corner with scan flops and clock gates, and
-       the SLVT share, in the placement run record.
+     - Runs place-1 and signoff-1: func setup +47.0 ps at SS with scan
+       flip-flops and clock gates; SLVT at 4.8% of the cells
+       (``scripts/vt_share.py``).
    * - 13
      - Sign-off adds the specification's SRAM power to the power that the
        SRAMs' Liberty already states.
      - minor
      - The grid is designed for the sum, and the drop it gives is an
        estimate on the conservative side.
-     - Not covered yet: the sign-off IR-drop check on the routed design.
+     - Sign-off ir check in run signoff-1: 3.53% on VDD and 3.79% on VSS
+       against 3%, open.

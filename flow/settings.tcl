@@ -53,11 +53,11 @@ set m8_spacing 0.41
 set m8_offset 0.27
 set stack_cut_pitch 0.114
 set stack_columns 4
-set top_cut_pitch 0.114
 set sram_strap_width 0.312
 set sram_strap_pitch 4.32
 set sram_strap_offset 1.08
 set bump_pitch 50.0
+set bump_pad 16.0
 
 # scan
 set scan_exceptions {*u_core_reset*_stage* *u_ring_reset*_stage*}

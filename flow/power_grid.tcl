@@ -18,10 +18,9 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_colu
 # M8 mesh across the M9 straps; each strap lies on a rail of its own net and is narrow enough to
 # clear the opposite net's rails, so the stacks pass it. It is a grid of its own because the strap
 # builder takes M8 over the rails for a short.
-# The mesh gets no M8-M9 connection of its own: every crossing already holds a core stack, whose
-# V8 cuts a second array would land 17 nm from.
 define_pdn_grid -name mesh -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid mesh -layer M8 -width $m8_width -pitch $m8_pitch -spacing $m8_spacing -offset $m8_offset
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch $top_cut_pitch
 
 # SRAMs: M5 straps across their M4 supply pins, stacked up to the M8 mesh
 define_pdn_grid -name sram -macro -cells {fakeram.* fakeregfile.*} -voltage_domains CORE \

@@ -53,6 +53,7 @@ set m8_spacing 0.41
 set m8_offset 0.27
 set stack_cut_pitch 0.114
 set stack_columns 4
+set top_cut_pitch 0.114
 set sram_strap_width 0.312
 set sram_strap_pitch 4.32
 set sram_strap_offset 1.08

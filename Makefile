@@ -104,7 +104,9 @@ FINAL_STAGE := 10_final
 # The power sources are written again from this layout's grid, so a changed outline shows as a change
 # of the committed file.
 signoff: $(SYNTH_NETLIST) $(LAYOUT_DIR)/$(FINAL_STAGE).def $(LAYOUT_DIR)/$(FINAL_STAGE).gds power-sources
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # the project's own checks of the final layout, beside sign-off; each prints a closing PASS or FAIL line
 CHECKS_DIR := $(BUILD_ROOT)/checks

@@ -79,13 +79,7 @@ reason = "the acknowledge returns through a two-stage synchronizer on core_clk"
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "assertion clears the first synchronizer stage at once, and release passes two stages of its own clock"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives each reset as a plain input of its clock"
+reason = "assertion clears both synchronizer stages at once, and release passes the two stages of its own clock"
 
 # scan
 [[inserted]]

@@ -17,19 +17,17 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_colu
 
 # M8 mesh across the M9 straps; each strap lies on a rail of its own net and is narrow enough to
 # clear the opposite net's rails, so the stacks pass it. It is a grid of its own because the strap
-# builder takes M8 over the rails for a short. It joins M9 only through the core's stacks, since a
-# connection of its own puts a second V8 array 17 nm beside each stack's, which breaks V8 spacing.
+# builder takes M8 over the rails for a short.
 define_pdn_grid -name mesh -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid mesh -layer M8 -width $m8_width -pitch $m8_pitch -spacing $m8_spacing -offset $m8_offset
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch $top_cut_pitch
 
-# SRAMs: M5 straps across their M4 supply pins, stacked up to the M8 mesh and on to M9, where the
-# core's stacks stop at the macro's halo
+# SRAMs: M5 straps across their M4 supply pins, stacked up to the M8 mesh
 define_pdn_grid -name sram -macro -cells {fakeram.* fakeregfile.*} -voltage_domains CORE \
   -halo [list $macro_halo_x $macro_halo_y]
 add_pdn_stripe -grid sram -layer M5 -width $sram_strap_width -pitch $sram_strap_pitch -offset $sram_strap_offset
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $stack_cut_pitch
-add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch $top_cut_pitch
 
 pdngen -failed_via_report $results_dir/3_grid_failed_vias.rpt
 check_power_grid -net VDD

@@ -18,6 +18,10 @@ route-2    ebb79f1;           routed, GDS     +38.7 ps         0       +5.9 ps (
            2b34dbb                                                                             (router, V8)      51.0%
 signoff-1  as route-2         whole sign-off  +47.0 ps func,   0 func  +6.1 ps (FF)  none      8,368 (V8.S.1-2)  51.0%,
                                               -443.8 ps shift                                                    101.6 mW
+route-3    ebb79f1;           routed, GDS     +35.4 ps         0       +4.4 ps (FF)  none      0 (router)        51.2%
+           e626112
+signoff-2  as route-3         sign-off, cut   func and shift   0       met           none      not reached       IR 13.7%
+                              short           met
 =========  =================  ==============  ===============  ======  ============  ========  ================  =================
 
 Records:
@@ -26,5 +30,7 @@ Records:
 * ``place_first.rst``: the first placement at full size (place-1).
 * ``route_first.rst``: the first routed layouts (route-1, route-2).
 * ``signoff_first.rst``: the first whole sign-off run (signoff-1).
+* ``signoff_second.rst``: the second sign-off run (route-3, signoff-2), on a
+  grid with one V8 array at each crossing, since reverted.
 * ``eco1_rehearsal.rst``: the first late change rehearsed on the placed
   database.

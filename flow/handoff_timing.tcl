@@ -75,14 +75,14 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Timing model, or constraints for integration. In the constraints each port budget's reference register
-# is written out, so that the file stands without the helper that finds it in the flow.
+# is written out, so that the file stands without the sign-off procedure that finds it in the flow.
 if {[info exists ::env(HANDOFF_CORNER)]} {
   write_timing_model -library_name ${design}_$view -cell_name $design $handoff_dir/${design}_$view.lib
 } else {
-  set helper {^[ \t]*source[ \t]+\S*/sdc\.tcl[ \t]*$}
+  set arrival_source {^[ \t]*source[ \t]+\S*/sdc\.tcl[ \t]*$}
   set note "# Port budgets refer to the register nearest the mean clock arrival of the final layout at SS, TT and FF."
-  if {![regsub -all -line $helper $constraints $note constraints]} {
-    error "handoff: $sdc_file does not source the clock arrival helper"
+  if {![regsub -all -line $arrival_source $constraints $note constraints]} {
+    error "handoff: $sdc_file does not source the clock arrival procedures"
   }
   set arrival {^[ \t]*set[ \t]+(\w+)[ \t]+\[at_mean_arrival[ \t]+(\w+)\][ \t]*$}
   foreach {line name clock} [regexp -all -line -inline $arrival $constraints] {

@@ -61,10 +61,12 @@ module tulip_allocator (
   logic [7:0]  index;
   logic        first_line;
   logic [7:0]  next_index;
+  logic [8:0]  after_index;
 
   assign index = line_first ? 8'd0 : index_q;
   assign first_line = frame_first || first_line_q;
   assign next_index = index + 8'd1;
+  assign after_index = {1'b0, index} + 9'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -95,9 +97,12 @@ module tulip_allocator (
     end
   end
 
-  // scale division in radix 4: two, three and two quotient digits in three cycles.
-  // Every weight is at least 2, so S is at most 128 (A - 32) = 11,264 and the
-  // limit of 32,767 never applies: fourteen quotient bits suffice.
+  // scale division in radix 4: three, three and one quotient digits in three cycles.
+  // Every weight is at least 2, so R / P is at most (A - 32) / 2 = 44, S is at
+  // most 11,264 and the limit of 32,767 never applies: fourteen quotient bits
+  // suffice. For the same reason the first digit is at most 2 and needs no
+  // triple of the divisor, which is formed beside it. The last digit also goes
+  // straight to the nominal of segment 4, whose product can fall in its cycle.
   logic [1:0]  division_phase_q;
   logic [15:0] divisor_q;
   logic [17:0] triple_q;
@@ -112,14 +117,7 @@ module tulip_allocator (
 
   assign divisor_triple = {2'd0, divisor_q} + {1'b0, divisor_q, 1'b0};
   assign triple = (division_phase_q == 2'd1) ? divisor_triple : triple_q;
-
-  always_comb begin
-    case (division_phase_q)
-      2'd1: dividend_bits = {remainder_q[5:2], 2'd0};
-      2'd2: dividend_bits = {remainder_q[1:0], 4'd0};
-      default: dividend_bits = 6'd0;
-    endcase
-  end
+  assign dividend_bits = (division_phase_q == 2'd1) ? remainder_q[5:0] : 6'd0;
 
   always_comb begin
     partial[0] = (division_phase_q == 2'd1) ? {7'd0, remainder_q[14:6]} : partial_q;
@@ -128,11 +126,13 @@ module tulip_allocator (
       logic [18:0] less_one;
       logic [18:0] less_two;
       logic [18:0] less_three;
+      logic        three_allowed;
       shifted = {partial[i], dividend_bits[5 - 2 * i -: 2]};
       less_one = {1'b0, shifted} - {3'd0, divisor_q};
       less_two = {1'b0, shifted} - {2'd0, divisor_q, 1'b0};
-      less_three = {1'b0, shifted} - {1'b0, triple};
-      if (!less_three[18]) begin
+      less_three = {1'b0, shifted} - {1'b0, (i == 0) ? triple_q : triple};
+      three_allowed = (i != 0) || (division_phase_q != 2'd1);
+      if (three_allowed && !less_three[18]) begin
         digits[5 - 2 * i -: 2] = 2'd3;
         partial[i + 1] = less_three[15:0];
       end else if (!less_two[18]) begin
@@ -167,16 +167,15 @@ module tulip_allocator (
     if (division_phase_q == 2'd1) begin
       triple_q <= divisor_triple;
     end
-    if (division_phase_q == 2'd2) begin
+    if (division_phase_q == 2'd1 || division_phase_q == 2'd2) begin
       partial_q <= partial[3];
-    end else if (division_phase_q != 2'd0) begin
-      partial_q <= partial[2];
     end
-    if (division_phase_q == 2'd2) begin
-      scale_q <= {scale_q[7:0], digits};
-    end else if (division_phase_q != 2'd0) begin
-      scale_q <= {scale_q[9:0], digits[5:2]};
-    end
+    case (division_phase_q)
+      2'd1: scale_q[13:8] <= digits;
+      2'd2: scale_q[7:2] <= digits;
+      2'd3: scale_q[1:0] <= digits[5:4];
+      default: ;
+    endcase
   end
 
   // spend memory, two spends a word
@@ -184,6 +183,7 @@ module tulip_allocator (
   logic [7:0]  pending_address_q;
   logic [31:0] pending_data_q;
   logic [7:0]  held_spend_q;
+  logic [15:0] first_pair_q;
   logic [8:0]  previous_segments_q;
 
   logic        pair_done;
@@ -206,13 +206,22 @@ module tulip_allocator (
     if (take && !index[0]) begin
       held_spend_q <= spend;
     end
+    if (take && index == 8'd4) begin
+      first_pair_q[7:0] <= spend;
+    end
+    if (take && index == 8'd5) begin
+      first_pair_q[15:8] <= spend;
+    end
     if (pair_done) begin
       pending_address_q <= {line_parity_q, index[7:1]};
       pending_data_q <= index[0] ? {8'd0, spend, 8'd0, held_spend_q} : {16'd0, 8'd0, spend};
     end
   end
 
-  // read-ahead of the previous line's spends, words 2 and up
+  // read-ahead of the previous line's spends
+  // Word 2 (segments 4 and 5) would land a cycle too late for the nominal of
+  // segment 4 on a line that follows at once, so it is taken from first_pair_q
+  // into slot 0 when the line above ends, and the reads start at word 3.
   logic        reads_on_q;
   logic [7:0]  read_word_q;
   logic        landing_q;
@@ -238,14 +247,14 @@ module tulip_allocator (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reads_on_q <= 1'b0;
-      read_word_q <= 8'd2;
+      read_word_q <= 8'd3;
       landing_q <= 1'b0;
       count_q <= 2'd0;
     end else if (line_restart) begin
       reads_on_q <= 1'b0;
-      read_word_q <= 8'd2;
+      read_word_q <= 8'd3;
       landing_q <= 1'b0;
-      count_q <= 2'd0;
+      count_q <= 2'd1;
     end else begin
       if (take && line_first && !frame_first) begin
         reads_on_q <= 1'b1;
@@ -268,7 +277,9 @@ module tulip_allocator (
     end
 
     always_ff @(posedge clk) begin
-      if (land && landing_slot == 2'(i)) begin
+      if (i == 0 && line_restart) begin
+        slot_q[i] <= first_pair_q;
+      end else if (land && landing_slot == 2'(i)) begin
         slot_q[i] <= {memory_read_data[23:16], memory_read_data[7:0]};
       end else begin
         slot_q[i] <= shifted;
@@ -285,22 +296,36 @@ module tulip_allocator (
     .read_data  (memory_read_data)
   );
 
-  // nominal and cap of the next segment
-  logic        scaled;
-  logic [7:0]  previous_spend;
-  logic [8:0]  previous_length;
+  // nominal of the segment after next, a segment ahead of its use
+  logic        after_scaled;
+  logic [7:0]  after_spend;
+  logic [8:0]  after_length;
+  logic [13:0] factor;
   logic [22:0] product;
   logic [14:0] share;
+  logic [7:0]  nominal_after_q;
+
+  assign after_scaled = !first_line && after_index >= 9'(FIXED_NOMINALS) && after_index < previous_segments_q;
+  assign pop = take && after_scaled && (after_index[0] || after_index + 9'd1 == previous_segments_q);
+  assign after_spend = after_index[0] ? slot_q[0][15:8] : slot_q[0][7:0];
+  assign after_length = 9'(after_spend) + 9'd2;
+  assign factor = {scale_q[13:2], (division_phase_q == 2'd3) ? digits[5:4] : scale_q[1:0]};
+  assign product = 23'(after_length) * 23'(factor);
+  assign share = product[22:8];
+
+  always_ff @(posedge clk) begin
+    if (take && after_scaled) begin
+      nominal_after_q <= (share >= 15'd96) ? 8'd128 : 8'(share) + 8'(tulip_fbc_pkg::LEAST_NOMINAL);
+    end
+  end
+
+  // nominal and cap of the next segment
+  logic        scaled;
   logic [6:0]  next_a;
   logic [7:0]  nominal_q;
   logic [7:0]  cap_q;
 
   assign scaled = !first_line && !line_last && next_index >= 8'(FIXED_NOMINALS);
-  assign pop = take && scaled && (next_index[0] || 9'(next_index) + 9'd1 == previous_segments_q);
-  assign previous_spend = next_index[0] ? slot_q[0][15:8] : slot_q[0][7:0];
-  assign previous_length = 9'(previous_spend) + 9'd2;
-  assign product = 23'(previous_length) * 23'(scale_q);
-  assign share = product[22:8];
   assign next_a = frame_first ? nominal_a_in : nominal_a_q;
 
   // The cap is reset so that the loop never meets an unknown value on a line's
@@ -310,7 +335,7 @@ module tulip_allocator (
       nominal_q <= 8'd120;
       cap_q <= 8'd128;
     end else if (take && scaled) begin
-      nominal_q <= (share >= 15'd96) ? 8'd128 : 8'(share) + 8'(tulip_fbc_pkg::LEAST_NOMINAL);
+      nominal_q <= nominal_after_q;
       cap_q <= carry_cap_q;
     end else if (take) begin
       nominal_q <= {1'b0, next_a};
@@ -341,6 +366,7 @@ module tulip_allocator (
   spend_ceiling : assert property (@(posedge clk) disable iff (!rst_n) take |-> spend <= 8'd254);
   spend_read_after_write : assert property (@(posedge clk) disable iff (!rst_n) issue |-> !first_line_q && read_word_q < previous_words);
   scale_fits : assert property (@(posedge clk) disable iff (!rst_n) division_phase_q == 2'd1 |-> {7'd0, remainder_q[14:6]} < divisor_q);
-  spend_present : assert property (@(posedge clk) disable iff (!rst_n) (take && scaled) |-> count_q != 2'd0 && division_phase_q == 2'd0);
+  scale_first_digit : assert property (@(posedge clk) disable iff (!rst_n) division_phase_q == 2'd1 |-> {7'd0, remainder_q[14:4]} < divisor_triple);
+  spend_present : assert property (@(posedge clk) disable iff (!rst_n) (take && after_scaled) |-> count_q != 2'd0 && (division_phase_q == 2'd0 || (division_phase_q == 2'd3 && after_index == 9'(FIXED_NOMINALS))));
 
 endmodule

@@ -250,6 +250,21 @@ def spikes(config, rng):
     return [np.where(far, (image + 300) % 1024, image)]
 
 
+def near_flat(config, rng):
+    # every component alternates 700 and 701 along the line, which escapes on the first line and must
+    # come back to lossless coded sections through the shift
+    row = np.where(np.arange(config.width) % 2 == 0, 700, 701)
+    return [np.broadcast_to(row[None, :, None], (12, config.width, 3)).copy()]
+
+
+def blank_lines(config, rng):
+    width = config.width
+    background = flat(1, width)[0]
+    busy_segment = segment_pattern(np.delete(np.arange(config.nseg), 100), noise(1, width, rng)[0], background)
+    return [np.stack((background, background, noise(1, width, rng)[0])),
+            np.stack((background, busy_segment, noise(1, width, rng)[0]))]
+
+
 def three_frames(config, rng):
     width = config.width
     return [photo(3, width, rng), text(3, width, rng), mosaic(3, width, rng, ("noise", "gradient"))]
@@ -273,6 +288,10 @@ CASES = [
     Case("coded2", tm.Config(0, 64), coded_lines(2)),
     Case("coded3", tm.Config(1, 64), coded_lines(1)),
     Case("spikes2", tm.Config(0, 64), spikes),
+    Case("nearflat2", tm.Config(0, 16), near_flat),
+    Case("nearflat3", tm.Config(1, 17), near_flat),
+    Case("nearflat4", tm.Config(2, 32), near_flat),
+    Case("blankline2", tm.Config(0, 256), blank_lines),
 ]
 
 

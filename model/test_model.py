@@ -115,14 +115,14 @@ class Sections(unittest.TestCase):
         k = np.zeros((8, 3), dtype=np.int64)
 
         # lane 0: 110 + 10 + 0 = 6 bits, value 11; lane 7: 0 + 0 + 11110 = 7 bits, value 60
-        # lanes 1 to 6: three single zeros; m = 7, length 7 + 56 = 63
-        # mode 2 + m << 2 + 11 << 7 + 60 << 56
+        # lanes 1 to 6: three single zeros; m = 7, s = 0, length 10 + 56 = 66
+        # mode 2 + m << 2 + 11 << 10 + 60 << 59
         mode, value, length, _ = tm.encode_section(pixels, prediction, k, 120)
-        self.assertEqual((mode, length), (tm.CODED, 63))
-        self.assertEqual(value, 4323455642275677598)
+        self.assertEqual((mode, length), (tm.CODED, 66))
+        self.assertEqual(value, 34587645138205420574)
 
         # one bit short of the section, and the segment escapes
-        self.assertEqual(tm.encode_section(pixels, prediction, k, 62)[0], tm.ESCAPE)
+        self.assertEqual(tm.encode_section(pixels, prediction, k, 65)[0], tm.ESCAPE)
 
     def test_escape(self):
         pixels = one_segment([1023, 0, 512, 768, 256, 100] + [0, 0, 1023] * 6)
@@ -309,11 +309,197 @@ class Streams(unittest.TestCase):
         self.assertEqual(decoded.lines[1].line, 0)
 
     def test_section_error(self):
-        # a coded section of 199 bits in a 120-bit budget
+        # a coded section of 202 bits in a 120-bit budget
         config = tm.Config(0, 16)
         section = tm.CODED | 24 << 2
         decoded = tm.decode_stream(config, [(1, 1, section)] + [(0, 0, 0)] * 2)
         self.assertIn("dec_section_error", decoded.status)
+
+
+class Shift(unittest.TestCase):
+    def code(self, x, p, k, shift):
+        pixels = np.full((8, 3), 512, dtype=np.int64)
+        pixels[0, 0] = x
+        prediction = np.full((8, 3), 512, dtype=np.int64)
+        prediction[0, 0] = p
+        depth = np.zeros((8, 3), dtype=np.int64)
+        depth[0, 0] = k
+        analysis = tm.LineAnalysis(pixels, prediction, depth, [shift])
+        return analysis.codes[0][0], analysis.lengths[0][0], analysis.coded_recon[0, 0]
+
+    def test_masked_residual(self):
+        # s = 3: 696 - 648 = 48, e = 6, v = 12, k = 5 - 3, q = 3, low bits 00
+        self.assertEqual(self.code(700, 650, 5, 3), (0b00_0_111, 6, 700))
+        # 648 - 696 = -48, e = -6, v = 11, q = 2, low bits 11, x' = 648 + 4
+        self.assertEqual(self.code(650, 700, 5, 3), (0b11_0_11, 5, 652))
+        self.assertEqual(tm.unmap_residual(11, 700, 3), 652)
+
+        # the prediction's low bits never reach the residual: 688 and 703 both mask to 688 at s = 4
+        self.assertEqual(self.code(700, 703, 0, 4), (0b0, 1, 696))
+        self.assertEqual(self.code(700, 688, 0, 4), (0b0, 1, 696))
+
+    def test_shift_range(self):
+        # at s = 7 the residual lies in -4 to 3, and wraps modulo 1024 as at s = 0
+        self.assertEqual(tm.map_residual(np.array([1023]), np.array([0]), 7)[0].tolist(), [-1])
+        self.assertEqual(tm.map_residual(np.array([0]), np.array([1023]), 7)[0].tolist(), [1])
+        self.assertEqual(tm.unmap_residual(1, 0, 7), 960)
+        self.assertEqual(tm.unmap_residual(2, 1023, 7), 64)
+        for shift in range(8):
+            e, _ = tm.map_residual(np.arange(1024)[:, None], np.arange(0, 1024, 31)[None, :], shift)
+            self.assertEqual((e.min(), e.max()), (-(512 >> shift), (512 >> shift) - 1))
+
+    def test_escaped_sample_is_exact(self):
+        # e = -64 at s = 1, v = 127, q = 127 at k = 0: QMAX ones and the whole sample
+        self.assertEqual(self.code(0, 128, 0, 1), (255, 18, 0))
+        self.assertEqual(self.code(1, 129, 0, 1), (255 | 1 << 8, 18, 1))
+
+    def test_coded_header_and_round_trip(self):
+        rng = np.random.default_rng(5)
+        prediction = rng.integers(0, 1024, size=(8, 3))
+        k = rng.integers(5, 8, size=(8, 3))
+        for shift in range(8):
+            pixels = (prediction + rng.integers(-40, 41, size=(8, 3))) % 1024
+            mode, value, length, recon = tm.encode_section(pixels, prediction, k, 256, shift)
+            self.assertEqual(mode, tm.CODED)
+            stride = (value >> 2) & 31
+            self.assertEqual(length, 10 + 8 * stride)
+            self.assertEqual((value >> 7) & 7, shift)
+            self.assertLessEqual(np.abs(recon - pixels).max(), (1 << shift) >> 1)
+            for lane in range(8):
+                field = (value >> (10 + lane * stride)) & ((1 << stride) - 1)
+                samples, _ = tm.decode_lane(field, prediction[lane].tolist(), k[lane].tolist(), shift)
+                self.assertEqual(samples, recon[lane].tolist())
+
+    def test_zero_needs_exact_prediction(self):
+        # every masked residual is zero at s = 2, but x differs from p, so the segment is coded
+        prediction = np.full((8, 3), 512, dtype=np.int64)
+        k = np.zeros((8, 3), dtype=np.int64)
+        pixels = prediction.copy()
+        pixels[4, 1] = 513
+        mode, value, length, recon = tm.encode_section(pixels, prediction, k, 120, 2)
+        self.assertEqual((mode, length), (tm.CODED, 34))
+        self.assertEqual(recon[4, 1], 514)
+        self.assertEqual(tm.encode_section(prediction, prediction, k, 120, 2)[:3], (tm.ZERO, 0, 2))
+
+    def test_next_shift(self):
+        self.assertEqual(tm.next_shift(tm.ZERO, 0, 120), 0)
+        self.assertEqual(tm.next_shift(tm.FLAT, 0, 120), 0)
+        self.assertEqual([tm.next_shift(tm.CODED, s, 120) for s in range(8)], [0, 0, 1, 2, 3, 4, 5, 6])
+
+        # t = min(10, (B - 2) // 24), s = min(7, max(0, 9 - t))
+        budgets = [32, 49, 50, 60, 74, 80, 97, 98, 120, 121, 194, 218, 241, 242, 256]
+        shifts = [7, 7, 7, 7, 6, 6, 6, 5, 5, 5, 1, 0, 0, 0, 0]
+        self.assertEqual([tm.next_shift(tm.ESCAPE, 3, budget) for budget in budgets], shifts)
+
+    def test_first_line_of_frame(self):
+        # noise escapes at B = 119 or 120 on the last line of the first frame, which would give s = 5 below it, and
+        # the next frame's first line codes segments 5 and 10 at s = 0 (202 bits in 248) and stays exact
+        config = tm.Config(0, 16)
+        rng = np.random.default_rng(9)
+        quiet = np.full((2, config.width, 3), 512, dtype=np.int64)
+        quiet[:, 40, 0] = 513
+        quiet[:, 80, 0] = 513
+        encoded, decoded = tm.round_trip(config, [make_cases.noise(2, config.width, rng), quiet])
+        self.assertEqual(encoded.lines[1].modes, [tm.ESCAPE] * 16)
+        self.assertEqual({tm.next_shift(tm.ESCAPE, 0, budget) for budget in encoded.lines[1].budgets}, {5})
+        self.assertEqual(encoded.lines[2].line, 0)
+        self.assertEqual([s for s, mode in enumerate(encoded.lines[2].modes) if mode == tm.CODED], [5, 10])
+        self.assertEqual(encoded.lines[2].lengths[5], 202)
+        self.assertEqual(encoded.lines[2].shifts, [0] * 16)
+        self.assertTrue(np.array_equal(decoded.lines[2].pixels, quiet[0]))
+
+
+class NearFlat(unittest.TestCase):
+    # every component alternates 700 and 701 along a 2,048-pixel line
+    def run_ratio(self, ratio, lines=12):
+        config = tm.Config(ratio, 256)
+        row = np.where(np.arange(config.width) % 2 == 0, 700, 701)
+        image = np.broadcast_to(row[None, :, None], (lines, config.width, 3)).copy()
+        encoded, _ = tm.round_trip(config, [image])
+        converged = []
+        for line in encoded.lines:
+            exact = (line.pixels == image[line.line]).reshape(256, 24).all(axis=1)
+            lossless = [mode != tm.ESCAPE and shift == 0 for mode, shift in zip(line.modes, line.shifts)]
+            converged.append(bool(exact.all()) and all(lossless))
+        return encoded, converged
+
+    def first_converged(self, converged):
+        self.assertTrue(converged[-1], "never converges")
+        first = len(converged) - converged[::-1].index(False)
+        self.assertTrue(all(converged[first:]))
+        return first
+
+    def test_worked_case(self):
+        # line 0: t = 4 at B = 120, 688 for the 22 samples that keep 5 bits, 672 for the last two
+        encoded, converged = self.run_ratio(0)
+        line = encoded.lines[0]
+        self.assertEqual(line.modes, [tm.ESCAPE] * 256)
+        self.assertEqual(line.budgets, [120] * 256)
+        samples = line.pixels.reshape(256, 24)
+        self.assertTrue((samples[:, :22] == 688).all() and (samples[:, 22:] == 672).all())
+
+        # line 1 at s = 9 - 4 = 5, then one shift less a line
+        self.assertEqual([sorted(set(line.shifts)) for line in encoded.lines[:7]],
+                         [[0], [5], [4], [3], [2], [1], [0]])
+        self.assertTrue(all(mode == tm.CODED for line in encoded.lines[1:] for mode in line.modes))
+        self.assertEqual(self.first_converged(converged), 6)
+
+    def test_three_to_one(self):
+        encoded, converged = self.run_ratio(1)
+        self.assertEqual(encoded.lines[0].budgets, [80] * 256)
+        self.assertEqual(sorted(set(encoded.lines[1].shifts)), [6])
+        self.assertEqual(self.first_converged(converged), 7)
+
+    def test_four_to_one(self):
+        encoded, converged = self.run_ratio(2)
+        self.assertEqual(encoded.lines[0].budgets, [60] * 256)
+        self.assertEqual(sorted(set(encoded.lines[1].shifts)), [7])
+        self.assertEqual(self.first_converged(converged), 8)
+
+    def test_case_files(self):
+        # the short cases converge on the same line as the full-width picture
+        for name, converged in (("nearflat2", 6), ("nearflat3", 7), ("nearflat4", 8)):
+            _, pixels = read_hex(make_cases.CASES_DIR / f"{name}_pixels.hex")
+            _, decoded = read_hex(make_cases.CASES_DIR / f"{name}_decoded.hex")
+            _, config = read_hex(make_cases.CASES_DIR / f"{name}_config.hex")
+            nseg = int(config[1], 16)
+            self.assertEqual(int(config[4], 16), 12)
+            self.assertNotEqual(decoded[(converged - 1) * nseg:converged * nseg],
+                                pixels[(converged - 1) * nseg:converged * nseg])
+            self.assertEqual(decoded[converged * nseg:], pixels[converged * nseg:])
+
+
+class BlankLine(unittest.TestCase):
+    def lines(self, busy_segment=None):
+        config = tm.Config(0, 256)
+        rng = np.random.default_rng(13)
+        background = make_cases.flat(1, config.width)[0]
+        middle = background.copy()
+        if busy_segment is not None:
+            columns = slice(8 * busy_segment, 8 * busy_segment + 8)
+            middle[columns] = make_cases.noise(1, 8, rng)[0]
+        image = np.stack((background, middle, make_cases.noise(1, config.width, rng)[0]))
+        encoded, _ = tm.round_trip(config, [image])
+        return encoded.lines
+
+    def test_busy_line_under_blank_line(self):
+        # P = 252 x 2, S = 256 x 22176 // 504 = 11264, 32 + 2 x 11264 // 256 = 120
+        lines = self.lines()
+        self.assertEqual(lines[1].modes, [tm.ZERO] * 256)
+        self.assertEqual(lines[2].nominals, [120] * 256)
+        self.assertEqual(lines[2].budgets, [120] * 256)
+        self.assertEqual(len(lines[2].words), 240)
+
+    def test_one_busy_segment(self):
+        # zero sections carry 118 and then 128, so segment 100 escapes at 120 + 128 = 248 bits and
+        # leaves no carry
+        # P = 251 x 2 + 248 = 750, S = 5677056 // 750 = 7569
+        # under a zero section 32 + 2 x 7569 // 256 = 91, under segment 100 min(128, 32 + 7333)
+        lines = self.lines(100)
+        self.assertEqual(lines[1].modes, [tm.ZERO] * 100 + [tm.ESCAPE] + [tm.ZERO] * 155)
+        self.assertEqual(lines[1].budgets[:3] + lines[1].budgets[99:102], [120, 238, 248, 248, 248, 120])
+        self.assertEqual(lines[2].nominals, [120] * 4 + [91] * 96 + [128] + [91] * 155)
+        self.assertEqual(sum(lines[2].nominals), 23449)
 
 
 class CaseFiles(unittest.TestCase):

@@ -29,7 +29,10 @@ MODE_NAMES = ("zero", "flat", "coded", "escape")
 ZERO_LENGTH = 2
 FLAT_LENGTH = 32
 HEADER_BITS = 2
-CODED_HEADER_BITS = 7
+CODED_HEADER_BITS = 10
+STRIDE_FIELD = 2
+SHIFT_FIELD = 7
+MAX_SHIFT = 7
 
 BIT_LENGTH = np.array([n.bit_length() for n in range(1024)], dtype=np.int64)
 BIT_WEIGHTS = 1 << np.arange(SAMPLE_BITS, dtype=np.int64)
@@ -119,14 +122,33 @@ def predict(above):
     return prediction, k
 
 
-def map_residual(x, prediction):
-    e = ((x - prediction + 512) & SAMPLE_MASK) - 512
+def shift_mask(shift):
+    return (1 << shift) - 1
+
+
+def shift_middle(shift):
+    return np.where(shift > 0, 1 << np.maximum(shift - 1, 0), 0)
+
+
+def map_residual(x, prediction, shift=0):
+    mask = shift_mask(shift)
+    d = ((x & ~mask) - (prediction & ~mask)) & SAMPLE_MASK
+    e = (d - ((d >> (SAMPLE_BITS - 1)) << SAMPLE_BITS)) >> shift
     return e, np.where(e >= 0, 2 * e, -2 * e - 1)
 
 
-def unmap_residual(v, prediction):
+def unmap_residual(v, prediction, shift=0):
     e = v >> 1 if v % 2 == 0 else -((v + 1) >> 1)
-    return (prediction + e) & SAMPLE_MASK
+    return ((prediction & ~shift_mask(shift)) + (e << shift) & SAMPLE_MASK) + int(shift_middle(shift))
+
+
+def next_shift(mode, shift, budget):
+    if mode == CODED:
+        return max(0, shift - 1)
+    if mode == ESCAPE:
+        t = min(SAMPLE_BITS, (budget - HEADER_BITS) // SEGMENT_SAMPLES)
+        return min(MAX_SHIFT, max(0, SAMPLE_BITS - 1 - t))
+    return 0
 
 
 def escape_layout(budget):
@@ -160,26 +182,32 @@ def escape_samples(payload, budget):
 
 
 class LineAnalysis:
-    def __init__(self, pixels, prediction, k):
+    def __init__(self, pixels, prediction, k, shifts=None):
         x = np.asarray(pixels, dtype=np.int64)
-        e, v = map_residual(x, prediction)
+        segments = len(x) // SEGMENT_PIXELS
+        if shifts is None:
+            shifts = [0] * segments
+        shift = np.repeat(np.asarray(shifts, dtype=np.int64), SEGMENT_PIXELS)[:, None]
+        k = np.maximum(0, k - shift)
+        e, v = map_residual(x, prediction, shift)
         q = v >> k
         escaped = q >= QMAX
         limited = np.minimum(q, QMAX)
         lengths = np.where(escaped, QMAX + SAMPLE_BITS, q + 1 + k)
         codes = np.where(escaped, ((1 << QMAX) - 1) | (x << QMAX),
                          ((1 << limited) - 1) | ((v & ((1 << k) - 1)) << (limited + 1)))
-        segments = len(x) // SEGMENT_PIXELS
         packed = (x[:, 0] << 20) | (x[:, 1] << 10) | x[:, 2]
         rows = packed.reshape(segments, SEGMENT_PIXELS)
         chunk_lengths = lengths.sum(axis=1)
 
         self.x = x
+        self.shifts = list(shifts)
+        self.coded_recon = np.where(escaped, x, (x & ~shift_mask(shift)) + shift_middle(shift))
         self.packed = packed.tolist()
         self.codes = codes.tolist()
         self.lengths = lengths.tolist()
         self.strides = chunk_lengths.reshape(segments, SEGMENT_PIXELS).max(axis=1).tolist()
-        self.zero = (e == 0).reshape(segments, SEGMENT_SAMPLES).all(axis=1).tolist()
+        self.zero = (x == prediction).reshape(segments, SEGMENT_SAMPLES).all(axis=1).tolist()
         self.flat = (rows == rows[:, :1]).all(axis=1).tolist()
 
     def section(self, s, budget):
@@ -189,25 +217,26 @@ class LineAnalysis:
         if self.flat[s]:
             return FLAT, FLAT | self.packed[first] << HEADER_BITS, FLAT_LENGTH, None
         stride = self.strides[s]
+        shift = self.shifts[s]
         length = CODED_HEADER_BITS + SEGMENT_PIXELS * stride
         if stride <= MAX_STRIDE and length <= budget:
-            value = CODED | stride << HEADER_BITS
+            value = CODED | stride << STRIDE_FIELD | shift << SHIFT_FIELD
             for lane in range(SEGMENT_PIXELS):
                 codes = self.codes[first + lane]
                 lengths = self.lengths[first + lane]
                 chunk = codes[0] | codes[1] << lengths[0] | codes[2] << (lengths[0] + lengths[1])
                 value |= chunk << (CODED_HEADER_BITS + lane * stride)
-            return CODED, value, length, None
+            return CODED, value, length, self.coded_recon[first:first + SEGMENT_PIXELS]
         samples = self.x[first:first + SEGMENT_PIXELS].reshape(SEGMENT_SAMPLES)
         value, recon = escape_section(samples, budget)
         return ESCAPE, value, budget, recon.reshape(SEGMENT_PIXELS, 3)
 
 
-def encode_section(pixels, prediction, k, budget):
-    return LineAnalysis(pixels, prediction, k).section(0, budget)
+def encode_section(pixels, prediction, k, budget, shift=0):
+    return LineAnalysis(pixels, prediction, k, [shift]).section(0, budget)
 
 
-def decode_lane(field, prediction, k):
+def decode_lane(field, prediction, k, shift=0):
     samples = []
     position = 0
     for c in range(3):
@@ -217,9 +246,10 @@ def decode_lane(field, prediction, k):
             samples.append((rest >> QMAX) & SAMPLE_MASK)
             position += QMAX + SAMPLE_BITS
         else:
-            remainder = (rest >> (ones + 1)) & ((1 << k[c]) - 1)
-            samples.append(unmap_residual(ones << k[c] | remainder, prediction[c]))
-            position += ones + 1 + k[c]
+            depth = max(0, k[c] - shift)
+            remainder = (rest >> (ones + 1)) & ((1 << depth) - 1)
+            samples.append(unmap_residual(ones << depth | remainder, prediction[c], shift))
+            position += ones + 1 + depth
     return samples, position
 
 
@@ -296,18 +326,24 @@ class PreviousLine:
         self.line = None
         self.pixels = None
         self.spends = None
+        self.shifts = None
 
-    def write(self, frame, line, pixels, spends):
+    def write(self, frame, line, pixels, spends, shifts=None):
         self.frame = frame
         self.line = line
         self.pixels = pixels
         self.spends = spends
+        self.shifts = shifts
 
     def read(self, frame, line):
         # invariant 3: nothing is read on a frame's first line or from another frame
         assert line > 0, "first line of a frame reads the previous line"
         assert self.frame == frame and self.line == line - 1, (self.frame, self.line, frame, line)
         return self.pixels, self.spends
+
+    def read_shifts(self, frame, line):
+        self.read(frame, line)
+        return self.shifts
 
 
 @dataclass
@@ -319,6 +355,7 @@ class Line:
     lengths: list
     budgets: list
     nominals: list
+    shifts: list = field(default_factory=list)
     words: list = field(default_factory=list)
     first_word: int = 0
 
@@ -337,32 +374,37 @@ def encode_line(config, pixels, frame, line, memory, allocator):
     if line == 0:
         prediction, k = first_line_prediction(config.width)
         allocator.start_line(None)
+        shifts = [0] * config.nseg
     else:
         above, spends = memory.read(frame, line)
         prediction, k = predict(above)
         allocator.start_line(spends)
+        shifts = memory.read_shifts(frame, line)
 
-    analysis = LineAnalysis(pixels, prediction, k)
+    analysis = LineAnalysis(pixels, prediction, k, shifts)
     recon = analysis.x.copy()
     modes = []
+    below = []
     value = 0
     position = 0
     for s in range(config.nseg):
         budget = allocator.budget()
-        mode, section, length, truncated = analysis.section(s, budget)
+        mode, section, length, reconstructed = analysis.section(s, budget)
         assert allocator.account(length)
-        if truncated is not None:
-            recon[SEGMENT_PIXELS * s:SEGMENT_PIXELS * (s + 1)] = truncated
+        if reconstructed is not None:
+            recon[SEGMENT_PIXELS * s:SEGMENT_PIXELS * (s + 1)] = reconstructed
         modes.append(mode)
+        below.append(next_shift(mode, shifts[s], budget))
         value |= section << position
         position += length
     spends = allocator.finish_line()
-    memory.write(frame, line, recon, spends)
+    memory.write(frame, line, recon, spends, below)
 
     # invariant 1 seen at the output: the line fits its slot
     count = -(-position // WORD_BITS)
     assert count <= config.slot_words, (count, config.slot_words)
-    result = Line(frame, line, recon, modes, allocator.lengths, allocator.budgets, allocator.nominals)
+    result = Line(frame, line, recon, modes, allocator.lengths, allocator.budgets, allocator.nominals,
+                  [shift if mode == CODED else 0 for mode, shift in zip(modes, shifts)])
     result.words = split_words(value, count)
     return result
 
@@ -450,11 +492,13 @@ def decode_line(config, reader, frame, line, memory, allocator):
     k_list = k.tolist()
     pixels = np.empty((config.width, 3), dtype=np.int64)
     modes = []
+    shifts = []
     position = 0
     for s in range(config.nseg):
         first = SEGMENT_PIXELS * s
         budget = allocator.budget()
         mode = reader.bits(position, HEADER_BITS)
+        shift = 0
         if mode == ZERO:
             length = ZERO_LENGTH
             pixels[first:first + SEGMENT_PIXELS] = prediction[first:first + SEGMENT_PIXELS]
@@ -463,13 +507,14 @@ def decode_line(config, reader, frame, line, memory, allocator):
             value = reader.bits(position + HEADER_BITS, 30)
             pixels[first:first + SEGMENT_PIXELS] = (value >> 20, (value >> 10) & SAMPLE_MASK, value & SAMPLE_MASK)
         elif mode == CODED:
-            stride = reader.bits(position + HEADER_BITS, 5)
+            stride = reader.bits(position + STRIDE_FIELD, 5)
+            shift = reader.bits(position + SHIFT_FIELD, 3)
             length = CODED_HEADER_BITS + SEGMENT_PIXELS * stride
             payload = reader.bits(position + CODED_HEADER_BITS, length - CODED_HEADER_BITS)
             for lane in range(SEGMENT_PIXELS):
                 column = first + lane
                 field = (payload >> (lane * stride)) & ((1 << stride) - 1)
-                samples, used = decode_lane(field, prediction_list[column], k_list[column])
+                samples, used = decode_lane(field, prediction_list[column], k_list[column], shift)
                 assert used <= stride and field >> used == 0, "lane chunk does not match its field"
                 pixels[column] = samples
         else:
@@ -478,10 +523,11 @@ def decode_line(config, reader, frame, line, memory, allocator):
             pixels[first:first + SEGMENT_PIXELS] = escape_samples(payload, budget).reshape(SEGMENT_PIXELS, 3)
         allocator.account(length)
         modes.append(mode)
+        shifts.append(shift)
         position += length
     spends = allocator.finish_line()
     memory.write(frame, line, pixels, spends)
-    return Line(frame, line, pixels, modes, allocator.lengths, allocator.budgets, allocator.nominals)
+    return Line(frame, line, pixels, modes, allocator.lengths, allocator.budgets, allocator.nominals, shifts)
 
 
 @dataclass
@@ -552,5 +598,6 @@ def round_trip(config, frames):
     for sent, received in zip(encoded.lines, decoded.lines):
         assert np.array_equal(sent.pixels, received.pixels), (sent.frame, sent.line)
         assert sent.modes == received.modes and sent.budgets == received.budgets
+        assert sent.shifts == received.shifts
         assert sent.first_word == received.first_word and sent.words == received.words
     return encoded, decoded

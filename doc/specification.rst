@@ -65,21 +65,40 @@ line of a frame every sample has p = 512 and k = 7.
 Residual mapping and the sample code
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The residual is reduced to ten bits, e = ((x - p + 512) mod 1024) - 512, so
-that it lies in -512 to 511, and mapped to v = 2e for e >= 0 and v = -2e - 1
-otherwise (0 to 1023). The decoder inverts this with e = v >> 1 for even v and
-e = -((v + 1) >> 1) for odd v, then x = (p + e) mod 1024.
+Every sample of a coded section is coded at the section's shift s, 0 to 7,
+which the encoder chooses for the segment as described below. The shift drops
+the s low bits of both the sample x and its prediction p. With the mask
+M = 2^s - 1, the difference
 
-With q = v >> k, a sample is coded as follows. ``QMAX`` is the design's sizing
-parameter, 8 to 16, and is 8 in this revision, the value that comes nearest
-the planned cell count.
+  d = ((x AND NOT M) - (p AND NOT M)) mod 1024
+
+is read as a signed 10-bit value and shifted right arithmetically by s, which
+gives the residual e in -2^(9-s) to 2^(9-s) - 1. It is mapped to v = 2e for
+e >= 0 and v = -2e - 1 otherwise, and the Rice parameter of the sample at that
+shift is k_s = max(0, k - s). At s = 0 the mask is empty and e is the plain
+residual, ((x - p + 512) mod 1024) - 512.
+
+With q = v >> k_s, a sample is coded as follows. ``QMAX`` is the design's
+sizing parameter, 8 to 16, and is 8 in this revision, the value that comes
+nearest the planned cell count.
 
 ================  ===============================================  ==============
 case              code                                             length (bits)
 ================  ===============================================  ==============
-q < QMAX          q ones, a zero, then the k low bits of v         q + 1 + k
+q < QMAX          q ones, a zero, then the k_s low bits of v       q + 1 + k_s
 q >= QMAX         QMAX ones, then the 10-bit sample x              QMAX + 10
 ================  ===============================================  ==============
+
+A sample coded with q >= QMAX (an escaped sample) carries all ten bits of x at
+every shift and is reconstructed exactly. For q < QMAX the decoder recovers
+e = v >> 1 for even v and e = -((v + 1) >> 1) for odd v, and reconstructs
+
+  x' = ((p AND NOT M) + e x 2^s) mod 1024 + h,
+
+where h = 2^(s-1) for s > 0 and h = 0 for s = 0. This is the same value as
+(x AND NOT M) + h, which the encoder writes to its line buffer, so both halves
+predict the next line from identical pixels. A coded sample is therefore exact
+at s = 0 and within 2^(s-1) of x at s > 0.
 
 Bits are sent least significant first everywhere in the stream. In a code
 value, the first bit sent is bit 0, so the ones stand in bits 0 to q-1, the
@@ -96,19 +115,22 @@ The payload's length is the segment's spend.
 ======  =====  ==========================================================  ===============
 mode    code   payload                                                     section length
 ======  =====  ==========================================================  ===============
-zero    0      none; every residual e of the segment is zero               2
+zero    0      none; every sample of the segment equals its prediction     2
 flat    1      bits 31 to 2 hold one pixel; all eight pixels are equal     32
-coded   2      bits 6 to 2 hold the stride m, the longest lane chunk.      7 + 8m
-               Lane i's field is m bits from bit 7 + i*m, chunk bit 0
-               first, padded with zeros above a shorter chunk
+coded   2      bits 6 to 2 hold the stride m, the longest lane chunk, and  10 + 8m
+               bits 9 to 7 the shift s. Lane i's field is m bits from bit
+               10 + i*m, chunk bit 0 first, padded with zeros above a
+               shorter chunk
 escape  3      the 24 samples truncated to fill the budget (below)         B
 ======  =====  ==========================================================  ===============
 
 The encoder takes the first mode in the table that applies and fits in the
 segment's budget B. Zero and flat always fit, because no budget is below 32
-bits. Coded fits when m <= 31 and 7 + 8m <= B. Otherwise the segment escapes.
+bits. Coded fits when m <= 31 and 10 + 8m <= B, with m taken at the segment's
+shift. Otherwise the segment escapes. The spend of a coded section is 8 + 8m.
 The decoder reconstructs zero sections as the prediction and flat sections as
-the pixel, both exactly. Coded sections are lossless.
+the pixel, both exactly, and coded sections as given above, which is lossless
+at s = 0.
 
 An escape section is exactly B bits long. With t = min(10, floor((B - 2) / 24))
 and r = (B - 2) - 24t when t < 10 (r = 0 when t = 10), sample j keeps
@@ -119,6 +141,41 @@ zero. A sample kept with n < 10 bits is reconstructed at the middle of the
 dropped range, as (x >> (10 - n)) << (10 - n) plus 2^(9 - n). The bit-plane
 order puts every payload bit at a fixed place for a given B, which keeps the
 encoder's packing and the decoder's extraction free of shifters.
+
+Choice of the shift
+~~~~~~~~~~~~~~~~~~~
+
+A line under an escape section is predicted from truncated samples, and at
+s = 0 the truncation error alone can cost more than the budget, so that such a
+segment would escape again on every line. The encoder therefore codes the
+segment below an escape at the precision that the escape kept, and gains one
+bit of precision on each later line. The shift of a segment is set by the
+section of the same segment index on the line above:
+
+=========================================  ===============================
+section above                              shift s
+=========================================  ===============================
+none (first line of a frame)               0
+zero or flat                               0
+coded at shift s'                          max(0, s' - 1)
+escape with budget B                       min(7, max(0, 9 - t)), with
+                                           t = min(10, floor((B - 2) / 24))
+=========================================  ===============================
+
+Here t is the number of bits that every sample of the escape section kept
+(its n_j for j >= r). The encoder tries no other shift, and a segment whose
+coded section does not fit at this shift escapes. It keeps the shift for the
+line below beside each segment's reconstructed pixels in the line buffer, so
+that the shift arrives with the above-row window, and ignores it on the first
+line of a frame. The decoder reads s from the header and never needs the
+rule.
+
+For example, at 2:1 a 2,048-pixel picture in which every sample alternates
+between 700 and 701 along the line escapes on line 0 at B = 120. Its samples
+keep t = 4 bits (22 of them keep 5) and most reconstruct at 688. Line 1 is
+coded at s = 5, each later line at one shift less, and from line 6 every
+segment is coded at s = 0 and exact. At 3:1 the picture is exact from line 7
+and at 4:1 from line 8.
 
 Lines and slots
 ~~~~~~~~~~~~~~~
@@ -158,7 +215,8 @@ Segment s of a line gets the budget
 where carry(s) = B(s) - length(s) is the part of the budget that section s did
 not use. In this revision cap(s) is the register field ``carry_cap`` (reset
 value 128, at most 128) for every segment. Carry above the cap is dropped, so a
-budget is at most 128 + 128 = 256 bits, and the coded stride is at most 31.
+budget is at most 128 + 128 = 256 bits, and a coded section's stride is at
+most 30.
 
 Nominal budgets
 ~~~~~~~~~~~~~~~
@@ -199,11 +257,19 @@ The following hold on every line and are asserted by the testbench.
 Configuration and frames
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ratio, nseg and carry_cap come from the register ring. A new configuration
-reaches each half as a whole and takes effect there at the next start of frame.
-A frame is coded from start to end with the configuration that its first line
-met, in both halves, so the decoder needs the configuration that the encoder
-used for the frame.
+The ratio, nseg and carry_cap are written over the register ring into staging
+registers, which alone change nothing in the core. Software then arms them for
+the encoder, the decoder or both, and each half keeps its own armed
+configuration, which reaches the core as a whole. Each half applies the newest
+configuration that it has received when it takes a start of frame (the encoder
+at its input, the decoder when its parser takes the word with
+``dec_cmp_sof``) and keeps it to the end of that frame. A frame is coded from
+start to end with the configuration that its first line met. The decoder needs
+the configuration that the encoder used for the frame, which software arms for
+the decoder before the decoder reads the first frame coded with it, so the
+encoder can code new frames at one ratio while the decoder still reads stored
+frames at another. The staging and arming registers, the transfer to the core
+and the outcome of each reset are specified in ``doc/interface.rst``.
 
 Encoder
 -------
@@ -254,9 +320,11 @@ D9     output register and line buffer write
 =====  ==========================================================================
 
 The section pointer loop keeps the pointer as a word index and a bit offset,
-extracts the 7-bit header at the pointer and adds the section length: 2, 32,
-7 + 8m, or B for an escape section. The budget loop mirrors the encoder's. The
-line buffer's above-row window and k reach D6 in time for the residual decode.
+extracts the 10-bit header at the pointer and adds the section length: 2, 32,
+10 + 8m, or B for an escape section. Only a coded section uses the upper eight
+bits, and its shift travels with the section to the residual decode. The
+budget loop mirrors the encoder's. The line buffer's above-row window and k
+reach D6 in time for the residual decode.
 
 Latency
 ~~~~~~~
@@ -295,8 +363,9 @@ All fourteen macros are the kit's own, behind wrappers.
 ====================  ======================  ========  ============================================
 memory                macro                   per half  use
 ====================  ======================  ========  ============================================
-line buffer           fakeram_256x128         4         a 512-bit word holds two segments; address
-                                                        bit 7 is the line parity
+line buffer           fakeram_256x128         4         a 512-bit word holds two segments and, in
+                                                        the encoder, the shift of each for the line
+                                                        below; address bit 7 is the line parity
 spend memory          fakeram7_256x32         1         two 16-bit spends a word; address bit 7 is
                                                         the line parity
 compressed word FIFO  fakeregfile_128x64      2         128 words of 128 bits
@@ -320,22 +389,32 @@ core_clk   core_clk  1.0667 ns (937.5 MHz) in func, 10 ns in shift     encoder, 
 ring_clk   ring_clk  10 ns                                             ring node and register bank
 =========  ========  ================================================  ==================================
 
-The two clocks are asynchronous. A configuration crosses to the core as held
-data qualified by a toggle, which is synchronized in two stages, and a
-per-frame status snapshot crosses back the same way. The core may ask for the
-current configuration with a request level that crosses to the ring domain
-the same way. Every crossing is bounded by a maximum delay of one core period.
+The two clocks are asynchronous. The armed configurations cross to the core
+as held data qualified by a toggle, which is synchronized in two stages, and a
+per-frame status snapshot crosses back the same way. After its reset the core
+asks for the armed configurations with a request level that crosses to the
+ring domain the same way. Every crossing is bounded by a maximum delay of one
+core period.
 
-Each domain has an active-low reset, ``core_rst_n`` and ``ring_rst_n``. Its
-assertion acts at once and its release passes a two-stage synchronizer, which
-``test_mode`` bypasses. Registers below the synchronizers are reset
+Each domain has an active-low reset, ``core_rst_n`` and ``ring_rst_n``. Both
+its assertion and its release pass a synchronizer of two plain flip-flops on
+the domain's clock, which ``test_mode`` bypasses to the raw reset. Let E0 be
+the first rising edge at which the raw reset is sampled low. The synchronized
+reset is low from just after the next edge, E1. Every ready and valid output
+is a register output ANDed with the synchronized reset, so it falls just after
+E1, and the logic behind it is reset at E2 and at every later edge while the
+reset is low. A transfer at E1 or earlier completes, though its data is then
+lost to the reset, and no transfer completes from E2 until the release. Every
+output of the block changes only just after a rising edge of its own clock. The
+clock must run while its reset is asserted, and a reset must be held low for
+at least three cycles of its clock. The release passes the same two stages,
+after which the core asks for its configurations and the ring node waits as
+``doc/interface.rst`` specifies. Registers below the synchronizers are reset
 synchronously, because the kit's scan flip-flops have no asynchronous reset.
-Datapath registers have no reset. The reset outcomes are specified in
-``doc/interface.rst``.
+Datapath registers have no reset.
 
 The modes are func (``scan_en`` and ``test_mode`` at 0) and shift (both at 1,
 both clocks at 10 ns). Every register is on a scan chain except the two
-stages of each reset synchronizer, which need an asynchronous clear that no
-scan flip-flop of the kit has: sixteen chains on core_clk and one on ring_clk,
-balanced by length. Clock gates are integrated clock gating cells with their
-test enable on ``scan_en``.
+stages of each reset synchronizer: sixteen chains on core_clk and one on
+ring_clk, balanced by length. Clock gates are integrated clock gating cells
+with their test enable on ``scan_en``.

@@ -43,28 +43,42 @@ frames3               2:1     32     3 x 3     first-line rules between frames
 coded2, coded3        2:1,    64     6         coded sections
                       3:1
 spikes2               2:1     64     8         coded sections with escaped samples
+nearflat2, 3, 4       each    16,    12        samples alternating 700 and 701, an escape on
+                              17,              line 0, then coded sections whose shift falls
+                              32               to 0, exact from line 6, 7 and 8
+blankline2            2:1     256    2 x 3     a busy line under a line of zero sections
+                                               (nominals of 120), and under one with a single
+                                               busy segment
 ====================  ======  =====  ========  ==================================================
 
 Image quality
 ~~~~~~~~~~~~~
 
-``model/psnr.py`` gives the PSNR of the decoded images over R, G and B with a
-peak of 1,023, on 2,048-pixel lines of the project's own images, with
-``QMAX`` at 8:
+``python3 model/psnr.py`` gives the PSNR of the decoded images over R, G and
+B with a peak of 1,023, on 16 lines of 2,048 pixels of each of the project's
+own images, with ``QMAX`` at 8:
 
 =====  =======  ======  ======  =======  ========
 ratio  PSNR dB  zero %  flat %  coded %  escape %
 =====  =======  ======  ======  =======  ========
-2:1    42.63    40.8    4.2     9.4      45.6
-3:1    31.34    40.9    4.1     1.9      53.1
-4:1    26.34    40.9    4.1     0.0      55.0
+2:1    45.35    40.8    4.2     35.6     19.5
+3:1    35.24    40.9    4.1     32.5     22.5
+4:1    27.64    40.9    4.1     23.7     31.3
 =====  =======  ======  ======  =======  ========
 
-Flat areas, black, white and colour bars decode exactly from their second line.
-Detailed content escapes on most segments, because the first line of a frame is
-predicted from 512 and later lines from truncated samples, so its quality is
-that of truncation at the budget's bit depth. This is a property of the
-specified algorithm, not of the implementation.
+Before coded sections had a shift the same run gave 42.63, 31.34 and
+26.34 dB, with 45.6, 53.1 and 55.0% of the segments escaped, because a line
+under an escape was predicted from truncated samples and escaped again. Flat
+areas, black, white and colour bars decode exactly from their second line.
+Smooth content (the gradient, the photo and the flat area under noise) now
+escapes on 7 to 26% of its segments. It escapes on the whole first line of a
+frame, and again every few lines where the shift has fallen one step too far
+for the section to fit, after which the shift starts again from the escape's.
+At 4:1 the quiet picture escapes on 90% of its segments, because two kept bits
+reconstruct samples just below and just above 512 at 384 and 640. Noise
+escapes on every segment, and text on about half, so their quality is that of
+truncation at the budget's bit depth. These are properties of the specified
+algorithm, not of the implementation.
 
 Testbench
 ---------

@@ -348,6 +348,32 @@ class Shift(unittest.TestCase):
             e, _ = tm.map_residual(np.arange(1024)[:, None], np.arange(0, 1024, 31)[None, :], shift)
             self.assertEqual((e.min(), e.max()), (-(512 >> shift), (512 >> shift) - 1))
 
+    def test_every_sample(self):
+        # every x against three predictions, at every shift and k, sample by sample from the formulas
+        x = np.arange(1024)[:, None] * np.ones(3, dtype=np.int64)
+        prediction = np.broadcast_to(np.array([0, 513, 1023]), x.shape)
+        for shift in range(8):
+            mask = (1 << shift) - 1
+            middle = 1 << shift >> 1
+            for k in range(10):
+                analysis = tm.LineAnalysis(x, prediction, np.full(x.shape, k), [shift] * 128)
+                depth = max(0, k - shift)
+                for sample in range(1024):
+                    for c, p in enumerate((0, 513, 1023)):
+                        d = ((sample & ~mask) - (p & ~mask)) % 1024
+                        e = (d - 1024 if d >= 512 else d) >> shift
+                        v = 2 * e if e >= 0 else -2 * e - 1
+                        q = v >> depth
+                        if q < tm.QMAX:
+                            code = (1 << q) - 1 | (v & ((1 << depth) - 1)) << (q + 1)
+                            expected = (code, q + 1 + depth, (sample & ~mask) + middle)
+                            self.assertEqual(tm.unmap_residual(v, p, shift), expected[2])
+                        else:
+                            expected = (255 | sample << 8, 18, sample)
+                        found = (analysis.codes[sample][c], analysis.lengths[sample][c],
+                                 analysis.coded_recon[sample, c])
+                        self.assertEqual(found, expected, (sample, p, shift, k))
+
     def test_escaped_sample_is_exact(self):
         # e = -64 at s = 1, v = 127, q = 127 at k = 0: QMAX ones and the whole sample
         self.assertEqual(self.code(0, 128, 0, 1), (255, 18, 0))

@@ -43,13 +43,13 @@ module tulip_dec_fields
     end
   end
 
-  // lane fields of a coded section, lane i at bit 7 + i * m
+  // lane fields of a coded section, lane i at bit 10 + i * m
   logic [247:0] fields;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic [248:0] shifted [6];
 
-    assign shifted[0] = section_bits[255:7];
+    assign shifted[0] = 249'(section_bits[255:CODED_HEADER_BITS]);
 
     for (genvar b = 0; b < 5; b++) begin : g_level
       assign shifted[b + 1] = stride[b] ? shifted[b] >> (i << b) : shifted[b];

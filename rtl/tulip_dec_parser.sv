@@ -70,7 +70,7 @@ module tulip_dec_parser
   assign word_2 = slot_data[slot_2];
   assign sof_0 = slot_sof[read_slot];
 
-  // header at the pointer
+  // mode and stride at the pointer, the shift being left to the field stage
   logic [133:0] head_span;
   logic [6:0]   header;
   logic [1:0]   mode;
@@ -128,20 +128,27 @@ module tulip_dec_parser
   logic [2:0] stride_low;
   logic       low_zero;
   logic [7:0] coded_limit;
+  logic [6:0] floor_one_signed;
+  logic [6:0] ceil_two_signed;
   logic [5:0] floor_one;
   logic [5:0] floor_two;
   logic [5:0] ceil_two;
   logic [5:0] ceil_three;
   logic [3:0] coded_offset_high;
 
-  assign stride_base = {1'b0, offset} + 8'd7;
+  assign stride_base = {1'b0, offset} + 8'(CODED_HEADER_BITS);
   assign stride_words = stride_base[7:3];
   assign stride_low = stride_base[2:0];
   assign low_zero = stride_low == 3'd0;
   assign coded_limit = {1'b0, count, 4'd0} - {3'b0, stride_words} - {7'd0, !low_zero};
-  assign floor_one = 6'd16 - {1'b0, stride_words};
+
+  // From offset 126 up the lanes start past bit 7 of the next word, and the
+  // limits of the first word, which would fall below zero, are held at zero.
+  assign floor_one_signed = 7'd16 - {2'b0, stride_words};
+  assign ceil_two_signed = 7'd16 + {6'd0, low_zero} - {2'b0, stride_words};
+  assign floor_one = floor_one_signed[6] ? 6'd0 : floor_one_signed[5:0];
   assign floor_two = 6'd32 - {1'b0, stride_words};
-  assign ceil_two = 6'd16 + {5'd0, low_zero} - {1'b0, stride_words};
+  assign ceil_two = ceil_two_signed[6] ? 6'd0 : ceil_two_signed[5:0];
   assign ceil_three = 6'd32 + {5'd0, low_zero} - {1'b0, stride_words};
   assign coded_offset_high = stride_words[3:0] + stride[3:0];
 
@@ -195,7 +202,7 @@ module tulip_dec_parser
   logic       overrun;
   logic [8:0] carry_next;
 
-  assign coded_room = budget - 9'd7;
+  assign coded_room = budget - 9'(CODED_HEADER_BITS);
   assign coded_carry_high = coded_room[8:3] - {1'b0, stride};
   assign overrun = {1'b0, stride} > coded_room[8:3];
 
@@ -212,7 +219,7 @@ module tulip_dec_parser
     case (mode)
       MODE_ZERO: take_spend = 8'd0;
       MODE_FLAT: take_spend = 8'd30;
-      MODE_CODED: take_spend = {stride, 3'b101};
+      MODE_CODED: take_spend = {stride + 5'd1, 3'b000};
       default: take_spend = 8'(budget - 9'd2);
     endcase
   end

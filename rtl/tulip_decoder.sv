@@ -192,18 +192,28 @@ module tulip_decoder
     .request_frame_first (take_frame_first),
     .request_ready       (request_ready),
     .window              (window),
+    .window_shift        (),
     .write               (write),
     .write_line_first    (write_line_first),
     .write_line_last     (write_line_last),
     .write_frame_first   (write_frame_first),
-    .write_data          (write_data)
+    .write_data          (write_data),
+    .write_shift         (3'd0)
   );
 
-  // D5 lane fields, escape planes and predictions
+  // D5 lane fields, escape planes and predictions, with k reduced by the shift of a coded section
   logic [247:0] lane_payload;
   logic         lane_direct;
   logic [239:0] prediction;
   logic [95:0]  rice_parameter;
+  logic [2:0]   section_shift;
+  logic [2:0]   shift_fields;
+
+  assign section_shift = (section_bits[1:0] == MODE_CODED) ? section_bits[9:7] : 3'd0;
+
+  always_ff @(posedge fields_clk) begin
+    shift_fields <= section_shift;
+  end
 
   tulip_dec_fields u_fields (
     .clk            (fields_clk),
@@ -228,7 +238,9 @@ module tulip_decoder
 
     always_ff @(posedge fields_clk) begin
       prediction[30 * i +: 30] <= lane_prediction;
-      rice_parameter[12 * i +: 12] <= lane_k;
+      for (int c = 0; c < 3; c++) begin
+        rice_parameter[12 * i + 4 * c +: 4] <= reduced_k(lane_k[4 * c +: 4], section_shift);
+      end
     end
   end
 
@@ -250,13 +262,17 @@ module tulip_decoder
 
   logic [239:0] prediction_first;
   logic [239:0] prediction_second;
+  logic [2:0]   shift_first;
+  logic [2:0]   shift_second;
 
   always_ff @(posedge first_clk) begin
     prediction_first <= prediction;
+    shift_first <= shift_fields;
   end
 
   always_ff @(posedge second_clk) begin
     prediction_second <= prediction_first;
+    shift_second <= shift_first;
   end
 
   // segment flags down the stages
@@ -293,6 +309,7 @@ module tulip_decoder
 
   tulip_dec_reconstruct u_reconstruct (
     .prediction (prediction_second),
+    .shift      (shift_second),
     .value      (value),
     .raw        (raw),
     .pixels     (pixels)

@@ -5,6 +5,8 @@ module tulip_enc_budget (
   input  logic [247:0] chunks,
   input  logic [55:0]  chunk_lengths,
   input  logic [7:0]   lane_zero,
+  input  logic [23:0]  raw,
+  input  logic [2:0]   shift,
   input  logic         flat,
   input  logic         loop_valid,
   input  logic         loop_line_first,
@@ -17,7 +19,9 @@ module tulip_enc_budget (
   output logic [4:0]   mode_stride,
   output logic [1:0]   mode,
   output logic [8:0]   mode_budget,
-  output logic [8:0]   mode_length
+  output logic [8:0]   mode_length,
+  output logic [23:0]  mode_raw,
+  output logic [2:0]   mode_shift
 );
 
   // E5 stride, the longest chunk of the eight lanes
@@ -40,21 +44,29 @@ module tulip_enc_budget (
 
   assign stride = (quad_longest[1] > quad_longest[0]) ? quad_longest[1] : quad_longest[0];
 
-  // E6 register
+  // E6 register, with the coded section's length and spend formed ahead of the loop
   logic [239:0] pixels_q;
   logic [247:0] chunks_q;
   logic [4:0]   stride_q;
   logic         stride_fits_q;
+  logic [9:0]   coded_length_q;
+  logic [7:0]   coded_spend_q;
   logic         zero_q;
   logic         flat_q;
+  logic [23:0]  raw_q;
+  logic [2:0]   shift_q;
 
   always_ff @(posedge clk_loop) begin
     pixels_q <= pixels;
     chunks_q <= chunks;
     stride_q <= stride[4:0];
     stride_fits_q <= stride <= 7'(tulip_fbc_pkg::MAX_STRIDE);
+    coded_length_q <= {2'd0, stride[4:0], 3'd0} + 10'(tulip_fbc_pkg::CODED_HEADER_BITS);
+    coded_spend_q <= {stride[4:0] + 5'd1, 3'd0};
     zero_q <= &lane_zero;
     flat_q <= flat;
+    raw_q <= raw;
+    shift_q <= shift;
   end
 
   // E6 budget loop
@@ -65,7 +77,6 @@ module tulip_enc_budget (
   logic [8:0]  base;
   logic [8:0]  carry;
   logic        over_cap;
-  logic [9:0]  coded_length;
   logic [10:0] left_carry [3];
   logic [10:0] left_cap [3];
   logic [10:0] left [3];
@@ -78,10 +89,9 @@ module tulip_enc_budget (
   assign base = loop_line_first ? {2'd0, loop_nominal_a} : {1'b0, nominal};
   assign carry = loop_line_first ? 9'd0 : carry_q;
   assign over_cap = carry > {1'b0, cap};
-  assign coded_length = {2'd0, stride_q, 3'd7};
   assign candidate_length[0] = 10'd2;
   assign candidate_length[1] = 10'd32;
-  assign candidate_length[2] = coded_length;
+  assign candidate_length[2] = coded_length_q;
 
   // the budget left after each candidate is formed with the carry and with the
   // cap, so the cap compare runs beside the subtractions
@@ -121,7 +131,7 @@ module tulip_enc_budget (
     case (selected_mode)
       tulip_fbc_pkg::MODE_ZERO: spend = 8'd0;
       tulip_fbc_pkg::MODE_FLAT: spend = 8'd30;
-      tulip_fbc_pkg::MODE_CODED: spend = {stride_q, 3'd5};
+      tulip_fbc_pkg::MODE_CODED: spend = coded_spend_q;
       default: spend = left[0][7:0];
     endcase
   end
@@ -133,9 +143,13 @@ module tulip_enc_budget (
   logic [1:0]   mode_q;
   logic [8:0]   mode_budget_q;
   logic [8:0]   mode_length_q;
+  logic [23:0]  mode_raw_q;
+  logic [2:0]   mode_shift_q;
 
   always_ff @(posedge clk_mode) begin
     mode_pixels_q <= pixels_q;
+    mode_raw_q <= raw_q;
+    mode_shift_q <= shift_q;
     mode_chunks_q <= chunks_q;
     mode_stride_q <= stride_q;
     mode_q <= selected_mode;
@@ -143,7 +157,7 @@ module tulip_enc_budget (
     case (selected_mode)
       tulip_fbc_pkg::MODE_ZERO: mode_length_q <= 9'd2;
       tulip_fbc_pkg::MODE_FLAT: mode_length_q <= 9'd32;
-      tulip_fbc_pkg::MODE_CODED: mode_length_q <= coded_length[8:0];
+      tulip_fbc_pkg::MODE_CODED: mode_length_q <= coded_length_q[8:0];
       default: mode_length_q <= budget;
     endcase
   end
@@ -154,6 +168,8 @@ module tulip_enc_budget (
   assign mode = mode_q;
   assign mode_budget = mode_budget_q;
   assign mode_length = mode_length_q;
+  assign mode_raw = mode_raw_q;
+  assign mode_shift = mode_shift_q;
 
   budget_ceiling : assert property (@(posedge clk_loop) loop_valid |-> budget <= 9'd256 && budget >= 9'd32);
 

@@ -4,6 +4,7 @@ module tulip_enc_packer (
   input  logic         clk_section,
   input  logic [247:0] chunks,
   input  logic [4:0]   stride,
+  input  logic [2:0]   shift,
   input  logic [1:0]   mode,
   input  logic [8:0]   length,
   input  logic [29:0]  pixel,
@@ -27,6 +28,7 @@ module tulip_enc_packer (
 
   logic [247:0] pairs_q;
   logic [4:0]   pairs_stride_q;
+  logic [2:0]   pairs_shift_q;
   logic [1:0]   pairs_mode_q;
   logic [8:0]   pairs_length_q;
   logic [29:0]  pairs_pixel_q;
@@ -35,6 +37,7 @@ module tulip_enc_packer (
   always_ff @(posedge clk_pairs) begin
     pairs_q <= pairs;
     pairs_stride_q <= stride;
+    pairs_shift_q <= shift;
     pairs_mode_q <= mode;
     pairs_length_q <= length;
     pairs_pixel_q <= pixel;
@@ -56,6 +59,7 @@ module tulip_enc_packer (
 
   logic [247:0] quads_q;
   logic [4:0]   quads_stride_q;
+  logic [2:0]   quads_shift_q;
   logic [1:0]   quads_mode_q;
   logic [8:0]   quads_length_q;
   logic [29:0]  quads_pixel_q;
@@ -64,6 +68,7 @@ module tulip_enc_packer (
   always_ff @(posedge clk_quads) begin
     quads_q <= quads;
     quads_stride_q <= pairs_stride_q;
+    quads_shift_q <= pairs_shift_q;
     quads_mode_q <= pairs_mode_q;
     quads_length_q <= pairs_length_q;
     quads_pixel_q <= pairs_pixel_q;
@@ -71,6 +76,8 @@ module tulip_enc_packer (
   end
 
   // E10 merge level 3 and section assembly
+  // A coded section fits its budget, so its stride is at most 30 and the lanes
+  // fill no more than the 246 bits above the 10-bit header.
   logic [247:0] lanes;
   logic [255:0] assembled;
 
@@ -88,7 +95,7 @@ module tulip_enc_packer (
     case (quads_mode_q)
       tulip_fbc_pkg::MODE_ZERO: assembled = 256'(tulip_fbc_pkg::MODE_ZERO);
       tulip_fbc_pkg::MODE_FLAT: assembled = {224'd0, quads_pixel_q, tulip_fbc_pkg::MODE_FLAT};
-      tulip_fbc_pkg::MODE_CODED: assembled = {1'b0, lanes, quads_stride_q, tulip_fbc_pkg::MODE_CODED};
+      tulip_fbc_pkg::MODE_CODED: assembled = {lanes[245:0], quads_shift_q, quads_stride_q, tulip_fbc_pkg::MODE_CODED};
       default: assembled = {14'd0, quads_payload_q, tulip_fbc_pkg::MODE_ESCAPE};
     endcase
   end

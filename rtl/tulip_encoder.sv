@@ -92,6 +92,8 @@ module tulip_encoder (
   logic            first_line_q;
   logic [5:3]      flat_q;
   logic            flat;
+  logic [2:0]      shift_q [5:3];
+  logic [2:0]      segment_shift;
 
   assign valid_q[1] = input_valid;
   assign line_first_q[1] = input_line_first;
@@ -114,13 +116,18 @@ module tulip_encoder (
       first_line_q <= input_first_line;
       flat_q[3] <= flat;
       flat_q[5:4] <= flat_q[4:3];
+      shift_q[3] <= segment_shift;
+      shift_q[4] <= shift_q[3];
+      shift_q[5] <= shift_q[4];
     end
   end
 
-  // line above, requested from E1 and shown in E2
+  // line above, requested from E1 and shown in E2, with the shift that its section left for this segment
   logic [299:0] window;
+  logic [2:0]   window_shift;
   logic         window_ready;
   logic [239:0] recon;
+  logic [2:0]   recon_shift;
 
   tulip_line_buffer u_line_buffer (
     .clk                 (clk),
@@ -131,11 +138,13 @@ module tulip_encoder (
     .request_frame_first (input_frame_first),
     .request_ready       (window_ready),
     .window              (window),
+    .window_shift        (window_shift),
     .write               (valid_q[8] && advance),
     .write_line_first    (line_first_q[8]),
     .write_line_last     (line_last_q[8]),
     .write_frame_first   (frame_first_q[8]),
-    .write_data          (recon)
+    .write_data          (recon),
+    .write_shift         (recon_shift)
   );
 
   // E2 prediction and k, flat test
@@ -148,12 +157,14 @@ module tulip_encoder (
   end
 
   assign flat = pixels_q == {8{pixels_q[29:0]}};
+  assign segment_shift = first_line_q ? 3'd0 : window_shift;
 
   // E3 to E5 residual coders
   logic [239:0] chunk_pixels;
   logic [247:0] chunks;
   logic [55:0]  chunk_lengths;
   logic [7:0]   lane_zero;
+  logic [23:0]  lane_raw;
 
   for (genvar i = 0; i < 8; i++) begin : g_lane
     tulip_pred_lane u_pred (
@@ -172,10 +183,12 @@ module tulip_encoder (
       .pixel        (pixels_q[30 * i +: 30]),
       .prediction   (prediction[30 * i +: 30]),
       .rice_k       (rice_k[12 * i +: 12]),
+      .residual_shift (shift_q[3]),
       .chunk_pixel  (chunk_pixels[30 * i +: 30]),
       .chunk        (chunks[31 * i +: 31]),
       .chunk_length (chunk_lengths[7 * i +: 7]),
-      .chunk_zero   (lane_zero[i])
+      .chunk_zero   (lane_zero[i]),
+      .chunk_raw    (lane_raw[3 * i +: 3])
     );
   end
 
@@ -191,6 +204,8 @@ module tulip_encoder (
   logic [1:0]   mode;
   logic [8:0]   mode_budget;
   logic [8:0]   mode_length;
+  logic [23:0]  mode_raw;
+  logic [2:0]   mode_shift;
 
   always_ff @(posedge stage_clk[6]) begin
     if (valid_q[5] && frame_first_q[5]) begin
@@ -222,6 +237,8 @@ module tulip_encoder (
     .chunks          (chunks),
     .chunk_lengths   (chunk_lengths),
     .lane_zero       (lane_zero),
+    .raw             (lane_raw),
+    .shift           (shift_q[5]),
     .flat            (flat_q[5]),
     .loop_valid      (valid_q[6]),
     .loop_line_first (line_first_q[6]),
@@ -234,7 +251,9 @@ module tulip_encoder (
     .mode_stride     (mode_stride),
     .mode            (mode),
     .mode_budget     (mode_budget),
-    .mode_length     (mode_length)
+    .mode_length     (mode_length),
+    .mode_raw        (mode_raw),
+    .mode_shift      (mode_shift)
   );
 
   // E7 escape truncation and reconstruction
@@ -244,6 +263,7 @@ module tulip_encoder (
   logic [1:0]   section_mode;
   logic [8:0]   section_length;
   logic [29:0]  section_pixel;
+  logic [2:0]   section_shift;
 
   tulip_enc_escape u_escape (
     .clk_stage      (stage_clk[8]),
@@ -253,13 +273,17 @@ module tulip_encoder (
     .mode           (mode),
     .budget         (mode_budget),
     .length         (mode_length),
+    .raw            (mode_raw),
+    .shift          (mode_shift),
     .recon          (recon),
+    .recon_shift    (recon_shift),
     .payload        (payload),
     .section_chunks (section_chunks),
     .section_stride (section_stride),
     .section_mode   (section_mode),
     .section_length (section_length),
-    .section_pixel  (section_pixel)
+    .section_pixel  (section_pixel),
+    .section_shift  (section_shift)
   );
 
   // E8 to E10 merge levels and section assembly
@@ -272,6 +296,7 @@ module tulip_encoder (
     .clk_section    (stage_clk[11]),
     .chunks         (section_chunks),
     .stride         (section_stride),
+    .shift          (section_shift),
     .mode           (section_mode),
     .length         (section_length),
     .pixel          (section_pixel),
@@ -322,6 +347,7 @@ module tulip_encoder (
   assign enc_cmp_sof = output_marks[1];
   assign enc_cmp_eol = output_marks[0];
 
+  coded_stride_fits : assert property (@(posedge clk) disable iff (!rst_n) (valid_q[8] && section_mode == tulip_fbc_pkg::MODE_CODED) |-> section_stride <= 5'd30);
   window_in_time : assert property (@(posedge clk) disable iff (!rst_n) (input_valid && advance && !input_frame_first) |-> window_ready);
 
 endmodule

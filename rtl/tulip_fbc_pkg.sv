@@ -9,6 +9,8 @@ package tulip_fbc_pkg;
   localparam int CODE_BITS = QMAX + 10;
   localparam int CHUNK_BITS = 3 * CODE_BITS;
   localparam int MAX_STRIDE = 31;
+  localparam int CODED_HEADER_BITS = 10;
+  localparam int MAX_SHIFT = 7;
 
   // rate allocation
   localparam int EDGE_THRESHOLD = 16;
@@ -70,17 +72,40 @@ package tulip_fbc_pkg;
     rice_k = (length > 4'd9) ? 4'd9 : length;
   endfunction
 
-  // residual reduced to ten bits and folded to 0..1023
-  function automatic logic [9:0] map_residual(input logic [9:0] x, input logic [9:0] p);
+  // a coded sample is rebuilt at the middle of the low s bits that its code left out
+  function automatic logic [9:0] shift_middle(input logic [2:0] s);
+    shift_middle = (s == 3'd0) ? 10'd0 : (10'd1 << (s - 3'd1));
+  endfunction
+
+  // residual of the samples with their low s bits cleared, shifted down by s and folded
+  function automatic logic [9:0] map_residual(input logic [9:0] x, input logic [9:0] p, input logic [2:0] s);
+    logic [9:0] keep;
+    logic [9:0] d;
     logic [9:0] e;
-    e = x - p;
+    keep = ~((10'd1 << s) - 10'd1);
+    d = (x & keep) - (p & keep);
+    e = 10'($signed(d) >>> s);
     map_residual = e[9] ? ((~e) << 1) | 10'd1 : (e << 1);
   endfunction
 
-  function automatic logic [9:0] unmap_residual(input logic [9:0] v, input logic [9:0] p);
+  function automatic logic [9:0] unmap_residual(input logic [9:0] v, input logic [9:0] p, input logic [2:0] s);
+    logic [9:0] keep;
     logic [9:0] e;
+    logic [9:0] sum;
+    keep = ~((10'd1 << s) - 10'd1);
     e = v[0] ? ~(v >> 1) : (v >> 1);
-    unmap_residual = p + e;
+    sum = (p & keep) + (e << s);
+    unmap_residual = sum | shift_middle(s);
+  endfunction
+
+  function automatic logic [9:0] coded_reconstruct(input logic [9:0] x, input logic [2:0] s);
+    logic [9:0] keep;
+    keep = ~((10'd1 << s) - 10'd1);
+    coded_reconstruct = (x & keep) | shift_middle(s);
+  endfunction
+
+  function automatic logic [3:0] reduced_k(input logic [3:0] k, input logic [2:0] s);
+    reduced_k = (k > 4'(s)) ? k - 4'(s) : 4'd0;
   endfunction
 
   function automatic logic [4:0] code_length(input logic [9:0] v, input logic [3:0] k);
@@ -115,6 +140,19 @@ package tulip_fbc_pkg;
     logic [8:0] payload;
     payload = budget - 9'd2;
     escape_extra = (payload >= 9'd240) ? 5'd0 : 5'(payload % 24);
+  endfunction
+
+  // shift of the segment below, one less after a coded section and nine less the planes kept after an escape
+  function automatic logic [2:0] next_shift(input logic [1:0] mode, input logic [2:0] s, input logic [8:0] budget);
+    logic [3:0] planes;
+    case (mode)
+      MODE_CODED: next_shift = (s == 3'd0) ? 3'd0 : s - 3'd1;
+      MODE_ESCAPE: begin
+        planes = escape_planes(budget);
+        next_shift = (planes <= 4'd2) ? 3'd7 : (planes >= 4'd9) ? 3'd0 : 3'(4'd9 - planes);
+      end
+      default: next_shift = 3'd0;
+    endcase
   endfunction
 
   function automatic logic [9:0] escape_reconstruct(input logic [9:0] x, input logic [3:0] bits);

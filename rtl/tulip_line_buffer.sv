@@ -7,11 +7,13 @@ module tulip_line_buffer (
   input  logic         request_frame_first,
   output logic         request_ready,
   output logic [299:0] window,
+  output logic [2:0]   window_shift,
   input  logic         write,
   input  logic         write_line_first,
   input  logic         write_line_last,
   input  logic         write_frame_first,
-  input  logic [239:0] write_data
+  input  logic [239:0] write_data,
+  input  logic [2:0]   write_shift
 );
 
   localparam int SLOTS = 3;
@@ -24,6 +26,7 @@ module tulip_line_buffer (
   logic [7:0]   previous_pairs_q;
   logic         write_odd_q;
   logic [239:0] held_segment_q;
+  logic [2:0]   held_shift_q;
 
   logic [1:0]   write_line;
   logic         write_parity;
@@ -68,6 +71,7 @@ module tulip_line_buffer (
   always_ff @(posedge clk) begin
     if (write && !write_odd) begin
       held_segment_q <= write_data;
+      held_shift_q <= write_shift;
     end
   end
 
@@ -78,7 +82,7 @@ module tulip_line_buffer (
   logic [7:0]   read_pair_q;
   logic         landing_q;
   logic [1:0]   count_q;
-  logic [479:0] slot_q [SLOTS];
+  logic [485:0] slot_q [SLOTS];
 
   logic         restart;
   logic         frames_match;
@@ -91,7 +95,7 @@ module tulip_line_buffer (
   logic [1:0]   landing_slot;
   logic         issue;
   logic [1:0]   count_next;
-  logic [479:0] read_pair_data;
+  logic [485:0] read_pair_data;
 
   assign restart = request && request_frame_first;
   assign frames_match = read_frame_q == write_frame_q;
@@ -137,7 +141,7 @@ module tulip_line_buffer (
   // window in time, whatever the stalls on either side.
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     logic landing_here;
-    logic [479:0] shifted;
+    logic [485:0] shifted;
 
     assign landing_here = land && landing_slot == 2'(i);
     if (i == SLOTS - 1) begin : g_top
@@ -160,10 +164,12 @@ module tulip_line_buffer (
   logic         request_odd_q;
   logic         request_ready_q;
   logic [299:0] window_q;
+  logic [2:0]   window_shift_q;
 
   logic         request_first_line;
   logic         request_odd;
   logic [239:0] segment;
+  logic [2:0]   segment_shift;
   logic [29:0]  left_pixel;
   logic [29:0]  right_pixel;
   logic         next_first_line;
@@ -175,6 +181,7 @@ module tulip_line_buffer (
   assign pop = request && !request_first_line && (request_odd || request_line_last);
 
   assign segment = request_odd ? slot_q[0][479:240] : slot_q[0][239:0];
+  assign segment_shift = request_odd ? slot_q[0][485:483] : slot_q[0][482:480];
   assign left_pixel = request_line_first ? segment[29:0] : window_q[269:240];
   assign right_pixel = request_line_last ? segment[239:210] : (request_odd ? slot_q[1][29:0] : slot_q[0][269:240]);
 
@@ -197,22 +204,28 @@ module tulip_line_buffer (
   always_ff @(posedge clk) begin
     if (request) begin
       window_q <= {right_pixel, segment, left_pixel};
+      window_shift_q <= segment_shift;
     end
   end
 
   assign window = window_q;
+  assign window_shift = window_shift_q;
   assign request_ready = request_ready_q;
 
-  // banks, one pair a word
+  // banks, one pair a word, each segment in its own half with its shift above the pixels
   logic         bank_enable;
   logic [7:0]   bank_address;
+  logic [255:0] even_half;
+  logic [255:0] odd_half;
   logic [511:0] bank_write_data;
   logic [511:0] bank_read_data;
 
   assign bank_enable = pair_done || issue;
   assign bank_address = pair_done ? {write_parity, write_pair[6:0]} : {read_parity_q, read_pair_q[6:0]};
-  assign bank_write_data = {32'd0, write_data, write_odd ? held_segment_q : write_data};
-  assign read_pair_data = bank_read_data[479:0];
+  assign odd_half = {13'd0, write_shift, write_data};
+  assign even_half = write_odd ? {13'd0, held_shift_q, held_segment_q} : odd_half;
+  assign bank_write_data = {odd_half, even_half};
+  assign read_pair_data = {bank_read_data[498:496], bank_read_data[242:240], bank_read_data[495:256], bank_read_data[239:0]};
 
   tulip_sram_256x128 u_bank0 (
     .clk        (clk),

@@ -82,6 +82,7 @@ module tulip_line_buffer (
   logic [7:0]   read_pair_q;
   logic         landing_q;
   logic [1:0]   count_q;
+  // a slot holds the pair's pixels in bits 479 to 0 and the shifts of its even and odd segment above them
   logic [485:0] slot_q [SLOTS];
 
   logic         restart;

@@ -8,23 +8,11 @@ module tulip_reset_sync (
   logic first_stage;
   logic second_stage;
 
-  // Both stages are cleared at once by the raw reset and released one edge
-  // apart. The kit has no scan flop with an asynchronous clear, so these two
-  // flops stay off the scan chains.
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      first_stage <= 1'b0;
-    end else begin
-      first_stage <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      second_stage <= 1'b0;
-    end else begin
-      second_stage <= first_stage;
-    end
+  // Assertion and release both pass the two stages, so the synchronized reset changes only just after a
+  // clock edge. Plain flops, so both stages go on the scan chains.
+  always_ff @(posedge clk) begin
+    first_stage <= rst_in_n;
+    second_stage <= first_stage;
   end
 
   // The bypass is a kit cell so that test_mode at 0 blocks the raw reset in

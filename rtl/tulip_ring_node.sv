@@ -26,6 +26,7 @@ module tulip_ring_node (
   localparam logic [8:0] SEGMENTS_MAX = 9'd256;
   localparam logic [7:0] CARRY_CAP_MAX = 8'd128;
 
+  logic idle_seen;
   logic previous_valid;
   logic after_header;
   logic execute;
@@ -43,7 +44,9 @@ module tulip_ring_node (
   logic [7:0] carry_cap_value;
 
   // packet framing
-  assign header = ring_in_valid && !previous_valid;
+  // After a reset the node may come up inside a packet, so it takes and copies nothing until it has seen an
+  // idle cycle. previous_valid counts only beats after that cycle, so the first valid beat is a header.
+  assign header = ring_in_valid && !previous_valid && idle_seen;
   assign data_beat = ring_in_valid && after_header;
   assign hops = ring_in_data[15:12];
   assign done = ring_in_data[10];
@@ -59,11 +62,13 @@ module tulip_ring_node (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      idle_seen <= 1'b0;
       previous_valid <= 1'b0;
       after_header <= 1'b0;
       execute <= 1'b0;
     end else begin
-      previous_valid <= ring_in_valid;
+      idle_seen <= idle_seen || !ring_in_valid;
+      previous_valid <= ring_in_valid && idle_seen;
       after_header <= header;
       if (header) begin
         execute <= !done && hops == 4'd0;

@@ -3,17 +3,24 @@ module tulip_config_sync (
   input  logic        ring_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
-  input  logic [1:0]  ring_ratio,
-  input  logic [8:0]  ring_nseg,
-  input  logic [7:0]  ring_carry_cap,
-  input  logic        ring_config_written,
+  input  logic [1:0]  ring_enc_ratio,
+  input  logic [8:0]  ring_enc_nseg,
+  input  logic [7:0]  ring_enc_carry_cap,
+  input  logic [1:0]  ring_dec_ratio,
+  input  logic [8:0]  ring_dec_nseg,
+  input  logic [7:0]  ring_dec_carry_cap,
+  input  logic        ring_config_armed,
   output logic [6:0]  ring_status_flags,
   output logic [15:0] ring_enc_frames,
   output logic [15:0] ring_dec_frames,
-  output logic        cfg_loaded,
-  output logic [1:0]  cfg_ratio,
-  output logic [8:0]  cfg_nseg,
-  output logic [7:0]  cfg_carry_cap,
+  output logic        enc_cfg_loaded,
+  output logic [1:0]  enc_cfg_ratio,
+  output logic [8:0]  enc_cfg_nseg,
+  output logic [7:0]  enc_cfg_carry_cap,
+  output logic        dec_cfg_loaded,
+  output logic [1:0]  dec_cfg_ratio,
+  output logic [8:0]  dec_cfg_nseg,
+  output logic [7:0]  dec_cfg_carry_cap,
   input  logic        enc_frame_start,
   input  logic [2:0]  enc_frame_flags,
   input  logic        dec_frame_start,
@@ -23,7 +30,7 @@ module tulip_config_sync (
   // configuration, ring side
   logic config_toggle;
   logic config_pending;
-  logic [18:0] config_hold;
+  logic [37:0] config_hold;
   logic config_ack;
   logic request_seen;
   logic config_idle;
@@ -73,21 +80,24 @@ module tulip_config_sync (
   assign config_idle = config_toggle == config_ack;
   assign config_post = ring_rst_n && config_idle && (config_pending || request_seen);
 
+  // A ring reset posts nothing, so the core keeps the configurations that it holds. The toggle still returns
+  // to 0, which at most hands over the held word again.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       config_toggle <= 1'b0;
-      config_pending <= 1'b1;
+      config_pending <= 1'b0;
     end else begin
       if (config_post) begin
         config_toggle <= !config_toggle;
       end
-      config_pending <= ring_config_written || (config_pending && !config_post);
+      config_pending <= ring_config_armed || (config_pending && !config_post);
     end
   end
 
   always_ff @(posedge ring_clk) begin
     if (config_post) begin
-      config_hold <= {ring_ratio, ring_nseg, ring_carry_cap};
+      config_hold <= {ring_dec_ratio, ring_dec_nseg, ring_dec_carry_cap,
+                      ring_enc_ratio, ring_enc_nseg, ring_enc_carry_cap};
     end
   end
 
@@ -104,17 +114,24 @@ module tulip_config_sync (
     config_seen <= config_toggle_synced;
   end
 
+  // one configuration for each half
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      cfg_loaded <= 1'b0;
       config_request <= 1'b1;
-      cfg_ratio <= 2'd0;
-      cfg_nseg <= 9'd256;
-      cfg_carry_cap <= 8'd128;
+      enc_cfg_loaded <= 1'b0;
+      enc_cfg_ratio <= 2'd0;
+      enc_cfg_nseg <= 9'd256;
+      enc_cfg_carry_cap <= 8'd128;
+      dec_cfg_loaded <= 1'b0;
+      dec_cfg_ratio <= 2'd0;
+      dec_cfg_nseg <= 9'd256;
+      dec_cfg_carry_cap <= 8'd128;
     end else if (config_take) begin
-      cfg_loaded <= 1'b1;
       config_request <= 1'b0;
-      {cfg_ratio, cfg_nseg, cfg_carry_cap} <= config_hold;
+      enc_cfg_loaded <= 1'b1;
+      {enc_cfg_ratio, enc_cfg_nseg, enc_cfg_carry_cap} <= config_hold[18:0];
+      dec_cfg_loaded <= 1'b1;
+      {dec_cfg_ratio, dec_cfg_nseg, dec_cfg_carry_cap} <= config_hold[37:19];
     end
   end
 

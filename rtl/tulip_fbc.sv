@@ -35,17 +35,24 @@ module tulip_fbc (
 
   logic core_reset_n;
   logic ring_reset_n;
-  logic [1:0] ring_ratio;
-  logic [8:0] ring_nseg;
-  logic [7:0] ring_carry_cap;
-  logic ring_config_written;
+  logic [1:0] ring_enc_ratio;
+  logic [8:0] ring_enc_nseg;
+  logic [7:0] ring_enc_carry_cap;
+  logic [1:0] ring_dec_ratio;
+  logic [8:0] ring_dec_nseg;
+  logic [7:0] ring_dec_carry_cap;
+  logic ring_config_armed;
   logic [6:0] ring_status_flags;
   logic [15:0] ring_enc_frames;
   logic [15:0] ring_dec_frames;
-  logic cfg_loaded;
-  logic [1:0] cfg_ratio;
-  logic [8:0] cfg_nseg;
-  logic [7:0] cfg_carry_cap;
+  logic enc_cfg_loaded;
+  logic [1:0] enc_cfg_ratio;
+  logic [8:0] enc_cfg_nseg;
+  logic [7:0] enc_cfg_carry_cap;
+  logic dec_cfg_loaded;
+  logic [1:0] dec_cfg_ratio;
+  logic [8:0] dec_cfg_nseg;
+  logic [7:0] dec_cfg_carry_cap;
   logic enc_frame_start;
   logic [2:0] enc_frame_flags;
   logic dec_frame_start;
@@ -75,10 +82,13 @@ module tulip_fbc (
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
-    .ratio          (ring_ratio),
-    .nseg           (ring_nseg),
-    .carry_cap      (ring_carry_cap),
-    .config_written (ring_config_written),
+    .enc_ratio      (ring_enc_ratio),
+    .enc_nseg       (ring_enc_nseg),
+    .enc_carry_cap  (ring_enc_carry_cap),
+    .dec_ratio      (ring_dec_ratio),
+    .dec_nseg       (ring_dec_nseg),
+    .dec_carry_cap  (ring_dec_carry_cap),
+    .config_armed   (ring_config_armed),
     .status_flags   (ring_status_flags),
     .enc_frames     (ring_enc_frames),
     .dec_frames     (ring_dec_frames)
@@ -89,17 +99,24 @@ module tulip_fbc (
     .ring_rst_n          (ring_reset_n),
     .core_clk            (core_clk),
     .core_rst_n          (core_reset_n),
-    .ring_ratio          (ring_ratio),
-    .ring_nseg           (ring_nseg),
-    .ring_carry_cap      (ring_carry_cap),
-    .ring_config_written (ring_config_written),
+    .ring_enc_ratio      (ring_enc_ratio),
+    .ring_enc_nseg       (ring_enc_nseg),
+    .ring_enc_carry_cap  (ring_enc_carry_cap),
+    .ring_dec_ratio      (ring_dec_ratio),
+    .ring_dec_nseg       (ring_dec_nseg),
+    .ring_dec_carry_cap  (ring_dec_carry_cap),
+    .ring_config_armed   (ring_config_armed),
     .ring_status_flags   (ring_status_flags),
     .ring_enc_frames     (ring_enc_frames),
     .ring_dec_frames     (ring_dec_frames),
-    .cfg_loaded          (cfg_loaded),
-    .cfg_ratio           (cfg_ratio),
-    .cfg_nseg            (cfg_nseg),
-    .cfg_carry_cap       (cfg_carry_cap),
+    .enc_cfg_loaded      (enc_cfg_loaded),
+    .enc_cfg_ratio       (enc_cfg_ratio),
+    .enc_cfg_nseg        (enc_cfg_nseg),
+    .enc_cfg_carry_cap   (enc_cfg_carry_cap),
+    .dec_cfg_loaded      (dec_cfg_loaded),
+    .dec_cfg_ratio       (dec_cfg_ratio),
+    .dec_cfg_nseg        (dec_cfg_nseg),
+    .dec_cfg_carry_cap   (dec_cfg_carry_cap),
     .enc_frame_start     (enc_frame_start),
     .enc_frame_flags     (enc_frame_flags),
     .dec_frame_start     (dec_frame_start),
@@ -111,10 +128,10 @@ module tulip_fbc (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
     .scan_en       (scan_en),
-    .cfg_loaded    (cfg_loaded),
-    .cfg_ratio     (cfg_ratio),
-    .cfg_nseg      (cfg_nseg),
-    .cfg_carry_cap (cfg_carry_cap),
+    .cfg_loaded    (enc_cfg_loaded),
+    .cfg_ratio     (enc_cfg_ratio),
+    .cfg_nseg      (enc_cfg_nseg),
+    .cfg_carry_cap (enc_cfg_carry_cap),
     .enc_pix_valid (enc_pix_valid),
     .enc_pix_ready (enc_pix_ready),
     .enc_pix_sof   (enc_pix_sof),
@@ -133,10 +150,10 @@ module tulip_fbc (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
     .scan_en       (scan_en),
-    .cfg_loaded    (cfg_loaded),
-    .cfg_ratio     (cfg_ratio),
-    .cfg_nseg      (cfg_nseg),
-    .cfg_carry_cap (cfg_carry_cap),
+    .cfg_loaded    (dec_cfg_loaded),
+    .cfg_ratio     (dec_cfg_ratio),
+    .cfg_nseg      (dec_cfg_nseg),
+    .cfg_carry_cap (dec_cfg_carry_cap),
     .dec_cmp_valid (dec_cmp_valid),
     .dec_cmp_ready (dec_cmp_ready),
     .dec_cmp_sof   (dec_cmp_sof),

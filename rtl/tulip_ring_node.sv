@@ -5,10 +5,13 @@ module tulip_ring_node (
   input  logic [15:0] ring_in_data,
   output logic        ring_out_valid,
   output logic [15:0] ring_out_data,
-  output logic [1:0]  ratio,
-  output logic [8:0]  nseg,
-  output logic [7:0]  carry_cap,
-  output logic        config_written,
+  output logic [1:0]  enc_ratio,
+  output logic [8:0]  enc_nseg,
+  output logic [7:0]  enc_carry_cap,
+  output logic [1:0]  dec_ratio,
+  output logic [8:0]  dec_nseg,
+  output logic [7:0]  dec_carry_cap,
+  output logic        config_armed,
   input  logic [6:0]  status_flags,
   input  logic [15:0] enc_frames,
   input  logic [15:0] dec_frames
@@ -22,6 +25,8 @@ module tulip_ring_node (
   localparam logic [7:0] ADDRESS_STATUS = 8'h04;
   localparam logic [7:0] ADDRESS_ENC_FRAMES = 8'h05;
   localparam logic [7:0] ADDRESS_DEC_FRAMES = 8'h06;
+  localparam logic [7:0] ADDRESS_ARM = 8'h08;
+  localparam logic [1:0] RATIO_RESET = 2'd0;
   localparam logic [8:0] SEGMENTS_MIN = 9'd16;
   localparam logic [8:0] SEGMENTS_MAX = 9'd256;
   localparam logic [7:0] CARRY_CAP_MAX = 8'd128;
@@ -40,6 +45,10 @@ module tulip_ring_node (
   logic [15:0] header_out;
   logic [15:0] read_value;
   logic write;
+  logic arm_write;
+  logic [1:0] ratio;
+  logic [8:0] nseg;
+  logic [7:0] carry_cap;
   logic [8:0] segments_value;
   logic [7:0] carry_cap_value;
 
@@ -99,7 +108,7 @@ module tulip_ring_node (
   assign ring_out_valid = previous_valid && rst_n;
   assign ring_out_data = data_reg;
 
-  // register writes with clamping
+  // staging registers with clamping
   assign write = data_beat && execute && execute_write;
 
   always_comb begin
@@ -116,7 +125,7 @@ module tulip_ring_node (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ratio <= 2'd0;
+      ratio <= RATIO_RESET;
       nseg <= SEGMENTS_MAX;
       carry_cap <= CARRY_CAP_MAX;
     end else if (write) begin
@@ -129,9 +138,34 @@ module tulip_ring_node (
     end
   end
 
-  assign config_written = write && (execute_address == ADDRESS_RATIO ||
-                                    execute_address == ADDRESS_SEGMENTS ||
-                                    execute_address == ADDRESS_CARRY_CAP);
+  // armed configurations
+  assign arm_write = write && execute_address == ADDRESS_ARM;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enc_ratio <= RATIO_RESET;
+      enc_nseg <= SEGMENTS_MAX;
+      enc_carry_cap <= CARRY_CAP_MAX;
+    end else if (arm_write && ring_in_data[0]) begin
+      enc_ratio <= ratio;
+      enc_nseg <= nseg;
+      enc_carry_cap <= carry_cap;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dec_ratio <= RATIO_RESET;
+      dec_nseg <= SEGMENTS_MAX;
+      dec_carry_cap <= CARRY_CAP_MAX;
+    end else if (arm_write && ring_in_data[1]) begin
+      dec_ratio <= ratio;
+      dec_nseg <= nseg;
+      dec_carry_cap <= carry_cap;
+    end
+  end
+
+  assign config_armed = arm_write;
 
   // register reads
   always_comb begin

@@ -61,7 +61,7 @@ set bump_pitch 50.0
 set bump_pad 16.0
 
 # scan
-set scan_exceptions {*u_core_reset*_stage* *u_ring_reset*_stage*}
+set scan_exceptions {}
 
 # placement
 set signal_layers M2-M7
@@ -79,7 +79,7 @@ set placed_utilization_limit 0.60
 # scan stitching
 set scan_core_chains 16
 set scan_port_buffer BUFx2_ASAP7_75t_R
-set scan_end_exceptions {*u_core_reset*_stage* *u_ring_reset*_stage*}
+set scan_end_exceptions {*first_stage*}
 
 # corners after placement
 set fast_libs {}

@@ -51,7 +51,7 @@ reason = "the configuration toggle enters a two-stage synchronizer on core_clk"
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.config_hold*"]
-reason = "the configuration word is held while its toggle is in flight and is taken when the synchronized toggle changes"
+reason = "both halves' armed configurations are held as one word while its toggle is in flight, and the core takes it whole when the synchronized toggle changes"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -79,7 +79,7 @@ reason = "the acknowledge returns through a two-stage synchronizer on core_clk"
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "assertion clears both synchronizer stages at once, and release passes the two stages of its own clock"
+reason = "assertion and release both pass two plain flip-flops on the reset's own clock, and test_mode at 0 blocks the bypass"
 
 # scan
 [[inserted]]

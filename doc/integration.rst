@@ -19,9 +19,7 @@ the padding that fills the rest of a slot: the decoder ends each line by its
 own count of sections and would read padding as the next line.
 
 The slot size depends on the ratio and on nseg, so the memory port and
-software must agree on the configuration that each frame was written with. The
-decoder must be configured with the same ratio, nseg and carry cap as the
-encoder was for the frame it decodes, before that frame's start.
+software must agree on the configuration that each frame was written with.
 
 A core reset in mid-line leaves a partial line in memory. The memory port
 should discard a line that did not end with ``enc_cmp_eol``.
@@ -39,18 +37,50 @@ Register ring
 -------------
 
 Tulip-FBC is one node of the ring. A packet reaches it with hops equal to the
-number of nodes ahead of it on the ring. Configuration written in mid-frame
-takes effect at each half's next start of frame. After ``ring_rst_n`` the node
-ignores beats for two ring_clk cycles.
+number of nodes ahead of it on the ring. After ``ring_rst_n`` the node ignores
+beats for two ring_clk cycles and then waits for an idle cycle before it takes
+a header, so a ring master that keeps the ring idle for the first three
+ring_clk cycles after the release has its first packet taken.
+
+Configuration changes
+---------------------
+
+The encoder and the decoder each hold their own configuration, so the frames
+being written can change ratio, width or carry cap while the decoder still
+reads frames stored with the old settings. Software keeps the configuration of
+every stored frame and changes it in this order:
+
+#. Write RATIO, SEGMENTS and CARRY_CAP with the new values. These are staging
+   registers, and neither half sees them yet.
+#. Write ARM = 1 before the encoder's next start of frame. That frame and the
+   following ones are coded with the new configuration, and the decoder keeps
+   its own.
+#. Write ARM = 2, with the staging registers unchanged, after the decoder has
+   started the last frame stored with the old configuration and before it
+   starts the first frame stored with the new one. DEC_FRAMES counts the
+   decoder's starts of frame.
+
+Each half applies a write to ARM at its first start of frame after the write
+has reached the core, which ``doc/interface.rst`` bounds. A further change
+staged between the two ARM writes must wait until ARM = 2 has been written, or
+the decoder is armed with it instead.
+
+A ring reset returns the staging registers and both armed configurations to
+2:1, 256 segments and a carry cap of 128, but posts nothing, so both halves
+carry on with the configurations that they hold. A later core reset would
+bring them the reset values, so after a ring reset software stages and arms
+each half's configuration again, with one write to ARM for each half if the
+two differ.
 
 Clocks and resets
 -----------------
 
-core_clk and ring_clk are asynchronous to each other. Each reset must be held
-low for at least two edges of its own clock, so that both stages of its
-synchronizer are seen low, and may be asserted at any time. After a core reset
-both halves stay not ready until the ring domain has sent the configuration,
-which took 24 to 25 core_clk cycles in the testbench's runs.
+core_clk and ring_clk are asynchronous to each other. Each reset may be
+asserted and released at any time, because both of its edges are synchronized
+to its own clock, but it must be held low for as long as ``doc/interface.rst``
+requires, with the clock running. After a core reset both halves stay not
+ready until the ring domain has sent both armed configurations, which takes
+less than five ring_clk cycles.
 
 Test
 ----

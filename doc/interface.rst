@@ -74,11 +74,11 @@ ring_in_data           in     16     ring_clk  the beat
 ring_out_valid         out    1      ring_clk  a beat leaves for the next node
 ring_out_data          out    16     ring_clk  the beat
 core_clk               in     1                core clock, 937.5 MHz
-core_rst_n             in     1                core reset, active low, asynchronous assertion
+core_rst_n             in     1                core reset, active low, may change at any time
 ring_clk               in     1                ring clock, 100 MHz
-ring_rst_n             in     1                ring reset, active low, asynchronous assertion
+ring_rst_n             in     1                ring reset, active low, may change at any time
 scan_en                in     1                scan shift enable, also the clock gates' test enable
-test_mode              in     1                bypasses the reset synchronizers
+test_mode              in     1                passes both raw resets past their synchronizers
 scan_in                in     17               chain inputs: 0 to 15 on core_clk, 16 on ring_clk
 scan_out               out    17               chain outputs, as scan_in
 =====================  =====  =====  ========  ==============================================
@@ -93,8 +93,8 @@ A transfer happens at a rising edge of core_clk at which valid and ready are
 both high. A source keeps valid high and its data and markers unchanged until
 the transfer. The block's outputs keep this rule, and its input ready signals
 may rise and fall whether valid is high or not. Every ready and valid output is
-driven by a register, gated by the domain's reset so that it falls as soon as
-the reset asserts.
+a register output ANDed with the domain's synchronized reset, so it changes only
+just after a rising edge of its own clock, also when a reset asserts.
 
 Register ring
 -------------
@@ -110,7 +110,8 @@ beat, and the data beat is the valid beat right after it. Any further valid
 beats of the same run are copied unchanged and otherwise ignored. A header
 with no data beat leaves the node as if the packet had been executed or passed
 on (done set, or hops decreased), because the node sends each beat on before
-it sees the next, but nothing is executed.
+it sees the next, but nothing is executed. After its reset a node counts only
+idle cycles that it has seen itself, as the resets table below states.
 
 Header fields:
 
@@ -143,14 +144,24 @@ to SEGMENTS stores 256.
 address  name        kind  reset       fields
 =======  ==========  ====  ==========  ================================================================
 0x00     ID          RO    0x7FBC      block identifier
-0x01     RATIO       RW    0           [1:0] 0 for 2:1, 1 for 3:1, 2 or 3 for 4:1
-0x02     SEGMENTS    RW    256         [8:0] nseg; a write below 16 stores 16, above 256 stores 256
-0x03     CARRY_CAP   RW    128         [7:0] carry cap in bits; a write above 128 stores 128
+0x01     RATIO       RW    0           [1:0] staged ratio: 0 for 2:1, 1 for 3:1, 2 or 3 for 4:1
+0x02     SEGMENTS    RW    256         [8:0] staged nseg; a write below 16 stores 16, above 256
+                                       stores 256
+0x03     CARRY_CAP   RW    128         [7:0] staged carry cap in bits; a write above 128 stores 128
 0x04     STATUS      RO    0           sticky flags of the last completed frame of each half (below)
 0x05     ENC_FRAMES  RO    0           frames started at the encoder, modulo 65,536
 0x06     DEC_FRAMES  RO    0           frames started at the decoder, modulo 65,536
 0x07     ESCAPES     RO    0           reserved for the escaped-segment count; reads 0 in this revision
+0x08     ARM         WO    none        [0] arms the encoder, [1] arms the decoder; reads 0
 =======  ==========  ====  ==========  ================================================================
+
+RATIO, SEGMENTS and CARRY_CAP are staging registers. A write to them changes
+nothing in the core, and a read returns the staged value. A write to ARM copies
+the three staged values into the armed configuration of the encoder if bit 0
+is 1 and of the decoder if bit 1 is 1, and then posts both armed
+configurations to the core, also when both bits are 0. The armed
+configurations cannot be read, and their reset values are those of the staging
+registers (2:1, 256 segments, a carry cap of 128).
 
 STATUS bits:
 
@@ -182,15 +193,21 @@ reset they keep their values until then, and the frame counts restart from 1.
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The ring domain holds RATIO, SEGMENTS and CARRY_CAP and posts them to the core
-after every write to one of them, after its own reset, and whenever the core
-asks. The core takes a posted configuration whole. Each half applies the
-newest configuration that the core holds when it takes a start of frame (the
-encoder at its input, the decoder when its parser takes the word with
-``dec_cmp_sof``), and keeps it to the end of that frame. A write during a frame
-therefore takes effect at the next start of frame of each half. Writes to the
-same register are applied in ring order, and the last one before a start of
-frame wins.
+The core holds one configuration for each half. The ring domain posts both
+armed configurations to the core together after every write to ARM and
+whenever the core asks for them, which it does after a core reset. It posts
+nothing after a write to a staging register or after its own reset. The core
+takes a posted pair whole. Each half applies its own newest configuration when
+it takes a start of frame (the encoder at its input, the decoder when its
+parser takes the word with ``dec_cmp_sof``) and keeps it to the end of that
+frame, so the two halves can run different ratios, widths and carry caps at
+the same time.
+
+A post reaches the core within 40 ns (four ring_clk cycles) of the edge at
+which the node takes the data beat of the write to ARM. A start of frame taken
+before then uses the configuration that the half held before. Writes to ARM
+are applied in ring order, and for each half the last one to reach the core
+before its start of frame wins.
 
 Sequences and outcomes
 ----------------------
@@ -251,26 +268,45 @@ a line with an odd number of segments        one extra cycle a line in each half
 Resets
 ~~~~~~
 
+Each reset passes a two-stage synchronizer on its own clock in assertion and
+in release. In the table, E0 is the first rising edge of the domain's clock at
+which its reset is sampled low, and F0 the first at which it is sampled high
+again. E1, E2, F1 and F2 are the edges after them.
+
 ===========================================  ======================================================
 case                                         outcome
 ===========================================  ======================================================
 core_rst_n asserted                          enc_pix_ready, enc_cmp_valid, dec_cmp_ready and
-                                             dec_pix_valid fall at once; no transfer completes at
-                                             or after the assertion; words and pixels in flight
-                                             are lost
-core_rst_n released                          the core asks the ring domain for the configuration;
-                                             both halves stay not ready until it has arrived,
-                                             then wait for a start of frame; the register bank
-                                             keeps its values
-ring_rst_n asserted                          ring_out_valid falls; the register bank returns to
-                                             its reset values, which are posted to the core and
-                                             applied at each half's next start of frame; core
-                                             traffic goes on
-ring_rst_n released                          beats in the first two ring_clk cycles after the
-                                             release are ignored and not copied; the node takes
-                                             beats from the third cycle on
+                                             dec_pix_valid fall just after E1. A transfer at E1 or
+                                             before completes, and its data is then lost. No
+                                             transfer completes from E2 until the halves are
+                                             ready again. The core is reset at E2 and at every
+                                             later edge while the reset lasts, and words and
+                                             pixels in flight are lost.
+core_rst_n released                          The core runs from F2 and asks the ring domain for
+                                             its configuration, which posts both armed
+                                             configurations. Both halves stay not ready until they
+                                             have arrived, then wait for a start of frame. The
+                                             register bank keeps its values.
+ring_rst_n asserted                          ring_out_valid falls just after E1. The node, the
+                                             staging registers and both armed configurations are
+                                             reset at E2. Nothing is posted, and the core keeps
+                                             the configurations that it holds until the next write
+                                             to ARM or the next core reset. A post that has not
+                                             left the ring domain by E1 is cancelled. Core traffic
+                                             goes on.
+ring_rst_n released                          Beats sampled at F0 and F1 are ignored and not
+                                             copied. From F2 the node takes and copies nothing
+                                             until it samples ring_in_valid low, and the first
+                                             valid beat after that idle cycle is a header. A
+                                             packet cut by the reset is therefore dropped whole,
+                                             and ring_out_valid stays low until the idle cycle.
+ring reset while the core waits for its      The core takes either the reset values or the pair
+configuration after a core reset             that the ring domain last posted before the ring
+                                             reset.
 ===========================================  ======================================================
 
-The outcomes hold whatever state the other domain's handshake was in, and
-after any number of earlier ring writes. An input transfer is taken in the
-first cycle after a half becomes ready again.
+A reset must be held low for at least three cycles of its clock, and the clock
+must run while it is low. The outcomes hold whatever state the other domain's
+handshake was in, and after any number of earlier ring writes. An input
+transfer is taken in the first cycle after a half becomes ready again.

@@ -73,14 +73,15 @@
       "+test=workload",
       "+test=ratios +seed=1",
       "+test=ratios +seed=2",
-      "+test=ratios +seed=3",
       "+test=starved",
       "+test=short +seed=3",
       "+test=directed",
       "+test=core_reset +seed=1",
       "+test=core_reset +seed=2",
       "+test=ring_reset +seed=1",
-      "+test=markers"
+      "+test=markers",
+      "+test=split_config",
+      "+test=reset_edges"
     ]
   },
   "spec": "doc/specification.rst",

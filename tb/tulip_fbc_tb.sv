@@ -110,6 +110,8 @@ module tulip_fbc_tb;
     .ring_out_data(ring_out_data)
   );
 
+  int transfer_count = 0;
+
   // errors and the verdict
   string test_name = "";
   int unsigned seed = 1;
@@ -231,7 +233,8 @@ module tulip_fbc_tb;
     bit offered;
     offered = enc_pix_valid;
     if (enc_pix_valid && enc_pix_ready === 1'b1) begin
-      if (!core_rst_n) report_error("enc_pix transfer while core_rst_n is low");
+      if (!core_sync_second) report_error("enc_pix transfer at an edge at which the core is held in reset");
+      transfer_count++;
       if (source_queue[source_position].line_start) enc_line_starts.push_back(cycle);
       source_position++;
       offered = 0;
@@ -311,18 +314,19 @@ module tulip_fbc_tb;
   endtask
 
   always @(posedge core_clk) begin
-    if (cmp_holding && core_rst_n) begin
+    if (cmp_holding && core_sync_second) begin
       if (enc_cmp_valid !== 1'b1 || {enc_cmp_sof, enc_cmp_eol, enc_cmp_data} !== cmp_held) begin
         report_error("enc_cmp_valid or its word changed before the transfer");
       end
     end
     if (enc_cmp_valid === 1'b1 && enc_cmp_ready) begin
-      if (!core_rst_n) report_error("enc_cmp transfer while core_rst_n is low");
+      if (!core_sync_second) report_error("enc_cmp transfer at an edge at which the core is held in reset");
+      transfer_count++;
       take_word({enc_cmp_sof, enc_cmp_eol, enc_cmp_data});
     end
     cmp_holding = enc_cmp_valid === 1'b1 && !enc_cmp_ready;
     cmp_held = {enc_cmp_sof, enc_cmp_eol, enc_cmp_data};
-    enc_cmp_ready <= chance(cmp_random, 100 - cmp_ready_percent) ? 1'b0 : 1'b1;
+    enc_cmp_ready <= (chance(cmp_random, 100 - cmp_ready_percent) || !core_judging) ? 1'b0 : 1'b1;
     memory_lines_visible <= memory_line_start.size();
   end
 
@@ -338,6 +342,7 @@ module tulip_fbc_tb;
   int feed_gap_percent = 0;
   int feed_interval = 0;
   bit feed_hold = 0;
+  int feed_line_limit = 1 << 30;
   longint feed_last_cycle = 0;
   bit [1:0] feed_marks [int];
   longint accept_cycle [int];
@@ -353,7 +358,8 @@ module tulip_fbc_tb;
     bit eol;
     offered = dec_cmp_valid;
     if (dec_cmp_valid && dec_cmp_ready === 1'b1) begin
-      if (!core_rst_n) report_error("dec_cmp transfer while core_rst_n is low");
+      if (!core_sync_second) report_error("dec_cmp transfer at an edge at which the core is held in reset");
+      transfer_count++;
       if (feed_offered < 0) begin
         feed_raw_position++;
       end else begin
@@ -385,7 +391,7 @@ module tulip_fbc_tb;
         dec_cmp_sof <= feed_raw[feed_raw_position].sof;
         dec_cmp_eol <= feed_raw[feed_raw_position].eol;
         dec_cmp_data <= feed_raw[feed_raw_position].data;
-      end else if (go && feed_line < memory_lines_visible) begin
+      end else if (go && feed_line < memory_lines_visible && feed_line < feed_line_limit) begin
         index = memory_line_start[feed_line] + feed_word;
         sof = feed_word == 0 && memory_line_sof[feed_line];
         eol = feed_word == memory_line_count[feed_line] - 1;
@@ -464,18 +470,19 @@ module tulip_fbc_tb;
   endtask
 
   always @(posedge core_clk) begin
-    if (pix_holding && core_rst_n) begin
+    if (pix_holding && core_sync_second) begin
       if (dec_pix_valid !== 1'b1 || {dec_pix_sof, dec_pix_eol, dec_pix_data} !== pix_held) begin
         report_error("dec_pix_valid or its segment changed before the transfer");
       end
     end
     if (dec_pix_valid === 1'b1 && dec_pix_ready) begin
-      if (!core_rst_n) report_error("dec_pix transfer while core_rst_n is low");
+      if (!core_sync_second) report_error("dec_pix transfer at an edge at which the core is held in reset");
+      transfer_count++;
       take_segment({dec_pix_sof, dec_pix_eol, dec_pix_data});
     end
     pix_holding = dec_pix_valid === 1'b1 && !dec_pix_ready;
     pix_held = {dec_pix_sof, dec_pix_eol, dec_pix_data};
-    dec_pix_ready <= chance(pix_random, 100 - pix_ready_percent) ? 1'b0 : 1'b1;
+    dec_pix_ready <= (chance(pix_random, 100 - pix_ready_percent) || !core_judging) ? 1'b0 : 1'b1;
   end
 
   // offers refused while the core runs, which shows that back-pressure reached an input
@@ -493,6 +500,39 @@ module tulip_fbc_tb;
     $display("%s: enc_pix_ready refused %0d offers and dec_cmp_ready %0d", what, enc_refused, dec_refused);
     if (enc_refused == 0 || dec_refused == 0) report_error($sformatf("%s never filled both FIFOs", what));
   endtask
+
+  // The model of the core's reset synchronizer passes core_rst_n through two stages, so E0 is the first
+  // edge that samples it low and the model's second stage is low from just after E1. The block must then
+  // hold every handshake output low and complete no transfer until the release has passed both stages.
+  bit core_sync_first = 1;
+  bit core_sync_second = 1;
+  bit core_judging = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_sync_second) core_judging <= 1;
+    core_sync_second <= core_sync_first;
+    core_sync_first <= core_rst_n;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_judging && !core_sync_second && (enc_pix_ready !== 1'b0 || enc_cmp_valid !== 1'b0 || dec_cmp_ready !== 1'b0 || dec_pix_valid !== 1'b0)) begin
+      report_error($sformatf("a handshake output is not low while the core is held in reset: enc_pix_ready %b enc_cmp_valid %b dec_cmp_ready %b dec_pix_valid %b",
+                             enc_pix_ready, enc_cmp_valid, dec_cmp_ready, dec_pix_valid));
+    end
+  end
+
+  // handshake outputs change only just after a rising edge of core_clk
+  realtime core_edge_time = -1.0;
+  bit judge_edges = 0;
+
+  always @(posedge core_clk) core_edge_time = $realtime;
+
+  always @(enc_pix_ready or enc_cmp_valid or dec_cmp_ready or dec_pix_valid) begin
+    if (judge_edges && $realtime != core_edge_time) begin
+      report_error($sformatf("a handshake output changed at %.3f ns, not at a core_clk edge: enc_pix_ready %b enc_cmp_valid %b dec_cmp_ready %b dec_pix_valid %b",
+                             $realtime, enc_pix_ready, enc_cmp_valid, dec_cmp_ready, dec_pix_valid));
+    end
+  end
 
   // handshake outputs known once the first reset has acted
   always @(posedge core_clk) begin
@@ -631,10 +671,10 @@ module tulip_fbc_tb;
     @(negedge core_clk);
   endtask
 
-  task automatic configure(input tulip_case entry);
-    ring.write(8'h01, 16'(entry.ratio));
-    ring.write(8'h02, 16'(entry.nseg));
-    ring.write(8'h03, 16'(entry.carry_cap));
+  // stages a case's configuration and arms the halves given (bit 0 the encoder, bit 1 the decoder)
+  task automatic configure(input tulip_case entry, input logic [1:0] halves = 2'b11);
+    ring.stage(entry.ratio, entry.nseg, entry.carry_cap);
+    ring.arm(halves);
     settle_ring();
   endtask
 
@@ -643,6 +683,7 @@ module tulip_fbc_tb;
     if (to.ratio != from.ratio) ring.write(8'h01, 16'(to.ratio));
     if (to.nseg != from.nseg) ring.write(8'h02, 16'(to.nseg));
     if (to.carry_cap != from.carry_cap) ring.write(8'h03, 16'(to.carry_cap));
+    ring.arm(2'b11);
     if (source_position >= source_queue.size()) report_error("the encoder finished its frame before the configuration write");
     if (expected_segment_position >= expected_segments.size()) report_error("the decoder finished its frame before the configuration write");
     settle_ring();
@@ -659,6 +700,8 @@ module tulip_fbc_tb;
     outputs_known = 1;
     wait_ready("power-on");
     repeat (3) @(posedge ring_clk);
+    judge_edges = 1;
+    ring.judge_edges = 1;
   endtask
 
   task automatic wait_ready(input string what);
@@ -804,25 +847,44 @@ module tulip_fbc_tb;
     $display("directed cases: latency %0d to %0d", latency_min, latency_max);
   endtask
 
-  // the reset falls while all four core ports carry traffic
-  task automatic assert_core_reset();
+  // The reset falls between two edges while all four core ports carry traffic. Every output that is high
+  // between E0 and E1 must fall just after E1; from E2 on the monitors above hold the outputs low and
+  // refuse any transfer. With free ports the two ready outputs must still be high between E0 and E1.
+  task automatic drop_core_reset(input bit readies_free);
     longint start;
+    logic [3:0] outputs_e0;
+    logic [3:0] outputs_e1;
+    realtime e1_time;
+    int taken;
     start = cycle;
-    while (!(enc_pix_valid && dec_cmp_valid && enc_cmp_valid === 1'b1 && dec_pix_valid === 1'b1)) begin
+    forever begin
       @(negedge core_clk);
+      if (enc_pix_valid && dec_cmp_valid && enc_pix_ready === 1'b1 && dec_cmp_ready === 1'b1 && enc_cmp_valid === 1'b1 && dec_pix_valid === 1'b1) break;
       if (cycle - start > 500) begin
         report_error("the core reset found no cycle with traffic on all four ports");
         break;
       end
     end
-    @(posedge core_clk);
-    #0.3;
+    #(core_period_ns * 0.13);
     core_rst_n = 1'b0;
-    #0.05;
-    if (enc_pix_ready !== 1'b0 || enc_cmp_valid !== 1'b0 || dec_cmp_ready !== 1'b0 || dec_pix_valid !== 1'b0) begin
-      report_error($sformatf("core_rst_n fell but enc_pix_ready %b enc_cmp_valid %b dec_cmp_ready %b dec_pix_valid %b",
-                             enc_pix_ready, enc_cmp_valid, dec_cmp_ready, dec_pix_valid));
+    $display("core_rst_n fell at %.3f ns, %.3f ns after the last core_clk edge", $realtime, $realtime - core_edge_time);
+    taken = transfer_count;
+
+    // E0, then the cycle before E1
+    @(posedge core_clk);
+    @(negedge core_clk);
+    outputs_e0 = {enc_pix_ready, enc_cmp_valid, dec_cmp_ready, dec_pix_valid};
+    @(posedge core_clk);
+    e1_time = $realtime;
+    #(core_period_ns * 0.2);
+    outputs_e1 = {enc_pix_ready, enc_cmp_valid, dec_cmp_ready, dec_pix_valid};
+    $display("enc_pix_ready enc_cmp_valid dec_cmp_ready dec_pix_valid: %b between E0 and E1, %b after E1 at %.3f ns; %0d transfers at E0 and E1",
+             outputs_e0, outputs_e1, e1_time, transfer_count - taken);
+    if (readies_free && (outputs_e0[3] !== 1'b1 || outputs_e0[1] !== 1'b1)) begin
+      report_error($sformatf("a ready output fell before E1: enc_pix_ready %b dec_cmp_ready %b between E0 and E1", outputs_e0[3], outputs_e0[1]));
     end
+    if (outputs_e1 !== 4'b0000) report_error($sformatf("handshake outputs %b just after E1, expected all low", outputs_e1));
+    if (outputs_e0 === 4'b0000) report_error("no handshake output was high between E0 and E1, so none was seen to fall");
   endtask
 
   // the bench offers a segment, and a word when the memory holds one, for the first cycle of ready
@@ -834,7 +896,8 @@ module tulip_fbc_tb;
     feed_watch_ready = word_waiting;
   endtask
 
-  // a reset of the core alone, after an odd and after an even number of ring writes
+  // A reset of the core alone, after an odd and after an even number of ARM writes. The staging registers
+  // differ from the armed configuration each time, so the halves show which one the core received.
   task automatic test_core_reset();
     tulip_case first;
     tulip_case second;
@@ -844,19 +907,20 @@ module tulip_fbc_tb;
     load_case("ratio4", second);
     set_traffic(0, 0, 80, 80);
     configure(first);
-    if (ring.config_writes % 2 == 0) ring.write(8'h03, 16'(first.carry_cap));
+    if (ring.arm_writes % 2 == 0) ring.arm(2'b11);
 
     // a complete pass that the memory keeps
     queue_case(first);
     wait_drained("first pass");
     pass_lines = memory_line_start.size();
+    ring.stage(second.ratio, second.nseg, second.carry_cap);
 
     // core reset in the middle of a pass, with the ring clock stopped so the configuration cannot arrive
     resume = expected_segments.size() + first.nseg + 20;
     queue_case(first);
     wait_decoded(resume);
-    $display("core reset after %0d ring writes", ring.config_writes);
-    assert_core_reset();
+    $display("core reset after %0d ARM writes", ring.arm_writes);
+    drop_core_reset(0);
     abort_streams(pass_lines, 0);
     for (int frame = 0; frame < first.frames; frame++) queue_decoder_frame(first, frame, first.frame_word[frame]);
     queue_case(first);
@@ -877,33 +941,31 @@ module tulip_fbc_tb;
     read_expect(8'h05, 16'd1, "ENC_FRAMES at the first frame after a core reset");
     read_expect(8'h06, 16'd1, "DEC_FRAMES at the first frame after a core reset");
     wait_drained("the pass after the first core reset");
-    read_expect(8'h01, 16'(first.ratio), "RATIO after a core reset");
-    read_expect(8'h02, 16'(first.nseg), "SEGMENTS after a core reset");
+    read_expect(8'h01, 16'(second.ratio), "RATIO after a core reset");
+    read_expect(8'h02, 16'(second.nseg), "SEGMENTS after a core reset");
 
-    // core reset while a ring write is posted, after an even number of writes
+    // core reset while an ARM write is posted, after an even number of ARM writes; ARM = 0 copies nothing
     pass_lines = memory_line_start.size();
     resume = expected_segments.size() + first.nseg + 20;
     queue_case(first);
     wait_decoded(resume);
-    if (second.nseg != first.nseg) ring.write(8'h02, 16'(second.nseg));
-    if (second.carry_cap != first.carry_cap) ring.write(8'h03, 16'(second.carry_cap));
-    if (ring.config_writes % 2 == 0) ring.write(8'h02, 16'(second.nseg));
+    if (ring.arm_writes % 2 == 0) ring.arm(2'b00);
     fork
-      ring.write(8'h01, 16'(second.ratio));
+      ring.arm(2'b11);
       begin
-        wait (ring.config_writes % 2 == 0);
+        wait (ring.arm_writes % 2 == 0);
         repeat (2) @(posedge core_clk);
-        $display("core reset after %0d ring writes", ring.config_writes);
-        assert_core_reset();
+        $display("core reset after %0d ARM writes", ring.arm_writes);
+        drop_core_reset(0);
       end
     join
     abort_streams(pass_lines, pass_lines);
     queue_case(second);
-    repeat (15) @(negedge core_clk);
+    ring.write(8'h01, 16'(first.ratio));
     release_core_reset(0);
     wait_ready("the second core reset");
     wait_drained("the pass after the second core reset");
-    read_expect(8'h01, 16'(second.ratio), "RATIO after a core reset");
+    read_expect(8'h01, 16'(first.ratio), "RATIO after a core reset");
     settle_idle();
   endtask
 
@@ -914,7 +976,8 @@ module tulip_fbc_tb;
     read_expect(8'h02, 16'd256, "SEGMENTS after reset");
     read_expect(8'h03, 16'd128, "CARRY_CAP after reset");
     read_expect(8'h07, 16'd0, "ESCAPES");
-    read_expect(8'h08, 16'd0, "an unmapped address");
+    read_expect(8'h08, 16'd0, "ARM, which is write-only");
+    read_expect(8'h09, 16'd0, "an unmapped address");
     ring.write(8'h00, 16'h1234);
     read_expect(8'h00, 16'h7FBC, "ID after a write");
     ring.write(8'h40, 16'h5555);
@@ -941,29 +1004,29 @@ module tulip_fbc_tb;
     $display("STATUS %04h before any frame", value);
   endtask
 
-  // a ring reset in the middle of a frame, with beats in the first and the third ring cycle after its release
-  task automatic ring_reset_midframe(input tulip_case entry, input bit with_write);
-    tulip_case defaults;
+  // A ring reset in the middle of a frame, with a packet in the first two ring cycles after its release and
+  // another right after it in the third. Both are cut or follow a valid beat, so the node drops both, and
+  // the core keeps the configuration that it holds.
+  task automatic ring_reset_midframe(input tulip_case entry, input bit with_arm);
     int executed;
     int reads;
-    find_default_case(defaults);
     queue_frame(entry, 0);
     wait_decoded(expected_segments.size() - entry.lines * entry.nseg + entry.nseg / 2);
-    if (with_write) begin
+    if (with_arm) begin
       fork
-        ring.write(8'h01, 16'(entry.ratio));
+        ring.arm(2'b11);
         begin
           executed = ring.packets_executed;
           wait (ring.packets_executed != executed);
           @(negedge ring_clk);
-          $display("ring reset after %0d ring writes, one of them in flight", ring.config_writes);
+          $display("ring reset after %0d ARM writes, the last one posted in flight", ring.arm_writes);
           ring_rst_n = 1'b0;
         end
       join
     end else begin
       @(negedge ring_clk);
       #1.7;
-      $display("ring reset after %0d ring writes", ring.config_writes);
+      $display("ring reset after %0d ARM writes", ring.arm_writes);
       ring_rst_n = 1'b0;
     end
     if (source_position >= source_queue.size()) report_error("the encoder finished the frame before the ring reset");
@@ -976,7 +1039,7 @@ module tulip_fbc_tb;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     ring.drain();
-    if (ring.packets_executed != executed + 1 || ring.reads_seen != reads + 1) report_error("the beats after the ring reset were not taken as expected");
+    if (ring.packets_executed != executed || ring.reads_seen != reads) report_error("a packet in the first three ring cycles after the release was taken");
     read_expect(8'h04, 16'd0, "STATUS after a ring reset");
     read_expect(8'h05, 16'd0, "ENC_FRAMES after a ring reset");
     read_expect(8'h06, 16'd0, "DEC_FRAMES after a ring reset");
@@ -984,7 +1047,7 @@ module tulip_fbc_tb;
     read_expect(8'h02, 16'd256, "SEGMENTS after a ring reset");
     read_expect(8'h03, 16'd128, "CARRY_CAP after a ring reset");
     settle_ring();
-    queue_frame(defaults, 0);
+    queue_frame(entry, 0);
     wait_drained("the frame after a ring reset");
   endtask
 
@@ -1001,11 +1064,187 @@ module tulip_fbc_tb;
     set_traffic(10, 10, 80, 80);
     check_ring_protocol();
     configure(first);
-    if (ring.config_writes % 2 == 0) ring.write(8'h03, 16'(first.carry_cap));
+    if (ring.arm_writes % 2 == 0) ring.arm(2'b11);
     ring_reset_midframe(first, 0);
     configure(second);
-    if (ring.config_writes % 2 == 0) ring.write(8'h03, 16'(second.carry_cap));
+    if (ring.arm_writes % 2 == 0) ring.arm(2'b11);
     ring_reset_midframe(second, 1);
+    settle_idle();
+  endtask
+
+  // ring_rst_n falls between two ring_clk edges. A run of beats that is still being copied between E0
+  // and E1 must leave ring_out_valid high there and low just after E1.
+  task automatic drop_ring_reset(input bit beats_flowing);
+    logic valid_e0;
+    logic valid_e1;
+    @(negedge ring_clk);
+    #1.3;
+    ring_rst_n = 1'b0;
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    valid_e0 = ring_out_valid;
+    @(posedge ring_clk);
+    #1.0;
+    valid_e1 = ring_out_valid;
+    $display("ring_out_valid %b between E0 and E1 and %b after E1", valid_e0, valid_e1);
+    if (beats_flowing && valid_e0 !== 1'b1) report_error("ring_out_valid fell before E1 while a run of beats was being copied");
+    if (valid_e1 !== 1'b0) report_error("ring_out_valid is not low just after E1");
+    while (ring.beat_queue.size() > 0) @(posedge ring_clk);
+    repeat (2) @(posedge ring_clk);
+  endtask
+
+  // releases ring_rst_n between two edges, with these beats from the first ring cycle after the release on
+  task automatic release_ring_reset(input logic [16:0] beats[$]);
+    @(negedge ring_clk);
+    ring.push(beats);
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring.drain();
+  endtask
+
+  // a stored frame again, as raw words fed in front of the memory line given
+  task automatic replay_stored_frame(input tulip_case entry, input int first_line, input int feed_position);
+    for (int line = first_line; line < first_line + entry.lines; line++) begin
+      for (int index = 0; index < memory_line_count[line]; index++) begin
+        feed_raw.push_back(memory_words[memory_line_start[line] + index]);
+        feed_raw_line.push_back(feed_position);
+      end
+    end
+    queue_decoder_frame(entry, 0, memory_line_start[first_line]);
+  endtask
+
+  // The encoder codes odd (3:1, 17 segments, cap 128) while the decoder decodes a stored frame of
+  // carrycap64 (2:1, 64 segments, cap 64), and a ring reset falls in the middle of both frames. The
+  // memory feed is held at each frame that needs a new decoder configuration until ARM has posted it.
+  task automatic test_split_config();
+    tulip_case coded;
+    tulip_case stored;
+    tulip_case defaults;
+    int stored_lines;
+    int encoder_start;
+    int replay_start;
+    int second_replay;
+    int coded_start;
+    int second_coded;
+    load_case("odd", coded);
+    load_case("carrycap64", stored);
+    find_default_case(defaults);
+    set_traffic(10, 10, 80, 80);
+
+    // a 2:1 frame coded and stored with both halves on its configuration
+    configure(stored);
+    queue_frame(stored, 0);
+    wait_drained("the stored frame");
+    stored_lines = memory_line_start.size();
+
+    // only the encoder takes the new configuration
+    ring.stage(coded.ratio, coded.nseg, coded.carry_cap);
+    ring.arm(2'b01);
+    settle_ring();
+    feed_line_limit = stored_lines;
+    replay_start = expected_segments.size();
+    replay_stored_frame(stored, 0, stored_lines);
+    second_replay = expected_segments.size();
+    replay_stored_frame(stored, 0, stored_lines);
+    encoder_start = source_queue.size();
+    coded_start = expected_segments.size();
+    queue_frame(coded, 0);
+
+    // ring reset with both halves in the middle of their frames
+    while (source_position < encoder_start + coded.nseg || expected_segment_position < replay_start + 8) @(negedge core_clk);
+    $display("ring reset with the encoder at segment %0d of its 3:1 frame and the decoder at segment %0d of its 2:1 frame",
+             source_position - encoder_start, expected_segment_position - replay_start);
+    drop_ring_reset(0);
+    if (source_position >= encoder_start + coded.lines * coded.nseg) report_error("the encoder finished its frame before the ring reset took effect");
+    if (expected_segment_position >= second_replay) report_error("the decoder finished its frame before the ring reset took effect");
+    release_ring_reset('{});
+    read_expect(8'h01, 16'd0, "RATIO after a ring reset");
+    read_expect(8'h02, 16'd256, "SEGMENTS after a ring reset");
+    read_expect(8'h03, 16'd128, "CARRY_CAP after a ring reset");
+    ring.stage(coded.ratio, coded.nseg, coded.carry_cap);
+
+    // with nothing armed since, each half must go on with the configuration that it holds
+    encoder_start = source_queue.size();
+    second_coded = expected_segments.size();
+    queue_frame(coded, 0);
+    while (source_position <= encoder_start || expected_segment_position <= second_replay) @(negedge core_clk);
+
+    // the decoder takes the 3:1 configuration in the middle of its frame; the encoder's armed one is
+    // back at its reset value, and the ARM write posts it too
+    ring.arm(2'b10);
+    if (expected_segment_position >= coded_start) report_error("the decoder finished the stored frame before ARM was written");
+    settle_ring();
+    feed_line_limit = memory_plan_lines;
+    queue_frame(defaults, 0);
+    ring.stage(defaults.ratio, defaults.nseg, defaults.carry_cap);
+
+    // and the reset value for the last frame, once the decoder is in the second 3:1 frame
+    wait_decoded(second_coded);
+    ring.arm(2'b10);
+    settle_ring();
+    feed_line_limit = 1 << 30;
+    wait_drained("split configuration");
+    settle_idle();
+  endtask
+
+  // Both resets fall between clock edges with traffic flowing and rise again between edges, with an
+  // access in the first cycle that each allows. After the ring resets come the cut packets: a header in
+  // the second cycle and its data beat in the third, and a header in the third after a valid beat.
+  task automatic test_reset_edges();
+    tulip_case entry;
+    int pass_lines;
+    int resume;
+    int executed;
+    load_case("ratio3", entry);
+    set_traffic(0, 0, 100, 100);
+    configure(entry);
+
+    // core reset in the middle of a pass, with every port free
+    queue_case(entry);
+    wait_drained("first pass");
+    pass_lines = memory_line_start.size();
+    resume = expected_segments.size() + entry.nseg + 20;
+    queue_case(entry);
+    wait_decoded(resume);
+    drop_core_reset(1);
+    abort_streams(pass_lines, 0);
+    for (int frame = 0; frame < entry.frames; frame++) queue_decoder_frame(entry, frame, entry.frame_word[frame]);
+    queue_case(entry);
+    repeat (6) @(negedge core_clk);
+    release_core_reset(1);
+    wait_ready("the core reset");
+
+    // ring reset in the middle of a run of copied beats, with the core pass going on
+    @(negedge ring_clk);
+    ring.push('{{1'b1, 16'h2000}, {1'b1, 16'h0001}, {1'b1, 16'h0002}, {1'b1, 16'h0003}, {1'b1, 16'h0004}, {1'b1, 16'h0005}, {1'b1, 16'h0006}, {1'b1, 16'h0007}});
+    repeat (3) @(posedge ring_clk);
+    drop_ring_reset(1);
+    if (expected_segment_position >= expected_segments.size()) report_error("the core pass ended before the ring reset");
+    executed = ring.packets_executed;
+    release_ring_reset('{17'h0, {1'b1, ring.header(1'b1, 8'h03)}, {1'b1, 16'd5}, 17'h0, {1'b1, ring.header(1'b1, 8'h03)}, {1'b1, 16'd77}});
+    if (ring.packets_executed != executed + 1) report_error($sformatf("%0d packets executed after the release with a cut packet, expected 1", ring.packets_executed - executed));
+    read_expect(8'h03, 16'd77, "CARRY_CAP after a packet cut by the ring reset and the packet after it");
+
+    // a header in the third cycle after a valid beat in the second
+    drop_ring_reset(0);
+    executed = ring.packets_executed;
+    release_ring_reset('{17'h0, {1'b1, 16'h1234}, {1'b1, ring.header(1'b1, 8'h03)}, {1'b1, 16'd9}, 17'h0, {1'b1, ring.header(1'b1, 8'h03)}, {1'b1, 16'd33}});
+    if (ring.packets_executed != executed + 1) report_error($sformatf("%0d packets executed after the release with a header in the third cycle, expected 1", ring.packets_executed - executed));
+    read_expect(8'h03, 16'd33, "CARRY_CAP after a header in the third cycle and the packet after it");
+
+    // the earliest packet: idle in the first three cycles, the header in the fourth
+    drop_ring_reset(0);
+    executed = ring.packets_executed;
+    release_ring_reset('{17'h0, 17'h0, 17'h0, {1'b1, ring.header(1'b1, 8'h03)}, {1'b1, 16'd44}});
+    if (ring.packets_executed != executed + 1) report_error("the first packet that the released node may take was not executed");
+    read_expect(8'h03, 16'd44, "CARRY_CAP after the first packet after a ring reset");
+    read_expect(8'h01, 16'd0, "RATIO after three ring resets");
+
+    // the core keeps its configuration through the ring resets
+    wait_drained("the pass after the core reset");
+    queue_case(entry);
+    wait_drained("the pass after the ring resets");
     settle_idle();
   endtask
 
@@ -1165,6 +1404,8 @@ module tulip_fbc_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "markers": test_markers();
+      "split_config": test_split_config();
+      "reset_edges": test_reset_edges();
       default: report_error($sformatf("no test named '%s'", test_name));
     endcase
     finish_test();

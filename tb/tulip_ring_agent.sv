@@ -14,19 +14,26 @@ module tulip_ring_agent (
   localparam logic [7:0] ADDRESS_STATUS = 8'h04;
   localparam logic [7:0] ADDRESS_DEC_FRAMES = 8'h06;
   localparam logic [7:0] ADDRESS_ESCAPES = 8'h07;
+  localparam logic [7:0] ADDRESS_ARM = 8'h08;
 
   int errors = 0;
-  int config_writes = 0;
+  int arm_writes = 0;
   int packets_executed = 0;
-  int edges_after_release = 0;
   longint ring_cycle = 0;
 
-  // reference register bank
+  // reference register bank: staging registers and each half's armed configuration
   logic [15:0] ratio = 16'd0;
   logic [15:0] segments = 16'd256;
   logic [15:0] carry_cap = 16'd128;
+  logic [15:0] enc_armed [3] = '{16'd0, 16'd256, 16'd128};
+  logic [15:0] dec_armed [3] = '{16'd0, 16'd256, 16'd128};
+
+  // the reset synchronizer, two plain stages for assertion and release alike
+  bit sync_first = 1;
+  bit sync_second = 1;
 
   // node state, one beat behind the port
+  bit idle_seen = 0;
   bit previous_valid = 0;
   bit data_next = 0;
   bit execute = 0;
@@ -41,14 +48,16 @@ module tulip_ring_agent (
 
   logic [15:0] read_value = '0;
   int reads_seen = 0;
+  int beats_dropped = 0;
 
   initial begin
     ring_in_valid = 1'b0;
     ring_in_data = '0;
   end
 
-  // nothing is judged before the first reset
-  bit armed = 0;
+  // nothing is judged before the first reset has reached the node, and edges only once the bench says so
+  bit judging = 0;
+  bit judge_edges = 0;
 
   task automatic report(input string message);
     errors++;
@@ -69,40 +78,48 @@ module tulip_ring_agent (
   // values of 512 and above are never written, because the field width and the clamp disagree there
   task automatic store(input logic [7:0] address, input logic [15:0] value);
     case (address)
-      ADDRESS_RATIO: begin
-        ratio = {14'd0, value[1:0]};
-        config_writes++;
-      end
+      ADDRESS_RATIO: ratio = {14'd0, value[1:0]};
       ADDRESS_SEGMENTS: begin
         if (value[8:0] < 9'd16) segments = 16'd16;
         else if (value[8:0] > 9'd256) segments = 16'd256;
         else segments = {7'd0, value[8:0]};
-        config_writes++;
       end
-      ADDRESS_CARRY_CAP: begin
-        carry_cap = (value[7:0] > 8'd128) ? 16'd128 : {8'd0, value[7:0]};
-        config_writes++;
+      ADDRESS_CARRY_CAP: carry_cap = (value[7:0] > 8'd128) ? 16'd128 : {8'd0, value[7:0]};
+      ADDRESS_ARM: begin
+        if (value[0]) enc_armed = '{ratio, segments, carry_cap};
+        if (value[1]) dec_armed = '{ratio, segments, carry_cap};
+        arm_writes++;
       end
       default: ;
     endcase
   endtask
 
-  // ring_rst_n takes the outputs down at once
-  always @(negedge ring_rst_n) begin
-    armed = 1;
-    #0.1;
-    if (ring_out_valid !== 1'b0) report("ring_out_valid still high after ring_rst_n fell");
+  task automatic reset_bank();
+    ratio = 16'd0;
+    segments = 16'd256;
+    carry_cap = 16'd128;
+    enc_armed = '{16'd0, 16'd256, 16'd128};
+    dec_armed = '{16'd0, 16'd256, 16'd128};
+  endtask
+
+  // ring_out_valid changes only just after a rising edge of ring_clk
+  realtime edge_time = -1.0;
+
+  always @(posedge ring_clk) edge_time = $realtime;
+
+  always @(ring_out_valid) begin
+    if (judge_edges && $realtime != edge_time) report($sformatf("ring_out_valid became %b at %.3f ns, not at a ring_clk edge", ring_out_valid, $realtime));
   end
 
   always @(posedge ring_clk) begin
+    bit in_reset;
     ring_cycle++;
 
     // output against the expectation of the last edge
-    if (!ring_rst_n) expected_valid = 0;
-    if (!armed) begin
+    if (!judging) begin
       expected_valid = 0;
     end else if (ring_out_valid !== expected_valid) begin
-      report($sformatf("ring_out_valid %b, expected %b", ring_out_valid, expected_valid));
+      report($sformatf("ring_out_valid %b, expected %b%s", ring_out_valid, expected_valid, sync_second ? "" : " while the synchronized reset is low"));
     end else if (expected_valid && !expected_any_data && ring_out_data !== expected_data) begin
       report($sformatf("ring_out_data %04h, expected %04h", ring_out_data, expected_data));
     end
@@ -111,60 +128,63 @@ module tulip_ring_agent (
       reads_seen++;
     end
 
+    // the node is reset at every edge at which the second stage is low: E2 on, and the first two edges after release
+    in_reset = !sync_second;
+    sync_second = sync_first;
+    sync_first = ring_rst_n;
+
     // next output from this edge's input
     expected_valid = 0;
     expected_read = 0;
     expected_any_data = 0;
-    if (!ring_rst_n) begin
-      edges_after_release = 0;
-      config_writes = 0;
-      ratio = 16'd0;
-      segments = 16'd256;
-      carry_cap = 16'd128;
+    if (in_reset) begin
+      judging = 1;
+      reset_bank();
+      idle_seen = 0;
       previous_valid = 0;
       data_next = 0;
       execute = 0;
-    end else begin
-      if (edges_after_release < 1000) edges_after_release++;
-      if (edges_after_release <= 2) begin
-        previous_valid = 0;
-        data_next = 0;
+    end else if (!idle_seen) begin
+      // after a reset nothing is taken or copied until an idle cycle
+      if (ring_in_valid) beats_dropped++;
+      else idle_seen = 1;
+    end else if (ring_in_valid) begin
+      expected_valid = 1;
+      expected_data = ring_in_data;
+      if (!previous_valid) begin
         execute = 0;
-      end else if (ring_in_valid) begin
-        expected_valid = 1;
-        expected_data = ring_in_data;
-        if (!previous_valid) begin
-          execute = 0;
-          if (!ring_in_data[10] && ring_in_data[15:12] == 4'd0) begin
-            expected_data[10] = 1'b1;
-            execute = 1;
-            execute_write = ring_in_data[11];
-            execute_address = ring_in_data[7:0];
-          end else if (!ring_in_data[10]) begin
-            expected_data[15:12] = ring_in_data[15:12] - 4'd1;
-          end
-          data_next = 1;
-        end else if (data_next) begin
-          if (execute) begin
-            packets_executed++;
-            if (execute_write) begin
-              store(execute_address, ring_in_data);
-            end else begin
-              expected_read = 1;
-              if (execute_address >= ADDRESS_STATUS && execute_address <= ADDRESS_DEC_FRAMES) expected_any_data = 1;
-              else expected_data = register_value(execute_address);
-            end
-          end
-          data_next = 0;
-          execute = 0;
+        if (!ring_in_data[10] && ring_in_data[15:12] == 4'd0) begin
+          expected_data[10] = 1'b1;
+          execute = 1;
+          execute_write = ring_in_data[11];
+          execute_address = ring_in_data[7:0];
+        end else if (!ring_in_data[10]) begin
+          expected_data[15:12] = ring_in_data[15:12] - 4'd1;
         end
-        previous_valid = 1;
-      end else begin
-        previous_valid = 0;
+        data_next = 1;
+      end else if (data_next) begin
+        if (execute) begin
+          packets_executed++;
+          if (execute_write) begin
+            store(execute_address, ring_in_data);
+          end else begin
+            expected_read = 1;
+            if (execute_address >= ADDRESS_STATUS && execute_address <= ADDRESS_DEC_FRAMES) expected_any_data = 1;
+            else expected_data = register_value(execute_address);
+          end
+        end
         data_next = 0;
         execute = 0;
       end
+      previous_valid = 1;
+    end else begin
+      previous_valid = 0;
+      data_next = 0;
+      execute = 0;
     end
+
+    // the output falls just after E1 and stays low until the node runs again
+    if (!sync_second) expected_valid = 0;
   end
 
   // beats are driven one a ring cycle from the next edge on, always followed by an idle cycle
@@ -203,6 +223,17 @@ module tulip_ring_agent (
     executed = packets_executed;
     send('{{1'b1, header(1'b1, address)}, {1'b1, value}});
     if (packets_executed != executed + 1) report($sformatf("write of %02h was not executed", address));
+  endtask
+
+  // ARM bit 0 takes the staging registers into the encoder's configuration, bit 1 into the decoder's
+  task automatic arm(input logic [1:0] halves);
+    write(ADDRESS_ARM, {14'd0, halves});
+  endtask
+
+  task automatic stage(input int new_ratio, input int new_segments, input int new_carry_cap);
+    write(ADDRESS_RATIO, 16'(new_ratio));
+    write(ADDRESS_SEGMENTS, 16'(new_segments));
+    write(ADDRESS_CARRY_CAP, 16'(new_carry_cap));
   endtask
 
   task automatic read(input logic [7:0] address, output logic [15:0] value);

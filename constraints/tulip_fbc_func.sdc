@@ -76,10 +76,9 @@ set_output_delay {*}$ring_outside -max 5000 [get_ports {scan_out[16]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[16]}]
 
 # raw resets
-# Assertion clears the first synchronizer stage at once and, through it, every port's ready and valid, while
-# release passes the two stages. The paths through the clear pins are timed so that the assertion reaches the
-# ports within one period of their clock, and they are not tied to any clock edge, so hold is cut.
-set sta_preset_clear_arcs_enabled 1
+# Each raw reset enters only the first stage of its two-stage synchronizer, in assertion and release alike,
+# and the bypass, which test_mode holds off here. It is asynchronous to both clocks, so its path is bounded by
+# one period of its own clock and has no hold check.
 set_max_delay -ignore_clock_latency 1066.7 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n]

@@ -63,11 +63,6 @@ set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 5000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
-# raw resets
-# test_mode passes both resets straight to the registers, which sample them as synchronous inputs, and the
-# clear of each synchronizer's first stage is timed from the port as well.
-set sta_preset_clear_arcs_enabled 1
-
 # configuration and status crossings
 # The clocks stay asynchronous in this mode. Every path between the domains is bounded by one shift period
 # from launch to capture and has no hold check.

@@ -130,10 +130,10 @@ core period.
 
 Every pipeline stage has its own integrated clock gate, enabled from a
 register, with its test enable on ``scan_en``. Every flip-flop is a scan
-flip-flop except the four stages of the two reset synchronizers, which are
-cleared asynchronously and have no scan twin in the kit. The chains are
-stitched by location after global placement: sixteen on core_clk and one on
-ring_clk, balanced by length.
+flip-flop, the stages of the reset synchronizers included, since they have no
+asynchronous clear. The chains are stitched by location after global
+placement: sixteen on core_clk and one on ring_clk, balanced by length, and
+no chain ends on the first stage of a synchronizer.
 
 Timing budget
 -------------

@@ -192,6 +192,7 @@ module xcheck_tb;
     ring_write(8'h01, 16'd1);
     ring_write(8'h02, SEGMENTS);
     ring_write(8'h03, 16'd64);
+    ring_write(8'h08, 16'd3);
     traffic = 1;
     repeat (400) @(negedge core_clk);
 
@@ -202,10 +203,11 @@ module xcheck_tb;
     repeat (200) @(negedge core_clk);
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
-    repeat (2) @(negedge ring_clk);
+    repeat (4) @(negedge ring_clk);
     ring_rst_n = 1'b1;
     repeat (4) @(negedge ring_clk);
     ring_write(8'h02, SEGMENTS);
+    ring_write(8'h08, 16'd3);
     repeat (200) @(negedge core_clk);
 
     for (int index = 0; index <= CORE_OUTPUTS; index++) begin

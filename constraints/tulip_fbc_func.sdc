@@ -78,7 +78,10 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[16]}]
 # raw resets
 # Each raw reset enters only the first stage of its two-stage synchronizer, in assertion and release alike,
 # and the bypass, which test_mode holds off here. It is asynchronous to both clocks, so its path is bounded by
-# one period of its own clock and has no hold check.
+# one period of its own clock and has no hold check. The input delay of 0 only gives the path a launch clock,
+# without which the timer leaves the first stage unconstrained.
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency 1066.7 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n]

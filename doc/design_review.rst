@@ -78,23 +78,27 @@ covers it. A finding whose test or run does not exist yet says so.
    * - 8
      - A reset of one domain alone depended on history.
      - serious
-     - After a ring reset the core receives the reset values at its next
-       start of frame. After a core reset the core loads the bank's current
-       values before it becomes ready.
-     - Bench runs for each reset alone after odd and even numbers of ring
-       writes.
+     - After a core reset the core loads the armed configurations before it
+       becomes ready. A ring reset posts nothing, so the core keeps the
+       configurations that it holds (finding 16).
+     - Bench runs ``core_reset`` and ``ring_reset``, each reset alone after
+       odd and even numbers of ring writes.
    * - 9
      - The first ring beat after a ring reset was promised but dropped.
      - minor
-     - The node takes beats from the third ring cycle after the release.
-     - Ring reset run: a beat in the first cycle is ignored, one in the third
-       is taken.
+     - The node is in reset for two ring cycles after the release and then
+       takes the first packet that follows an idle cycle (finding 18).
+     - Ring reset run: beats sampled at the first two edges after the
+       release are ignored, and the first packet after an idle cycle is
+       taken.
    * - 10
      - A core reset in mid-transfer completed a beat on the resetting edge.
      - minor
-     - Ready and valid at every port fall as soon as the reset asserts.
+     - Ready and valid at every port fall just after the second clock edge
+       of the reset, one edge before the logic behind them is reset
+       (finding 17).
      - Core reset run with a check that no transfer completes during reset,
-       and an access in the first cycle after it.
+       and an access in the first cycle after it; run ``reset_edges``.
    * - 11
      - The first late change did not fit the reserved slack inside the loop.
      - serious
@@ -121,3 +125,65 @@ covers it. A finding whose test or run does not exist yet says so.
        estimate on the conservative side.
      - Sign-off ir check in run signoff-1: 3.53% on VDD and 3.79% on VSS
        against 3%, open.
+   * - 14
+     - Near-flat content never leaves escape. At 2:1 a picture whose
+       components alternate 700 and 701 escapes on its first line and is
+       rebuilt as 688. Every later line then has residuals of 12 or 13,
+       which cost at least 6 bits a sample at any k, so it escapes to 688
+       again, for good. At 4:1 only two or three bits survive.
+     - serious
+     - A coded section carries a shift of 0 to 7 in its header and codes the
+       residual between sample and prediction both cut to their upper bits.
+       The encoder takes the shift from the section above: one less than a
+       coded section's, and below the bits that an escape dropped. Each
+       line then refines the one above.
+     - Model tests ``NearFlat`` at 2:1, 3:1 and 4:1 on 2,048 pixels (exact
+       from lines 6, 7 and 8); cases ``nearflat2``, ``nearflat3`` and
+       ``nearflat4`` in the bench's directed run.
+   * - 15
+     - A blank line starves the next. With nominals that follow the spend
+       alone, a line under a line of zero sections gets 32 bits a segment
+       and cuts a busy line to one or two bits a sample.
+     - serious
+     - Already handled: the nominals follow the section length, spend + 2,
+       so a blank line gives every segment the nominal A. One busy segment
+       above still takes only its share up to 128 bits, and about 7,200
+       bits of the line go unshared (open, not a fault of the budget).
+     - Model tests ``BlankLine``; case ``blankline2`` in the bench's
+       directed run.
+   * - 16
+     - A configuration change corrupts stored frames. The decoder still
+       reads frame N while the encoder starts frame N+1 at a new ratio, and
+       one shared configuration made the decoder parse frame N at the new
+       budget. A ring reset did the same by posting its reset values.
+     - serious
+     - RATIO, SEGMENTS and CARRY_CAP only stage. A write to ARM copies them
+       into the armed configuration of the encoder, the decoder or both, and
+       each half applies its own at its next start of frame. A ring reset
+       posts nothing.
+     - Bench run ``split_config``: the encoder codes at 3:1 while the
+       decoder decodes a stored 2:1 frame, with a ring reset in the middle
+       of both.
+   * - 17
+     - A reset assertion is not timed. core_rst_n falling shortly before an
+       edge forced ready and valid low at once, inside the neighbour's
+       sampling window, while the encoder could still drop the beat on that
+       edge. Timing analysis has no launch clock for that change.
+     - serious
+     - Each reset synchronizer passes assertion as well as release through
+       its two stages. Ready and valid fall just after the second edge and
+       the logic behind them is reset at the next, so outputs change only
+       after a clock edge.
+     - Bench run ``reset_edges``: both resets dropped between edges with
+       traffic flowing; every ready and valid output is checked to change
+       only at its own clock edge, to fall after the second edge, and to
+       complete no transfer from the third edge on.
+   * - 18
+     - A packet cut by a ring reset puts the node out of step. With a header
+       in the second ring cycle after the release and its data beat in the
+       third, the data beat was taken as a header.
+     - serious
+     - After its reset the node neither takes nor copies a beat until it has
+       seen a cycle without a valid beat.
+     - Bench run ``reset_edges``: both cut-packet cases are dropped whole and
+       the next packet is executed.

@@ -29,6 +29,13 @@ modes = ["func"]
 input_ns = [0.0, 0.533]
 output_ns = [0.0, 0.533]
 
+# The raw resets are asynchronous inputs, bounded by a maximum delay of one period of their own clock. Their
+# input delay of 0 only gives that path a launch clock.
+[[timing.port]]
+name = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
 # macros of the kit, with the project's simulation models
 [[macro]]
 name = "fakeram_256x128"

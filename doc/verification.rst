@@ -70,35 +70,78 @@ Testbench
 ---------
 
 ``tb/tulip_fbc_tb.sv`` drives the block at its ports. It configures it over
-the register ring, feeds the cases' segments, checks every word against the
-expected stream, stores the words in a model of the memory port that keeps each
-line's word count and returns only those words, and checks every decoded
-segment. It also checks that every line fits its slot and that valid and data
-hold until each transfer. ``tb/tulip_ring_agent.sv`` drives the ring and checks
-every beat on ``ring_out`` against a model of the node.
+the register ring, staging RATIO, SEGMENTS and CARRY_CAP and then writing ARM
+for the halves that must take them. It feeds the cases' segments, checks every
+word against the expected stream, stores the words in a model of the memory
+port that keeps each line's word count and returns only those words, and
+checks every decoded segment. It also checks that every line fits its slot and
+that valid and data hold until each transfer. ``tb/tulip_ring_agent.sv`` drives
+the ring and checks every beat on ``ring_out`` against a model of the node, its
+staging registers and both armed configurations.
 
-=========================  ===================================================================
-run                        what it shows
-=========================  ===================================================================
-workload                   the workload case twice, 24 lines back to back at 2:1 with both
-                           outputs ready; prints enc_line_cycles, dec_line_cycles and
-                           dec_latency_cycles; the activity for power
-ratios (seeds 1 to 3)      3:1 and 4:1 with random input gaps and back-pressure on both
-                           outputs, both FIFOs filled, a configuration write in mid-frame
-starved                    one word every four cycles; the plain pipeline latency must be
-                           exactly 10 cycles
-short                      128-pixel lines with heavy output stalls
-directed                   every other case back to back, with the line rate and latency
-                           checked in both halves
-core_reset (seeds 1, 2)    core reset alone under full traffic after odd and even numbers of
-                           ring writes: ports fall at once, nothing transfers in reset, ready
-                           only after the configuration, a transfer in the first ready cycle
-ring_reset                 ring reset alone after odd and even numbers of writes, with a post
-                           in flight; beats in cycles 1 and 2 after release ignored, cycle 3
-                           taken; register values and core traffic
-markers                    missing sof, sof in mid-line, early and late eol at both inputs, an
-                           overlong coded section, STATUS and frame counts after each frame
-=========================  ===================================================================
+Both files model the reset synchronizers as two plain stages on their own
+clock, so the edges E0, E1 and E2 of ``doc/interface.rst`` follow from the
+clock and the raw reset. In every run the bench checks that each ready and
+valid output, ``ring_out_valid`` included, changes only at a rising edge of its
+own clock, that it is low whenever the modelled second stage is low (from just
+after E1 until the second edge after the release), and that no transfer
+completes at an edge at which that stage is low. A transfer at E0 or E1 is
+accepted.
+
+=========================  ========================================================  ======================
+run                        what it shows                                             section covered
+=========================  ========================================================  ======================
+workload                   the workload case twice, 24 lines back to back at 2:1     Throughput, Latency
+                           with both outputs ready; prints enc_line_cycles,
+                           dec_line_cycles and dec_latency_cycles; the activity
+                           for power
+ratios (seeds 1, 2)        3:1 and 4:1 with random input gaps and back-pressure on   Back-pressure, FIFOs
+                           both outputs, both FIFOs filled, a configuration staged   and memories;
+                           and armed for both halves in mid-frame                    Configuration transfer
+starved                    one word every four cycles; the plain pipeline latency    Latency
+                           must be exactly 10 cycles
+short                      128-pixel lines with heavy output stalls                  Back-pressure
+directed                   every other case back to back, with the line rate and     Stream format,
+                           latency checked in both halves                            Throughput
+core_reset (seeds 1, 2)    core reset alone under traffic after odd and even         Resets
+                           numbers of ARM writes, once with the ring clock stopped
+                           and once with an ARM write in flight; staging registers
+                           that differ from the armed configuration, so the halves
+                           show that the core received the armed one; ready only
+                           after the configuration, a transfer in the first ready
+                           cycle
+ring_reset                 ring reset alone in mid-frame after odd and even          Resets,
+                           numbers of ARM writes, once with an ARM write in          Configuration transfer
+                           flight; a packet in ring cycles 1 and 2 after the
+                           release and another in cycle 3 after a valid beat, both
+                           dropped whole; staging registers at their reset values;
+                           the next frame at the configuration that the core held
+markers                    missing sof, sof in mid-line, early and late eol at       Markers at the
+                           both inputs, an overlong coded section, STATUS and        encoder and decoder
+                           frame counts after each frame                             inputs
+split_config               the encoder coding ``odd`` (3:1, 17 segments, cap 128)    Configuration transfer
+                           while the decoder decodes a stored frame of
+                           ``carrycap64`` (2:1, 64 segments, cap 64), both checked
+                           bit for bit; a ring reset in the middle of both frames,
+                           after which each half codes or decodes its next frame
+                           at the configuration that it held; ARM = 2 in the
+                           middle of a decoder frame, taken at its next start of
+                           frame; the encoder's armed configuration back at its
+                           reset value after the ring reset and posted by that
+                           write
+reset_edges                core_rst_n falling between edges under traffic on all     Resets
+                           four ports: both ready outputs still high between E0
+                           and E1, every output low just after E1, a transfer in
+                           the first ready cycle after the release; ring_rst_n
+                           falling between edges while a run of beats is copied:
+                           ``ring_out_valid`` high between E0 and E1 and low just
+                           after E1; after three ring resets, a write cut after
+                           its header in cycle 2, a header in cycle 3 after a
+                           valid beat, and a write in cycle 4 after three idle
+                           cycles, with the packet after each cut one executed;
+                           core traffic and configuration kept through the ring
+                           resets
+=========================  ========================================================  ======================
 
 The invariants that the ports cannot show (nominals within the line budget,
 budgets within 256 bits, no line-buffer pair read before it is written, the
@@ -111,6 +154,39 @@ decoded segment, a slot ten words short, and faults planted in a scratch copy
 of the RTL (a ready output not gated by the reset, a configuration taken during
 reset, ``ring_out_valid`` not gated by the reset, decoded data changing while
 stalled).
+
+The checks added for the armed configuration and the synchronized resets were
+seen to fail on the RTL of commit f8f609e, which has one shared configuration
+and resets that act at once, and on faults planted in scratch copies of the
+present RTL:
+
+=================================================  ==================================================
+check                                              seen to fail on
+=================================================  ==================================================
+outputs change only at their clock's edge          f8f609e: a core output and ``ring_out_valid``
+                                                   fell with the raw reset, between edges
+ready outputs still high between E0 and E1         f8f609e (reset_edges)
+``ring_out_valid`` high between E0 and E1 while    f8f609e (reset_edges)
+beats are copied
+outputs low just after E1, low while the           ``enc_pix_ready`` not gated by the synchronized
+synchronized reset is low, no transfer from E2     reset, which took a segment at E2
+``ring_out_valid`` low just after E1               ``ring_out_valid`` not gated by the synchronized
+                                                   reset
+nothing taken or copied after a ring reset         f8f609e and a node that takes beats without
+until an idle cycle                                waiting: the data beat of a cut packet was taken
+                                                   as a header and copied (ring_reset, reset_edges)
+register values read back after each cut packet,   a node that waits for two idle cycles: the packet
+and after the earliest packet                      after each cut one and the earliest packet were
+                                                   not executed
+the bench's own count of packets that the model    the cut packet's stimulus with the idle cycle
+executes after a release                           taken out, and a header moved to ring cycle 4
+staging alone changes nothing; each half on its    f8f609e: a staging write reached both halves at
+own configuration (split_config, core_reset)       once and the stored 2:1 frame was misparsed
+configuration kept through a ring reset            f8f609e: the reset values were posted and the
+                                                   next frames were coded at 2:1
+split_config's checks that both frames are in      a first form of the run that waited for the
+progress at the ring reset and at the ARM write    decoder too long
+=================================================  ==================================================
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~

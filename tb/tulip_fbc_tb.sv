@@ -671,10 +671,10 @@ module tulip_fbc_tb;
     @(negedge core_clk);
   endtask
 
-  // stages a case's configuration and arms the halves given (bit 0 the encoder, bit 1 the decoder)
-  task automatic configure(input tulip_case entry, input logic [1:0] halves = 2'b11);
+  // stages a case's configuration and arms both halves with it
+  task automatic configure(input tulip_case entry);
     ring.stage(entry.ratio, entry.nseg, entry.carry_cap);
-    ring.arm(halves);
+    ring.arm(2'b11);
     settle_ring();
   endtask
 

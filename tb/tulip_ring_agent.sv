@@ -48,7 +48,6 @@ module tulip_ring_agent (
 
   logic [15:0] read_value = '0;
   int reads_seen = 0;
-  int beats_dropped = 0;
 
   initial begin
     ring_in_valid = 1'b0;
@@ -146,8 +145,7 @@ module tulip_ring_agent (
       execute = 0;
     end else if (!idle_seen) begin
       // after a reset nothing is taken or copied until an idle cycle
-      if (ring_in_valid) beats_dropped++;
-      else idle_seen = 1;
+      if (!ring_in_valid) idle_seen = 1;
     end else if (ring_in_valid) begin
       expected_valid = 1;
       expected_data = ring_in_data;

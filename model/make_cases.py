@@ -168,7 +168,7 @@ def workload(config, rng):
 
 def two_frames(config, rng):
     width = config.width
-    return [photo(4, width, rng), mosaic(4, width, rng, ("text", "gradient", "noise", "flat_under_noise"))]
+    return [photo(6, width, rng), mosaic(6, width, rng, ("text", "gradient", "noise", "flat_under_noise"))]
 
 
 def short(config, rng):

@@ -819,7 +819,7 @@ module tulip_fbc_tb;
     real dec_mean;
     int allowed;
     longint start;
-    names = '{"zerospend2", "zerospend3", "zerospend4", "flat2", "flat3", "flat4", "coded2", "coded3", "spikes2", "odd", "carrycap", "carrycap64", "frames3"};
+    names = '{"zerospend2", "zerospend3", "zerospend4", "flat2", "flat3", "flat4", "coded2", "coded3", "spikes2", "odd", "carrycap", "carrycap64", "frames3", "nearflat2", "nearflat3", "nearflat4", "blankline2"};
     set_traffic(0, 0, 100, 100);
     measure_latency = 1;
     foreach (names[i]) begin

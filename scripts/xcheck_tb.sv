@@ -85,15 +85,16 @@ module xcheck_tb;
   bit core_armed = 0;
   bit ring_armed = 0;
 
-  // Each output must fall as soon as its reset asserts, so sampling starts at the second falling edge of its
-  // clock after the first assertion and never stops.
+  // Ready and valid fall just after the second rising edge that samples a reset, and every other control
+  // register is cleared at the third, so sampling starts at the third falling edge of each clock after the
+  // first assertion and never stops.
   initial begin
-    repeat (2) @(negedge core_clk);
+    repeat (3) @(negedge core_clk);
     core_armed = 1;
   end
 
   initial begin
-    repeat (2) @(negedge ring_clk);
+    repeat (3) @(negedge ring_clk);
     ring_armed = 1;
   end
 

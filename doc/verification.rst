@@ -233,12 +233,13 @@ script                                                                          
                                                                                                the traced inversion parity
 ``scripts/xcheck.py``                                                                          a four-state simulation of the final netlist through ring
                                                                                                writes, traffic and both resets, in which no valid, ready,
-                                                                                               sof or eol output is unknown after reset
+                                                                                               sof or eol output is unknown from the third edge of its
+                                                                                               clock after the first reset assertion on
 ``scripts/vt_share.py``                                                                        SLVT at most 35% of the cells of the final layout
 ``scripts/clock_report.tcl``                                                                   insertion delay and skew of each clock, and port registers
                                                                                                within 53 ps of the mean clock arrival, at the slow, typical
                                                                                                and fast corners
-``scripts/check_floorplan.py`` outline, utilization, halos, blockages, pin sides and order,
+``scripts/check_floorplan.py``                                                                 outline, utilization, halos, blockages, pin sides and order,
                                                                                                macro orientations, routing layers and scan flip-flops
 =============================================================================================  ============================================================
 

@@ -319,13 +319,22 @@ module tulip_allocator (
     end
   end
 
+  // The flag goes with the nominal, so that the next segment's selects come from a register.
+  logic        next_scaled_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_scaled_q <= 1'b0;
+    end else if (take) begin
+      next_scaled_q <= after_scaled;
+    end
+  end
+
   // nominal and cap of the next segment
-  logic        scaled;
   logic [6:0]  next_a;
   logic [7:0]  nominal_q;
   logic [7:0]  cap_q;
 
-  assign scaled = !first_line && !line_last && next_index >= 8'(FIXED_NOMINALS);
   assign next_a = frame_first ? nominal_a_in : nominal_a_q;
 
   // The cap is reset so that the loop never meets an unknown value on a line's
@@ -334,7 +343,7 @@ module tulip_allocator (
     if (!rst_n) begin
       nominal_q <= 8'd120;
       cap_q <= 8'd128;
-    end else if (take && scaled) begin
+    end else if (take && next_scaled_q) begin
       nominal_q <= nominal_after_q;
       cap_q <= carry_cap_q;
     end else if (take) begin
@@ -367,6 +376,7 @@ module tulip_allocator (
   spend_read_after_write : assert property (@(posedge clk) disable iff (!rst_n) issue |-> !first_line_q && read_word_q < previous_words);
   scale_fits : assert property (@(posedge clk) disable iff (!rst_n) division_phase_q == 2'd1 |-> {7'd0, remainder_q[14:6]} < divisor_q);
   scale_first_digit : assert property (@(posedge clk) disable iff (!rst_n) division_phase_q == 2'd1 |-> {7'd0, remainder_q[14:4]} < divisor_triple);
+  next_scaled : assert property (@(posedge clk) disable iff (!rst_n) take |-> next_scaled_q == (!first_line && !line_last && next_index >= 8'(FIXED_NOMINALS)));
   spend_present : assert property (@(posedge clk) disable iff (!rst_n) (take && after_scaled) |-> count_q != 2'd0 && (division_phase_q == 2'd0 || (division_phase_q == 2'd3 && after_index == 9'(FIXED_NOMINALS))));
 
 endmodule

@@ -1,4 +1,4 @@
-# First late change on a copy of the project: make -f eco/eco1.mk eco1 [ECO1_BASE=commit]
+# First late change on a copy of the project: make -f eco/eco1.mk eco1 [ECO1_BASE=commit] [ECO1_FROZEN=odb]
 # The frozen RTL and scripts stay as they are. The patches go onto a copy of the committed tree in
 # build/eco1/project, and the change is added to a copy of the placed database in build/eco1/layout, which
 # must have been built from the same commit.
@@ -36,7 +36,7 @@ $(ECO1_COPY)/.patched: $(ECO1_PATCHES)
 	touch $@
 
 eco1-bench: $(ECO1_COPY)/.patched
-	cd $(ECO1_COPY) && signoff run signoff/tulip_fbc.toml --only design,bench
+	cd $(ECO1_COPY) && signoff run signoff/tulip_fbc.toml -j 4 --only design,bench
 
 # synthesis of the patched RTL, by the copy's own recipe
 $(ECO1_NETLIST): $(ECO1_COPY)/.patched
@@ -45,8 +45,9 @@ $(ECO1_NETLIST): $(ECO1_COPY)/.patched
 eco1-synth: $(ECO1_NETLIST)
 
 # the change on the placed database, which is taken from the frozen build
-# The frozen database is not a prerequisite, so that this file never rebuilds it.
-ECO1_FROZEN := $(BUILD_ROOT)/layout/5_place.odb
+# The frozen database is not a prerequisite, so that this file never rebuilds it. It can be named with
+# ECO1_FROZEN, for example a flow run in a copy of the base commit.
+ECO1_FROZEN ?= $(BUILD_ROOT)/layout/5_place.odb
 
 $(ECO1_LAYOUT)/5_place.odb:
 	test -f $(ECO1_FROZEN) || { echo "eco1: no placed database $(ECO1_FROZEN)"; exit 1; }
@@ -58,14 +59,13 @@ $(ECO1_LAYOUT)/5_place.v: LAYOUT_THREADS := 4
 $(ECO1_LAYOUT)/5_place.v: $(ECO1_LAYOUT)/5_place.odb eco/eco1_before.tcl eco/eco1_timing.tcl $(LAYOUT_COMMON)
 	$(call LAYOUT_RUN,eco1_before,eco/eco1_before.tcl)
 
-# The nominal's next value and the base revision's next cap, which the patched RTL keeps as nets, are the
-# data inputs of the placed nominal and cap registers.
+# Besides the new zero flags, the changed cap logic reads only nets that the placed netlist holds, so no
+# net needs to be declared equal.
 ECO1_UNITS := u_enc.u_allocator u_dec.u_allocator
-ECO1_SAME := $(foreach unit,$(ECO1_UNITS),--same $(unit).nominal_next=$(unit).nominal_q --same $(unit).carry_cap_next=$(unit).cap_q)
 
 $(ECO1_LAYOUT)/eco1_edit.tcl: $(ECO1_LAYOUT)/5_place.v $(ECO1_NETLIST) eco/eco1_cones.py
 	python3 eco/eco1_cones.py --placed $(ECO1_LAYOUT)/5_place.v --changed $(ECO1_NETLIST) \
-	  $(foreach unit,$(ECO1_UNITS),--scope $(unit).) $(ECO1_SAME) --liberty $(ECO1_LIBRARIES) --tcl $@ \
+	  $(foreach unit,$(ECO1_UNITS),--scope $(unit).) --liberty $(ECO1_LIBRARIES) --tcl $@ \
 	  > $(ECO1_LAYOUT)/eco1_cones.log
 	grep -v "^  copy" $(ECO1_LAYOUT)/eco1_cones.log
 

@@ -1,23 +1,22 @@
 --- a/rtl/tulip_allocator.sv
 +++ b/rtl/tulip_allocator.sv
-@@ -292,6 +292,7 @@
+@@ -304,6 +304,7 @@
    logic [22:0] product;
    logic [14:0] share;
-   logic [6:0]  next_a;
-+  logic [7:0]  scaled_nominal;
-   logic [7:0]  nominal_q;
-   logic [7:0]  cap_q;
+   logic [7:0]  nominal_after_q;
++  logic        after_zero_q;
  
-@@ -301,20 +302,64 @@
-   assign previous_length = 9'(previous_spend) + 9'd2;
-   assign product = 23'(previous_length) * 23'(scale_q);
-   assign share = product[22:8];
-+  assign scaled_nominal = (share >= 15'd96) ? 8'd128 : 8'(share) + 8'(tulip_fbc_pkg::LEAST_NOMINAL);
-   assign next_a = frame_first ? nominal_a_in : nominal_a_q;
+   assign after_scaled = !first_line && after_index >= 9'(FIXED_NOMINALS) && after_index < previous_segments_q;
+   assign pop = take && after_scaled && (after_index[0] || after_index + 9'd1 == previous_segments_q);
+@@ -319,6 +320,39 @@
+     end
+   end
  
-+  // zero spends of segments 1 to 3 of the line above, which the spend memory does not hold back
++  // zero spends above, a segment ahead like the nominal
++  // Segments 1 to 3 are never read back from the spend memory, so their flags of the line above are kept
++  // here. Segment 1 of the line below follows the last segment of this one.
 +  logic [3:1] head_zero_q;
-+  logic       head_zero;
++  logic       after_zero;
 +
 +  always_ff @(posedge clk) begin
 +    for (int i = 1; i <= 3; i++) begin
@@ -28,62 +27,76 @@
 +  end
 +
 +  always_comb begin
-+    head_zero = 1'b0;
-+    for (int i = 1; i <= 3; i++) begin
-+      if (next_index == 8'(i)) begin
-+        head_zero = head_zero_q[i];
-+      end
++    after_zero = 1'b0;
++    if (after_scaled) begin
++      after_zero = after_spend == 8'd0;
++    end else if (line_last) begin
++      after_zero = head_zero_q[1];
++    end else if (after_index == 9'd2) begin
++      after_zero = head_zero_q[2];
++    end else if (after_index == 9'd3) begin
++      after_zero = head_zero_q[3];
 +    end
 +  end
 +
-+  // Next values of the nominal and of the base revision's cap, reset and hold included. They are kept as
-+  // nets because the placed layout of the base revision holds them, so that the change can be added there.
-+  (* keep *) logic [7:0] nominal_next;
-+  (* keep *) logic [7:0] carry_cap_next;
-+
-+  always_comb begin
-+    if (!rst_n) begin
-+      nominal_next = 8'd120;
-+      carry_cap_next = 8'd128;
-+    end else if (take) begin
-+      nominal_next = scaled ? scaled_nominal : {1'b0, next_a};
-+      carry_cap_next = frame_first ? carry_cap : carry_cap_q;
-+    end else begin
-+      nominal_next = nominal_q;
-+      carry_cap_next = cap_q;
++  always_ff @(posedge clk) begin
++    if (take) begin
++      after_zero_q <= after_zero;
 +    end
 +  end
 +
-+  // Carry into a segment is held to half its nominal and to none under a zero spend. The first line of a
-+  // frame takes every spend as nonzero, because the spend memory and head_zero_q hold another frame's.
+   // The flag goes with the nominal, so that the next segment's selects come from a register.
+   logic        next_scaled_q;
+ 
+@@ -337,6 +371,30 @@
+ 
+   assign next_a = frame_first ? nominal_a_in : nominal_a_q;
+ 
++  // Carry into a segment is held to half its nominal and to none under a zero spend. The compares read
++  // registers and the configuration only, and the late selects come last. The first line of a frame takes
++  // every spend as nonzero, because the spend slots and the zero flags hold another frame's.
++  logic [6:0] half_nominal;
++  logic [7:0] line_cap;
++  logic [7:0] frame_caps [3];
++  logic [7:0] frame_cap;
 +  logic       zero_above;
-+  logic [7:0] capped;
 +
-+  assign zero_above = scaled ? previous_spend == 8'd0 : !first_line && head_zero;
-+  assign capped = ({1'b0, nominal_next[7:1]} < carry_cap_next) ? {1'b0, nominal_next[7:1]} : carry_cap_next;
++  assign half_nominal = next_scaled_q ? nominal_after_q[7:1] : {1'b0, nominal_a_q[6:1]};
++  assign line_cap = ({1'b0, half_nominal} < carry_cap_q) ? {1'b0, half_nominal} : carry_cap_q;
++  assign zero_above = !first_line_q && after_zero_q;
++
++  // A new frame's cap is formed from its configuration for each ratio, and the ratio, which reaches
++  // the decoder's allocator late, only selects among them.
++  for (genvar i = 0; i < 3; i++) begin : g_frame_cap
++    logic [7:0] half;
++
++    assign half = tulip_fbc_pkg::nominal_budget(2'(i)) >> 1;
++    assign frame_caps[i] = (carry_cap < half) ? carry_cap : half;
++  end
++
++  assign frame_cap = (ratio == 2'd0) ? frame_caps[0] : (ratio == 2'd1) ? frame_caps[1] : frame_caps[2];
 +
    // The cap is reset so that the loop never meets an unknown value on a line's
    // first segment, where it has no effect.
    always_ff @(posedge clk) begin
-+    nominal_q <= nominal_next;
-     if (!rst_n) begin
--      nominal_q <= 8'd120;
+@@ -345,10 +403,10 @@
        cap_q <= 8'd128;
--    end else if (take && scaled) begin
--      nominal_q <= (share >= 15'd96) ? 8'd128 : 8'(share) + 8'(tulip_fbc_pkg::LEAST_NOMINAL);
+     end else if (take && next_scaled_q) begin
+       nominal_q <= nominal_after_q;
 -      cap_q <= carry_cap_q;
++      cap_q <= zero_above ? 8'd0 : line_cap;
      end else if (take) begin
--      nominal_q <= {1'b0, next_a};
+       nominal_q <= {1'b0, next_a};
 -      cap_q <= frame_first ? carry_cap : carry_cap_q;
-+      cap_q <= zero_above ? 8'd0 : capped;
++      cap_q <= frame_first ? frame_cap : zero_above ? 8'd0 : line_cap;
      end
    end
  
-@@ -341,6 +386,7 @@
-   spend_ceiling : assert property (@(posedge clk) disable iff (!rst_n) take |-> spend <= 8'd254);
-   spend_read_after_write : assert property (@(posedge clk) disable iff (!rst_n) issue |-> !first_line_q && read_word_q < previous_words);
+@@ -377,6 +435,7 @@
    scale_fits : assert property (@(posedge clk) disable iff (!rst_n) division_phase_q == 2'd1 |-> {7'd0, remainder_q[14:6]} < divisor_q);
+   scale_first_digit : assert property (@(posedge clk) disable iff (!rst_n) division_phase_q == 2'd1 |-> {7'd0, remainder_q[14:4]} < divisor_triple);
+   next_scaled : assert property (@(posedge clk) disable iff (!rst_n) take |-> next_scaled_q == (!first_line && !line_last && next_index >= 8'(FIXED_NOMINALS)));
 +  cap_within_half : assert property (@(posedge clk) disable iff (!rst_n) $past(take) |-> cap_q <= {1'b0, nominal_q[7:1]});
-   spend_present : assert property (@(posedge clk) disable iff (!rst_n) (take && scaled) |-> count_q != 2'd0 && division_phase_q == 2'd0);
+   spend_present : assert property (@(posedge clk) disable iff (!rst_n) (take && after_scaled) |-> count_q != 2'd0 && (division_phase_q == 2'd0 || (division_phase_q == 2'd3 && after_index == 9'(FIXED_NOMINALS))));
  
  endmodule

@@ -167,12 +167,19 @@ foreach inst [$block getInsts] {
 global_connect
 detailed_placement
 
-# slew and load of the new nets
+# Slew, load and setup of the new logic. The placed cells are marked untouchable, so the repairs size
+# and buffer only the new cells and nets. The new cells come from synthesis at small drive and without
+# layout repair, and they miss setup on the long wires to the configuration without the setup repair.
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_pin_swap
 global_connect
 detailed_placement
 foreach inst $held {
+  $inst setDoNotTouch 0
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose

@@ -7,8 +7,10 @@ set eco1_paths {
   decoder_cap_register u_dec.u_allocator.cap_q*
   encoder_nominal_register *u_enc*u_allocator*nominal_q*
   decoder_nominal_register *u_dec*u_allocator*nominal_q*
-  encoder_zero_flags *u_enc*u_allocator*head_zero_q*
-  decoder_zero_flags *u_dec*u_allocator*head_zero_q*
+  encoder_nominal_after_register *u_enc*u_allocator*nominal_after_q*
+  decoder_nominal_after_register *u_dec*u_allocator*nominal_after_q*
+  encoder_zero_flags *u_enc*u_allocator*_zero_q*
+  decoder_zero_flags *u_dec*u_allocator*_zero_q*
 }
 
 proc eco1_report {report_file paths_file} {

@@ -8,138 +8,186 @@ frame, where every spend counts as nonzero. It applies in both halves. The
 change is kept as patches in ``eco/``, and ``make -f eco/eco1.mk`` applies them
 to a copy of the committed tree in ``build/eco1/project``, never to ``rtl/``.
 
-Only the allocator changes. Its cap register now loads the smaller of the
-base revision's next cap and half of the nominal register's next value, or
-zero under a zero spend. The zero test for segments 4 and up reads the spend
-memory's registered data, which the nominal already uses. Segments 1 to 3
-have nominal A and their spends are never read back, so three flags per half
-(``head_zero_q``) keep the zero tests of the line above. The two next values
-are kept as nets (``nominal_next``, ``carry_cap_next``) because the placed
-database holds them at the data inputs of the nominal and cap registers.
+Base allocator
+--------------
+
+An earlier rehearsal, on commit d54b8b8, loaded the cap register from the
+nominal's next value, which is the last result of the allocator's cycle (slot
+select, weight, product with the scale, ceiling), and both cap registers
+missed setup by 96 and 117 ps. The base allocator was therefore changed before
+the netlist freezes, in commits eeed292 and cc53386, with the stream and the
+interface unchanged:
+
+* The nominal of the segment after next is formed a segment ahead and held in
+  ``nominal_after_q``, beside a flag ``next_scaled_q`` that says whether the
+  next segment's nominal is scaled. The nominal and cap registers load from
+  these registers. An assertion holds the flag to the former condition.
+* The nominal of segment 4 is then formed while segment 2 is taken, which on
+  a line that follows at once is the last cycle of the scale division. The
+  division now takes three, three and one quotient digits instead of two,
+  three and two, and its last digit feeds the product of segment 4 directly.
+  The first digit is at most 2, because every weight is at least 2, so it
+  needs no triple of the divisor, which is formed beside it. An assertion
+  checks that bound.
+* The spends of segments 4 and 5 would land from the spend memory a cycle too
+  late, so they are kept in registers and loaded into the first read-ahead
+  slot when the line ends. The spend memory reads start at word 3.
+
+The base allocator adds 25 flip-flops a half. Its synthesis
+(``make BUILD_ROOT=build/alloc synth``, four threads) gives 82,743 cells and
+15,794 flip-flops, with the layout estimate's worst slack at -2.9 ps on the
+status snapshot register of the configuration crossing. The sweep in
+``qmax.rst`` gave 82,531 cells, 15,744 flip-flops and -21 ps at the same
+``QMAX``. No allocator path is among the estimate's worst.
+
+Change
+------
+
+The late change alters only what loads the cap register, and every compare in
+it reads registers or the configuration:
+
+* For a scaled next segment the cap is min(carry_cap, nominal_after_q / 2),
+  otherwise min(carry_cap, A / 2), both from the frame's registers.
+* When a frame starts, the cap of segment 1 comes from the configuration
+  that the frame takes. It is formed for each of the three ratios, and the
+  ratio only selects, because in the decoder the configuration registers
+  stand far from the allocator.
+* The zero flag of the next segment is a register (``after_zero_q``) loaded a
+  segment ahead, from the read-ahead slot for segments 4 and up and from
+  three flags of segments 1 to 3 (``head_zero_q``), which the spend memory
+  does not hold back.
+
+The frame's first-segment select, the zero flag and ``take`` come last. The
+patch adds four flip-flops a half and an assertion that the cap never exceeds
+half of the nominal.
 
 What was run
 ------------
 
-The rehearsal ran on commit d54b8b8 and on the placed database
-``build/layout/5_place.odb`` built from it, through placement only: no clock
-tree, routing or scan stitching.
+The rehearsal ran on commit cc53386 with the patches and scripts of commit
+d19885b. The placed database was built by the flow of a clean copy of
+cc53386 through detailed placement, at four threads. No clock tree, routing
+or scan stitching was run.
 
-==============================================  ==================================================
-step                                            command and result
-==============================================  ==================================================
-model and cases                                 ``make -f eco/eco1.mk eco1-bench``: model tests pass
-                                                (34), 85 case files written to ``build/eco1/cases``
-testbench on the patched RTL                    same target: design and bench pass, 15 of 15 runs
-base allocator on the new cases                 directed run fails at case ``zerospend2``, line 0
-patched allocator without the flags of          directed run fails at case ``spikes2``, line 1 (the
-segments 1 to 3                                 model shows ``zerohead`` alone would also catch it)
-synthesis of the patched RTL                    ``make -f eco/eco1.mk eco1-synth``
-change on the placed database                   ``make -f eco/eco1.mk eco1-layout``
-equivalence, changed database against the       ``make -f eco/eco1.mk eco1-equivalence``: equivalent
-patched RTL
-equivalence, unchanged database against the     not equivalent, as it must be (first difference at the
-patched RTL                                     decoder's spend memory data)
-equivalence, unchanged database against the     equivalent, so the database is that of the commit
-base RTL
-==============================================  ==================================================
+===========================================  ==========================================================
+step                                         command and result
+===========================================  ==========================================================
+bench on the base allocator                  ``signoff run signoff/tulip_fbc.toml -j 4 --only bench``:
+                                             15 of 15 items pass, with the existing cases unchanged
+mutants on the base allocator                ``signoff run signoff/tulip_fbc.toml -j 4 --only mutants``:
+                                             pass; of the two mutants drawn in the allocator one is
+                                             caught and one proved equivalent
+frozen database                              ``git archive cc53386`` into ``build/eco1/base``, then
+                                             ``make LAYOUT_THREADS=4 build/layout/5_place.odb`` there
+model, cases and bench on the patched copy   ``make -f eco/eco1.mk eco1-bench``: 34 model tests pass,
+                                             90 case files, design 14 of 14 and bench 15 of 15 items
+change on the placed database                ``make -f eco/eco1.mk
+                                             ECO1_FROZEN=build/eco1/base/build/layout/5_place.odb
+                                             eco1-layout``
+equivalence, changed database against the    ``make -f eco/eco1.mk ECO1_FROZEN=... eco1-equivalence``:
+patched RTL                                  equivalent
+equivalence, unchanged database against the  same recipe on ``5_place.v``: not equivalent, as it must
+patched RTL                                  be (first difference at the decoder's spend memory data)
+equivalence, unchanged database against the  same recipe with the RTL of cc53386: equivalent, so the
+base RTL                                     database is that of the commit
+===========================================  ==========================================================
 
-The change on the database was done as a cone transplant on the placed
-database, not by a new placement of the patched netlist. ``eco/eco1_cones.py``
-finds the registers whose data input differs between the placed netlist and
-the patched synthesis (the 16 cap register bits and the 6 new flags), copies
-their fan-in cones from the synthesized netlist and cuts them at nets that the
-placed netlist already holds. A cut is taken only where it is exact: at the
-two kept nets, or where both nets agree on every value of their free inputs,
-tried one by one for up to 16 inputs and by an SMT solver beyond that. An
-earlier version cut wherever random simulation found two nets equal, and the
-equivalence check found the result unequal: two nets of 600 inputs differed on
-one pattern in 8,192. ``eco/eco1_place.tcl`` then adds the cells, rewires the
-cap registers, makes the new flags scan flip-flops on the scan enable of their
-unit, places the new cells at the median of their neighbours and legalizes
-them with the placed cells held. The nominal registers lose their reset and
-enable in the patched RTL, so they take the names that synthesis gives them
-there. Until they did, the equivalence check paired no registers and ended
-without an answer after 1,100 s.
+Each part of the change was removed once from a copy of the patched tree, and
+the bench failed every time:
+
+==========================================  =============================================================
+copy                                        bench on the cases of the late change
+==========================================  =============================================================
+base allocator (cc53386)                    10 of 15 items fail, the directed run at ``zerospend2`` line 0
+no zero flag for segments 4 and up          7 of 15 items fail, the directed run at ``zerospend2`` line 1
+no zero flags of segments 1 to 3            the directed run fails at ``spikes2`` line 1
+first frame segment capped by carry_cap     every run stops on the assertion ``cap_within_half``
+only
+==========================================  =============================================================
 
 Results
 -------
 
 Slack at the slow corner with placement parasitics, from
 ``build/eco1/layout/eco1_before.rpt`` and ``eco1_after.rpt``. Each figure is
-the worst path to the registers named. The placement report of the flow gives
-548.1 ps for the pointer loop because it takes the first path that the timer
-returns, not the worst.
+the worst path to the registers named. The columns on d54b8b8 are those of the
+earlier rehearsal, on the allocator before the change.
 
-==================================  ==========  =========
-path (worst endpoint)               before, ps  after, ps
-==================================  ==========  =========
-setup, whole design                 43.5        -116.8
-encoder budget loop                 188.3       188.3
-decoder budget loop                 165.2       158.8
-decoder pointer loop                201.5       169.7
-encoder cap register                389.2       -95.7
-decoder cap register                261.1       -116.8
-encoder nominal register            119.9       85.1
-decoder nominal register            60.8        14.3
-encoder zero flags (new)                        179.2
-decoder zero flags (new)                        170.7
-==================================  ==========  =========
+=====================================  ===========  ==========  ===========  ==========
+path (worst endpoint)                  d54b8b8      d54b8b8     cc53386      cc53386
+                                       before, ps   after, ps   before, ps   after, ps
+=====================================  ===========  ==========  ===========  ==========
+setup, whole design                    43.5         -116.8      14.1         14.1
+encoder budget loop                    188.3        188.3       290.5        290.5
+decoder budget loop                    165.2        158.8       193.4        193.6
+decoder pointer loop                   201.5        169.7       229.9        208.4
+encoder cap register                   389.2        -95.7       385.4        205.9
+decoder cap register                   261.1        -116.8      247.7        82.7
+encoder nominal register               119.9        85.1        352.6        322.8
+decoder nominal register               60.8         14.3        235.9        191.3
+encoder nominal after next (new)                                38.3         38.3
+decoder nominal after next (new)                                31.0         31.0
+encoder zero flags (new)                            179.2                    214.7
+decoder zero flags (new)                            170.7                    194.1
+=====================================  ===========  ==========  ===========  ==========
 
-The total negative slack after the change is -1,290.8 ps, all of it on the
-two cap registers. The change added 157 cells: 127 copied gates, 18 inverters
-for cuts that the placed netlist holds inverted, 6 scan flip-flops and 6
-buffers from the repair of the new nets. It removed none, rewired 16 register
-inputs and moved no placed cell (``build/eco1/layout/eco1_cells.txt``). A
-first legalization with the placed cells free moved 127 of them.
+The worst path of the whole design, before and after the change, is the
+decoder allocator's scale division (``scale_q[2]``, 14.1 ps). The whole
+design placed at 42.0 ps on commit eeed292, which has the same division, and
+the former division placed at about 52 ps in the flow's own placement of the
+former allocator, so this slack moves by tens of picoseconds from one
+placement to the next.
 
-Cause
------
+The change added 207 cells: 176 copied gates, 20 inverters for cuts that the
+placed netlist holds inverted, 8 scan flip-flops and 3 buffers from the
+repair. It removed 19 cells that only the old cap logic read, rewired 16
+register inputs, and moved or resized no placed cell
+(``build/eco1/layout/eco1_cells.txt``, and a comparison of the two DEF files).
+The setup repair resized 34 of the new cells, 26 of them to another threshold
+voltage.
 
-The cap of the next segment now depends on its nominal, and the nominal is
-the last result of the allocator's cycle: the slot select, the weight, the
-product with the scale and the ceiling arrive at the nominal register at about
-913 ps. The compare with the carry cap and the select after it add about
-185 ps, so both cap registers miss by about 100 ps (the nominal's next value
-is net ``_147226_``)::
+Cause and fixes
+---------------
 
-     3    3.3   38.6   48.8  913.4 v _147226_/Y (AO332x1_ASAP7_75t_SL)
-     1    0.7   12.4   34.0  947.4 v eco1__148115_/Y (OR2x2_ASAP7_75t_L)
-     1    0.7   13.4   30.1  977.5 v eco1__148116_/Y (MAJx2_ASAP7_75t_L)
-     5    3.4   23.3   37.2 1014.7 v eco1__148117_/Y (AO21x2_ASAP7_75t_L)
-     1    0.8   24.2   16.1 1030.7 ^ eco1__148542_/Y (AOI21x1_ASAP7_75t_L)
-     5    3.0   24.6   34.5 1065.3 ^ eco1__148545_/Y (OA21x2_ASAP7_75t_L)
-     1    1.4   25.3   34.3 1099.5 ^ eco1__148552_/Y (AO221x1_ASAP7_75t_L)
-                25.3    0.2 1099.7 ^ u_enc.u_allocator.cap_q[3]$_SDFFE_PP0P_/D
+Three runs on the way failed, each on the cap registers:
 
-The loops themselves lose little. The decoder's loops lose 6 and 32 ps to the
-load that the new cells add to nets they share with the parser. A first
-placement at the mean of all neighbours pulled cells away from the parser and
-cost the decoder loop 78 ps, which the median over nets of up to eight pins
-avoided.
+=========  =================================  =========================================================
+run        cap slack, encoder and decoder     cause and fix
+=========  =================================  =========================================================
+eeed292    -65.0 and -108.3 ps                The next segment's select came from the index compare,
+                                              which the placed database times at 625 to 770 ps because
+                                              the base never needed it early. The flag
+                                              ``next_scaled_q`` was added to the base (cc53386).
+cc53386,   180.9 and -76.0 ps                 The decoder's cap of a frame's first segment compared the
+first                                         configuration's carry_cap with half of the decoded ratio,
+patch                                         which arrives from the configuration at about 500 ps. The
+                                              compare was formed for each ratio, with the ratio last.
+cc53386,   181.7 and -171.7 ps                The copied gates are the smallest drives of synthesis, and
+no setup                                      the layout edit only repaired slew and load, so a chain of
+repair                                        them on long wires missed. The edit now repairs setup with
+                                              the placed cells marked untouchable.
+=========  =================================  =========================================================
 
-The plan's estimate holds for the loop but not for the cap register: what
-loads that register is outside the loop, yet it is on the allocator's own
-critical path. Two fixes would need the base RTL changed before the netlist
-freezes:
+The decoder path that failed last, before the setup repair, with eight
+copied gates between the lines shown::
 
-* register the next segment's weight one segment ahead, which takes the slot
-  select and the increment (about 300 ps) off the nominal path and leaves
-  room for the compare, or
-* compare the registered nominal with the registered cap in the loop's cycle,
-  min(cap_q, nominal_q / 2). Paths from the cap registers have 136 ps
-  (encoder) and 141 ps (decoder) of slack today, and the compare and select
-  cost about 110 to 130 ps, so this is marginal.
+     14   11.5  181.7  154.8  154.8 ^ u_dec.u_allocator.next_scaled_q$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_R)
+      1   13.1  206.5  139.2  885.7 ^ eco1__116582_/Y (AO32x1_ASAP7_75t_R)
+      2   14.3  225.9  177.5 1063.2 ^ eco1__138435_/Y (AO32x1_ASAP7_75t_R)
+      1    0.8   27.1  111.8 1175.0 ^ eco1__147014_/Y (AO32x1_ASAP7_75t_R)
 
 What failed or was not checked
 ------------------------------
 
-* Setup fails at both cap registers, by 96 and 117 ps. The change cannot go
-  in on this database as it stands.
 * Only the slow corner after placement was timed. The clock tree, routing,
-  hold, the fast corner and scan stitching of the new flags were not run. At
-  this stage every flip-flop, the new ones too, has its scan input on its own
-  output.
+  hold, the fast corner and scan stitching of the new flags were not run, and
+  every flip-flop still has its scan input on its own output. The decoder cap
+  register keeps 82.7 ps, against 247.7 ps before the change, and the wires
+  of the routed database will take part of it.
 * No gate-level simulation of the changed database was run.
-* This change adds 157 cells and moves none, which leaves 243 of the 400
-  cells that both late changes may add or move. The count is before any
-  repair of the failing paths.
+* The change adds 207 cells and removes 19, which leaves 193 of the 400 cells
+  that both late changes may add or move, or 174 if removed cells count.
+* The patches apply to the tree of cc53386. The model, bench and codec RTL
+  will change in a later revision (a shift field in coded sections and an ARM
+  register in the configuration), and the patches and cases must be made
+  again then.

@@ -168,8 +168,8 @@ repair                                        them on long wires missed. The edi
                                               the placed cells marked untouchable.
 =========  =================================  =========================================================
 
-The decoder path that failed last, before the setup repair, with eight
-copied gates between the lines shown::
+The decoder path that failed last, before the setup repair, with a placed
+inverter and seven copied gates between the first two lines shown::
 
      14   11.5  181.7  154.8  154.8 ^ u_dec.u_allocator.next_scaled_q$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_R)
       1   13.1  206.5  139.2  885.7 ^ eco1__116582_/Y (AO32x1_ASAP7_75t_R)

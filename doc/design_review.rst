@@ -102,13 +102,14 @@ covers it. A finding whose test or run does not exist yet says so.
    * - 11
      - The first late change did not fit the reserved slack inside the loop.
      - serious
-     - The base loop already compares the carry with a registered cap; the
-       late change alters only what loads the cap register.
-     - ``runs/eco1_rehearsal.rst``: the change on the placed database keeps
-       the loops within 32 ps of their slack, but the cap register's load
-       now follows the next nominal's multiplier and misses by 96 to 117 ps.
-       Open: the base allocator must form the next nominal a segment earlier
-       before RTL freeze.
+     - The base loop compares the carry with a registered cap, and the late
+       change alters only what loads the cap register. The allocator forms
+       each nominal a segment ahead and holds it in a register, so that load
+       starts from registers.
+     - ``runs/eco1_rehearsal.rst``: on the allocator of commit cc53386 the
+       change keeps the loops within 22 ps of their slack at placement, and
+       the cap registers keep 205.9 ps (encoder) and 82.7 ps (decoder). A
+       first rehearsal on the older allocator missed by 96 to 117 ps.
    * - 12
      - The stage budget assumed SLVT flops.
      - serious

@@ -17,7 +17,8 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_colu
 
 # M8 mesh across the M9 straps; each strap lies on a rail of its own net and is narrow enough to
 # clear the opposite net's rails, so the stacks pass it. It is a grid of its own because the strap
-# builder takes M8 over the rails for a short.
+# builder takes M8 over the rails for a short. Its own M8-M9 arrays also feed the SRAMs, where the
+# core's stacks stop at the halo.
 define_pdn_grid -name mesh -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid mesh -layer M8 -width $m8_width -pitch $m8_pitch -spacing $m8_spacing -offset $m8_offset
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch $top_cut_pitch
@@ -30,6 +31,42 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $stack_cut_pitch
 
 pdngen -failed_via_report $results_dir/3_grid_failed_vias.rpt
+
+# Under each mesh strap a core stack and the mesh's own array both put V8 cuts on the M8/M9
+# crossing, 17 nm apart. The stack's V8 (a single row of cuts, where the mesh's array has two or
+# three) is removed there, so the stack ends on the mesh strap and the crossing keeps one array.
+foreach net {VDD VSS} {
+  set mesh_arrays [dict create]
+  set stack_arrays {}
+  foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL" || [[[$box getBlockVia] getBottomLayer] getName] ne "M8"} {
+        continue
+      }
+      if {[[[$box getBlockVia] getViaParams] getNumCutRows] > 1} {
+        dict lappend mesh_arrays [expr {[$box xMin] / [um 1]}] [$box getBox]
+      } else {
+        lappend stack_arrays $box
+      }
+    }
+  }
+  set removed 0
+  foreach box $stack_arrays {
+    set column [expr {[$box xMin] / [um 1]}]
+    foreach key [list [expr {$column - 1}] $column [expr {$column + 1}]] {
+      if {![dict exists $mesh_arrays $key]} {
+        continue
+      }
+      if {[llength [lmap rect [dict get $mesh_arrays $key] { expr {[$rect overlaps [$box getBox]] ? 1 : [continue]} }]]} {
+        odb::dbSBox_destroy $box
+        incr removed
+        break
+      }
+    }
+  }
+  puts "grid: $removed of [llength $stack_arrays] $net stack arrays on M8/M9 give way to the mesh's"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

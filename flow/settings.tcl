@@ -108,7 +108,8 @@ set route_top_layer M7
 set route_layer_adjustment 0.25
 set route_congestion_iterations 100
 set route_setup_margin 5
-set route_hold_margin 5
+# detailed routing took about 3 ps of a 5 ps margin at the fast corner
+set route_hold_margin 10
 set route_iterations 64
 
 # finish

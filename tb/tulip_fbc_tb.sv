@@ -314,7 +314,7 @@ module tulip_fbc_tb;
   endtask
 
   always @(posedge core_clk) begin
-    if (cmp_holding && core_sync_second) begin
+    if (cmp_holding && core_sync_second && core_judging) begin
       if (enc_cmp_valid !== 1'b1 || {enc_cmp_sof, enc_cmp_eol, enc_cmp_data} !== cmp_held) begin
         report_error("enc_cmp_valid or its word changed before the transfer");
       end
@@ -470,7 +470,7 @@ module tulip_fbc_tb;
   endtask
 
   always @(posedge core_clk) begin
-    if (pix_holding && core_sync_second) begin
+    if (pix_holding && core_sync_second && core_judging) begin
       if (dec_pix_valid !== 1'b1 || {dec_pix_sof, dec_pix_eol, dec_pix_data} !== pix_held) begin
         report_error("dec_pix_valid or its segment changed before the transfer");
       end

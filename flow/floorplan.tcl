@@ -27,6 +27,12 @@ set core_height [expr {(-$skew + sqrt($skew * $skew + 4.0 * $die_aspect * $core_
 set core_height [expr {round($core_height / $placement_grid) * $placement_grid}]
 set core_width [expr {$die_aspect * ($core_height + 2 * $pin_margin) - 2 * $pin_margin}]
 set core_width [expr {round($core_width / $core_width_grid) * $core_width_grid}]
+
+# Since RTL freeze the die area is a sign-off goal, so the core keeps the frozen size whatever a later
+# netlist's area gives.
+if {[info exists frozen_core_size]} {
+  lassign $frozen_core_size core_width core_height
+}
 set die_width [expr {$core_width + 2 * $pin_margin}]
 set die_height [expr {$core_height + 2 * $pin_margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \

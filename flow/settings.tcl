@@ -24,6 +24,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* *DFF*_ASAP7_75t
 # floorplan
 set target_utilization 0.46
 set die_aspect 1.5
+# core at RTL freeze: 331 x 0.864 by 87 x 2.16 um, 45.6% of it taken by cells and macros
+set frozen_core_size {285.984 187.92}
 set pin_margin 4.32
 set row_height 0.27
 # eight rows, also a multiple of the M4 pitch, so macros against the core's edge keep their pins on track

@@ -18,7 +18,7 @@ reading the database of the stage before and writing its own:
 =========================  ======================================================
 stage                      work
 =========================  ======================================================
-``flow/floorplan.tcl``     outline from the synthesized area, rows, macros,
+``flow/floorplan.tcl``     outline (frozen since RTL freeze), rows, macros,
                            halos, channel blockages, taps, pins (``flow/pins.tcl``)
 ``flow/scan_swap.tcl``     plain flip-flops to the kit's scan flip-flops
 ``flow/power_grid.tcl``    rails, M8 and M9 straps, SRAM grids, bump sites
@@ -54,8 +54,12 @@ With A_cells the synthesized standard-cell area, the core area is
 W = 1.5 (H + 8.64) - 8.64 wide, and the core area is 1.5 H^2 + 4.32 H. H is
 the positive root for the target area, rounded to 2.16 um (eight rows, and a
 multiple of the M4 pitch so that macros against the core's edge keep their
-pins on track), and W is then rounded to 0.864 um. The outline is recomputed from the
-netlist at every run, so that it follows the RTL until the freeze.
+pins on track), and W is then rounded to 0.864 um. Until RTL freeze the
+outline was recomputed from the netlist at every run. At the freeze the
+revision 2 netlist (11,469.6 um2 of standard cells) gave a core of
+285.984 x 187.92 um and a die of 294.624 x 196.56 um, 45.6% utilization at the
+floorplan, and ``flow/settings.tcl`` now holds that core size, since the die
+area is a sign-off goal from then on.
 
 Macros
 ~~~~~~
@@ -85,7 +89,7 @@ pixel output. Each group has its four control pins first (valid, ready, sof,
 eol) and then its data from bit 0 upward, 752 pins in all. The 74 ring, clock,
 reset and test pins stand on the north edge at a pitch of 0.864 um.
 
-On a core 283 um wide, 752 pins leave 0.377 um a pin. The pins alternate
+On a core 286 um wide, 752 pins leave 0.380 um a pin. The pins alternate
 between M5 and M7, so each layer carries a pin every 0.754 um, which is 15.7
 M5 tracks or 11.8 M7 tracks. One layer alone would fit at about 7.9 M5 tracks a
 pin, but two layers halve the pin wires on each and keep the lower layers free

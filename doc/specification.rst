@@ -164,7 +164,9 @@ escape with budget B                       min(7, max(0, 9 - t)), with
 
 Here t is the number of bits that every sample of the escape section kept
 (its n_j for j >= r). The encoder tries no other shift, and a segment whose
-coded section does not fit at this shift escapes. It keeps the shift for the
+coded section does not fit at this shift escapes. Because the shift falls by
+one on every line, content that fits only above some shift escapes again once
+the shift has fallen below it, and the cycle repeats every few lines. It keeps the shift for the
 line below beside each segment's reconstructed pixels in the line buffer, so
 that the shift arrives with the above-row window, and ignores it on the first
 line of a frame. The decoder reads s from the header and never needs the

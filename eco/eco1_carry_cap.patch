@@ -8,21 +8,27 @@
  
    assign after_scaled = !first_line && after_index >= 9'(FIXED_NOMINALS) && after_index < previous_segments_q;
    assign pop = take && after_scaled && (after_index[0] || after_index + 9'd1 == previous_segments_q);
-@@ -319,6 +320,39 @@
+@@ -319,6 +320,45 @@
      end
    end
  
 +  // zero spends above, a segment ahead like the nominal
 +  // Segments 1 to 3 are never read back from the spend memory, so their flags of the line above are kept
-+  // here. Segment 1 of the line below follows the last segment of this one.
++  // here. Segment 1 of the line below follows the last segment of this one. Each flag is taken a segment
++  // late from the register that holds its spend for the memory write, because the spend itself arrives
++  // late from the budget loop and feeds the line's length sum.
 +  logic [3:1] head_zero_q;
 +  logic       after_zero;
 +
 +  always_ff @(posedge clk) begin
-+    for (int i = 1; i <= 3; i++) begin
-+      if (take && index == 8'(i)) begin
-+        head_zero_q[i] <= spend == 8'd0;
-+      end
++    if (take && index == 8'd2) begin
++      head_zero_q[1] <= pending_data_q[23:16] == 8'd0;
++    end
++    if (take && index == 8'd3) begin
++      head_zero_q[2] <= held_spend_q == 8'd0;
++    end
++    if (take && index == 8'd4) begin
++      head_zero_q[3] <= pending_data_q[23:16] == 8'd0;
 +    end
 +  end
 +
@@ -48,7 +54,7 @@
    // The flag goes with the nominal, so that the next segment's selects come from a register.
    logic        next_scaled_q;
  
-@@ -337,6 +371,30 @@
+@@ -337,6 +377,30 @@
  
    assign next_a = frame_first ? nominal_a_in : nominal_a_q;
  
@@ -79,7 +85,7 @@
    // The cap is reset so that the loop never meets an unknown value on a line's
    // first segment, where it has no effect.
    always_ff @(posedge clk) begin
-@@ -345,10 +403,10 @@
+@@ -345,10 +409,10 @@
        cap_q <= 8'd128;
      end else if (take && next_scaled_q) begin
        nominal_q <= nominal_after_q;
@@ -92,7 +98,7 @@
      end
    end
  
-@@ -377,6 +435,7 @@
+@@ -377,6 +441,7 @@
    scale_fits : assert property (@(posedge clk) disable iff (!rst_n) division_phase_q == 2'd1 |-> {7'd0, remainder_q[14:6]} < divisor_q);
    scale_first_digit : assert property (@(posedge clk) disable iff (!rst_n) division_phase_q == 2'd1 |-> {7'd0, remainder_q[14:4]} < divisor_triple);
    next_scaled : assert property (@(posedge clk) disable iff (!rst_n) take |-> next_scaled_q == (!first_line && !line_last && next_index >= 8'(FIXED_NOMINALS)));

@@ -1,6 +1,6 @@
 --- a/model/tulip_model.py
 +++ b/model/tulip_model.py
-@@ -40,6 +40,7 @@
+@@ -43,6 +43,7 @@
      ratio: int = 0
      nseg: int = 256
      carry_cap: int = MAX_CARRY_CAP
@@ -8,7 +8,7 @@
  
      def __post_init__(self):
          assert 0 <= self.ratio <= 3, self.ratio
-@@ -250,6 +251,7 @@
+@@ -280,6 +281,7 @@
  
      def start_line(self, previous_spends):
          self.nominals = nominals(self.config, previous_spends)
@@ -16,7 +16,7 @@
          self.budgets = []
          self.lengths = []
          self.spends = []
-@@ -260,11 +262,20 @@
+@@ -290,11 +292,20 @@
          s = len(self.budgets)
          budget = self.nominals[s]
          if s > 0:
@@ -46,8 +46,8 @@
  import sys
  from dataclasses import dataclass
  from pathlib import Path
-@@ -250,6 +251,22 @@
-     return [np.where(far, (image + 300) % 1024, image)]
+@@ -265,6 +266,22 @@
+             np.stack((background, busy_segment, noise(1, width, rng)[0]))]
  
  
 +def zero_head(config, rng):
@@ -69,15 +69,15 @@
  def three_frames(config, rng):
      width = config.width
      return [photo(3, width, rng), text(3, width, rng), mosaic(3, width, rng, ("noise", "gradient"))]
-@@ -273,6 +290,7 @@
-     Case("coded2", tm.Config(0, 64), coded_lines(2)),
-     Case("coded3", tm.Config(1, 64), coded_lines(1)),
-     Case("spikes2", tm.Config(0, 64), spikes),
+@@ -292,6 +309,7 @@
+     Case("nearflat3", tm.Config(1, 17), near_flat),
+     Case("nearflat4", tm.Config(2, 32), near_flat),
+     Case("blankline2", tm.Config(0, 256), blank_lines),
 +    Case("zerohead", tm.Config(0, 16), zero_head),
  ]
  
  
-@@ -286,9 +304,11 @@
+@@ -305,9 +323,11 @@
      return sof << (width + 1) | eol << width | data
  
  
@@ -90,7 +90,7 @@
      assert len({image.shape for image in frames}) == 1
      lines_per_frame = frames[0].shape[0]
      segments = tm.frames_to_segments(frames)
-@@ -300,8 +320,9 @@
+@@ -319,8 +339,9 @@
              if line.line > 0:
                  assert np.array_equal(line.pixels, frames[line.frame][line.line]), (case.name, line.frame, line.line)
  
@@ -101,7 +101,7 @@
      sections = [index for line in encoded.lines for index in line.section_words()]
      files = {
          "config": hex_lines(config, 8),
-@@ -324,11 +345,12 @@
+@@ -343,11 +364,12 @@
      parser = argparse.ArgumentParser()
      parser.add_argument("--check", action="store_true", help="compare with the files on disk and write nothing")
      parser.add_argument("--dir", type=Path, default=CASES_DIR)
@@ -156,7 +156,7 @@
  
  class Invariants(unittest.TestCase):
      def test_line_over_budget_fails(self):
-@@ -335,9 +367,9 @@
+@@ -547,9 +579,9 @@
  
          config = values["config"]
          self.assertEqual(len(config), 8)
@@ -168,7 +168,7 @@
          self.assertEqual(segment_count, frames * lines_per_frame * nseg)
          self.assertEqual(len(values["pixels"]), segment_count)
          self.assertEqual(len(values["decoded"]), segment_count)
-@@ -357,7 +389,7 @@
+@@ -569,7 +601,7 @@
          self.assertEqual(sum(word[1] for word in words), frames * lines_per_frame)
          self.assertEqual(sum(word[0] for word in words), frames)
  
@@ -177,7 +177,7 @@
          encoded = tm.encode_stream(config_model, pixels)
          self.assertEqual(encoded.words, words)
          result = tm.decode_stream(config_model, words)
-@@ -380,7 +412,8 @@
+@@ -592,7 +624,8 @@
  
      def run_check(self, folder):
          saved = sys.argv

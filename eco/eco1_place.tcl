@@ -56,7 +56,7 @@ set left {}
 foreach item $eco_rewired {
   lassign $item name pin net
   set term [[$block findInst $name] findITerm $pin]
-  lappend left [$term getNet]
+  lappend left [[$term getNet] getName]
   $term disconnect
   $term connect [find_net $net]
 }
@@ -80,9 +80,11 @@ foreach name $registers {
 }
 
 # logic that only the old data inputs read
+# The nets go by name, because one net can be queued twice and be destroyed by the first visit.
 while {[llength $left]} {
-  set net [lindex $left 0]
+  set net [$block findNet [lindex $left 0]]
   set left [lrange $left 1 end]
+  if {$net eq "NULL"} continue
   set driver ""
   set loads 0
   foreach term [$net getITerms] {
@@ -108,7 +110,7 @@ while {[llength $left]} {
   if {$read} continue
   foreach term [$driver getITerms] {
     if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
-      lappend left [$term getNet]
+      lappend left [[$term getNet] getName]
     }
   }
   odb::dbInst_destroy $driver

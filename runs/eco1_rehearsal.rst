@@ -191,3 +191,135 @@ What failed or was not checked
   will change in a later revision (a shift field in coded sections and an ARM
   register in the configuration), and the patches and cases must be made
   again then.
+
+Revision 2
+----------
+
+The rehearsal was repeated on the revision 2 tree (commit 881a0d9, with
+shifted coded sections, the armed configuration and resets synchronized in
+assertion) with the patches and scripts of commit 893b717. The placed database
+was that of the revision 2 netlist then being signed off, the flow's own
+``build/layout/5_place.odb`` of that tree, read in place as ``ECO1_FROZEN``
+and copied by ``eco1.mk`` before the edit. The allocator is unchanged since
+cc53386, so its patch applied as it stood. The case list of the model patch
+and the bench's list of directed cases were made again on the new lists.
+``zerohead`` stands after ``blankline2`` in both, so that the other cases keep
+their seeds.
+
+Two runs on the way failed:
+
+=========================  ==============================================================================
+run                        cause and fix
+=========================  ==============================================================================
+first layout edit          The sweep of the logic that only the old cap inputs read stopped on a net
+                           that it had destroyed itself, because the net was queued twice and went on
+                           its first visit. The sweep now queues nets by name and passes over one that
+                           is gone.
+second layout edit         The whole design fell from 4.8 to -1.7 ps on the encoder's length sum
+                           (``u_enc.u_allocator.length_sum_q[15]``). The flags of segments 1 to 3
+                           compared the spend input, which comes from the budget loop through the spend
+                           adder, and the compare loaded two nets of that path. A buffer at the placed
+                           driver for the new loads of each placed net within 30 ps was tried and gave
+                           -0.6 ps, since one buffer input loads the net as much as the gate that it
+                           replaces. The flags are now taken a segment late from the registers that
+                           hold the spend for the spend memory write (``pending_data_q`` for segments 1
+                           and 3, ``held_spend_q`` for segment 2), and the buffers were dropped again.
+=========================  ==============================================================================
+
+The load on the length sum path, before the change and in the second edit::
+
+     2    2.6   30.9   20.1  266.5 v _133745_/Y (INVx1_ASAP7_75t_SL)
+     3    3.2   35.0   22.9  269.4 v _133745_/Y (INVx1_ASAP7_75t_SL)
+     5    3.5   27.4   17.8  618.1 ^ _147352_/Y (NOR2x2_ASAP7_75t_SL)
+     7    4.5   31.8   20.2  624.1 ^ _147352_/Y (NOR2x2_ASAP7_75t_SL)
+
+With this fix every compare of the change reads registers or the
+configuration, which the section on the change above states but which the
+flags of segments 1 to 3 did not keep until now.
+
+===========================================  ==========================================================
+step                                         command and result
+===========================================  ==========================================================
+model, cases and bench on the patched copy   ``make -f eco/eco1.mk eco1-bench``: 48 model tests pass,
+                                             110 case files, design 14 of 14 and bench 16 of 16 items
+synthesis of the patched copy                ``make -f eco/eco1.mk eco1-synth``: 84,210 cells and
+                                             16,038 flip-flops, 8 more than the frozen netlist
+change on the placed database                ``make -f eco/eco1.mk ECO1_FROZEN=build/layout/5_place.odb
+                                             eco1-layout``
+changed database against the patched RTL     ``make -f eco/eco1.mk ECO1_FROZEN=build/layout/5_place.odb
+                                             eco1-equivalence``: equivalent
+unchanged database against the patched RTL   the same recipe on ``5_place.v``: not equivalent, as it
+                                             must be (first difference at the decoder's spend memory
+                                             write data)
+unchanged database against the base RTL      the same recipe with the RTL and synthesis of 881a0d9:
+                                             equivalent, so the database is that of the commit
+===========================================  ==========================================================
+
+The bench was run on the cases of the late change in copies of the tree with
+one line of the allocator patch changed (or without that patch), each with
+``signoff run signoff/tulip_fbc.toml -j 4 --only bench``, and it failed every
+time:
+
+==========================================  =============================================================
+copy                                        bench on the cases of the late change
+==========================================  =============================================================
+base allocator (881a0d9)                    every run fails, the directed run at ``zerospend2`` line 0
+flag of segment 1 from ``held_spend_q``     15 of 16 items pass, the directed run fails at ``zerohead``
+                                            line 7
+flag of segment 2 taken at segment 2        12 of 16 items pass, the core_reset and ratios runs fail at
+                                            ``ratio4`` line 11
+flag of segment 3 taken at segment 3        12 of 16 items pass, the core_reset and ratios runs fail at
+                                            ``ratio4`` line 10
+==========================================  =============================================================
+
+Slack at the slow corner with placement parasitics, from
+``build/eco1/layout/eco1_before.rpt`` and ``eco1_after.rpt``:
+
+=====================================  ===========  ==========
+path (worst endpoint)                  881a0d9      881a0d9
+                                       before, ps   after, ps
+=====================================  ===========  ==========
+setup, whole design                    4.8          4.8
+encoder budget loop                    269.6        269.6
+decoder budget loop                    137.8        137.8
+decoder pointer loop                   160.7        160.4
+encoder cap register                   404.7        147.2
+decoder cap register                   145.1        25.1
+encoder nominal register               360.8        331.1
+decoder nominal register               154.5        141.6
+encoder nominal after next             29.5         29.3
+decoder nominal after next             48.5         48.5
+encoder zero flags (new)                            326.7
+decoder zero flags (new)                            146.4
+=====================================  ===========  ==========
+
+The worst path of the whole design is the encoder's length sum, from
+``u_enc.u_budget.carry_q[0]``, before and after the change. The decoder's cap
+register is now the thinnest path of the change. It starts at the cap register
+itself, runs through the parser's budget loop to ``take``, and ends in three
+copied gates of the new cap select::
+
+     8   16.3  104.9   62.9  821.1 ^ rebuffer15145/Y (BUFx2_ASAP7_75t_L)
+     3    3.0   49.3   66.8  887.9 ^ eco1__152400_/Y (OR3x1_ASAP7_75t_R)
+     1    4.2   47.3   76.5  964.4 ^ eco1__152404_/Y (OA222x2_ASAP7_75t_R)
+     1    0.7   19.7   20.9  985.3 v eco1__152406_/Y (NAND2x1_ASAP7_75t_R)
+
+The change added 237 cells: 191 copied gates, 32 inverters for cuts that the
+placed netlist holds inverted, 8 scan flip-flops and 6 buffers from the
+repair. It removed 31 cells that only the old cap logic read and rewired 16
+register inputs, and it moved or resized no placed cell
+(``build/eco1/layout/eco1_cells.txt``). The setup repair resized 59 of the new
+cells, 51 of them to another threshold voltage, and the limit report lists no
+slew, capacitance or fanout violation.
+
+What was not run on revision 2:
+
+* Only the slow corner after placement was timed. The clock tree, routing,
+  hold, the fast corner and scan stitching of the new flags were not run, and
+  the new flip-flops still have their scan inputs on their own outputs. The
+  decoder's cap register keeps 25.1 ps, and the routed wires will take part
+  of it.
+* No gate-level simulation of the changed database and no mutants on the
+  patched copy were run.
+* The change adds 237 cells and removes 31, which leaves 163 of the 400 cells
+  that both late changes may add or move, or 132 if removed cells count.

@@ -87,7 +87,11 @@ export SIMULATION_COMMAND := poppy sim --timescale 1ns/1ps -nospecify --threads 
 CLOCK_REPORT = LAYOUT_DIR=$(2) CHECKS_DIR=$(1) laypnr -exit -no_init -threads 4 -log $(1).log scripts/clock_report.tcl \
 	| grep -v -E '^(\[(INFO|WARNING)|read |wrote |generated-by: )'
 
-# picture of the routed layout
+# pictures of the final layout: macros over the cell density, and the routing
+runs/layout_final.png: $(LAYOUT_DIR)/10_final.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_IMAGE_DEF=$< LAYOUT_IMAGE=$@ openroad -no_init -exit flow/image.tcl \
+		> $(LAYOUT_DIR)/image_final.log 2>&1
+
 runs/layout_routed.png: $(LAYOUT_DIR)/10_final.def flow/image_routed.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_IMAGE_DEF=$< LAYOUT_IMAGE=$@ openroad -no_init -exit flow/image_routed.tcl \
 		> $(LAYOUT_DIR)/image_routed.log 2>&1

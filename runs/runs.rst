@@ -22,6 +22,20 @@ route-3    ebb79f1;           routed, GDS     +35.4 ps         0       +4.4 ps (
            e626112
 signoff-2  as route-3         sign-off, cut   func and shift   0       met           none      not reached       IR 13.7%
                               short           met
+grid-1     f8f609e;           routed, GDS;    +37.4 ps         0       +5.3 ps (FF)  none      0 (sign-off)      IR 2.68%
+           fcde259            ir, grid, drc
+place-2    18d1bb0 (rev. 2);  stopped before  n/a              n/a     n/a           n/a       n/a               2 unconstrained
+           d66be91            global place                                                                       endpoints
+route-4    as place-2;        routed, GDS     +23.7 ps         0       +6.3 ps (FF)  none      31,162            97,926 cells,
+           2146fce                                                                             (router, V8)      50.5%
+signoff-p  as route-4         sign-off, 19    +31.3 ps func    0       +6.4 ps (FF)  none      not run           gatesim 0 of 24
+                              checks
+route-5    cc53386;           routed, GDS     +17.6 ps         0       +2.3 ps (FF)  none      31,162            97,965 cells,
+           8e26709                                                                             (router, V8)      50.5%
+route-6    as route-5;        routed, GDS     +17.9 ps         0       +7.0 ps (FF)  none      2 (router, M4)    98,165 cells,
+           447151a, fcde259                                                                                      50.5%
+signoff-3  3fb8607            whole sign-off  +25.2 ps func,   0       +7.2 ps (FF)  none      0                 50.5%,
+                              PASS            +4,416 ps shift                                                    101.9 mW
 =========  =================  ==============  ===============  ======  ============  ========  ================  =================
 
 Records:
@@ -34,3 +48,9 @@ Records:
   grid with one V8 array at each crossing, since reverted.
 * ``eco1_rehearsal.rst``: the first late change rehearsed on the placed
   database.
+* ``grid_v8.rst``: one V8 array at each M8/M9 crossing (grid-1).
+* ``revision2.rst``: the layouts of revision 2 of the RTL (place-2, route-4,
+  the partial sign-off run signoff-p, route-5, route-6).
+* ``signoff_third.rst``: the whole sign-off run on revision 2 (signoff-3),
+  recorded in ``signoff.csv``.
+* ``freeze.rst``: RTL freeze and the outline at freeze.

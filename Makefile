@@ -64,8 +64,9 @@ ci:
 	passed=$$(grep -c "^PASS" $(CI_DIR)/steps.txt || true); failed=$$(grep -c "^FAIL" $(CI_DIR)/steps.txt || true); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# mutants run once the bench passes; a bench that fails leaves them failed as well
-BENCH_CHECKS := lock,design,bench
+# coverage runs with the bench since RTL freeze; mutants run once the bench passes, and a bench that fails
+# leaves them failed as well
+BENCH_CHECKS := lock,design,bench,coverage
 
 ci-bench:
 	$(call ci_step,bench,signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS))

@@ -73,3 +73,28 @@ typical views (estimates), one set of RC rules serves every corner, the shift
 mode is not searched for crossings, the power and drop of the macros are the
 specification's figures, the DRC deck ran on 120 of the die's 600 windows, and
 the two surviving mutants were not yet answered by a test when the run ended.
+
+The project's own checks
+------------------------
+
+``make checks`` on the same layout passed every script::
+
+  PASS scan_shift: all 17 chains shift their pattern through with the recorded length and parity
+  PASS xcheck: 9 control outputs known from reset on, through configuration and traffic
+  PASS vt_share: SLVT 6.7% of 98165 cells, limit 35%
+  PASS clock_report: port registers within 53.0 ps of the mean clock arrival at the slow, typical and fast corners
+  check_floorplan: 20 passed, 0 failed
+
+========  =======  =========  ==============  =========  ===========================
+clock     corner   registers  insertion (ps)  skew (ps)  port registers' spread (ps)
+========  =======  =========  ==============  =========  ===========================
+core_clk  slow     15,860     291.2           24.7       15.2
+core_clk  typical  15,860     217.4           20.3       12.1
+core_clk  fast     15,860     175.4           19.0       10.5
+ring_clk  slow     170        82.9            1.2        0.7
+ring_clk  typical  170        59.7            1.2        0.7
+ring_clk  fast     170        47.4            1.3        0.6
+========  =======  =========  ==============  =========  ===========================
+
+``make checks-fault`` was last run on the layout of route-4 (after commit
+c38cd6c), where each script failed on its planted fault or missing input.

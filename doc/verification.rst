@@ -33,7 +33,10 @@ workload              2:1     256    2 x 6     throughput, latency and power; fl
                                                lines, cheap then detailed halves
 ratio3, ratio4        3:1,    64     2 x 4     other ratios
                       4:1
-short                 2:1     16     16        128-pixel lines back to back
+short                 2:1     16     2 x 16    128-pixel lines back to back. Every line of
+                                               the second frame ends in a section that makes
+                                               three words at once, at each of the four places
+                                               of the encoder's word queue
 odd                   3:1     17     6         odd segment count
 flat2, flat3, flat4   each    32     6         black, white and flat lines exact from line 1
 zerospend2, 3, 4      each    256,   3         nominals near the line budget under many zero
@@ -114,7 +117,9 @@ ratios (seeds 1, 2)        3:1 and 4:1 with random input gaps and back-pressure 
                            and armed for both halves in mid-frame                    Configuration transfer
 starved                    one word every four cycles; the plain pipeline latency    Latency
                            must be exactly 10 cycles
-short                      128-pixel lines with heavy output stalls                  Back-pressure
+short                      128-pixel lines with heavy output stalls, the busy frame  Back-pressure,
+                           twice and then the frame whose lines end in three words   Stream format
+                           at once
 directed                   every other case back to back, with the line rate and     Stream format,
                            latency checked in both halves                            Throughput
 core_reset (seeds 1, 2)    core reset alone under traffic after odd and even         Resets

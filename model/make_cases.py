@@ -146,6 +146,7 @@ class Case:
     config: tm.Config
     builder: object
     exact_from_second_line: bool = False
+    three_word_ends: bool = False
 
 
 def workload(config, rng):
@@ -179,7 +180,19 @@ def short(config, rng):
         flat(2, width),
         noise(2, width, rng),
         gradient(2, width),
-    ))]
+    )), long_line_ends(16, width, rng)]
+
+
+def long_line_ends(height, width, rng):
+    # Three flat segments bring the offset to 120 bits, so that the last section of every line, which
+    # holds noise, ends in the third word from there. The flats change colour on every line to stay flat,
+    # and the noise keeps far from 512, so that the segments left of the flats are zero on every line.
+    image = np.full((height, width, 3), 512, dtype=np.int64)
+    flats = slice(width - 4 * tm.SEGMENT_PIXELS, width - tm.SEGMENT_PIXELS)
+    image[0::2, flats] = (100, 150, 200)
+    image[1::2, flats] = (900, 850, 800)
+    image[:, width - tm.SEGMENT_PIXELS:] = far_noise(height, tm.SEGMENT_PIXELS, rng)
+    return image
 
 
 def odd(config, rng):
@@ -274,7 +287,7 @@ CASES = [
     Case("workload", tm.Config(0, 256), workload),
     Case("ratio3", tm.Config(1, 64), two_frames),
     Case("ratio4", tm.Config(2, 64), two_frames),
-    Case("short", tm.Config(0, 16), short),
+    Case("short", tm.Config(0, 16), short, three_word_ends=True),
     Case("odd", tm.Config(1, 17), odd),
     Case("flat2", tm.Config(0, 32), flat_lines, True),
     Case("flat3", tm.Config(1, 32), flat_lines, True),
@@ -297,6 +310,18 @@ CASES = [
 
 # files
 
+def three_word_places(encoded):
+    # word counts modulo 4 at which the last section of a line makes three words at once, the most that
+    # the encoder's queue of four words takes in a cycle
+    places = set()
+    for line in encoded.lines:
+        before = sum(line.lengths[:-1])
+        end = before % tm.WORD_BITS + line.lengths[-1]
+        if end > 2 * tm.WORD_BITS and end % tm.WORD_BITS:
+            places.add((line.first_word + before // tm.WORD_BITS) % 4)
+    return places
+
+
 def hex_lines(values, digits):
     return "".join(f"{value:0{digits}x}\n" for value in values)
 
@@ -313,6 +338,9 @@ def build(case):
     segments = tm.frames_to_segments(frames)
     encoded, decoded = tm.round_trip(case.config, frames)
     assert len(encoded.lines) == len(frames) * lines_per_frame
+
+    if case.three_word_ends:
+        assert three_word_places(encoded) == {0, 1, 2, 3}, (case.name, three_word_places(encoded))
 
     if case.exact_from_second_line:
         for line in decoded.lines:

@@ -804,8 +804,12 @@ module tulip_fbc_tb;
     load_case("short", short_lines);
     configure(short_lines);
     set_traffic(0, 0, 35, 20);
-    queue_case(short_lines);
-    queue_case(short_lines);
+
+    // The second frame, whose lines end in three words at once, goes last, because its cheap lines
+    // would let the FIFOs drain between the busy frames.
+    queue_frame(short_lines, 0);
+    queue_frame(short_lines, 0);
+    queue_frame(short_lines, 1);
     wait_drained("short");
     settle_idle();
     expect_refusals("short");

@@ -96,5 +96,5 @@ ring_clk  typical  170        59.7            1.2        0.7
 ring_clk  fast     170        47.4            1.3        0.6
 ========  =======  =========  ==============  =========  ===========================
 
-``make checks-fault`` was last run on the layout of route-4 (after commit
-c38cd6c), where each script failed on its planted fault or missing input.
+``make checks-fault`` on the same layout showed each script failing on its
+planted fault or missing input.

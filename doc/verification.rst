@@ -223,6 +223,20 @@ of commit 1f94e2f two mutants survived of 50:
   The specification now states the plain latency of 10 cycles, and the
   starved run fails at 9; the mutant is caught since commit b569162.
 
+In the whole run signoff-3 (tree 3fb8607) coverage was 100% of lines and 99.8%
+of branches, and two of 30 mutants survived:
+
+* a place of the encoder's four-place word queue stuck at 0
+  (``tulip_enc_words``), which gives a wrong word only when a line's last
+  section makes three words at once with the write pointer at 2. No case did
+  that, so the ``short`` case gained a second frame whose every line ends in
+  such a section, at each of the four places (commit dff083f). The bench fails
+  on the mutated RTL, and a mutants run on the new bench caught 29 of 30.
+* an inverted bit of the payload length in one comparator of
+  ``tulip_dec_fields``, which differs only at budgets of 6, 8, 262 or 264
+  bits. The decoder's budget stays between 32 and 256 bits in every cycle
+  after reset, so the mutant changes no output, as in the first item above.
+
 The project's own checks
 ------------------------
 

@@ -80,8 +80,8 @@ ci-implementation:
 	$(call ci_step,floorplan,$(MAKE) --no-print-directory BUILD_ROOT=$(CI_DIR) floorplan-check)
 
 # sign-off's power sources from the grid's bump sites
-# A bump feeds the M9 strap along the whole of its pad, so each bump gives a source point every
-# micron of the strap under the pad rather than one at its centre.
+# A bump feeds the M9 strap along its pad, so each bump gives a source point every micron of the
+# strap under the pad rather than one at its centre. The grid stage clips each pad's span to its strap.
 POWER_SOURCES := signoff/tulip_fbc.power.toml
 
 .PHONY: power-sources
@@ -91,9 +91,9 @@ power-sources: $(LAYOUT_DIR)/3_grid.odb
 	  echo "[power]"; \
 	  for net in VDD VSS; do \
 	    awk -v net=$$net 'BEGIN { printf "sources.%s = [", net } \
-	      $$1 == net && NF != 5 { exit 1 } \
-	      $$1 == net { for (offset = -$$5 / 2; offset <= $$5 / 2; offset++) \
-	        printf "%s[\"%s\", %s, %.3f]", (count++ ? ", " : ""), $$2, $$3, $$4 + offset } \
+	      $$1 == net && (NF != 5 || $$5 < $$4) { exit 1 } \
+	      $$1 == net { for (y = $$4; y <= $$5 + 0.0005; y++) \
+	        printf "%s[\"%s\", %s, %.3f]", (count++ ? ", " : ""), $$2, $$3, y } \
 	      END { print "]"; if (!count) exit 1 }' $(LAYOUT_DIR)/bump_sites.txt || exit 1; \
 	  done; } > $(POWER_SOURCES)
 

@@ -114,9 +114,11 @@ Supply enters at bump sites over the M9 straps on a 50 um pitch for each rail,
 VDD from 3.125 um and 12.5 um inside the core's lower left corner and VSS offset
 by 18.75 um and 25 um. The grid stage writes the sites to
 ``build/layout/bump_sites.txt`` and stops when a bump column has no strap
-under it. A bump feeds its M9 strap along the whole of its 16 um pad, so the
-sign-off power sources are points every micron along the strap under each
-pad, written by ``make power-sources``.
+under it. A bump feeds its M9 strap along its 16 um pad, so the sign-off
+power sources are points every micron along the strap under each pad, written
+by ``make power-sources``. A pad that overhangs the end of its strap, as the
+top row of VSS bumps does at the core's north edge, feeds it only as far as the
+strap reaches, so the grid stage clips each site's span to its strap.
 
 The static drop is held to 3% of the supply on each rail, with 1.5 mW added for
 each fakeram_256x128 and 0.6 mW for each smaller macro on top of the power that

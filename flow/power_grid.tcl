@@ -96,14 +96,34 @@ foreach centre $ground_straps {
     set ground_shift [expr {$centre - $first_column}]
   }
 }
+# A bump feeds its strap along the pad, but only as far as the strap reaches, so each site is written
+# with the pad's span clipped to the strap's ends.
+set strap_reach {}
+foreach net {VDD VSS} {
+  set low {}
+  set high {}
+  foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box getDY] > [$box getDX]} {
+        lappend low [expr {[$box yMin] / double($dbu)}]
+        lappend high [expr {[$box yMax] / double($dbu)}]
+      }
+    }
+  }
+  dict set strap_reach $net [list [tcl::mathfunc::max {*}$low] [tcl::mathfunc::min {*}$high]]
+}
+
 set sites [open $results_dir/bump_sites.txt w]
 foreach net {VDD VSS} straps [list $power_straps $ground_straps] shift [list 0.0 $ground_shift] rise [list 0.0 $half] {
+  lassign [dict get $strap_reach $net] reach_low reach_high
   for {set x [expr {$first_column + $shift}]} {$x < [$core xMax] / double($dbu)} {set x [expr {$x + $bump_pitch}]} {
     if {![llength [lmap centre $straps { expr {abs($centre - $x) < 0.01 ? 1 : [continue]} }]]} {
       error "grid: no $net strap under the bump column at $x um"
     }
     for {set y [expr {[$core yMin] / double($dbu) + $bump_pitch / 4 + $rise}]} {$y < [$core yMax] / double($dbu)} {set y [expr {$y + $bump_pitch}]} {
-      puts $sites [format "%s M9 %.3f %.3f %.1f" $net $x $y $bump_pad]
+      set pad_low [expr {max($y - $bump_pad / 2, $reach_low)}]
+      set pad_high [expr {min($y + $bump_pad / 2, $reach_high)}]
+      puts $sites [format "%s M9 %.3f %.3f %.3f" $net $x $pad_low $pad_high]
     }
   }
 }

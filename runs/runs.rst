@@ -36,6 +36,10 @@ route-6    as route-5;        routed, GDS     +17.9 ps         0       +7.0 ps (
            447151a, fcde259                                                                                      50.5%
 signoff-3  3fb8607            whole sign-off  +25.2 ps func,   0       +7.2 ps (FF)  none      0                 50.5%,
                               PASS            +4,416 ps shift                                                    101.9 mW
+signoff-4  a008145, clean     make signoff    +25.2 ps func    0       +7.2 ps (FF)  none      0                 ir: source off
+           checkout                                                                                              the VSS strap
+ir-2       eddebad            ir and grid     n/a              n/a     n/a           n/a       n/a               IR 1.92% VDD,
+                                                                                                                 2.67% VSS
 =========  =================  ==============  ===============  ======  ============  ========  ================  =================
 
 Records:
@@ -53,4 +57,6 @@ Records:
   the partial sign-off run signoff-p, route-5, route-6).
 * ``signoff_third.rst``: the whole sign-off run on revision 2 (signoff-3),
   recorded in ``signoff.csv``.
+* ``signoff_fourth.rst``: ``make signoff`` from a clean checkout (signoff-4)
+  and the ir check with the power sources clipped to the straps (ir-2).
 * ``freeze.rst``: RTL freeze and the outline at freeze.

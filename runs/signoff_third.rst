@@ -61,6 +61,11 @@ lines and branches covered             100%, 99.8%           100%, 99.8%
 mutants caught, all / control          93.3%, 100%           93.3%, 100%
 =====================================  ====================  ====================
 
+The ir check of this run read power sources written on the outline before
+revision 2, with three rows of VSS bumps where the frozen outline has four.
+``runs/signoff_fourth.rst`` gives the cause and the ir check with the sources
+of this layout (run ir-2: 1.92% on VDD and 2.67% on VSS).
+
 The worst setup path at SS is the decoder allocator's scale division
 (``division_phase_q`` to ``partial_q``), and the worst hold path at FF a scan
 path from the encoder FIFO's marks into the escape stage, in func and shift

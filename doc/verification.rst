@@ -273,3 +273,18 @@ Not verified
 * Gate-level runs of the testbench outside the sign-off command.
 * The late changes' revision, which is a patch in ``eco/`` and has its own
   cases; see ``runs/``.
+* A four-state simulation of the RTL. Since reset assertion passes the
+  synchronizers, the synchronized reset is unknown until the second clock
+  edge, and the modules' assertions written with ``disable iff (!rst_n)``
+  would fire there. The testbench runs two-state, and the four-state check
+  runs on the final netlist, which has no assertions.
+
+Known weaknesses of the specified algorithm, seen in the model:
+
+* A segment whose residuals are all zero at its shift but not at shift 0 is
+  sent as a coded section of the smallest stride, not as a zero section.
+* The shift falls by one a line, so content that fits only above some shift
+  escapes again every few lines, and recovery at 4:1 passes through a larger
+  error on the second line after an escape.
+* Under a line with one busy segment, that segment's nominal stops at 128 bits
+  and about 7,200 bits of the remainder go unshared.

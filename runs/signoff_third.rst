@@ -7,10 +7,11 @@ on the layout of route-6 (tree of commit 3fb8607, revision 2 of the RTL), in
 frozen, antenna, rebuilt, levels, faults and record had nothing to judge. Its
 figures are in ``runs/signoff.csv``, which the run wrote.
 
-The run was made in a second working copy of the repository that has no
-``../shared/lock`` beside it, so the lock check compared nothing there. A
-separate ``signoff run --only lock`` in the main checkout compared the limits
-and passed (see below).
+The run was made in a second working copy of the repository, where the
+sign-off command found no reference copy of the limits, so the lock check
+compared nothing there. A separate ``signoff run --only lock`` in the main
+checkout compared the limits and passed, and so did the lock check of
+signoff-4.
 
 Lines from the report::
 

@@ -72,22 +72,35 @@ check_power_grid -net VSS
 
 # bump sites on the M9 straps at the bump pitch in both directions; VSS sits half a pitch up and on
 # the VSS strap nearest half a pitch over, so the two rails form a checkerboard
-proc strap_centres {net} {
-  set centres {}
+proc vertical_straps {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set straps {}
   foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
     foreach box [$wire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box getDY] > [$box getDX]} {
-        lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
       }
     }
   }
-  lsort -real -unique $centres
+  return $straps
 }
+
+# A bump feeds its strap along the pad, but only as far as the strap reaches, so each site is written
+# with the pad's span clipped to the strap's ends.
+set strap_centres {}
+set strap_reach {}
+foreach net {VDD VSS} {
+  set straps [vertical_straps $net]
+  dict set strap_centres $net [lsort -real -unique [lmap strap $straps { lindex $strap 0 }]]
+  dict set strap_reach $net [list [tcl::mathfunc::max {*}[lmap strap $straps { lindex $strap 1 }]] \
+    [tcl::mathfunc::min {*}[lmap strap $straps { lindex $strap 2 }]]]
+}
+set power_straps [dict get $strap_centres VDD]
+set ground_straps [dict get $strap_centres VSS]
 
 set core [[ord::get_db_block] getCoreArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set power_straps [strap_centres VDD]
-set ground_straps [strap_centres VSS]
 set first_column [lindex $power_straps 0]
 set half [expr {$bump_pitch / 2}]
 set ground_shift $bump_pitch
@@ -95,22 +108,6 @@ foreach centre $ground_straps {
   if {abs($centre - $first_column - $half) < abs($ground_shift - $half)} {
     set ground_shift [expr {$centre - $first_column}]
   }
-}
-# A bump feeds its strap along the pad, but only as far as the strap reaches, so each site is written
-# with the pad's span clipped to the strap's ends.
-set strap_reach {}
-foreach net {VDD VSS} {
-  set low {}
-  set high {}
-  foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
-    foreach box [$wire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box getDY] > [$box getDX]} {
-        lappend low [expr {[$box yMin] / double($dbu)}]
-        lappend high [expr {[$box yMax] / double($dbu)}]
-      }
-    }
-  }
-  dict set strap_reach $net [list [tcl::mathfunc::max {*}$low] [tcl::mathfunc::min {*}$high]]
 }
 
 set sites [open $results_dir/bump_sites.txt w]

@@ -78,3 +78,8 @@ max = 256
 [[goal]]
 figure = "bench_dec_latency_cycles"
 max = 12
+
+# outline at RTL freeze: 1.5:1 rectangle at the 46% starting utilization, die 294.624 x 196.56 um
+[[goal]]
+figure = "die_area_um2"
+max = 57912

@@ -93,8 +93,12 @@ set spend_right [expr {min($row_end, $centre - $fifo_width - 2 * $macro_halo_x -
 if {$spend_right < $row_end - $bank_width + $spend_width} {
   error "floorplan: core too narrow for the spend memory between line buffer and FIFO"
 }
+# The spend memory's top supply pin lies 48 nm inside its edge and the bank's bottom pin on its edge, so
+# the two would stand closer than the M4 spacing if the macros abutted. The gap is the two halos, which
+# leaves no row between them.
+set spend_y [expr {$bank_y - $spend_height - 2 * $macro_halo_y}]
 place_pair [macros_of fakeram7_256x32 *u_enc*u_spend_memory*] [macros_of fakeram7_256x32 *u_dec*u_spend_memory*] \
-  [expr {$spend_right - $spend_width}] [expr {$bank_y - $spend_height}] R0
+  [expr {$spend_right - $spend_width}] $spend_y R0
 foreach half {u_low u_high} level {0 1} {
   place_pair [macros_of fakeregfile_128x64 *u_enc*u_fifo*$half*] [macros_of fakeregfile_128x64 *u_dec*u_fifo*$half*] \
     [expr {$centre - $fifo_width}] [expr {$core_bottom + $fifo_floor + $level * $fifo_height}] R0

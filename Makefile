@@ -104,8 +104,11 @@ FINAL_STAGE := 10_final
 
 # The power sources are written again from this layout's grid, so a changed outline shows as a change
 # of the committed file.
+# SIGNOFF_FLAGS takes options of the run, such as --record.
+SIGNOFF_FLAGS ?=
+
 signoff: $(SYNTH_NETLIST) $(LAYOUT_DIR)/$(FINAL_STAGE).def $(LAYOUT_DIR)/$(FINAL_STAGE).gds power-sources
-	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 

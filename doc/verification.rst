@@ -237,6 +237,64 @@ of branches, and two of 30 mutants survived:
   bits. The decoder's budget stays between 32 and 256 bits in every cycle
   after reset, so the mutant changes no output, as in the first item above.
 
+Equivalence
+-----------
+
+The sign-off command compares the final netlist, register by register, with
+the synthesized netlist (equiv) and with the RTL (rtl), in functional mode with
+``scan_en`` and ``test_mode`` at 0. The equiv check proves every point. The rtl
+check proves 50,255 of its 50,265 compare points on the layout of route-6,
+and the other ten rest on 64 random runs of 20,000 cycles, in which the two
+designs never differed (runs signoff-3 and rtl-proof):
+
+=========================================  ==========  ========================
+register                                   bits        verdict
+=========================================  ==========  ========================
+``u_enc.u_allocator.nominal_after_q``      0 to 4      undecided, random runs
+``u_enc.u_allocator.nominal_after_q``      5 to 7      proved
+``u_dec.u_allocator.nominal_after_q``      0 to 4      undecided, random runs
+``u_dec.u_allocator.nominal_after_q``      5 to 7      proved
+=========================================  ==========  ========================
+
+Synthesis keeps both registers under their own names, so nothing was merged,
+renamed or retimed. Below the limit of 96 the nominal is the share plus 32, so
+bits 0 to 4 are bits 8 to 12 of the product of the section length (9 bits) and
+the scale (14 bits). The last digit of the scale comes straight
+from the division in its third cycle, so the product's inputs arrive late, and
+synthesis builds it from radix-4 digits for speed, in both allocators. The rtl
+check reads the RTL's product as rows of AND gates. Proving the middle bits of
+two multipliers of different form equal is beyond the fixed effort of its
+proof, so these points are undecided by structure and not for lack of time.
+
+These settings were tried on the same RTL in run rtl-proof, one at a time:
+
+======================================  =================================================
+setting                                 result
+======================================  =================================================
+``patience = 6`` in place of 2          the same ten points. Patience lengthens each
+                                        tool's time-out but not the effort of the proof,
+                                        which had ended well inside its time.
+synthesis without the rewrites that     both products still in radix-4 digits, 85,022
+are hardest to prove                    cells against 83,526
+synthesis with the goal of least area   both products still in radix-4 digits, 84,640
+                                        cells
+======================================  =================================================
+
+Synthesis has no setting that picks the form of a product, which follows from
+the clock, the library and the price of time, and the RTL is frozen. The
+configuration and the synthesis script are therefore unchanged. A
+``[[retimed]]`` entry for the allocators is not used, because it would only
+move these points, and what they feed, to the random runs.
+
+The project's equivalence tool covers them. ``make equivalence`` proves the
+synthesized netlist, and the recipe of ``make equivalence-placed`` the final
+netlist of route-6, equal to the RTL at every output and macro pin, in 42 and
+40 s. It is guided by the stages that synthesis writes, which lead from the RTL
+to the netlist in small steps. It leaves the registers free, so the ten bits
+are proved wherever an output or a macro pin sees them, through ``nominal_q``
+and the budget of each scaled segment, but not as each register's next state
+alone.
+
 The project's own checks
 ------------------------
 
@@ -271,6 +329,8 @@ Not verified
 
 * Image quality beyond the PSNR table: no customer image was used.
 * Gate-level runs of the testbench outside the sign-off command.
+* The next state of bits 0 to 4 of ``nominal_after_q`` in both allocators,
+  register by register (see Equivalence).
 * The late changes' revision, which is a patch in ``eco/`` and has its own
   cases; see ``runs/``.
 * A four-state simulation of the RTL. Since reset assertion passes the

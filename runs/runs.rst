@@ -40,6 +40,8 @@ signoff-4  a008145, clean     make signoff    +25.2 ps func    0       +7.2 ps (
            checkout                                                                                              the VSS strap
 ir-2       eddebad            ir and grid     n/a              n/a     n/a           n/a       n/a               IR 1.92% VDD,
                                                                                                                  2.67% VSS
+rtl-proof  3fb8607, layout    rtl check       n/a              n/a     n/a           n/a       n/a               10 of 50,265
+           of route-6                                                                                            points unproved
 =========  =================  ==============  ===============  ======  ============  ========  ================  =================
 
 Records:
@@ -60,3 +62,5 @@ Records:
 * ``signoff_fourth.rst``: ``make signoff`` from a clean checkout (signoff-4)
   and the ir check with the power sources clipped to the straps (ir-2).
 * ``freeze.rst``: RTL freeze and the outline at freeze.
+* ``rtl_proof.rst``: the ten compare points that the rtl check leaves to
+  random cycles, their cause and the settings tried (rtl-proof).

@@ -1,0 +1,327 @@
+--- a/tb/tulip_fbc_tb.sv
++++ b/tb/tulip_fbc_tb.sv
+@@ -150,6 +150,7 @@ module tulip_fbc_tb;
+   logic [129:0] word_file [0:FILE_ENTRIES-1];
+   logic [241:0] decoded_file [0:FILE_ENTRIES-1];
+   logic [31:0] section_file [0:FILE_ENTRIES-1];
++  logic [31:0] escape_file [0:FILE_ENTRIES-1];
+ 
+   task automatic need_file(input string path);
+     int descriptor;
+@@ -165,6 +166,7 @@ module tulip_fbc_tb;
+     string problem;
+     int segments;
+     int words;
++    int lines;
+     foreach (case_list[i]) begin
+       if (case_list[i].name == name) begin
+         loaded = case_list[i];
+@@ -177,6 +179,7 @@ module tulip_fbc_tb;
+     need_file({prefix, "_words.hex"});
+     need_file({prefix, "_decoded.hex"});
+     need_file({prefix, "_sections.hex"});
++    need_file({prefix, "_escapes.hex"});
+     $readmemh({prefix, "_config.hex"}, config_file);
+     entry = new(name);
+     entry.ratio = config_file[0];
+@@ -211,6 +214,12 @@ module tulip_fbc_tb;
+       entry.sections.push_back(int'(section_file[i]));
+     end
+     for (int i = 0; i < words; i++) entry.words.push_back(word_file[i]);
++    lines = entry.frames * entry.lines;
++    escape_file[lines - 1] = '1;
++    escape_file[lines] = '1;
++    $readmemh({prefix, "_escapes.hex"}, escape_file);
++    if (escape_file[lines - 1] === '1 || escape_file[lines] !== '1) fail_now($sformatf("%s_escapes.hex does not hold %0d lines", prefix, lines));
++    for (int i = 0; i < lines; i++) entry.escape_reads.push_back(escape_file[i][16:0]);
+     problem = entry.index_frames();
+     if (problem != "") fail_now($sformatf("case %s: %s", name, problem));
+     entry.id = case_list.size();
+@@ -275,12 +284,16 @@ module tulip_fbc_tb;
+   int memory_open_words = 0;
+   bit memory_open_sof = 0;
+   int memory_lines_visible = 0;
++  bit words_unchecked = 0;
++  longint last_word_cycle = 0;
+ 
+   task automatic take_word(input word_t actual);
+     expected_word_t expected;
+     int slot;
+     slot = 0;
+-    if (expected_word_position >= expected_words.size()) begin
++    last_word_cycle = cycle;
++    if (words_unchecked) begin
++    end else if (expected_word_position >= expected_words.size()) begin
+       report_error($sformatf("enc_cmp gave a word that no case expects: sof %b eol %b data %032h", actual.sof, actual.eol, actual.data));
+     end else begin
+       expected = expected_words[expected_word_position];
+@@ -546,15 +559,31 @@ module tulip_fbc_tb;
+   int memory_plan = 0;
+   int memory_plan_lines = 0;
+ 
+-  task automatic queue_encoder_frame(input tulip_case entry, input int frame);
++  // expected ESCAPES and STATUS bit 15 of each frame given to the encoder since the last core reset
++  logic [16:0] escape_frames[$];
++
++  // the case word after the first lines of a frame, or after the whole frame for 0 lines
++  function automatic int frame_end_word(input tulip_case entry, input int frame, input int lines);
++    int word;
++    if (lines == 0) return entry.frame_word[frame + 1];
++    word = entry.frame_word[frame];
++    while (word < entry.frame_word[frame + 1] && entry.word_line[word] < frame * entry.lines + lines) word++;
++    return word;
++  endfunction
++
++  // a frame, or its first lines when lines is above 0, so that the next frame's sof cuts it short
++  task automatic queue_encoder_frame(input tulip_case entry, input int frame, input int lines = 0);
+     source_item_t item;
+     expected_word_t expected;
+-    for (int segment = entry.frame_segment[frame]; segment < entry.frame_segment[frame + 1]; segment++) begin
++    int kept;
++    kept = lines > 0 ? lines : entry.lines;
++    escape_frames.push_back(entry.escape_reads[frame * entry.lines + kept - 1]);
++    for (int segment = entry.frame_segment[frame]; segment < entry.frame_segment[frame] + kept * entry.nseg; segment++) begin
+       item.segment = entry.pixels[segment];
+       item.line_start = segment % entry.nseg == 0;
+       source_queue.push_back(item);
+     end
+-    for (int word = entry.frame_word[frame]; word < entry.frame_word[frame + 1]; word++) begin
++    for (int word = entry.frame_word[frame]; word < frame_end_word(entry, frame, lines); word++) begin
+       expected.word = entry.words[word];
+       expected.case_id = entry.id;
+       expected.line = entry.word_line[word];
+@@ -565,9 +594,11 @@ module tulip_fbc_tb;
+   endtask
+ 
+   // memory_base is the memory's index of the frame's first word
+-  task automatic queue_decoder_frame(input tulip_case entry, input int frame, input int memory_base);
++  task automatic queue_decoder_frame(input tulip_case entry, input int frame, input int memory_base, input int lines = 0);
+     expected_segment_t expected;
+-    for (int segment = entry.frame_segment[frame]; segment < entry.frame_segment[frame + 1]; segment++) begin
++    int kept;
++    kept = lines > 0 ? lines : entry.lines;
++    for (int segment = entry.frame_segment[frame]; segment < entry.frame_segment[frame] + kept * entry.nseg; segment++) begin
+       expected.segment = entry.decoded[segment];
+       expected.case_id = entry.id;
+       expected.line = segment / entry.nseg;
+@@ -579,11 +610,11 @@ module tulip_fbc_tb;
+     end
+   endtask
+ 
+-  task automatic queue_frame(input tulip_case entry, input int frame);
+-    queue_encoder_frame(entry, frame);
+-    queue_decoder_frame(entry, frame, memory_plan);
+-    memory_plan += entry.frame_word[frame + 1] - entry.frame_word[frame];
+-    memory_plan_lines += entry.lines;
++  task automatic queue_frame(input tulip_case entry, input int frame, input int lines = 0);
++    queue_encoder_frame(entry, frame, lines);
++    queue_decoder_frame(entry, frame, memory_plan, lines);
++    memory_plan += frame_end_word(entry, frame, lines) - entry.frame_word[frame];
++    memory_plan_lines += lines > 0 ? lines : entry.lines;
+   endtask
+ 
+   task automatic queue_case(input tulip_case entry);
+@@ -663,6 +694,7 @@ module tulip_fbc_tb;
+     feed_raw_position = feed_raw.size();
+     accept_cycle.delete();
+     latency_has_predecessor = 0;
++    escape_frames.delete();
+   endtask
+ 
+   // configuration
+@@ -719,6 +751,17 @@ module tulip_fbc_tb;
+     if (value !== expected) report_error($sformatf("%s reads %04h, expected %04h", what, value, expected));
+   endtask
+ 
++  // Once every queued frame has passed E7, the last snapshot holds the frame before the last one, or the
++  // reset value after the first frame since a core reset.
++  task automatic check_escapes(input string what);
++    logic [16:0] expected;
++    logic [15:0] status;
++    expected = escape_frames.size() > 1 ? escape_frames[escape_frames.size() - 2] : 17'd0;
++    read_expect(8'h07, expected[15:0], {"ESCAPES ", what});
++    ring.read(8'h04, status);
++    if (status[15] !== expected[16]) report_error($sformatf("STATUS bit 15 %s is %b, expected %b", what, status[15], expected[16]));
++  endtask
++
+   task automatic set_traffic(input int source_gap, input int feed_gap, input int cmp_ready, input int pix_ready);
+     source_gap_percent = source_gap;
+     feed_gap_percent = feed_gap;
+@@ -847,8 +890,68 @@ module tulip_fbc_tb;
+       $display("%s: mean line cycles %.2f in and %.2f out, %0d allowed", names[i], enc_mean, dec_mean, allowed);
+       if (enc_line_starts.size() > 2 && round_cycles(enc_mean) > allowed) report_error($sformatf("%s: the encoder takes %.2f cycles a line", names[i], enc_mean));
+       if (dec_line_starts.size() > 2 && round_cycles(dec_mean) > allowed) report_error($sformatf("%s: the decoder takes %.2f cycles a line", names[i], dec_mean));
++      check_escapes($sformatf("after %s", names[i]));
+     end
+     $display("directed cases: latency %0d to %0d", latency_min, latency_max);
++
++    // a frame cut short after two of its lines by the next frame's sof
++    load_case("frames3", entry);
++    configure(entry);
++    queue_frame(entry, 0);
++    queue_frame(entry, 2, 2);
++    queue_frame(entry, 1);
++    wait_drained("frames3 with a frame cut short");
++    settle_idle();
++    check_escapes("after a frame cut short by sof");
++    queue_frame(entry, 0);
++    wait_drained("frames3 after the frame cut short");
++    settle_idle();
++    check_escapes("after the frame that follows a frame cut short");
++  endtask
++
++  // One frame of more than 65,535 escaped segments, the overflow case's lines over and over. Its words are
++  // not checked, and the decoder is not fed.
++  task automatic test_escape_overflow();
++    tulip_case entry;
++    logic [31:0] repeat_file [0:1];
++    source_item_t item;
++    int lines;
++    longint start;
++    load_case("overflow", entry);
++    need_file({case_directory, "/overflow_repeat.hex"});
++    $readmemh({case_directory, "/overflow_repeat.hex"}, repeat_file);
++    lines = repeat_file[0];
++    configure(entry);
++    feed_hold = 1;
++    words_unchecked = 1;
++    for (int line = 0; line < lines; line++) begin
++      for (int segment = 0; segment < entry.nseg; segment++) begin
++        item.segment = entry.pixels[(line % entry.lines) * entry.nseg + segment];
++        item.segment.sof = line == 0 && segment == 0;
++        item.line_start = segment == 0;
++        source_queue.push_back(item);
++      end
++    end
++    escape_frames.push_back(repeat_file[1][16:0]);
++    $display("overflow: one frame of %0d lines, ESCAPES %04h and STATUS bit 15 %b expected", lines, repeat_file[1][15:0], repeat_file[1][16]);
++    start = cycle;
++    while (source_position < source_queue.size() || cycle - last_word_cycle < 200) begin
++      @(negedge core_clk);
++      if (cycle - start > 100000) fail_now($sformatf("overflow: the encoder stopped at segment %0d of %0d", source_position, source_queue.size()));
++    end
++    words_unchecked = 0;
++
++    // the next frame posts the count, and the one after it clears the flag
++    for (int pass = 0; pass < 2; pass++) begin
++      queue_encoder_frame(entry, 0);
++      start = cycle;
++      while (expected_word_position < expected_words.size()) begin
++        @(negedge core_clk);
++        if (cycle - start > 20000) fail_now($sformatf("overflow: the encoder stopped at word %0d of %0d", expected_word_position, expected_words.size()));
++      end
++      settle_ring();
++      check_escapes(pass == 0 ? "after a frame of more than 65,535 escaped segments" : "after the frame that follows the overflow");
++    end
+   endtask
+ 
+   // The reset falls between two edges while all four core ports carry traffic. Every output that is high
+@@ -916,6 +1019,7 @@ module tulip_fbc_tb;
+     // a complete pass that the memory keeps
+     queue_case(first);
+     wait_drained("first pass");
++    check_escapes("after the first pass");
+     pass_lines = memory_line_start.size();
+     ring.stage(second.ratio, second.nseg, second.carry_cap);
+ 
+@@ -944,7 +1048,9 @@ module tulip_fbc_tb;
+     settle_ring();
+     read_expect(8'h05, 16'd1, "ENC_FRAMES at the first frame after a core reset");
+     read_expect(8'h06, 16'd1, "DEC_FRAMES at the first frame after a core reset");
++    read_expect(8'h07, 16'd0, "ESCAPES at the first frame after a core reset");
+     wait_drained("the pass after the first core reset");
++    check_escapes("after the pass that follows the first core reset");
+     read_expect(8'h01, 16'(second.ratio), "RATIO after a core reset");
+     read_expect(8'h02, 16'(second.nseg), "SEGMENTS after a core reset");
+ 
+@@ -969,6 +1075,7 @@ module tulip_fbc_tb;
+     release_core_reset(0);
+     wait_ready("the second core reset");
+     wait_drained("the pass after the second core reset");
++    check_escapes("after the pass that follows the second core reset");
+     read_expect(8'h01, 16'(first.ratio), "RATIO after a core reset");
+     settle_idle();
+   endtask
+@@ -1047,12 +1154,14 @@ module tulip_fbc_tb;
+     read_expect(8'h04, 16'd0, "STATUS after a ring reset");
+     read_expect(8'h05, 16'd0, "ENC_FRAMES after a ring reset");
+     read_expect(8'h06, 16'd0, "DEC_FRAMES after a ring reset");
++    read_expect(8'h07, 16'd0, "ESCAPES after a ring reset");
+     read_expect(8'h01, 16'd0, "RATIO after a ring reset");
+     read_expect(8'h02, 16'd256, "SEGMENTS after a ring reset");
+     read_expect(8'h03, 16'd128, "CARRY_CAP after a ring reset");
+     settle_ring();
+     queue_frame(entry, 0);
+     wait_drained("the frame after a ring reset");
++    check_escapes("after the frame that follows a ring reset");
+   endtask
+ 
+   task automatic find_default_case(output tulip_case found);
+@@ -1074,6 +1183,16 @@ module tulip_fbc_tb;
+     if (ring.arm_writes % 2 == 0) ring.arm(2'b11);
+     ring_reset_midframe(second, 1);
+     settle_idle();
++
++    // a ring reset between frames clears the ring's copy only
++    drop_ring_reset(0);
++    release_ring_reset('{});
++    read_expect(8'h07, 16'd0, "ESCAPES after a ring reset between frames");
++    read_expect(8'h04, 16'd0, "STATUS after a ring reset between frames");
++    queue_frame(second, 0);
++    wait_drained("the frame after a ring reset between frames");
++    check_escapes("after a ring reset between frames");
++    settle_idle();
+   endtask
+ 
+   // ring_rst_n falls between two ring_clk edges. A run of beats that is still being copied between E0
+@@ -1383,6 +1502,7 @@ module tulip_fbc_tb;
+       read_expect(8'h04, status[step], $sformatf("STATUS after start of frame %0d", step));
+       read_expect(8'h05, 16'(step + 1), $sformatf("ENC_FRAMES after start of frame %0d", step));
+       read_expect(8'h06, 16'(decoder_frames), $sformatf("DEC_FRAMES after start of frame %0d", step));
++      check_escapes($sformatf("after start of frame %0d", step));
+     end
+     wait_drained("markers");
+     settle_idle();
+@@ -1404,7 +1524,10 @@ module tulip_fbc_tb;
+       "ratios": test_ratios();
+       "starved": test_starved();
+       "short": test_short();
+-      "directed": test_directed();
++      "directed": begin
++        test_directed();
++        test_escape_overflow();
++      end
+       "core_reset": test_core_reset();
+       "ring_reset": test_ring_reset();
+       "markers": test_markers();
+--- a/tb/tulip_ring_agent.sv
++++ b/tb/tulip_ring_agent.sv
+@@ -69,7 +69,6 @@ module tulip_ring_agent (
+       ADDRESS_RATIO: return ratio;
+       ADDRESS_SEGMENTS: return segments;
+       ADDRESS_CARRY_CAP: return carry_cap;
+-      ADDRESS_ESCAPES: return 16'd0;
+       default: return 16'd0;
+     endcase
+   endfunction
+@@ -167,7 +166,7 @@ module tulip_ring_agent (
+             store(execute_address, ring_in_data);
+           end else begin
+             expected_read = 1;
+-            if (execute_address >= ADDRESS_STATUS && execute_address <= ADDRESS_DEC_FRAMES) expected_any_data = 1;
++            if (execute_address >= ADDRESS_STATUS && execute_address <= ADDRESS_ESCAPES) expected_any_data = 1;
+             else expected_data = register_value(execute_address);
+           end
+         end
+--- a/tb/tulip_tb_pkg.sv
++++ b/tb/tulip_tb_pkg.sv
+@@ -75,6 +75,9 @@ package tulip_tb_pkg;
+     segment_t decoded[$];
+     int sections[$];
+ 
++    // ESCAPES of a frame that ends after each line, with STATUS bit 15 in bit 16
++    logic [16:0] escape_reads[$];
++
+     // line of the case and place in that line of every word
+     int word_line[$];
+     int word_index[$];

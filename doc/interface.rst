@@ -151,7 +151,8 @@ address  name        kind  reset       fields
 0x04     STATUS      RO    0           sticky flags of the last completed frame of each half (below)
 0x05     ENC_FRAMES  RO    0           frames started at the encoder, modulo 65,536
 0x06     DEC_FRAMES  RO    0           frames started at the decoder, modulo 65,536
-0x07     ESCAPES     RO    0           reserved for the escaped-segment count; reads 0 in this revision
+0x07     ESCAPES     RO    0           [15:0] escaped segments of the encoder's last completed frame in
+                                       the ECO revision (below); reads 0 in the base revision
 0x08     ARM         WO    none        [0] arms the encoder, [1] arms the decoder; reads 0
 =======  ==========  ====  ==========  ================================================================
 
@@ -165,20 +166,21 @@ registers (2:1, 256 segments, a carry cap of 128).
 
 STATUS bits:
 
-=====  ==================  ======================================================================
-bit    name                set when, during the frame
-=====  ==================  ======================================================================
-0      enc_sof_error       enc_pix_sof came with a segment that is not the first of a line
-1      enc_eol_error       enc_pix_eol came with a segment that is not the last of a line, or
-                           was missing on the last
-2      enc_no_sof          segments were dropped while waiting for a start of frame
-3      dec_sof_error       dec_cmp_sof came with a word that is not the first of a line
-4      dec_eol_error       dec_cmp_eol came with a word that is not the last of a line, or was
-                           missing on the last
-5      dec_no_sof          words were dropped while waiting for a start of frame
-6      dec_section_error   a coded section was longer than its budget
-15     reserved            for the escaped-segment count's overflow; reads 0 in this revision
-=====  ==================  ======================================================================
+=====  ====================  ====================================================================
+bit    name                  set when, during the frame
+=====  ====================  ====================================================================
+0      enc_sof_error         enc_pix_sof came with a segment that is not the first of a line
+1      enc_eol_error         enc_pix_eol came with a segment that is not the last of a line, or
+                             was missing on the last
+2      enc_no_sof            segments were dropped while waiting for a start of frame
+3      dec_sof_error         dec_cmp_sof came with a word that is not the first of a line
+4      dec_eol_error         dec_cmp_eol came with a word that is not the last of a line, or was
+                             missing on the last
+5      dec_no_sof            words were dropped while waiting for a start of frame
+6      dec_section_error     a coded section was longer than its budget
+15     enc_escape_overflow   ECO revision: the frame's escape count had reached 65,535 and a
+                             further segment escaped; reads 0 in the base revision
+=====  ====================  ====================================================================
 
 Each half keeps its flags from one start of frame to the next. When a start of
 frame is taken, the half's flags and frame count go into the status snapshot,
@@ -189,6 +191,65 @@ follow one another faster than the ring domain takes them (about six ring_clk
 cycles) are merged, and the newest is read. After a ring reset the three
 registers read 0 until either half next takes a start of frame. After a core
 reset they keep their values until then, and the frame counts restart from 1.
+In the ECO revision the encoder takes its start of frame for the snapshot
+later, as the next section describes.
+
+Escaped-segment count
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO revision counts the escaped segments of every frame at the encoder.
+A segment counts when its section leaves stage E7 (escape truncation) in mode
+escape (mode code 3), whatever the ratio and nseg, on every line of the frame
+and the first line included. Segments that the input drops while it waits for
+a start of frame never enter the pipeline and are not counted. The count is 16
+bits wide. It stops at 65,535, and a further escaped segment of the same frame
+sets ``enc_escape_overflow``, which stays set to the end of that frame.
+
+A frame's count ends when the first segment of the next frame leaves E7. In
+that cycle the encoder's part of the status snapshot is taken: the count and
+the overflow flag of the frame that ended, the three encoder flags that the
+input gathered for that frame, and ENC_FRAMES, one higher. The new frame's
+first segment starts the next count at 0 or 1 and clears the overflow flag.
+The encoder's part is therefore taken seven stage advances after the input
+takes the segment with ``enc_pix_sof`` (E1 to E7), plus any cycles in which
+back-pressure stops the pipeline between them. In the base revision it is
+taken when the input takes ``enc_pix_sof``. The decoder's part of the snapshot
+is taken as in the base revision.
+
+ESCAPES, STATUS bit 15 and ENC_FRAMES therefore describe the same frame: after
+the snapshot of the start of frame n, ENC_FRAMES reads n and ESCAPES and bit
+15 describe frame n - 1. The encoder's first snapshot after a core reset,
+and any snapshot that the decoder takes before it, read ESCAPES 0 and bit 15
+clear. The count of a frame is readable only once the next frame has started.
+
+The count crosses to the ring domain in the same held word as STATUS,
+ENC_FRAMES and DEC_FRAMES, and the registers that the node reads change only
+when the ring domain takes a snapshot. A read therefore returns either the
+whole old or the whole new snapshot, and a read of ESCAPES and a read of STATUS
+return the same frame's count and flag unless a snapshot is taken between
+them. Snapshots that are merged, as above, leave the counts of the frames in
+between unread.
+
+=============================================  ======================================================
+case                                           outcome in the ECO revision
+=============================================  ======================================================
+enc_pix_sof on the first segment of a line     the frame before is complete and is cut short; its
+before the frame has all its lines             count holds its segments that left E7 before the new
+                                               frame's first segment
+enc_pix_sof on any other segment               no new frame; the segment counts in the current frame
+more than 65,535 escaped segments in a frame   ESCAPES reads 65,535 and STATUS bit 15 reads 1 for that
+                                               frame; the next frame's count starts again with bit 15
+                                               clear
+core reset                                     The count, the flag and the copy of the last completed
+                                               frame are cleared, and the segments in the pipeline are
+                                               lost. A frame cut by the reset is never reported, and
+                                               a frame whose first segment had not left E7 is not
+                                               counted in ENC_FRAMES. The ring-side registers keep
+                                               their values until the next snapshot.
+ring reset                                     ESCAPES and STATUS bit 15 read 0 until the next
+                                               snapshot. The count in the core goes on, so the next
+                                               snapshot holds the whole count of its frame.
+=============================================  ======================================================
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~

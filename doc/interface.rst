@@ -203,7 +203,9 @@ escape (mode code 3), whatever the ratio and nseg, on every line of the frame
 and the first line included. Segments that the input drops while it waits for
 a start of frame never enter the pipeline and are not counted. The count is 16
 bits wide. It stops at 65,535, and a further escaped segment of the same frame
-sets ``enc_escape_overflow``, which stays set to the end of that frame.
+sets ``enc_escape_overflow``, which stays set to the end of that frame. The
+flag belongs to the frame's snapshot and does not gather over frames, so a
+frame without overflow reads it clear again.
 
 A frame's count ends when the first segment of the next frame leaves E7. In
 that cycle the encoder's part of the status snapshot is taken: the count and
@@ -216,11 +218,14 @@ back-pressure stops the pipeline between them. In the base revision it is
 taken when the input takes ``enc_pix_sof``. The decoder's part of the snapshot
 is taken as in the base revision.
 
-ESCAPES, STATUS bit 15 and ENC_FRAMES therefore describe the same frame: after
-the snapshot of the start of frame n, ENC_FRAMES reads n and ESCAPES and bit
-15 describe frame n - 1. The encoder's first snapshot after a core reset,
-and any snapshot that the decoder takes before it, read ESCAPES 0 and bit 15
-clear. The count of a frame is readable only once the next frame has started.
+ESCAPES, STATUS bits 0 to 2 and 15 and ENC_FRAMES are therefore taken
+together: after the snapshot of the start of frame n, ENC_FRAMES reads n, and
+ESCAPES and those STATUS bits describe frame n - 1. The encoder's first
+snapshot after a core reset describes no frame and reads ESCAPES 0 with bit 15
+clear, and so does any snapshot that the decoder takes before it. The count of
+a frame is readable only once the first segment of the next frame has left E7.
+While back-pressure holds that segment between E1 and E7, the encoder's part
+of the snapshot waits with it, however long the stall lasts.
 
 The count crosses to the ring domain in the same held word as STATUS,
 ENC_FRAMES and DEC_FRAMES, and the registers that the node reads change only
@@ -228,7 +233,9 @@ when the ring domain takes a snapshot. A read therefore returns either the
 whole old or the whole new snapshot, and a read of ESCAPES and a read of STATUS
 return the same frame's count and flag unless a snapshot is taken between
 them. Snapshots that are merged, as above, leave the counts of the frames in
-between unread.
+between unread. Reads of two registers can straddle a snapshot, so software
+that needs a consistent set reads ENC_FRAMES, then STATUS and ESCAPES, then
+ENC_FRAMES again, and repeats the reads if the two values of ENC_FRAMES differ.
 
 =============================================  ======================================================
 case                                           outcome in the ECO revision
@@ -244,8 +251,12 @@ core reset                                     The count, the flag and the copy 
                                                frame are cleared, and the segments in the pipeline are
                                                lost. A frame cut by the reset is never reported, and
                                                a frame whose first segment had not left E7 is not
-                                               counted in ENC_FRAMES. The ring-side registers keep
-                                               their values until the next snapshot.
+                                               counted in ENC_FRAMES. A reset that comes after the
+                                               input took enc_pix_sof and before that segment left
+                                               E7 also loses the snapshot of the frame before,
+                                               which the base revision reports. The ring-side
+                                               registers keep their values until the next
+                                               snapshot.
 ring reset                                     ESCAPES and STATUS bit 15 read 0 until the next
                                                snapshot. The count in the core goes on, so the next
                                                snapshot holds the whole count of its frame.

@@ -42,6 +42,10 @@ ir-2       eddebad            ir and grid     n/a              n/a     n/a      
                                                                                                                  2.67% VSS
 rtl-proof  3fb8607, layout    rtl check       n/a              n/a     n/a           n/a       n/a               10 of 50,265
            of route-6                                                                                            points unproved
+route-7    3fb8607;           routed, GDS     +19.0 ps         0       +9.4 ps (FF)  none      0 (router,        98,309 cells,
+           cab0e9d                                                                             whole die)        50.5%
+signoff-5  08ed499, clean     make signoff,   +26.6 ps func,   0       +9.4 ps (FF)  none      0                 50.5%,
+           checkout           PASS            +4,427 ps shift                                                    101.7 mW
 =========  =================  ==============  ===============  ======  ============  ========  ================  =================
 
 Records:
@@ -64,3 +68,7 @@ Records:
 * ``freeze.rst``: RTL freeze and the outline at freeze.
 * ``rtl_proof.rst``: the ten compare points that the rtl check leaves to
   random cycles, their cause and the settings tried (rtl-proof).
+* ``route_seventh.rst``: the two M4 markers between the spend memories and the
+  line buffers, and the layout without them (route-7).
+* ``signoff_fifth.rst``: ``make signoff`` of the base revision from a clean
+  checkout, recorded in ``signoff.csv`` (signoff-5).

@@ -3,16 +3,16 @@ tulip_fbc,bench_dec_latency_cycles,10
 tulip_fbc,bench_dec_line_cycles,256
 tulip_fbc,bench_dec_starved_latency_cycles,10
 tulip_fbc,bench_enc_line_cycles,256
-tulip_fbc,cell_area_um2,13863.7
+tulip_fbc,cell_area_um2,13878.2
 tulip_fbc,core_area_um2,53742.1
 tulip_fbc,die_area_um2,57911.3
 tulip_fbc,excepted_endpoints,328
 tulip_fbc,exceptions,18
-tulip_fbc,hold_slack_ns,0.007159
+tulip_fbc,hold_slack_ns,0.009397
 tulip_fbc,max_delays_ns,11.0667
 tulip_fbc,period_ns,1.0667
-tulip_fbc,power_mw,101.911
-tulip_fbc,setup_slack_ns,0.025249
+tulip_fbc,power_mw,101.671
+tulip_fbc,setup_slack_ns,0.026581
 tulip_fbc,synth_cells,83526
 tulip_fbc,timed_endpoints,67854
-tulip_fbc,wire_length_um,682187
+tulip_fbc,wire_length_um,678540

@@ -5,8 +5,9 @@ Runs route-4 to route-6 ended with two M4 spacing markers between VDD and VSS
 in the router's whole-die check (``drt::check_drc`` in the finish stage,
 ``10_final_drc.rpt``). The detailed router does not count them as its own
 (``DRT-9916``: violations among cells or of supplies), and the sign-off drc of
-signoff-3 did not report them, because it read 120 of the die's 600 windows
-and none of those held them.
+signoff-3, which reads 120 of the die's 600 windows, reported none. The
+windows that it drew were not kept; those of signoff-5 are listed in
+``signoff_fifth.rst``, and neither marker's window is among them.
 
 Report of route-6::
 

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set handoff_dir $::env(HANDOFF_DIR)
-read_db $results_dir/10_final.odb
+set final_stage [expr {[info exists ::env(HANDOFF_STAGE)] ? $::env(HANDOFF_STAGE) : "10_final"}]
+read_db $results_dir/$final_stage.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set units [$block getDbUnitsPerMicron]

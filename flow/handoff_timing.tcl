@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] settings.tcl]
 set handoff_dir $::env(HANDOFF_DIR)
 set log_dir $handoff_dir/logs
 file mkdir $log_dir
-set final_spef $results_dir/10_final.spef
 
 # A warning while constraints or parasitics are read means a line that was dropped or an object that the
 # layout lacks, such as a net of an older extraction.
@@ -43,7 +42,8 @@ foreach lef [list $tech_lef {*}$cell_lefs {*}$macro_lefs] { read_lef $lef }
 foreach corner $corners {
   foreach lib [list {*}[dict get $corner_libs $corner] {*}$macro_libs] { read_liberty -corner $corner $lib }
 }
-read_db $results_dir/10_final.odb
+set final_stage [expr {[info exists ::env(HANDOFF_STAGE)] ? $::env(HANDOFF_STAGE) : "10_final"}]
+read_db $results_dir/$final_stage.odb
 source $platform_dir/setRC.tcl
 
 # constraints
@@ -70,7 +70,7 @@ sta::worst_slack -max
 set ::clock_tree_built 1
 read_checked $log_dir/${view}_sdc.log read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-read_checked $log_dir/${view}_spef.log read_spef $final_spef
+read_checked $log_dir/${view}_spef.log read_spef $results_dir/$final_stage.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -96,23 +96,28 @@ runs/layout_routed.png: $(LAYOUT_DIR)/10_final.def flow/image_routed.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_IMAGE_DEF=$< LAYOUT_IMAGE=$@ openroad -no_init -exit flow/image_routed.tcl \
 		> $(LAYOUT_DIR)/image_routed.log 2>&1
 
-# hand-off views of the final layout: the abstract with the netlist, a timing model for each corner, and the
+# hand-off views of a final layout: the abstract with the netlist, a timing model for each corner, and the
 # constraints of each mode, each in a session of its own
-HANDOFF_DIR := $(BUILD_ROOT)/handoff
+HANDOFF_ROOT := $(BUILD_ROOT)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_THREADS := 4
-HANDOFF_RUN = mkdir -p $(HANDOFF_DIR)/logs && LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) $(3) \
-	laypnr -exit -no_init -threads $(HANDOFF_THREADS) -log $(HANDOFF_DIR)/logs/$(1).log $(2) > /dev/null \
-	|| { tail -5 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }
 
-$(HANDOFF_DIR)/tulip_fbc.lef: $(LAYOUT_DIR)/10_final.odb flow/handoff.tcl flow/settings.tcl
-	$(call HANDOFF_RUN,abstract,flow/handoff.tcl)
+# arguments: views folder, layout folder, final stage, log name, script, further environment
+HANDOFF_RUN = mkdir -p $(1)/logs && LAYOUT_DIR=$(2) HANDOFF_STAGE=$(3) HANDOFF_DIR=$(1) $(6) \
+	laypnr -exit -no_init -threads $(HANDOFF_THREADS) -log $(1)/logs/$(4).log $(5) > /dev/null \
+	|| { tail -5 $(1)/logs/$(4).log; exit 1; }
 
-$(HANDOFF_DIR)/tulip_fbc.v: $(HANDOFF_DIR)/tulip_fbc.lef ;
+# rules for one revision's views (arguments: views folder, layout folder, final stage), for $(eval)
+define HANDOFF_LAYOUT_RULES
+$(1)/tulip_fbc.lef: $(2)/$(3).odb flow/handoff.tcl flow/settings.tcl
+	$$(call HANDOFF_RUN,$(1),$(2),$(3),abstract,flow/handoff.tcl)
 
-$(HANDOFF_DIR)/tulip_fbc_%.lib: $(LAYOUT_DIR)/10_final.odb flow/handoff_timing.tcl flow/settings.tcl constraints/tulip_fbc_func.sdc
-	$(call HANDOFF_RUN,model_$*,flow/handoff_timing.tcl,HANDOFF_CORNER=$*)
+$(1)/tulip_fbc.v: $(1)/tulip_fbc.lef ;
 
-$(HANDOFF_DIR)/tulip_fbc_%.sdc: $(LAYOUT_DIR)/10_final.odb flow/handoff_timing.tcl flow/settings.tcl constraints/tulip_fbc_%.sdc
-	$(call HANDOFF_RUN,constraints_$*,flow/handoff_timing.tcl,HANDOFF_MODE=$*)
+$(1)/tulip_fbc_%.lib: $(2)/$(3).odb flow/handoff_timing.tcl flow/settings.tcl constraints/tulip_fbc_func.sdc
+	$$(call HANDOFF_RUN,$(1),$(2),$(3),model_$$*,flow/handoff_timing.tcl,HANDOFF_CORNER=$$*)
+
+$(1)/tulip_fbc_%.sdc: $(2)/$(3).odb flow/handoff_timing.tcl flow/settings.tcl constraints/tulip_fbc_%.sdc
+	$$(call HANDOFF_RUN,$(1),$(2),$(3),constraints_$$*,flow/handoff_timing.tcl,HANDOFF_MODE=$$*)
+endef

@@ -153,40 +153,70 @@ checks-fault: $(FINAL_NETLIST) $(FINAL_DEF)
 	$(call expect_failure,clock_report_missing,FAIL clock_report could not run,$(call CLOCK_REPORT,$(FAULTS_DIR)/clock_report_missing,$(FAULTS_DIR)/empty))
 	rm -f $(FAULTS_DIR)/slvt.def $(FAULTS_DIR)/cut.def
 
-# hand-off views of the final layout in build/handoff, each read back by the open tools: the GDS against the
-# abstract, the abstract against every corner's timing model, and the netlist, each mode's constraints and
-# the extraction together
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,tulip_fbc.gds tulip_fbc.lef $(HANDOFF_CORNERS:%=tulip_fbc_%.lib) \
-	tulip_fbc.v tulip_fbc.spef $(HANDOFF_MODES:%=tulip_fbc_%.sdc))
+# hand-off views of each revision's final layout in build/handoff/REVISION, each read back by the open tools:
+# the GDS against the abstract, the abstract against every corner's timing model, and the netlist, each mode's
+# constraints and the extraction together
+HANDOFF_REVISIONS := base eco
+HANDOFF_LAYOUT_base := $(LAYOUT_DIR)
+HANDOFF_STAGE_base := $(FINAL_STAGE)
+HANDOFF_CHAINS_base := $(LAYOUT_DIR)/scan_chains.txt
+HANDOFF_LAYOUT_eco := $(BUILD_ROOT)/eco/layout
+HANDOFF_STAGE_eco := 12_eco2
+HANDOFF_CHAINS_eco := $(HANDOFF_LAYOUT_eco)/$(HANDOFF_STAGE_eco)_scan_chains.txt
+
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_ROOT)/$(1)/,tulip_fbc.gds tulip_fbc.lef $(HANDOFF_CORNERS:%=tulip_fbc_%.lib) \
+	tulip_fbc.v tulip_fbc.spef $(HANDOFF_MODES:%=tulip_fbc_%.sdc) tulip_fbc_scan_chains.txt)
 HANDOFF_GDS_CHECK = klayout -zz -r flow/handoff_gds.py -rd gds=$(1)/tulip_fbc.gds -rd lef=$(1)/tulip_fbc.lef
 HANDOFF_CHECK = ( mkdir -p $(1)/logs; status=0; \
 	HANDOFF_DIR=$(1) HANDOFF_CHECK=$(2) openroad -no_init -exit -threads $(HANDOFF_THREADS) flow/handoff_check.tcl \
 	> $(1)/logs/check_$(2).txt 2>&1 || status=$$?; tail -1 $(1)/logs/check_$(2).txt; exit $$status )
 
-.PHONY: handoff handoff-fault
+.PHONY: handoff handoff-fault $(HANDOFF_REVISIONS:%=handoff-%)
 
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_REVISIONS:%=handoff-%)
+
+# the views of one revision, copied or written from its final stage, and their checks
+define HANDOFF_REVISION_RULES
+handoff-$(1): $(call HANDOFF_VIEWS,$(1))
 	status=0; \
-	$(call HANDOFF_GDS_CHECK,$(HANDOFF_DIR)) || status=1; \
-	for check in abstract $(HANDOFF_MODES); do $(call HANDOFF_CHECK,$(HANDOFF_DIR),$$check) || status=1; done; \
-	ls -l $(HANDOFF_VIEWS); \
-	exit $$status
+	$$(call HANDOFF_GDS_CHECK,$(HANDOFF_ROOT)/$(1)) || status=1; \
+	for check in abstract $(HANDOFF_MODES); do $$(call HANDOFF_CHECK,$(HANDOFF_ROOT)/$(1),$$$$check) || status=1; done; \
+	ls -l $(call HANDOFF_VIEWS,$(1)); \
+	exit $$$$status
 
-$(HANDOFF_DIR)/tulip_fbc.gds: $(LAYOUT_DIR)/10_final.gds
-	mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF_ROOT)/$(1)/tulip_fbc.gds: $(HANDOFF_LAYOUT_$(1))/$(HANDOFF_STAGE_$(1)).gds
+	mkdir -p $$(@D)
+	cp $$< $$@
 
 # the final stage's one extraction, which the timing of every corner reads
-$(HANDOFF_DIR)/tulip_fbc.spef: $(LAYOUT_DIR)/10_final.odb
-	mkdir -p $(@D)
-	cp $(LAYOUT_DIR)/10_final.spef $@
+$(HANDOFF_ROOT)/$(1)/tulip_fbc.spef: $(HANDOFF_LAYOUT_$(1))/$(HANDOFF_STAGE_$(1)).odb
+	mkdir -p $$(@D)
+	cp $(HANDOFF_LAYOUT_$(1))/$(HANDOFF_STAGE_$(1)).spef $$@
 
-# Each check must fail on a view with a planted fault, in a copy of the views.
-handoff-fault: FAULTS_DIR := $(HANDOFF_DIR)/faults
-handoff-fault: $(HANDOFF_VIEWS)
+# the chain table for the tester, written with the final stage
+$(HANDOFF_ROOT)/$(1)/tulip_fbc_scan_chains.txt: $(HANDOFF_LAYOUT_$(1))/$(HANDOFF_STAGE_$(1)).odb
+	mkdir -p $$(@D)
+	cp $(HANDOFF_CHAINS_$(1)) $$@
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call HANDOFF_LAYOUT_RULES,$(HANDOFF_ROOT)/$(revision),$(HANDOFF_LAYOUT_$(revision)),$(HANDOFF_STAGE_$(revision)))))
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call HANDOFF_REVISION_RULES,$(revision))))
+
+# The ECO revision's layout is made by the ECO flow on a copy of the base's routed database, not by this
+# file, so that a hand-off never starts that flow on its own. Its views wait for the flow's final stage, and
+# stop here while it is missing.
+$(HANDOFF_LAYOUT_eco)/%:
+	@echo "handoff: no $@; the ECO flow writes it"; exit 1
+
+# Each check must fail on a view with a planted fault, in a copy of one revision's views.
+HANDOFF_FAULT_REVISION ?= base
+
+handoff-fault: HANDOFF_DIR := $(HANDOFF_ROOT)/$(HANDOFF_FAULT_REVISION)
+handoff-fault: FAULTS_DIR := $(HANDOFF_ROOT)/faults
+handoff-fault: $(call HANDOFF_VIEWS,$(HANDOFF_FAULT_REVISION))
 	rm -rf $(FAULTS_DIR)
 	for fault in renamed_lib_pin renamed_lef_pin covered_pin missing_lef unmatched_port cut_gds; do \
-	  mkdir -p $(FAULTS_DIR)/$$fault; ln -s $(abspath $(HANDOFF_VIEWS)) $(FAULTS_DIR)/$$fault; \
+	  mkdir -p $(FAULTS_DIR)/$$fault; ln -s $(abspath $^) $(FAULTS_DIR)/$$fault; \
 	done
 	rm $(FAULTS_DIR)/renamed_lib_pin/tulip_fbc_TT.lib
 	sed 's/pin("enc_pix_valid")/pin("enc_pix_valid_n")/' $(HANDOFF_DIR)/tulip_fbc_TT.lib > $(FAULTS_DIR)/renamed_lib_pin/tulip_fbc_TT.lib

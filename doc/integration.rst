@@ -3,8 +3,11 @@ Tulip-FBC integration notes
 
 Tulip-FBC sits between the display composer, the memory port of one x16
 LPDDR5X channel and scanout, and is configured over the chip's register ring.
-These notes list what the chip around it must provide. The ports and their
-handshakes are specified in ``doc/interface.rst``.
+It is delivered in two revisions: the base revision, and the ECO revision,
+which adds two late changes to the base's routed database. These notes list
+what the chip around it must provide, which applies to both revisions unless
+stated otherwise. The ports and their handshakes are specified in
+``doc/interface.rst``.
 
 Memory port
 -----------
@@ -90,9 +93,9 @@ run at 10 ns. ``test_mode`` bypasses the reset synchronizers, so the tester
 drives both resets directly, and holds both inactive while it shifts. Sixteen chains run on core_clk (``scan_in[15:0]``
 to ``scan_out[15:0]``) and one on ring_clk (``scan_in[16]`` to
 ``scan_out[16]``). The kit's scan flip-flops have only an inverted output, so a
-chain with an odd number of inversions delivers its pattern inverted; the
-lengths and inversions of the chains are written with the layout to
-``build/layout/scan_chains.txt``.
+chain with an odd number of inversions delivers its pattern inverted. The
+lengths and inversions of the chains differ between the revisions, and each
+revision's hand-off folder holds its own table.
 
 Power
 -----
@@ -101,3 +104,102 @@ The block's supply enters through bumps over its M9 straps on a 50 um pitch for
 each rail. The sites are written with the layout to
 ``build/layout/bump_sites.txt`` and listed as the sign-off power sources in
 ``signoff/tulip_fbc.power.toml``.
+
+Revisions
+---------
+
+The ECO revision is the base revision with two changes made by script on its
+routed database. The first caps the carry between segments more tightly in the
+rate allocation of both halves. The second counts the segments that the
+encoder sends in escape mode and makes the count readable on the ring. The
+ports, pin shapes, pin order and outline are those of the base revision, so
+either revision fits the same place in the chip, with the same constraints and
+the same slot sizes at the memory port. The differences are:
+
+=========================  ==========================  ==========================================
+item                       base revision               ECO revision
+=========================  ==========================  ==========================================
+ports, pins and outline    ``doc/interface.rst``       unchanged
+carry cap of segment s     ``carry_cap``               min(``carry_cap``, floor(nominal(s) / 2)),
+                                                       and 0 where segment s of the line above
+                                                       spent nothing, except on a frame's first
+                                                       line
+ESCAPES (0x07)             reserved, reads 0           escaped segments of the encoder's last
+                                                       completed frame, saturating at 65,535
+STATUS bit 15              reserved, reads 0           ``enc_escape_overflow``, the count of that
+                                                       frame saturated
+encoder's status snapshot  taken as the encoder takes  taken as the frame's first segment leaves
+                           ``enc_pix_sof``             stage E7, seven stage advances later
+scan chains                17 chains                   17 chains, with the new flip-flops in
+                                                       existing chains
+=========================  ==========================  ==========================================
+
+Because the budgets differ, the two revisions write different streams from
+the same pixels, and a frame is read back correctly only by the revision that
+wrote it. A chip testbench therefore takes its expected words from the
+reference model of the revision that it instantiates. Software finds a frame's
+escape count in the snapshot taken at the start of the next frame, together
+with that frame's flags. Which segments count, and the outcome of resets and
+of reads while a snapshot moves, are specified in ``doc/interface.rst`` under
+Escaped-segment count.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each revision from its final layout into
+a folder of its own and reads each set back:
+
+=========================  ================================  ===============================
+revision                   views                             final layout
+=========================  ================================  ===============================
+base                       ``build/handoff/base/``           ``build/layout/10_final.odb``
+ECO                        ``build/handoff/eco/``            ``build/eco/layout/12_eco2.odb``
+=========================  ================================  ===============================
+
+Every folder holds the same files:
+
+=======================================  ============================================================
+file                                     contents
+=======================================  ============================================================
+``tulip_fbc.gds``                        the layout with the cells merged in
+``tulip_fbc.lef``                        abstract: signal pins, supply pins on the M9 straps, the M8
+                                         grid, and obstructions over M1 to M7 but for one pitch round
+                                         each pin
+``tulip_fbc_SS.lib``, ``_TT``, ``_FF``   timing model of one corner, each written in a session of its
+                                         own
+``tulip_fbc.v``                          netlist without tap, decap and filler cells
+``tulip_fbc.spef``                       extraction of the final stage, which every corner reads
+``tulip_fbc_func.sdc``, ``_shift.sdc``   constraints of each mode, with the reference register of each
+                                         port budget named
+``tulip_fbc_scan_chains.txt``            length, clock and inversions of each scan chain
+=======================================  ============================================================
+
+The timing models are written from the func constraints without their
+``set_driving_cell`` lines, because a model counts the clock port's driver
+into every arc, which would hide hold at the top. The top times its own
+drivers against the models' input pins.
+
+Each set is read back once it is written. The GDS must hold one top cell with the
+abstract's outline and a label for every pin. The abstract's pins must match
+those of every corner's model, and no pin may lie under an obstruction. The
+netlist's ports must match the abstract, and each mode's constraints and the
+extraction must be read on it at SS without a warning. ``make handoff-fault``
+plants one fault for each check in a copy of the base views and passes only
+if every check fails.
+
+``make handoff`` does not run the ECO flow. The ECO revision's views wait for
+its final database, and stop with a message that names the missing file
+until the ECO flow has written it. The ECO flow is run from its own make file
+on a copy of the base's routed database, and each revision's views can be
+written alone:
+
+=================================  =============================================================
+target                             result
+=================================  =============================================================
+``make -f eco/eco.mk eco1``        the first change, stage ``11_eco1``, and its equivalence proof
+``make -f eco/eco.mk eco2``        the second change on the first, stage ``12_eco2``, and its
+                                   proof
+``make -f eco/eco.mk eco``         both
+``make handoff-base``              the base revision's views alone
+``make handoff-eco``               the ECO revision's views alone
+=================================  =============================================================

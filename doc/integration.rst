@@ -113,8 +113,11 @@ routed database. The first caps the carry between segments more tightly in the
 rate allocation of both halves. The second counts the segments that the
 encoder sends in escape mode and makes the count readable on the ring. The
 ports, pin shapes, pin order and outline are those of the base revision, so
-either revision fits the same place in the chip, with the same constraints and
-the same slot sizes at the memory port. The differences are:
+either revision fits the same place in the chip, with the same slot sizes at
+the memory port. Both are timed with the same constraints, but each port
+budget refers to the register nearest the mean clock arrival of its own
+layout, so each revision's constraint files name their own reference
+registers and go with that revision's netlist. The differences are:
 
 =========================  ==========================  ==========================================
 item                       base revision               ECO revision
@@ -184,8 +187,9 @@ abstract's outline and a label for every pin. The abstract's pins must match
 those of every corner's model, and no pin may lie under an obstruction. The
 netlist's ports must match the abstract, and each mode's constraints and the
 extraction must be read on it at SS without a warning. ``make handoff-fault``
-plants one fault for each check in a copy of the base views and passes only
-if every check fails.
+plants one fault for each check in a copy of the base views, or of the ECO
+revision's with ``HANDOFF_FAULT_REVISION=eco``, and passes only if every check
+fails.
 
 ``make handoff`` does not run the ECO flow. The ECO revision's views wait for
 its final database, and stop with a message that names the missing file

@@ -77,9 +77,12 @@ $(LAYOUT_DIR)/10_final.odb: $(LAYOUT_DIR)/9_route.odb flow/finish.tcl flow/merge
 
 $(LAYOUT_DIR)/10_final.def $(LAYOUT_DIR)/10_final.gds: $(LAYOUT_DIR)/10_final.odb ;
 
-# the placed netlist for the equivalence check, without the tap cells, which have no function
+# the placed netlist for the equivalence check, without the tap cells, which have no function (arguments:
+# layout folder, stage)
+NETLIST_RUN = LAYOUT_DIR=$(1) LAYOUT_STAGE=$(2) laypnr -exit -no_init -log $(1)/$(2)_netlist.log tools/netlist.tcl > /dev/null
+
 $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb tools/netlist.tcl
-	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_STAGE=$* laypnr -exit -no_init -log $(LAYOUT_DIR)/$*_netlist.log tools/netlist.tcl > /dev/null
+	$(call NETLIST_RUN,$(LAYOUT_DIR),$*)
 
 # the project's own checks: the scan shift and four-state runs take the simulator's command from
 # SIMULATION_COMMAND, and the clock report runs in the router's timer (arguments: checks folder, layout folder)

@@ -612,9 +612,10 @@ def main():
                         help="the kept nets NET[i] equal the data inputs of the placed registers REGISTER[i]")
     arguments = parser.parse_args()
 
+    # fill and decap cells of a routed netlist connect nothing and have no timing view
     masters = set()
     for path in (arguments.placed, arguments.changed):
-        masters |= set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+|fake\w+)\s", open(path).read(), re.M))
+        masters |= set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+|fake\w+)\s+\S+\s*\(\s*\.", open(path).read(), re.M))
     cells = parse_liberty(arguments.liberty, masters)
     unknown = sorted(master for master in masters if master not in cells)
     if unknown:
@@ -711,6 +712,15 @@ def write_edits(arguments, transplant, targets, placed, changed):
             lines.append(f"  {{{old.name} D {{{mapped[instance.pins['D']]}}}}}")
     lines.append("}")
 
+    # placed registers that share a new register's clock and unit, for the layout to take the nearest one's
+    # clock leaf and scan chain
+    lines.append("set eco_clock_peers {")
+    for key, instance, old in targets:
+        if old is None:
+            peers = " ".join(peer.name for peer in clock_peers(placed, key, changed, instance))
+            lines.append(f"  {{{instance.name} {{{peers}}}}}")
+    lines.append("}")
+
     # registers whose kind the change alters keep their data but take the synthesized name
     lines.append("set eco_renamed {")
     placed_registers = placed.registers()
@@ -720,6 +730,17 @@ def write_edits(arguments, transplant, targets, placed, changed):
             lines.append(f"  {{{old.name} {instance.name}}}")
     lines.append("}")
     arguments.tcl.write_text("\n".join(lines) + "\n")
+
+
+def clock_peers(placed, key, changed, instance):
+    clock = instance.pins["CLK"]
+    unit = key.rsplit(".", 1)[0]
+    placed_registers = placed.registers()
+    peers = [placed_registers[name] for name, other in changed.registers().items()
+             if other.pins.get("CLK") == clock and name.startswith(unit + ".") and name in placed_registers]
+    if not peers:
+        sys.exit(f"no placed register of {unit} shares the clock of {key}")
+    return peers
 
 
 def placed_clock(placed, key, changed, instance):

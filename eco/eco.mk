@@ -1,0 +1,96 @@
+# The ECO revision on the routed database: make -f eco/eco.mk eco [ECO_BASE=commit]
+# The frozen RTL and flow stay as they are. Each change's patches go onto a copy of the committed tree,
+# and the changes are made as stages on a copy of the frozen routed database, which make never rebuilds
+# from here.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+include tools/flow.mk
+
+ECO_BASE ?= HEAD
+ECO_DIR := $(BUILD_ROOT)/eco
+ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_FROZEN := $(LAYOUT_DIR)/10_final.odb
+ECO_THREADS := 8
+ECO_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ECO_LIBRARIES = $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+	$(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+# change 1 alone, and change 1 then change 2
+ECO1_PATCHES := eco/eco1_carry_cap.patch eco/eco1_model.patch eco/eco1_bench.patch
+ECO2_PATCHES := $(ECO1_PATCHES) eco/eco2_escapes.patch eco/eco2_model.patch eco/eco2_bench.patch
+ECO1_CASE_OPTIONS := --eco1
+ECO2_CASE_OPTIONS ?= --eco1 --eco2
+ECO1_UNITS := u_enc.u_allocator u_dec.u_allocator
+ECO2_UNITS ?= u_enc u_config u_ring
+
+.PHONY: eco eco1 eco2 eco1-bench eco2-bench eco1-synth eco2-synth eco1-equivalence eco2-equivalence
+
+eco: eco1 eco2
+eco1: $(ECO_LAYOUT)/11_eco1.odb eco1-equivalence
+eco2: $(ECO_LAYOUT)/12_eco2.odb eco2-equivalence
+
+# patched copy of the committed tree with its model's cases (arguments: change, patches, case options)
+define patched_copy
+$(ECO_DIR)/$(1)/project/.patched: $(2)
+	rm -rf $(ECO_DIR)/$(1)/project $(ECO_DIR)/$(1)/cases
+	mkdir -p $(ECO_DIR)/$(1)/project
+	git archive $(ECO_BASE) | tar -x -C $(ECO_DIR)/$(1)/project
+	for patch in $(2); do patch -p1 --forward --no-backup-if-mismatch -d $(ECO_DIR)/$(1)/project < $$$$patch; done
+	cd $(ECO_DIR)/$(1)/project && python3 model/make_cases.py $(3) --dir $$(abspath $(ECO_DIR)/$(1)/cases) | tail -1
+	rm -rf $(ECO_DIR)/$(1)/project/tests/cases
+	cp -r $(ECO_DIR)/$(1)/cases $(ECO_DIR)/$(1)/project/tests/cases
+	cd $(ECO_DIR)/$(1)/project && python3 model/test_model.py 2>&1 | tail -3
+	touch $$@
+
+# synthesis of the patched RTL by the copy's own recipe
+$(ECO_DIR)/$(1)/project/build/synth/tulip_fbc.v: $(ECO_DIR)/$(1)/project/.patched
+	$$(MAKE) -C $(ECO_DIR)/$(1)/project --no-print-directory synth
+
+$(1)-synth: $(ECO_DIR)/$(1)/project/build/synth/tulip_fbc.v
+
+$(1)-bench: $(ECO_DIR)/$(1)/project/.patched
+	cd $(ECO_DIR)/$(1)/project && signoff run signoff/tulip_fbc.toml -j 4 --only design,bench --out build/so_bench
+endef
+
+$(eval $(call patched_copy,eco1,$(ECO1_PATCHES),$(ECO1_CASE_OPTIONS)))
+$(eval $(call patched_copy,eco2,$(ECO2_PATCHES),$(ECO2_CASE_OPTIONS)))
+
+# the frozen routed database and its netlist
+# The database is no prerequisite, so that this file never rebuilds it.
+$(ECO_LAYOUT)/10_final.odb:
+	test -f $(ECO_FROZEN) || { echo "eco: no routed database $(ECO_FROZEN)"; exit 1; }
+	mkdir -p $(@D)
+	cp $(ECO_FROZEN) $(ECO_FROZEN:.odb=.spef) $(@D)
+	ln -sfn $(abspath $(LAYOUT_DIR)/1_floorplan.def) $(@D)/1_floorplan.def
+
+$(ECO_LAYOUT)/%.v: $(ECO_LAYOUT)/%.odb tools/netlist.tcl
+	$(call NETLIST_RUN,$(ECO_LAYOUT),$*)
+
+# change 1 on the routed database
+ECO1_NETLIST := $(ECO_DIR)/eco1/project/build/synth/tulip_fbc.v
+
+$(ECO_LAYOUT)/eco1_edit.tcl: $(ECO_LAYOUT)/10_final.v $(ECO1_NETLIST) eco/eco1_cones.py
+	python3 eco/eco1_cones.py --placed $(ECO_LAYOUT)/10_final.v --changed $(ECO1_NETLIST) --prefix eco1_ \
+	  $(foreach unit,$(ECO1_UNITS),--scope $(unit).) --liberty $(ECO_LIBRARIES) --tcl $@ \
+	  > $(ECO_LAYOUT)/eco1_cones.log
+	grep -v "^  copy" $(ECO_LAYOUT)/eco1_cones.log
+
+# Each stage starts from the database of the one before and writes its own database, DEF, GDS, SPEF and
+# netlist, its chain table and its counts of cells (arguments: stage, start, edit list)
+define eco_stage
+$(ECO_LAYOUT)/$(1).odb: LAYOUT_DIR := $(ECO_LAYOUT)
+$(ECO_LAYOUT)/$(1).odb: LAYOUT_THREADS := $(ECO_THREADS)
+$(ECO_LAYOUT)/$(1).odb: export ECO_START := $(2)
+$(ECO_LAYOUT)/$(1).odb: export ECO_STAGE := $(1)
+$(ECO_LAYOUT)/$(1).odb: export ECO_EDIT := $(3)
+$(ECO_LAYOUT)/$(1).odb: $(ECO_LAYOUT)/$(2).odb $(3) eco/eco_stage.tcl eco/eco1_timing.tcl flow/scan_trace.tcl $$(LAYOUT_COMMON) $$(LAYOUT_TIMED)
+	$$(call LAYOUT_RUN,$(1),eco/eco_stage.tcl) || { tail -20 $(ECO_LAYOUT)/$(1).log; exit 1; }
+	cat $(ECO_LAYOUT)/$(1)_cells.txt
+	paste $(ECO_LAYOUT)/$(1)_before.rpt $(ECO_LAYOUT)/$(1).rpt
+
+$(ECO_LAYOUT)/$(1).def $(ECO_LAYOUT)/$(1).gds $(ECO_LAYOUT)/$(1).spef: $(ECO_LAYOUT)/$(1).odb ;
+endef
+
+$(eval $(call eco_stage,11_eco1,10_final,$(ECO_LAYOUT)/eco1_edit.tcl))

@@ -94,3 +94,25 @@ $(ECO_LAYOUT)/$(1).def $(ECO_LAYOUT)/$(1).gds $(ECO_LAYOUT)/$(1).spef: $(ECO_LAY
 endef
 
 $(eval $(call eco_stage,11_eco1,10_final,$(ECO_LAYOUT)/eco1_edit.tcl))
+
+# change 2 on the database of change 1, against the synthesis of both changes
+ECO2_NETLIST := $(ECO_DIR)/eco2/project/build/synth/tulip_fbc.v
+
+$(ECO_LAYOUT)/eco2_edit.tcl: $(ECO_LAYOUT)/11_eco1.v $(ECO2_NETLIST) eco/eco1_cones.py
+	python3 eco/eco1_cones.py --placed $(ECO_LAYOUT)/11_eco1.v --changed $(ECO2_NETLIST) --prefix eco2_ \
+	  $(foreach unit,$(ECO2_UNITS),--scope $(unit).) --liberty $(ECO_LIBRARIES) --tcl $@ \
+	  > $(ECO_LAYOUT)/eco2_cones.log
+	grep -v "^  copy" $(ECO_LAYOUT)/eco2_cones.log
+
+$(eval $(call eco_stage,12_eco2,11_eco1,$(ECO_LAYOUT)/eco2_edit.tcl))
+
+# each stage's netlist against its patched RTL (arguments: change, stage)
+define eco_equivalence
+$(1)-equivalence: SYNTH_DIR := $(ECO_DIR)/$(1)/project/build/synth
+$(1)-equivalence: RTL_FILES = $$(addprefix $(ECO_DIR)/$(1)/project/,$$(ECO_FILES))
+$(1)-equivalence: $(ECO_LAYOUT)/$(2).v $(ECO_DIR)/$(1)/project/build/synth/tulip_fbc.v
+	$$(call EQUIVALENCE,$(ECO_DIR)/$(1)_equivalence,$(ECO_LAYOUT)/$(2).v)
+endef
+
+$(eval $(call eco_equivalence,eco1,11_eco1))
+$(eval $(call eco_equivalence,eco2,12_eco2))

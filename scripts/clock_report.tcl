@@ -3,7 +3,7 @@ try {
   source [file join [file dirname [info script]] .. flow corners.tcl]
   set layout_dir $results_dir
   set checks_dir $::env(CHECKS_DIR)
-  set stage 10_final
+  set stage [expr {[info exists ::env(LAYOUT_STAGE)] ? $::env(LAYOUT_STAGE) : "10_final"}]
   set spread_limit 53.0
   file mkdir $checks_dir
 

@@ -627,9 +627,12 @@ def main():
     # changed and new registers, on several rounds
     placed_registers = placed.registers()
     changed_registers = changed.registers()
+    # registers that the change drops, which the layout takes out once nothing reads them
     missing = sorted(set(placed_registers) - set(changed_registers))
-    if missing:
-        sys.exit(f"registers of the placed netlist missing from the changed one: {missing[:10]}")
+    outside = [key for key in missing if arguments.scope and not key.startswith(tuple(arguments.scope))]
+    if outside:
+        sys.exit(f"registers of the placed netlist missing from the changed one: {outside[:10]}")
+    arguments.removed = [placed_registers[key].name for key in missing]
     draws = [Round(seed) for seed in range(4)]
     differing = set()
     for draw in draws:
@@ -639,12 +642,17 @@ def main():
             old = placed_registers.get(key)
             if old is None or placed.value(old.pins["D"]) != changed.value(instance.pins["D"]):
                 differing.add(key)
+    # A register whose data reads a dropped or a new register differs, even where the random words never
+    # reach the input values that tell them apart (the top bits of a counter, say).
+    differing |= data_readers(placed, [placed_registers[key] for key in missing]) & set(changed_registers)
+    differing |= data_readers(changed, [changed_registers[key] for key in changed_registers
+                                        if key not in placed_registers])
     targets = [(key, changed_registers[key], placed_registers.get(key)) for key in sorted(differing)]
     outside = [key for key in differing if arguments.scope and not key.startswith(tuple(arguments.scope))]
     if outside:
         sys.exit(f"registers change outside {', '.join(arguments.scope)}: {sorted(outside)[:10]}")
     print(f"changed registers {sum(old is not None for _, _, old in targets)}, new registers "
-          f"{sum(old is None for _, _, old in targets)}")
+          f"{sum(old is None for _, _, old in targets)}, removed registers {len(missing)}")
 
     # declared cuts, which every round must confirm
     same = {}
@@ -721,6 +729,11 @@ def write_edits(arguments, transplant, targets, placed, changed):
             lines.append(f"  {{{instance.name} {{{peers}}}}}")
     lines.append("}")
 
+    lines.append("set eco_removed_registers {")
+    for name in arguments.removed:
+        lines.append(f"  {{{name}}}")
+    lines.append("}")
+
     # registers whose kind the change alters keep their data but take the synthesized name
     lines.append("set eco_renamed {")
     placed_registers = placed.registers()
@@ -730,6 +743,34 @@ def write_edits(arguments, transplant, targets, placed, changed):
             lines.append(f"  {{{old.name} {instance.name}}}")
     lines.append("}")
     arguments.tcl.write_text("\n".join(lines) + "\n")
+
+
+def data_readers(design, registers):
+    """Registers whose data input reads the outputs of the given registers through logic."""
+    loads = {}
+    for instance in design.instances.values():
+        cell = design.cells.get(instance.master)
+        if cell is None:
+            continue
+        for pin in cell.inputs:
+            if pin in instance.pins:
+                loads.setdefault(instance.pins[pin], []).append((instance, pin))
+    found = set()
+    seen = set()
+    stack = [net for register in registers for pin, net in register.pins.items()
+             if pin in design.cells[register.master].outputs]
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in loads.get(net, ()):
+            if design.cells[instance.master].sequential:
+                if pin == "D":
+                    found.add(register_key(instance.name))
+            elif design.is_combinational(instance):
+                stack.extend(net for pin, net in instance.pins.items() if pin in design.cells[instance.master].outputs)
+    return found
 
 
 def clock_peers(placed, key, changed, instance):

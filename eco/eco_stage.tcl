@@ -25,9 +25,13 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
+proc net_pins {net} {
+  set pins [lmap term [$net getITerms] { string cat [[$term getInst] getName] / [[$term getMTerm] getName] }]
+  lsort $pins
+}
 set nets_before [dict create]
 foreach net [$block getNets] {
-  dict set nets_before [$net getName] 1
+  dict set nets_before [$net getName] [net_pins $net]
 }
 
 global_route -start_incremental
@@ -69,7 +73,6 @@ foreach item $eco_connections {
 
 # new data for the changed registers, keeping the nets they leave for the sweep below
 set left {}
-set touched {}
 foreach item $eco_rewired {
   lassign $item name pin net
   set term [[$block findInst $name] findITerm $pin]
@@ -80,44 +83,75 @@ foreach item $eco_rewired {
 
 # logic that only the old data inputs read
 # The nets go by name, because one net can be queued twice and be destroyed by the first visit.
-set removed {}
-while {[llength $left]} {
-  set net [$block findNet [lindex $left 0]]
-  set left [lrange $left 1 end]
-  if {$net eq "NULL"} continue
-  set driver ""
-  set loads 0
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver [$term getInst]
-    } else {
-      incr loads
+proc sweep {left} {
+  set removed {}
+  while {[llength $left]} {
+    set net [$::block findNet [lindex $left 0]]
+    set left [lrange $left 1 end]
+    if {$net eq "NULL"} continue
+    set driver ""
+    set loads 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } else {
+        incr loads
+      }
     }
-  }
-  if {$loads || [llength [$net getBTerms]] || $driver eq "" || [[$driver getMaster] isSequential]} continue
+    if {$loads || [llength [$net getBTerms]] || $driver eq "" || [[$driver getMaster] isSequential]} continue
 
-  # a cell with a second output, such as a full adder, goes only when that output is unread too
-  set outputs {}
-  set read 0
-  foreach term [$driver getITerms] {
-    set other [$term getNet]
-    if {![$term isOutputSignal] || $other eq "NULL"} continue
-    lappend outputs $other
-    if {[llength [$other getITerms]] > 1 || [llength [$other getBTerms]]} {
-      set read 1
+    # a cell with a second output, such as a full adder, goes only when that output is unread too
+    set outputs {}
+    set read 0
+    foreach term [$driver getITerms] {
+      set other [$term getNet]
+      if {![$term isOutputSignal] || $other eq "NULL"} continue
+      lappend outputs $other
+      if {[llength [$other getITerms]] > 1 || [llength [$other getBTerms]]} {
+        set read 1
+      }
+    }
+    if {$read} continue
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        lappend left [[$term getNet] getName]
+      }
+    }
+    lappend removed [$driver getName]
+    odb::dbInst_destroy $driver
+    foreach other $outputs {
+      odb::dbNet_destroy $other
     }
   }
-  if {$read} continue
-  foreach term [$driver getITerms] {
-    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
-      lappend left [[$term getNet] getName]
+  return $removed
+}
+sweep $left
+
+# A register that the change drops is read only by its scan chain once the sweep is done. The chain is
+# closed around it, and its own inputs are swept in turn.
+foreach name $eco_removed_registers {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no register $name to remove"
+  }
+  set output [[$inst findITerm QN] getNet]
+  set chain [[$inst findITerm SI] getNet]
+  foreach term [$output getITerms] {
+    if {[$term getInst] eq $inst} continue
+    set master [[[$term getInst] getMaster] getName]
+    if {[[$term getMTerm] getName] ne "SI" && ![regexp {^(BUF|HB)} $master]} {
+      error "eco: $name is still read by [[$term getInst] getName] ($master)"
     }
+    $term disconnect
+    $term connect $chain
   }
-  lappend removed [$driver getName]
-  odb::dbInst_destroy $driver
-  foreach other $outputs {
-    odb::dbNet_destroy $other
+  set inputs {}
+  foreach term [$inst findITerm D] {
+    lappend inputs [[$term getNet] getName]
   }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  sweep $inputs
 }
 
 # New cells go to the median of the cells they connect to, in three passes for chains of new cells. Nets
@@ -199,7 +233,6 @@ foreach item $eco_clock_peers {
   [$nearest findITerm SI] connect $output
   puts $clock_report [format "%s clock %s scan ahead of %s, %.1f um away" $name \
     [[[$nearest findITerm CLK] getNet] getName] [$nearest getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
-  lappend touched [$chain_net getName] [$output getName]
 }
 close $clock_report
 
@@ -223,30 +256,18 @@ estimate_parasitics -global_routing
 
 # Repair of the changed paths: the placed cells and the nets that the change left alone are untouchable,
 # so the repairs size and buffer only new cells and the nets of the change.
-proc new_nets {} {
+proc changed_nets {} {
   set nets {}
   foreach net [$::block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    set changed [expr {![dict exists $::nets_before [$net getName]]}]
-    foreach term [$net getITerms] {
-      if {![dict exists $::before [[$term getInst] getName]]} {
-        set changed 1
-        break
-      }
-    }
-    if {$changed} {
-      lappend nets $net
+    set name [$net getName]
+    if {![dict exists $::nets_before $name] || [dict get $::nets_before $name] ne [net_pins $net]} {
+      lappend nets $name
     }
   }
   return $nets
 }
-foreach item $eco_rewired {
-  lappend touched [lindex $item 2]
-}
-foreach net [new_nets] {
-  lappend touched [$net getName]
-}
-set touched [lsort -unique $touched]
+set touched [lsort -unique [changed_nets]]
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} {
     $inst setDoNotTouch 1
@@ -279,15 +300,8 @@ set_case_analysis 0 [get_ports scan_en]
 unset_clock_uncertainty -hold [macro_clock_pins]
 
 # detailed route of the nets whose pins changed
-set touched {}
-foreach net [new_nets] {
-  lappend touched [$net getName]
-}
-foreach item $eco_rewired {
-  lappend touched [lindex $item 2]
-}
 set rerouted 0
-foreach name [lsort -unique $touched] {
+foreach name [changed_nets] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
   set wire [$net getWire]
@@ -316,9 +330,11 @@ foreach inst [$block getInsts] {
   dict set now [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 set moved {}
+set gone {}
 dict for {name place} $before {
   if {![dict exists $now $name]} {
     dict incr counts removed
+    lappend gone $name
   } elseif {[lrange [dict get $now $name] 0 2] ne [lrange $place 0 2]} {
     dict incr counts moved
     lappend moved $name
@@ -341,6 +357,12 @@ puts $report "rewired_registers [llength $eco_rewired]"
 puts $report "nets_rerouted $rerouted"
 foreach name $moved {
   puts $report "moved_cell $name"
+}
+foreach name $gone {
+  puts $report "removed_cell $name"
+}
+foreach name $registers {
+  puts $report "new_register $name"
 }
 close $report
 

@@ -40,6 +40,10 @@ signoff-4  a008145, clean     make signoff    +25.2 ps func    0       +7.2 ps (
            checkout                                                                                              the VSS strap
 ir-2       eddebad            ir and grid     n/a              n/a     n/a           n/a       n/a               IR 1.92% VDD,
                                                                                                                  2.67% VSS
+eco-1      cab0e9d, change 1  routed, GDS     +18.7 ps         0       +9.4 ps (FF)  none      0 (router)        248 added, 28
+           on 10_final                                                                                           removed, 0 moved
+eco-2      as eco-1, change   routed, GDS     +18.7 ps         0       +9.4 ps (FF)  none      0 (router)        385 added, 123
+           2 on eco-1                                                                                            removed, 0 moved
 =========  =================  ==============  ===============  ======  ============  ========  ================  =================
 
 Records:
@@ -60,3 +64,5 @@ Records:
 * ``signoff_fourth.rst``: ``make signoff`` from a clean checkout (signoff-4)
   and the ir check with the power sources clipped to the straps (ir-2).
 * ``freeze.rst``: RTL freeze and the outline at freeze.
+* ``eco_routed.rst``: both late changes as stages on the routed database
+  (eco-1, eco-2), with their equivalence proofs and partial sign-off runs.

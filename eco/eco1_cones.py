@@ -612,9 +612,10 @@ def main():
                         help="the kept nets NET[i] equal the data inputs of the placed registers REGISTER[i]")
     arguments = parser.parse_args()
 
+    # fill and decap cells of a routed netlist connect nothing and have no timing view
     masters = set()
     for path in (arguments.placed, arguments.changed):
-        masters |= set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+|fake\w+)\s", open(path).read(), re.M))
+        masters |= set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+|fake\w+)\s+\S+\s*\(\s*\.", open(path).read(), re.M))
     cells = parse_liberty(arguments.liberty, masters)
     unknown = sorted(master for master in masters if master not in cells)
     if unknown:
@@ -626,9 +627,12 @@ def main():
     # changed and new registers, on several rounds
     placed_registers = placed.registers()
     changed_registers = changed.registers()
+    # registers that the change drops, which the layout takes out once nothing reads them
     missing = sorted(set(placed_registers) - set(changed_registers))
-    if missing:
-        sys.exit(f"registers of the placed netlist missing from the changed one: {missing[:10]}")
+    outside = [key for key in missing if arguments.scope and not key.startswith(tuple(arguments.scope))]
+    if outside:
+        sys.exit(f"registers of the placed netlist missing from the changed one: {outside[:10]}")
+    arguments.removed = [placed_registers[key].name for key in missing]
     draws = [Round(seed) for seed in range(4)]
     differing = set()
     for draw in draws:
@@ -638,12 +642,17 @@ def main():
             old = placed_registers.get(key)
             if old is None or placed.value(old.pins["D"]) != changed.value(instance.pins["D"]):
                 differing.add(key)
+    # A register whose data reads a dropped or a new register differs, even where the random words never
+    # reach the input values that tell them apart (the top bits of a counter, say).
+    differing |= data_readers(placed, [placed_registers[key] for key in missing]) & set(changed_registers)
+    differing |= data_readers(changed, [changed_registers[key] for key in changed_registers
+                                        if key not in placed_registers])
     targets = [(key, changed_registers[key], placed_registers.get(key)) for key in sorted(differing)]
     outside = [key for key in differing if arguments.scope and not key.startswith(tuple(arguments.scope))]
     if outside:
         sys.exit(f"registers change outside {', '.join(arguments.scope)}: {sorted(outside)[:10]}")
     print(f"changed registers {sum(old is not None for _, _, old in targets)}, new registers "
-          f"{sum(old is None for _, _, old in targets)}")
+          f"{sum(old is None for _, _, old in targets)}, removed registers {len(missing)}")
 
     # declared cuts, which every round must confirm
     same = {}
@@ -711,6 +720,20 @@ def write_edits(arguments, transplant, targets, placed, changed):
             lines.append(f"  {{{old.name} D {{{mapped[instance.pins['D']]}}}}}")
     lines.append("}")
 
+    # placed registers that share a new register's clock and unit, for the layout to take the nearest one's
+    # clock leaf and scan chain
+    lines.append("set eco_clock_peers {")
+    for key, instance, old in targets:
+        if old is None:
+            peers = " ".join(peer.name for peer in clock_peers(placed, key, changed, instance))
+            lines.append(f"  {{{instance.name} {{{peers}}}}}")
+    lines.append("}")
+
+    lines.append("set eco_removed_registers {")
+    for name in arguments.removed:
+        lines.append(f"  {{{name}}}")
+    lines.append("}")
+
     # registers whose kind the change alters keep their data but take the synthesized name
     lines.append("set eco_renamed {")
     placed_registers = placed.registers()
@@ -720,6 +743,45 @@ def write_edits(arguments, transplant, targets, placed, changed):
             lines.append(f"  {{{old.name} {instance.name}}}")
     lines.append("}")
     arguments.tcl.write_text("\n".join(lines) + "\n")
+
+
+def data_readers(design, registers):
+    """Registers whose data input reads the outputs of the given registers through logic."""
+    loads = {}
+    for instance in design.instances.values():
+        cell = design.cells.get(instance.master)
+        if cell is None:
+            continue
+        for pin in cell.inputs:
+            if pin in instance.pins:
+                loads.setdefault(instance.pins[pin], []).append((instance, pin))
+    found = set()
+    seen = set()
+    stack = [net for register in registers for pin, net in register.pins.items()
+             if pin in design.cells[register.master].outputs]
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in loads.get(net, ()):
+            if design.cells[instance.master].sequential:
+                if pin == "D":
+                    found.add(register_key(instance.name))
+            elif design.is_combinational(instance):
+                stack.extend(net for pin, net in instance.pins.items() if pin in design.cells[instance.master].outputs)
+    return found
+
+
+def clock_peers(placed, key, changed, instance):
+    clock = instance.pins["CLK"]
+    unit = key.rsplit(".", 1)[0]
+    placed_registers = placed.registers()
+    peers = [placed_registers[name] for name, other in changed.registers().items()
+             if other.pins.get("CLK") == clock and name.startswith(unit + ".") and name in placed_registers]
+    if not peers:
+        sys.exit(f"no placed register of {unit} shares the clock of {key}")
+    return peers
 
 
 def placed_clock(placed, key, changed, instance):

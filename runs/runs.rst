@@ -46,6 +46,10 @@ route-7    3fb8607;           routed, GDS     +19.0 ps         0       +9.4 ps (
            cab0e9d                                                                             whole die)        50.5%
 signoff-5  08ed499, clean     make signoff,   +26.6 ps func,   0       +9.4 ps (FF)  none      0                 50.5%,
            checkout           PASS            +4,427 ps shift                                                    101.7 mW
+eco-1      cab0e9d, change 1  routed, GDS     +18.7 ps         0       +9.4 ps (FF)  none      0 (router)        248 added, 28
+           on 10_final                                                                                           removed, 0 moved
+eco-2      as eco-1, change   routed, GDS     +18.7 ps         0       +9.4 ps (FF)  none      0 (router)        385 added, 123
+           2 on eco-1                                                                                            removed, 0 moved
 =========  =================  ==============  ===============  ======  ============  ========  ================  =================
 
 Records:
@@ -72,3 +76,5 @@ Records:
   line buffers, and the layout without them (route-7).
 * ``signoff_fifth.rst``: ``make signoff`` of the base revision from a clean
   checkout, recorded in ``signoff.csv`` (signoff-5).
+* ``eco_routed.rst``: both late changes as stages on the routed database
+  (eco-1, eco-2), with their equivalence proofs and partial sign-off runs.

@@ -68,10 +68,18 @@ $(ECO_LAYOUT)/10_final.odb:
 $(ECO_LAYOUT)/%.v: $(ECO_LAYOUT)/%.odb tools/netlist.tcl
 	$(call NETLIST_RUN,$(ECO_LAYOUT),$*)
 
-# change 1 on the routed database
+# change 1 on the routed database, as hand-mapped gates (ECO1_EDIT=gates) or as the changed registers'
+# cones copied from the synthesis of the changed RTL (ECO1_EDIT=cones)
 ECO1_NETLIST := $(ECO_DIR)/eco1/project/build/synth/tulip_fbc.v
+ECO1_EDIT ?= gates
+ECO1_EDIT_FILE := $(ECO_LAYOUT)/eco1_$(ECO1_EDIT).tcl
 
-$(ECO_LAYOUT)/eco1_edit.tcl: $(ECO_LAYOUT)/10_final.v $(ECO1_NETLIST) eco/eco1_cones.py
+$(ECO_LAYOUT)/eco1_gates.tcl: $(ECO_LAYOUT)/10_final.v $(ECO1_NETLIST) eco/eco1_gates.py eco/eco1_cones.py
+	python3 eco/eco1_gates.py --placed $(ECO_LAYOUT)/10_final.v --changed $(ECO1_NETLIST) --prefix eco1_ \
+	  --liberty $(ECO_LIBRARIES) --tcl $@ > $(ECO_LAYOUT)/eco1_gates.log
+	cat $(ECO_LAYOUT)/eco1_gates.log
+
+$(ECO_LAYOUT)/eco1_cones.tcl: $(ECO_LAYOUT)/10_final.v $(ECO1_NETLIST) eco/eco1_cones.py
 	python3 eco/eco1_cones.py --placed $(ECO_LAYOUT)/10_final.v --changed $(ECO1_NETLIST) --prefix eco1_ \
 	  $(foreach unit,$(ECO1_UNITS),--scope $(unit).) --liberty $(ECO_LIBRARIES) --tcl $@ \
 	  > $(ECO_LAYOUT)/eco1_cones.log
@@ -93,7 +101,7 @@ $(ECO_LAYOUT)/$(1).odb: $(ECO_LAYOUT)/$(2).odb $(3) eco/eco_stage.tcl eco/eco1_t
 $(ECO_LAYOUT)/$(1).def $(ECO_LAYOUT)/$(1).gds $(ECO_LAYOUT)/$(1).spef: $(ECO_LAYOUT)/$(1).odb ;
 endef
 
-$(eval $(call eco_stage,11_eco1,10_final,$(ECO_LAYOUT)/eco1_edit.tcl))
+$(eval $(call eco_stage,11_eco1,10_final,$(ECO1_EDIT_FILE)))
 
 # change 2 on the database of change 1, against the synthesis of both changes
 ECO2_NETLIST := $(ECO_DIR)/eco2/project/build/synth/tulip_fbc.v

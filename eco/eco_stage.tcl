@@ -68,6 +68,7 @@ foreach item $eco_connections {
 }
 
 # new data for the changed registers, keeping the nets they leave for the sweep below
+# A net that keeps other loads is routed again too, because its wire still reaches the pin it left.
 set left {}
 set touched {}
 foreach item $eco_rewired {
@@ -77,6 +78,7 @@ foreach item $eco_rewired {
   $term disconnect
   $term connect [find_net $net]
 }
+set rewired_from $left
 
 # logic that only the old data inputs read
 # The nets go by name, because one net can be queued twice and be destroyed by the first visit.
@@ -286,6 +288,7 @@ foreach net [new_nets] {
 foreach item $eco_rewired {
   lappend touched [lindex $item 2]
 }
+lappend touched {*}$rewired_from
 set rerouted 0
 foreach name [lsort -unique $touched] {
   set net [$block findNet $name]

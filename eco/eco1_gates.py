@@ -184,10 +184,6 @@ class Edit:
             sys.exit(f"eco1_gates: {label} ({net}) differs from its function")
 
 
-def words(function_list, combine):
-    return tuple(combine(*values) & MASK for values in zip(*function_list))
-
-
 def group_of(master, pin):
     """Letter group of an AND-OR or OR-AND gate's input, and whether the group is an AND."""
     kind = master.split("x")[0]
@@ -281,7 +277,6 @@ class Unit:
         # the configuration input against half the frame's nominal, 60, 40 or 30 by ratio
         ratio_1 = self.positive(f"{self.sources['ratio']}[1]")
         odd = self.gate("frame_half_2", "OR2", ratio_1, ratio[0])
-        odd_n = self.gate("frame_half_2_n", "NOR2", ratio_1, ratio[0])
         under = self.gate("frame_less_1", "AND2", carry[1], ratio_1)
         under = self.gate("frame_less_2", "MAJ", carry[2], odd, under)
         under = self.gate("frame_less_3", "OR2", carry[3], under)
@@ -290,7 +285,9 @@ class Unit:
         self.keep = self.gate("frame_less", "AND3", carry[6], carry[7], under)
         self.keep_n = self.gate("frame_less_n", "NAND3", carry[6], carry[7], under)
         self.carry = carry
-        self.frame_inputs = {1: ratio[1], 2: odd_n, 4: odd_n, 5: ratio_1}
+        self.odd = odd
+        self.ratio_1 = ratio_1
+        self.frame_inputs = {1: ratio[1], 5: ratio_1}
 
         # new registers on the clock of their unit
         for key in ("after_zero_q", "head_zero_q[1]", "head_zero_q[2]", "head_zero_q[3]"):
@@ -310,24 +307,21 @@ class Unit:
         # segment position and take
         take_signature = edit.enable(f"{name}.after_zero_q")
         take = self.find(take_signature, "take")
-        take_n = self.find(take_signature, "take_n", inverted=True)
+        take_n = self.gate("take_n", "INV", take)
         index = [edit.signature(lambda bit=bit: self.index_bit(bit)) for bit in range(2)]
         index_0 = self.find(index[0], "index[0]")
         index_0_n = self.find(index[0], "index[0]_n", inverted=True)
         index_1 = self.find(index[1], "index[1]")
-        index_1_n = self.find(index[1], "index[1]_n", inverted=True)
         high = edit.signature(self.index_high_zero)
         high_zero = self.find(high, "index[7:2]==0")
         high_zero_n = self.find(high, "index[7:2]!=0", inverted=True)
 
         # zero flag of the segment after next
-        first = words([high, index[1], index[0]], lambda h, a, b: h & ~a & ~b)
-        first_n = self.find(first, "index!=0", inverted=True,
-                            build=lambda: self.gate("index_not_0", "OR3", high_zero_n, index_1, index_0))
-        second_n = self.gate("index_not_1", "OR3", high_zero_n, index_1, index_0_n)
         line_last_n = self.qn(self.sources["line_last"])
         line_last = self.positive(self.sources["line_last"])
-        head_n = self.gate("head_zero_n", "OA22", first_n, zero_n["head_zero_q[2]"], second_n, zero_n["head_zero_q[3]"])
+        early_n = self.gate("early_zero_n", "AO22", index_0, zero_n["head_zero_q[3]"], index_0_n,
+                            zero_n["head_zero_q[2]"])
+        head_n = self.gate("head_zero_n", "OR3", high_zero_n, index_1, early_n)
         head = self.gate("head_zero", "OAI22", line_last_n, zero_n["head_zero_q[1]"], line_last, head_n)
         scaled = self.find(edit.enable(f"{name}.nominal_after_q[0]"), "take && after_scaled")
         unscaled = self.gate("take_unscaled", "NOR2", take_n, scaled)
@@ -345,19 +339,16 @@ class Unit:
         held_n = self.gate("held_zero_n", "NAND2", self.gate("held_zero_0", "AND4", *held[:4]),
                            self.gate("held_zero_1", "AND4", *held[4:]))
         loads = {
-            2: (lambda: self.gate("load_2", "AND4", take, high_zero, index_1, index_0_n),
-                lambda: self.gate("load_2_n", "OR4", take_n, high_zero_n, index_1_n, index_0)),
-            3: (lambda: self.gate("load_3", "AND4", take, high_zero, index_1, index_0),
-                lambda: self.gate("load_3_n", "OR4", take_n, high_zero_n, index_1_n, index_0_n)),
-            4: (None, None),
+            2: lambda: self.gate("load_2", "AND4", take, high_zero, index_1, index_0_n),
+            3: lambda: self.gate("load_3", "AND4", take, high_zero, index_1, index_0),
+            4: None,
         }
         for position, key, data in ((2, "head_zero_q[1]", pending_n), (3, "head_zero_q[2]", held_n),
                                     (4, "head_zero_q[3]", pending_n)):
             signature = edit.enable(f"{name}.{key}")
-            build, build_n = loads[position]
-            load = self.find(signature, f"load of {key}", build=build)
+            load = self.find(signature, f"load of {key}", build=loads[position])
             load_n = self.find(signature, f"load of {key}, inverted", inverted=True,
-                               build=build_n or (lambda p=position, l=load: self.gate(f"load_{p}_n", "INV", l)))
+                               build=lambda p=position, l=load: self.gate(f"load_{p}_n", "INV", l))
             label = re.sub(r"\W+", "_", key).strip("_")
             self.registers[key].pins["D"] = self.gate(f"{label}_d", "AOI22", load, data, load_n, zero_n[key])
 
@@ -394,7 +385,7 @@ class Unit:
                             self.gated[gate.name, other] = True
                             edit.rewire(gate, other, self.gated_select(gate.pins[other], conjunction))
             else:
-                value = self.frame_value(bit, negative, via)
+                value = self.frame_value(bit, negative, via, gate.pins[pin])
             if isinstance(value, int):
                 controlling = value == (0 if conjunction else 1)
                 siblings = [other for other in sorted(gate.pins)
@@ -431,7 +422,11 @@ class Unit:
     def gated_select(self, net, conjunction):
         if net not in self.selects:
             label = f"line_select_{len(self.selects)}"
-            if conjunction:
+            complement = self.edit.lookup(self.edit.net_signature(self.edit.placed, net), inverted=True)
+            if conjunction and complement is not None:
+                first_line_n = self.qn(f"{self.name}.first_line_q")
+                self.selects[net] = self.gate(label, "AOI21", first_line_n, self.zero_p, complement)
+            elif conjunction:
                 first_line = self.positive(f"{self.name}.first_line_q")
                 self.selects[net] = self.gate(label, "OA21", first_line, self.zero_n["after_zero_q"], net)
             else:
@@ -461,7 +456,7 @@ class Unit:
                 self.products[key] = self.gate(f"line_cap_{bit}", "AO22", self.less, half[bit], self.more, limit_net)
         return self.products[key]
 
-    def frame_value(self, bit, negative, via):
+    def frame_value(self, bit, negative, via, carry_net):
         """min(carry_cap, half the ratio's nominal) for one bit; a shared OR gate that the pin reads through
         is folded into the new gate, so that the shared one keeps its other loads."""
         other = None
@@ -486,8 +481,16 @@ class Unit:
         elif bit == 3:
             inputs = [keep, carry[3]] + ([other] if other else [])
             kind = ("AO21" if other else "AND2") if negative else "NAND2"
+        elif bit in (2, 4) and not negative and via is None:
+            inputs = [keep, carry_net, keep_n, self.odd]
+            kind = "AO22"
         else:
-            inputs = [keep, carry[bit], keep_n, self.frame_inputs[bit]] + ([other] if other else [])
+            if bit not in self.frame_inputs:
+                self.frame_inputs[bit] = self.products.get("odd_n") or self.gate("frame_half_2_n", "NOR2", self.ratio_1,
+                                                                             self.qn(f"{self.sources['ratio']}[0]"))
+                self.products["odd_n"] = self.frame_inputs[bit]
+            choice = self.frame_inputs[bit]
+            inputs = [keep, carry[bit], keep_n, choice] + ([other] if other else [])
             kind = ("AO221" if other else "AO22") if negative else "AOI22"
         self.products[key] = self.gate(label, kind, *inputs)
         return self.products[key]

@@ -58,12 +58,15 @@ $(eval $(call patched_copy,eco1,$(ECO1_PATCHES),$(ECO1_CASE_OPTIONS)))
 $(eval $(call patched_copy,eco2,$(ECO2_PATCHES),$(ECO2_CASE_OPTIONS)))
 
 # the frozen routed database and its netlist
-# The database is no prerequisite, so that this file never rebuilds it.
+# The database is no prerequisite, so that this file never rebuilds it. Its folder is taken from
+# ECO_FROZEN, because the stages below give LAYOUT_DIR another value that their prerequisites inherit.
+ECO_FROZEN_DIR := $(dir $(ECO_FROZEN))
+
 $(ECO_LAYOUT)/10_final.odb:
 	test -f $(ECO_FROZEN) || { echo "eco: no routed database $(ECO_FROZEN)"; exit 1; }
 	mkdir -p $(@D)
-	cp $(ECO_FROZEN) $(ECO_FROZEN:.odb=.spef) $(LAYOUT_DIR)/bump_sites.txt $(@D)
-	ln -sfn $(abspath $(LAYOUT_DIR)/1_floorplan.def) $(@D)/1_floorplan.def
+	cp $(ECO_FROZEN) $(ECO_FROZEN:.odb=.spef) $(ECO_FROZEN_DIR)bump_sites.txt $(@D)
+	ln -sfn $(abspath $(ECO_FROZEN_DIR)1_floorplan.def) $(@D)/1_floorplan.def
 
 $(ECO_LAYOUT)/%.v: $(ECO_LAYOUT)/%.odb tools/netlist.tcl
 	$(call NETLIST_RUN,$(ECO_LAYOUT),$*)

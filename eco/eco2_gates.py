@@ -1,0 +1,627 @@
+"""Change 2 (escaped-segment count) as gates mapped by hand onto the netlist of a placed database, written as
+the same Tcl lists that eco/eco1_cones.py writes for the layout script.
+
+The existing nets are found from register names: a wanted function of a few registers' outputs is looked up
+among the nets that logic drives from them, tried on every value of those outputs.
+"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+from eco1_cones import evaluate, parse_function, parse_liberty, parse_netlist, register_key, Design, Round
+
+FLOP = "DFFHQNx1_ASAP7_75t_R"
+COUNT_BITS = 16
+ESCAPE_ADDRESS = 0x07
+STATUS_ADDRESS = 0x04
+
+MASTERS = ["NAND2x1_ASAP7_75t_R", "NOR2x1_ASAP7_75t_R", "NOR2x2_ASAP7_75t_R", "OR2x2_ASAP7_75t_R", "OR3x1_ASAP7_75t_R",
+           "OR4x1_ASAP7_75t_R", "XOR2x1_ASAP7_75t_R", "XNOR2x1_ASAP7_75t_R", "AOI21x1_ASAP7_75t_R",
+           "OAI22x1_ASAP7_75t_R", "AO21x1_ASAP7_75t_R", "AO221x1_ASAP7_75t_R", "INVx3_ASAP7_75t_R"]
+
+
+class Netlist:
+    def __init__(self, path, cells):
+        instances, self.ports = parse_netlist(path)
+        self.instances = {name: instance for name, instance in instances.items() if instance.pins}
+        self.cells = cells
+        self.driver = {}
+        self.loads = {}
+        for instance in self.instances.values():
+            cell = cells[instance.master]
+            for pin, net in instance.pins.items():
+                if pin in cell.outputs:
+                    self.driver[net] = (instance, pin)
+                else:
+                    self.loads.setdefault(net, []).append((instance, pin))
+        self.registers = {}
+        for instance in self.instances.values():
+            if cells[instance.master].sequential and "D" in instance.pins:
+                self.registers[register_key(instance.name)] = instance
+        self.trees = {}
+
+    def register(self, key):
+        if key not in self.registers:
+            sys.exit(f"no register {key} in the placed netlist")
+        return self.registers[key]
+
+    def output(self, key):
+        return self.register(key).pins["QN"]
+
+    def function(self, instance, pin):
+        text = self.cells[instance.master].outputs[pin]
+        if text not in self.trees:
+            self.trees[text] = parse_function(text)
+        return self.trees[text]
+
+    def combinational(self, net):
+        driver = self.driver.get(net)
+        if driver is None:
+            return None
+        instance, pin = driver
+        cell = self.cells[instance.master]
+        if cell.sequential or cell.name.startswith("ICG") or cell.outputs[pin] is None:
+            return None
+        return driver
+
+    def value(self, net, sources, mask, memo):
+        """Value of a net over words given for its sources, or None where its cone leaves them."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            if current in sources:
+                memo[current] = sources[current]
+                stack.pop()
+                continue
+            driver = self.combinational(current)
+            if driver is None:
+                return None
+            instance, pin = driver
+            inputs = [instance.pins[name] for name in self.cells[instance.master].inputs if name in instance.pins]
+            pending = [other for other in inputs if other not in memo]
+            if pending and len(stack) > 64:
+                return None
+            if pending:
+                stack.extend(pending)
+                continue
+            values = {name: memo[instance.pins[name]] for name in self.cells[instance.master].inputs
+                      if name in instance.pins}
+            if any(value is None for value in values.values()):
+                memo[current] = None
+            else:
+                memo[current] = evaluate(self.function(instance, pin), values, mask)
+            stack.pop()
+        return memo[net]
+
+    def cone(self, net, depth):
+        """Nets that logic drives within depth levels before a net."""
+        found = set()
+        level = {net}
+        for _ in range(depth + 1):
+            following = set()
+            for current in level:
+                if current in found:
+                    continue
+                found.add(current)
+                driver = self.combinational(current)
+                if driver is not None:
+                    instance, _ = driver
+                    following.update(instance.pins[name] for name in self.cells[instance.master].inputs
+                                     if name in instance.pins)
+            level = following
+        return found
+
+    def fanout(self, nets, depth):
+        """Nets that logic drives within depth levels after the given nets."""
+        found = set(nets)
+        level = set(nets)
+        for _ in range(depth):
+            following = set()
+            for current in level:
+                for instance, _ in self.loads.get(current, ()):
+                    cell = self.cells[instance.master]
+                    if cell.sequential or cell.name.startswith("ICG"):
+                        continue
+                    following.update(instance.pins[pin] for pin in cell.outputs if pin in instance.pins)
+            following -= found
+            found |= following
+            level = following
+        return found
+
+
+class Table:
+    """Every value of a few source nets, one a bit."""
+
+    def __init__(self, sources):
+        self.sources = list(sources)
+        self.bits = 1 << len(self.sources)
+        self.mask = (1 << self.bits) - 1
+        self.words = {}
+        for index, net in enumerate(self.sources):
+            word = 0
+            for bit in range(self.bits):
+                if (bit >> index) & 1:
+                    word |= 1 << bit
+            self.words[net] = word
+
+    def word(self, function):
+        result = 0
+        for bit in range(self.bits):
+            levels = {net: bool((bit >> index) & 1) for index, net in enumerate(self.sources)}
+            if function(levels):
+                result |= 1 << bit
+        return result
+
+
+def find(netlist, sources, function, candidates, wanted=True):
+    """An existing net that equals function (or its complement if wanted is False) of the sources."""
+    table = Table(sources)
+    target = table.word(function)
+    if not wanted:
+        target = ~target & table.mask
+    matches = []
+    for net in sorted(candidates):
+        if net in sources:
+            continue
+        if netlist.value(net, table.words, table.mask, {}) == target:
+            matches.append(net)
+    if not matches:
+        return None
+    # the net with the fewest loads keeps the added load off the busy ones
+    return min(matches, key=lambda net: (len(netlist.loads.get(net, ())), net))
+
+
+def reset_tree(netlist, root):
+    """Nets of a reset's buffer tree with their polarity against the root."""
+    polarity = {root: True}
+    level = [root]
+    while level:
+        following = []
+        for net in level:
+            for instance, pin in netlist.loads.get(net, ()):
+                if not re.match(r"^(BUF|INV)x", instance.master):
+                    continue
+                output = instance.pins.get("Y")
+                if output is None or output in polarity:
+                    continue
+                polarity[output] = polarity[net] != instance.master.startswith("INV")
+                following.append(output)
+        level = following
+    return polarity
+
+
+def reset_net(netlist, tree, same, anchors):
+    """The net of the reset tree with the wanted polarity that lies closest before the anchors' data inputs."""
+    level = {netlist.register(key).pins["D"] for key in anchors if key in netlist.registers}
+    seen = set()
+    for _ in range(8):
+        found = [net for net in level if tree.get(net) is same]
+        if found:
+            return min(found, key=lambda net: (len(netlist.loads.get(net, ())), net))
+        seen |= level
+        following = set()
+        for net in level:
+            driver = netlist.combinational(net)
+            if driver is not None:
+                instance, _ = driver
+                following.update(instance.pins[name] for name in netlist.cells[instance.master].inputs
+                                 if name in instance.pins)
+        level = following - seen
+    sys.exit(f"no reset net before {', '.join(anchors)}")
+
+
+def clock_root(netlist, net, roots={}):
+    """The clock port behind a clock net, and whether a clock gate lies on the way."""
+    start = net
+    if start not in roots:
+        gated = False
+        while net in netlist.driver:
+            instance, _ = netlist.driver[net]
+            if instance.master.startswith("ICG"):
+                gated = True
+                net = instance.pins["CLK"]
+            else:
+                net = instance.pins["A"]
+        roots[start] = (net, gated)
+    return roots[start]
+
+
+def scan_chains(netlist):
+    """Registers of each scan chain, traced back from its scan output."""
+    chains = {}
+    for direction, port in netlist.ports:
+        match = re.fullmatch(r"scan_out\[(\d+)\]", port)
+        if direction != "output" or not match:
+            continue
+        net = port
+        members = []
+        while net in netlist.driver:
+            instance, _ = netlist.driver[net]
+            if netlist.cells[instance.master].sequential:
+                members.append(instance)
+                net = instance.pins["SI"]
+            else:
+                net = instance.pins["A"]
+        chains[int(match.group(1))] = members
+    return chains
+
+
+class Edit:
+    def __init__(self, prefix):
+        self.prefix = prefix
+        self.cells = []
+        self.connections = []
+        self.rewired = []
+        self.peers = []
+        self.removed = []
+        self.groups = []
+
+    def net(self, name):
+        return self.prefix + name
+
+    def gate(self, name, master, pins):
+        self.cells.append((self.prefix + name, master))
+        for pin, net in pins.items():
+            self.connections.append((self.prefix + name, pin, net))
+
+    def flop(self, name, clock, data, output):
+        self.cells.append((name, FLOP))
+        self.connections += [(name, "CLK", clock), (name, "D", data), (name, "QN", output)]
+
+    def write(self, path):
+        lines = ["set eco_cells {"]
+        lines += [f"  {{{name} {master}}}" for name, master in self.cells]
+        lines += ["}", "set eco_connections {"]
+        lines += [f"  {{{name} {pin} {{{net}}}}}" for name, pin, net in self.connections]
+        lines += ["}", "set eco_rewired {"]
+        lines += [f"  {{{name} {pin} {{{net}}}}}" for name, pin, net in self.rewired]
+        lines += ["}", "set eco_clock_peers {"]
+        lines += [f"  {{{name} {{{' '.join(peers)}}}}}" for name, peers in self.peers]
+        lines += ["}", "set eco_removed_registers {"]
+        lines += [f"  {{{name}}}" for name in self.removed]
+        lines += ["}", "set eco_renamed {", "}"]
+        path.write_text("\n".join(lines) + "\n")
+
+
+def literal_cover(netlist, address, literals, candidates):
+    """Existing nets that are each an OR of some of the literals, covering all of them with few nets. A
+    literal is a register key and the level at which it counts; the register's own output is one."""
+    sources = [netlist.output(key) for key in address]
+    table = Table(sources)
+    words = {}
+    for key, level in literals:
+        net = netlist.output(key)
+        words[(key, level)] = table.word(lambda levels, net=net, level=level: levels[net] != level)
+    covers = {}
+    for (key, level), word in words.items():
+        if not level:
+            covers[frozenset([(key, level)])] = netlist.output(key)
+    for net in sorted(candidates):
+        if net in sources:
+            continue
+        value = netlist.value(net, table.words, table.mask, {})
+        if value is None or value == 0:
+            continue
+        inside = frozenset(item for item, word in words.items() if word & ~value & table.mask == 0)
+        union = 0
+        for item in inside:
+            union |= words[item]
+        if inside and union == value and inside not in covers:
+            covers[inside] = net
+    chosen = []
+    left = set(literals)
+    while left:
+        best = max(covers, key=lambda group: (len(group & left), -len(netlist.loads.get(covers[group], ()))))
+        if not best & left:
+            missing = ", ".join(f"{key}={int(level)}" for key, level in sorted(left))
+            sys.exit(f"no net gives the address literals {missing}")
+        chosen.append(covers[best])
+        left -= best
+    return chosen
+
+
+def or_tree(edit, name, nets):
+    """One OR cell of up to four inputs, or a small tree of them."""
+    masters = {2: "OR2x2_ASAP7_75t_R", 3: "OR3x1_ASAP7_75t_R", 4: "OR4x1_ASAP7_75t_R"}
+    if len(nets) == 1:
+        return nets[0]
+    if len(nets) > 4:
+        nets = [or_tree(edit, f"{name}_{index}", nets[index:index + 4]) for index in range(0, len(nets), 4)]
+        return or_tree(edit, name, nets)
+    output = edit.net(name)
+    pins = dict(zip("ABCD", nets))
+    pins["Y"] = output
+    edit.gate(name, masters[len(nets)], pins)
+    return output
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--placed", required=True, type=Path, help="netlist written from the start database")
+    parser.add_argument("--liberty", required=True, nargs="+", type=Path)
+    parser.add_argument("--tcl", required=True, type=Path, help="edit list for the layout script")
+    parser.add_argument("--prefix", default="eco2_")
+    parser.add_argument("--changed", type=Path,
+                        help="synthesized netlist of the changed RTL, whose next states the edit is simulated against")
+    arguments = parser.parse_args()
+
+    masters = set()
+    for path in [arguments.placed] + ([arguments.changed] if arguments.changed else []):
+        masters |= set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+|fake\w+)\s+\S+\s*\(\s*\.", open(path).read(), re.M))
+    masters |= {FLOP}
+    cells = parse_liberty(arguments.liberty, masters | set(MASTERS))
+    unknown = sorted(master for master in masters | set(MASTERS) if master not in cells)
+    if unknown:
+        sys.exit(f"no liberty for {unknown}")
+    netlist = Netlist(arguments.placed, cells)
+    edit = Edit(arguments.prefix)
+
+    build(netlist, edit)
+    edit.write(arguments.tcl)
+
+    counts = {}
+    for _, master in edit.cells:
+        counts[master] = counts.get(master, 0) + 1
+    print(f"cells added {len(edit.cells)}: " + ", ".join(f"{master} {count}" for master, count in sorted(counts.items())))
+    print(f"pins rewired {len(edit.rewired)}, registers removed {len(edit.removed)}, written to {arguments.tcl}")
+
+    if arguments.changed:
+        return check(netlist, edit, Design(arguments.changed, cells))
+    return 0
+
+
+def build(netlist, edit):
+    core_tree = reset_tree(netlist, netlist.instances["u_core_reset.u_bypass"].pins["Y"])
+    ring_tree = reset_tree(netlist, netlist.instances["u_ring_reset.u_bypass"].pins["Y"])
+    core_reset_n = netlist.instances["u_core_reset.u_bypass"].pins["Y"]
+    ring_reset_n = netlist.instances["u_ring_reset.u_bypass"].pins["Y"]
+
+    # register outputs
+    valid = netlist.output("u_enc.valid_q[8]")
+    advance = netlist.output("u_enc.u_input.advance_q")
+    frame_first = netlist.output("u_enc.frame_first_q[8]")
+    mode = [netlist.output(f"u_enc.u_escape.mode_q[{bit}]") for bit in range(2)]
+    old_start = netlist.register("u_enc.u_input.frame_start_q")
+
+    count = [f"u_enc.escape_count_q[{bit}]$_SDFFE_PP0P_" for bit in range(COUNT_BITS)]
+    overflow = "u_enc.escape_overflow_q$_SDFFE_PP0P_"
+    frame = [f"u_config.enc_escapes[{bit}]$_SDFFE_PP0P_" for bit in range(COUNT_BITS + 1)]
+    hold = [f"u_config.status_hold[{39 + bit}]$_DFFE_PP_" for bit in range(COUNT_BITS + 1)]
+    ring = [f"u_config.ring_escapes[{bit}]$_SDFFE_PP0P_" for bit in range(COUNT_BITS)] + \
+           ["u_config.ring_escape_overflow$_SDFFE_PP0P_"]
+    for name in count + [overflow] + frame + hold + ring:
+        if register_key(name) in netlist.registers:
+            sys.exit(f"register {name} is in the placed netlist already")
+    count_n = [edit.net(f"escape_count_n_{bit}") for bit in range(COUNT_BITS)]
+    overflow_n = edit.net("escape_overflow_n")
+    frame_n = [edit.net(f"enc_escapes_n_{bit}") for bit in range(COUNT_BITS + 1)]
+    hold_n = [edit.net(f"status_hold_n_{39 + bit}") for bit in range(COUNT_BITS + 1)]
+    ring_n = [edit.net(f"ring_escapes_n_{bit}") for bit in range(COUNT_BITS)] + [edit.net("ring_escape_overflow_n")]
+
+    # section passing E7 and the frame's first one
+    near = netlist.fanout([valid, advance], 2)
+    passing_n = find(netlist, [valid, advance], lambda v: v[valid] or v[advance], near)
+    if passing_n is None:
+        passing_n = edit.net("passing_n")
+        edit.gate("passing_n", "OR2x2_ASAP7_75t_R", {"A": valid, "B": advance, "Y": passing_n})
+    start_n = edit.net("frame_start_n")
+    edit.gate("frame_start_n", "OR2x2_ASAP7_75t_R", {"A": passing_n, "B": frame_first, "Y": start_n})
+
+    # the snapshot's loads of the removed register take the new frame start, which has its polarity
+    for instance, pin in netlist.loads[old_start.pins["QN"]]:
+        if pin != "SI":
+            edit.rewired.append((instance.name, pin, start_n))
+    edit.removed.append(old_start.name)
+
+    # live count: a carry chain from the escape flag, saturating where it runs through all ones
+    anchors = ["u_enc.valid_q[8]", "u_enc.valid_q[9]", "u_enc.u_input.valid_q"]
+    reset_n = reset_net(netlist, core_tree, True, anchors)
+    reset = reset_net(netlist, core_tree, False, anchors)
+    print(f"core reset {reset}, inverted {reset_n}")
+    clear = edit.net("count_clear")
+    edit.gate("count_clear", "NAND2x1_ASAP7_75t_R", {"A": reset_n, "B": start_n, "Y": clear})
+    escape_n = edit.net("escape_n")
+    edit.gate("escape_n", "OR3x1_ASAP7_75t_R", {"A": passing_n, "B": mode[0], "C": mode[1], "Y": escape_n})
+    carry_n = [escape_n]
+    for bit in range(COUNT_BITS):
+        output = edit.net(f"carry_n_{bit + 1}")
+        edit.gate(f"carry_n_{bit + 1}", "OR2x2_ASAP7_75t_R", {"A": carry_n[-1], "B": count_n[bit], "Y": output})
+        carry_n.append(output)
+    full = carry_n[COUNT_BITS]
+    kept = edit.net("count_kept_0")
+    edit.gate("count_kept_0", "NOR2x1_ASAP7_75t_R", {"A": count_n[0], "B": clear, "Y": kept})
+    for bit in range(COUNT_BITS):
+        toggle_n = edit.net(f"count_sum_n_{bit}")
+        if bit == 0:
+            edit.gate("count_sum_n_0", "XOR2x1_ASAP7_75t_R", {"A": kept, "B": escape_n, "Y": toggle_n})
+        else:
+            edit.gate(f"count_sum_n_{bit}", "XNOR2x1_ASAP7_75t_R",
+                      {"A": count_n[bit], "B": carry_n[bit], "Y": toggle_n})
+        data = edit.net(f"count_next_{bit}")
+        edit.gate(f"count_next_{bit}", "AOI21x1_ASAP7_75t_R",
+                  {"A1": full, "A2": toggle_n, "B": reset if bit == 0 else clear, "Y": data})
+        edit.flop(count[bit], netlist.register("u_enc.valid_q[8]").pins["CLK"], data, count_n[bit])
+    data = edit.net("overflow_next")
+    edit.gate("overflow_next", "AOI21x1_ASAP7_75t_R", {"A1": overflow_n, "A2": full, "B": clear, "Y": data})
+    edit.flop(overflow, netlist.register("u_enc.valid_q[8]").pins["CLK"], data, overflow_n)
+
+    # completed-frame copy, with the selects of the snapshot's encoder flags
+    flags = netlist.register("u_config.enc_flags[0]")
+    flag_cone = netlist.cone(flags.pins["D"], 3)
+    old_n = old_start.pins["QN"]
+    take_n = find(netlist, [old_n, core_reset_n], lambda v: v[old_n] or not v[core_reset_n], flag_cone)
+    keep_n = find(netlist, [old_n, core_reset_n], lambda v: not v[old_n] or not v[core_reset_n], flag_cone)
+    if take_n is None or keep_n is None:
+        sys.exit("no selects of the encoder flags' snapshot")
+    copy_sources = count_n + [overflow_n]
+    for bit in range(COUNT_BITS + 1):
+        data = edit.net(f"enc_escapes_next_{bit}")
+        edit.gate(f"enc_escapes_next_{bit}", "OAI22x1_ASAP7_75t_R",
+                  {"A1": take_n, "A2": copy_sources[bit], "B1": keep_n, "B2": frame_n[bit], "Y": data})
+        edit.flop(frame[bit], flags.pins["CLK"], data, frame_n[bit])
+
+    # held snapshot word
+    last = netlist.register("u_config.status_hold[38]")
+    dirty = netlist.output("u_config.status_dirty")
+    toggle = netlist.output("u_config.status_toggle")
+    ack = netlist.output("u_config.u_status_ack_sync.second_stage")
+    post_sources = [dirty, toggle, ack, core_reset_n]
+
+    def post(v):
+        return not v[dirty] and v[toggle] == v[ack] and v[core_reset_n]
+
+    hold_cone = netlist.cone(last.pins["D"], 3)
+    post_p = find(netlist, post_sources, post, hold_cone)
+    post_n = find(netlist, post_sources, post, hold_cone, wanted=False)
+    if post_p is None or post_n is None:
+        sys.exit("no post select of the held status word")
+    for bit in range(COUNT_BITS + 1):
+        data = edit.net(f"status_hold_next_{39 + bit}")
+        edit.gate(f"status_hold_next_{39 + bit}", "OAI22x1_ASAP7_75t_R",
+                  {"A1": post_n, "A2": frame_n[bit], "B1": post_p, "B2": hold_n[bit], "Y": data})
+        edit.flop(hold[bit], last.pins["CLK"], data, hold_n[bit])
+
+    # ring side, with the take of the ring's status flags
+    flag_ring = netlist.register("u_config.ring_status_flags[6]")
+    seen = netlist.output("u_config.status_seen")
+    synced = netlist.output("u_config.u_status_toggle_sync.second_stage")
+    take_sources = [seen, synced, ring_reset_n]
+    ring_cone = netlist.cone(flag_ring.pins["D"], 3)
+    take_p = find(netlist, take_sources, lambda v: v[seen] != v[synced] and v[ring_reset_n], ring_cone)
+    keep_p = find(netlist, take_sources, lambda v: v[seen] == v[synced] and v[ring_reset_n], ring_cone)
+    if take_p is None or keep_p is None:
+        sys.exit("no take select of the ring's status registers")
+    ring_take_n = edit.net("ring_take_n")
+    ring_keep_n = edit.net("ring_keep_n")
+    edit.gate("ring_take_n", "INVx3_ASAP7_75t_R", {"A": take_p, "Y": ring_take_n})
+    edit.gate("ring_keep_n", "INVx3_ASAP7_75t_R", {"A": keep_p, "Y": ring_keep_n})
+    for bit in range(COUNT_BITS + 1):
+        data = edit.net(f"ring_escapes_next_{bit}")
+        edit.gate(f"ring_escapes_next_{bit}", "OAI22x1_ASAP7_75t_R",
+                  {"A1": ring_take_n, "A2": hold_n[bit], "B1": ring_keep_n, "B2": ring_n[bit], "Y": data})
+        edit.flop(ring[bit], flag_ring.pins["CLK"], data, ring_n[bit])
+
+    # ring node reads: the base's read data is 0 at ESCAPES and at STATUS bit 15, so the new bits are an OR
+    # into the read data register's next state under the select that loads it with read data
+    data_regs = [netlist.register(f"u_ring.data_reg[{bit}]") for bit in range(16)]
+    read_cone = set()
+    for register in data_regs:
+        read_cone |= netlist.cone(register.pins["D"], 8)
+    header_sources = [netlist.output(f"u_ring.{name}") for name in
+                      ("after_header", "execute", "execute_write", "idle_seen", "previous_valid")]
+    after, execute, write, idle, previous = header_sources
+    valid_net = "ring_in_valid"
+    read_sources = header_sources + [valid_net, ring_reset_n]
+
+    def read_beat(v):
+        header = v[valid_net] and v[previous] and not v[idle]
+        beat = v[valid_net] and not v[after]
+        return v[ring_reset_n] and not header and beat and not v[execute] and v[write]
+
+    read_select = find(netlist, read_sources, read_beat, read_cone)
+    if read_select is None:
+        sys.exit("no read select of the ring node's data register")
+
+    address = [f"u_ring.execute_address[{bit}]" for bit in range(8)]
+
+    def mismatch(value):
+        return [(key, not (value >> bit) & 1) for bit, key in enumerate(address)]
+
+    not_escapes = or_tree(edit, "read_not_escapes", literal_cover(netlist, address, mismatch(ESCAPE_ADDRESS), read_cone))
+    not_status = or_tree(edit, "read_not_status", literal_cover(netlist, address, mismatch(STATUS_ADDRESS), read_cone))
+    for bit, register in enumerate(data_regs):
+        escape = edit.net(f"read_escapes_{bit}")
+        edit.gate(f"read_escapes_{bit}", "NOR2x1_ASAP7_75t_R", {"A": not_escapes, "B": ring_n[bit], "Y": escape})
+        data = edit.net(f"read_next_{bit}")
+        if bit == 15:
+            status = edit.net("read_status_15")
+            edit.gate("read_status_15", "NOR2x1_ASAP7_75t_R", {"A": not_status, "B": ring_n[16], "Y": status})
+            edit.gate(f"read_next_{bit}", "AO221x1_ASAP7_75t_R",
+                      {"A1": read_select, "A2": escape, "B1": read_select, "B2": status, "C": register.pins["D"],
+                       "Y": data})
+        else:
+            edit.gate(f"read_next_{bit}", "AO21x1_ASAP7_75t_R",
+                      {"A1": read_select, "A2": escape, "B": register.pins["D"], "Y": data})
+        edit.rewired.append((register.name, "D", data))
+
+    # clock leaves and scan chains of the new registers
+    chains = scan_chains(netlist)
+    chain_clock = {}
+    for index, members in chains.items():
+        roots = {clock_root(netlist, member.pins["CLK"])[0] for member in members}
+        chain_clock[index] = roots.pop() if len(roots) == 1 else None
+    single = set()
+    for index, members in chains.items():
+        if chain_clock[index] is not None:
+            single.update(member.name for member in members)
+    chain_of = {member.name: index for index, members in chains.items() for member in members}
+    for name, _, net in [item for item in edit.connections if item[1] == "CLK"]:
+        unit = register_key(name).rsplit(".", 1)[0]
+        root, _ = clock_root(netlist, net)
+        peers = sorted(instance.name for key, instance in netlist.registers.items()
+                       if key.startswith(unit + ".") and instance.name in single
+                       and clock_root(netlist, instance.pins["CLK"]) == (root, False))
+        if not peers:
+            sys.exit(f"no placed register of {unit} on {root} for {name}")
+        edit.peers.append((name, peers))
+        group = (unit, root, tuple(sorted({chain_of[peer] for peer in peers})))
+        if group not in edit.groups:
+            edit.groups.append(group)
+    for unit, root, indices in edit.groups:
+        print(f"new registers of {unit} on {root}: peers on chains {', '.join(map(str, indices))}")
+
+
+def check(netlist, edit, changed):
+    """Next states of the edited registers against the changed netlist, on random words."""
+    instances = {name: instance for name, instance in netlist.instances.items()}
+    for name in edit.removed:
+        del instances[name]
+    added = {}
+    for name, master in edit.cells:
+        added[name] = type(next(iter(instances.values())))(name, master, {})
+    for name, pin, net in edit.connections:
+        added[name].pins[pin] = net
+    instances.update(added)
+    for name, pin, net in edit.rewired:
+        instances[name].pins[pin] = net
+    edited = Design.__new__(Design)
+    edited.instances = instances
+    edited.ports = netlist.ports
+    edited.cells = netlist.cells
+    edited.driver = {}
+    for instance in instances.values():
+        cell = netlist.cells[instance.master]
+        for pin, net in instance.pins.items():
+            if pin in cell.outputs:
+                edited.driver[net] = (instance, pin)
+    edited.trees = {}
+    edited.inverted_state = {}
+    edited.caches = {}
+
+    keys = [key for key in changed.registers() if key.startswith(("u_enc.escape", "u_config.", "u_ring."))]
+    placed = edited.registers()
+    missing = [key for key in keys if key not in placed]
+    if missing:
+        print(f"check: registers missing from the edit: {missing[:10]}")
+        return 1
+    wrong = set()
+    for seed in range(4):
+        draw = Round(seed)
+        edited.start(draw)
+        changed.start(draw)
+        for key in keys:
+            if edited.value(placed[key].pins["D"]) != changed.value(changed.registers()[key].pins["D"]):
+                wrong.add(key)
+    print(f"check: {len(keys)} registers of u_config, u_ring and the escape count, {len(wrong)} differ")
+    for key in sorted(wrong)[:20]:
+        print(f"  differs {key}")
+    return 1 if wrong else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

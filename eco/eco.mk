@@ -96,13 +96,24 @@ endef
 $(eval $(call eco_stage,11_eco1,10_final,$(ECO_LAYOUT)/eco1_edit.tcl))
 
 # change 2 on the database of change 1, against the synthesis of both changes
+# ECO2_EDIT=gates maps the change by hand onto the start netlist; ECO2_EDIT=cones copies the synthesized cones.
 ECO2_NETLIST := $(ECO_DIR)/eco2/project/build/synth/tulip_fbc.v
+ECO2_EDIT ?= gates
 
+ifeq ($(ECO2_EDIT),gates)
+$(ECO_LAYOUT)/eco2_edit.tcl: $(ECO_LAYOUT)/11_eco1.v $(ECO2_NETLIST) eco/eco2_gates.py eco/eco1_cones.py
+	python3 eco/eco2_gates.py --placed $(ECO_LAYOUT)/11_eco1.v --changed $(ECO2_NETLIST) --prefix eco2_ \
+	  --liberty $(ECO_LIBRARIES) --tcl $@ > $(ECO_LAYOUT)/eco2_gates.log || { cat $(ECO_LAYOUT)/eco2_gates.log; exit 1; }
+	cat $(ECO_LAYOUT)/eco2_gates.log
+else ifeq ($(ECO2_EDIT),cones)
 $(ECO_LAYOUT)/eco2_edit.tcl: $(ECO_LAYOUT)/11_eco1.v $(ECO2_NETLIST) eco/eco1_cones.py
 	python3 eco/eco1_cones.py --placed $(ECO_LAYOUT)/11_eco1.v --changed $(ECO2_NETLIST) --prefix eco2_ \
 	  $(foreach unit,$(ECO2_UNITS),--scope $(unit).) --liberty $(ECO_LIBRARIES) --tcl $@ \
 	  > $(ECO_LAYOUT)/eco2_cones.log
 	grep -v "^  copy" $(ECO_LAYOUT)/eco2_cones.log
+else
+$(error ECO2_EDIT is gates or cones, not $(ECO2_EDIT))
+endif
 
 $(eval $(call eco_stage,12_eco2,11_eco1,$(ECO_LAYOUT)/eco2_edit.tcl))
 

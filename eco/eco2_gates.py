@@ -16,10 +16,11 @@ FLOP = "DFFHQNx1_ASAP7_75t_R"
 COUNT_BITS = 16
 ESCAPE_ADDRESS = 0x07
 STATUS_ADDRESS = 0x04
+LOCAL_PINS = 8
 
-MASTERS = ["NAND2x1_ASAP7_75t_R", "NOR2x1_ASAP7_75t_R", "NOR2x2_ASAP7_75t_R", "OR2x2_ASAP7_75t_R", "OR3x1_ASAP7_75t_R",
+MASTERS = ["NAND2x1_ASAP7_75t_R", "NOR2x1_ASAP7_75t_R", "OR2x2_ASAP7_75t_R", "OR3x1_ASAP7_75t_R",
            "OR4x1_ASAP7_75t_R", "XOR2x1_ASAP7_75t_R", "XNOR2x1_ASAP7_75t_R", "AOI21x1_ASAP7_75t_R",
-           "OAI22x1_ASAP7_75t_R", "AO21x1_ASAP7_75t_R", "AO221x1_ASAP7_75t_R", "INVx3_ASAP7_75t_R"]
+           "OAI22x1_ASAP7_75t_R", "AO21x1_ASAP7_75t_R", "AO221x1_ASAP7_75t_R"]
 
 
 class Netlist:
@@ -362,6 +363,7 @@ def main():
     edit = Edit(arguments.prefix)
 
     build(netlist, edit)
+    placement_order(netlist, edit)
     edit.write(arguments.tcl)
 
     counts = {}
@@ -487,19 +489,21 @@ def build(netlist, edit):
         edit.flop(hold[bit], last.pins["CLK"], data, hold_n[bit])
 
     # ring side, with the take of the ring's status flags
+    # The selects are made again from the toggle compare, whose nets are small, because the layout script
+    # places a new cell only by its neighbours on small nets.
     flag_ring = netlist.register("u_config.ring_status_flags[6]")
     seen = netlist.output("u_config.status_seen")
     synced = netlist.output("u_config.u_status_toggle_sync.second_stage")
-    take_sources = [seen, synced, ring_reset_n]
     ring_cone = netlist.cone(flag_ring.pins["D"], 3)
-    take_p = find(netlist, take_sources, lambda v: v[seen] != v[synced] and v[ring_reset_n], ring_cone)
-    keep_p = find(netlist, take_sources, lambda v: v[seen] == v[synced] and v[ring_reset_n], ring_cone)
-    if take_p is None or keep_p is None:
-        sys.exit("no take select of the ring's status registers")
+    take = find(netlist, [seen, synced], lambda v: v[seen] != v[synced], ring_cone)
+    keep = find(netlist, [seen, synced], lambda v: v[seen] == v[synced], ring_cone)
+    if take is None or keep is None:
+        sys.exit("no take of the ring's status registers")
+    ring_reset_n_near = reset_net(netlist, ring_tree, True, ["u_config.ring_status_flags[6]"])
     ring_take_n = edit.net("ring_take_n")
     ring_keep_n = edit.net("ring_keep_n")
-    edit.gate("ring_take_n", "INVx3_ASAP7_75t_R", {"A": take_p, "Y": ring_take_n})
-    edit.gate("ring_keep_n", "INVx3_ASAP7_75t_R", {"A": keep_p, "Y": ring_keep_n})
+    edit.gate("ring_take_n", "NAND2x1_ASAP7_75t_R", {"A": take, "B": ring_reset_n_near, "Y": ring_take_n})
+    edit.gate("ring_keep_n", "NAND2x1_ASAP7_75t_R", {"A": keep, "B": ring_reset_n_near, "Y": ring_keep_n})
     for bit in range(COUNT_BITS + 1):
         data = edit.net(f"ring_escapes_next_{bit}")
         edit.gate(f"ring_escapes_next_{bit}", "OAI22x1_ASAP7_75t_R",
@@ -574,6 +578,45 @@ def build(netlist, edit):
             edit.groups.append(group)
     for unit, root, indices in edit.groups:
         print(f"new registers of {unit} on {root}: peers on chains {', '.join(map(str, indices))}")
+
+
+def placement_order(netlist, edit):
+    """Orders the new cells outwards from the placed ones. The layout script puts each new cell at the
+    median of its neighbours on nets of at most LOCAL_PINS pins, visiting the cells in list order, so a cell
+    listed after its placed neighbours has them in time."""
+    pins = {}
+    anchored = set()
+    for net, loads in netlist.loads.items():
+        pins[net] = len(loads)
+        anchored.add(net)
+    for net in netlist.driver:
+        pins[net] = pins.get(net, 0) + 1
+        anchored.add(net)
+    for name, pin, net in edit.rewired:
+        pins[netlist.instances[name].pins[pin]] -= 1
+        pins[net] = pins.get(net, 0) + 1
+        anchored.add(net)
+    local = {}
+    for name, pin, net in edit.connections:
+        pins[net] = pins.get(net, 0) + 1
+    for name, pin, net in edit.connections:
+        if pin != "CLK":
+            local.setdefault(name, set())
+            if pins[net] <= LOCAL_PINS:
+                local[name].add(net)
+    level = [name for name, _ in edit.cells if local[name] & anchored]
+    order = []
+    reached = set(anchored)
+    while level:
+        order += level
+        for name in level:
+            reached |= local[name]
+        level = [name for name, _ in edit.cells if name not in order and local[name] & reached]
+    stranded = [name for name, _ in edit.cells if name not in order]
+    if stranded:
+        sys.exit(f"new cells without a placed neighbour: {stranded[:10]}")
+    masters = dict(edit.cells)
+    edit.cells = [(name, masters[name]) for name in order]
 
 
 def check(netlist, edit, changed):

@@ -18,7 +18,13 @@ ESCAPE_ADDRESS = 0x07
 STATUS_ADDRESS = 0x04
 LOCAL_PINS = 8
 
-MASTERS = ["NAND2x1_ASAP7_75t_R", "NOR2x1_ASAP7_75t_R", "OR2x2_ASAP7_75t_R", "OR3x1_ASAP7_75t_R",
+# A new register takes its clock leaf and chain place from the nearest placed register of its stage.
+KIN = [("u_enc.escape", r"u_enc\.(valid_q|frame_first_q|line_first_q|line_last_q)\[([7-9]|10)\]$"),
+       ("u_config.enc_escapes", r"u_config\.(enc_flags|enc_count)\["),
+       ("u_config.status_hold", r"u_config\.status_hold\["),
+       ("u_config.ring_escape", r"u_config\.ring_(status_flags|enc_frames|dec_frames)\[")]
+
+MASTERS = ["NAND2x1_ASAP7_75t_R", "NAND2x2_ASAP7_75t_R", "OR3x2_ASAP7_75t_R", "OR4x2_ASAP7_75t_R", "NOR2x1_ASAP7_75t_R", "OR2x2_ASAP7_75t_R", "OR3x1_ASAP7_75t_R",
            "OR4x1_ASAP7_75t_R", "XOR2x1_ASAP7_75t_R", "XNOR2x1_ASAP7_75t_R", "AOI21x1_ASAP7_75t_R",
            "OAI22x1_ASAP7_75t_R", "AO21x1_ASAP7_75t_R", "AO221x1_ASAP7_75t_R"]
 
@@ -159,7 +165,13 @@ class Table:
         return result
 
 
-def find(netlist, sources, function, candidates, wanted=True):
+def drive(netlist, net):
+    driver = netlist.driver.get(net)
+    match = re.search(r"x(\d+)", driver[0].master.split("_")[0]) if driver else None
+    return int(match.group(1)) if match else 0
+
+
+def find(netlist, sources, function, candidates, wanted=True, strong=False):
     """An existing net that equals function (or its complement if wanted is False) of the sources."""
     table = Table(sources)
     target = table.word(function)
@@ -173,7 +185,9 @@ def find(netlist, sources, function, candidates, wanted=True):
             matches.append(net)
     if not matches:
         return None
-    # the net with the fewest loads keeps the added load off the busy ones
+    # the net with the fewest loads keeps the added load off the busy ones, unless many loads are added
+    if strong:
+        return min(matches, key=lambda net: (-drive(netlist, net), len(netlist.loads.get(net, ())), net))
     return min(matches, key=lambda net: (len(netlist.loads.get(net, ())), net))
 
 
@@ -328,7 +342,7 @@ def literal_cover(netlist, address, literals, candidates):
 
 def or_tree(edit, name, nets):
     """One OR cell of up to four inputs, or a small tree of them."""
-    masters = {2: "OR2x2_ASAP7_75t_R", 3: "OR3x1_ASAP7_75t_R", 4: "OR4x1_ASAP7_75t_R"}
+    masters = {2: "OR2x2_ASAP7_75t_R", 3: "OR3x2_ASAP7_75t_R", 4: "OR4x2_ASAP7_75t_R"}
     if len(nets) == 1:
         return nets[0]
     if len(nets) > 4:
@@ -426,7 +440,7 @@ def build(netlist, edit):
     reset = reset_net(netlist, core_tree, False, anchors)
     print(f"core reset {reset}, inverted {reset_n}")
     clear = edit.net("count_clear")
-    edit.gate("count_clear", "NAND2x1_ASAP7_75t_R", {"A": reset_n, "B": start_n, "Y": clear})
+    edit.gate("count_clear", "NAND2x2_ASAP7_75t_R", {"A": reset_n, "B": start_n, "Y": clear})
     escape_n = edit.net("escape_n")
     edit.gate("escape_n", "OR3x1_ASAP7_75t_R", {"A": passing_n, "B": mode[0], "C": mode[1], "Y": escape_n})
     carry_n = [escape_n]
@@ -478,8 +492,8 @@ def build(netlist, edit):
         return not v[dirty] and v[toggle] == v[ack] and v[core_reset_n]
 
     hold_cone = netlist.cone(last.pins["D"], 3)
-    post_p = find(netlist, post_sources, post, hold_cone)
-    post_n = find(netlist, post_sources, post, hold_cone, wanted=False)
+    post_p = find(netlist, post_sources, post, hold_cone, strong=True)
+    post_n = find(netlist, post_sources, post, hold_cone, wanted=False, strong=True)
     if post_p is None or post_n is None:
         sys.exit("no post select of the held status word")
     for bit in range(COUNT_BITS + 1):
@@ -502,8 +516,8 @@ def build(netlist, edit):
     ring_reset_n_near = reset_net(netlist, ring_tree, True, ["u_config.ring_status_flags[6]"])
     ring_take_n = edit.net("ring_take_n")
     ring_keep_n = edit.net("ring_keep_n")
-    edit.gate("ring_take_n", "NAND2x1_ASAP7_75t_R", {"A": take, "B": ring_reset_n_near, "Y": ring_take_n})
-    edit.gate("ring_keep_n", "NAND2x1_ASAP7_75t_R", {"A": keep, "B": ring_reset_n_near, "Y": ring_keep_n})
+    edit.gate("ring_take_n", "NAND2x2_ASAP7_75t_R", {"A": take, "B": ring_reset_n_near, "Y": ring_take_n})
+    edit.gate("ring_keep_n", "NAND2x2_ASAP7_75t_R", {"A": keep, "B": ring_reset_n_near, "Y": ring_keep_n})
     for bit in range(COUNT_BITS + 1):
         data = edit.net(f"ring_escapes_next_{bit}")
         edit.gate(f"ring_escapes_next_{bit}", "OAI22x1_ASAP7_75t_R",
@@ -563,19 +577,29 @@ def build(netlist, edit):
     for index, members in chains.items():
         if chain_clock[index] is not None:
             single.update(member.name for member in members)
+    # The new registers of a stage are dealt out over the clock leaves of their kin, fewest new sinks first,
+    # because a leaf that takes many of them grows late and fails hold on the paths that end there.
     chain_of = {member.name: index for index, members in chains.items() for member in members}
+    added = {}
     for name, _, net in [item for item in edit.connections if item[1] == "CLK"]:
         unit = register_key(name).rsplit(".", 1)[0]
         root, _ = clock_root(netlist, net)
-        peers = sorted(instance.name for key, instance in netlist.registers.items()
-                       if key.startswith(unit + ".") and instance.name in single
-                       and clock_root(netlist, instance.pins["CLK"]) == (root, False))
+        kin = next(pattern for prefix, pattern in KIN if register_key(name).startswith(prefix))
+        peers = [instance for key, instance in sorted(netlist.registers.items())
+                 if re.match(kin, key) and instance.name in single
+                 and clock_root(netlist, instance.pins["CLK"]) == (root, False)]
         if not peers:
             sys.exit(f"no placed register of {unit} on {root} for {name}")
+        leaves = sorted({peer.pins["CLK"] for peer in peers},
+                        key=lambda leaf: (added.get(leaf, 0), len(netlist.loads[leaf]), leaf))
+        leaf = leaves[0]
+        added[leaf] = added.get(leaf, 0) + 1
+        peers = [peer.name for peer in peers if peer.pins["CLK"] == leaf]
         edit.peers.append((name, peers))
         group = (unit, root, tuple(sorted({chain_of[peer] for peer in peers})))
         if group not in edit.groups:
             edit.groups.append(group)
+    print(f"new sinks by clock leaf: " + ", ".join(f"{leaf} {count}" for leaf, count in sorted(added.items())))
     for unit, root, indices in edit.groups:
         print(f"new registers of {unit} on {root}: peers on chains {', '.join(map(str, indices))}")
 

@@ -425,8 +425,13 @@ def build(netlist, edit):
     if passing_n is None:
         passing_n = edit.net("passing_n")
         edit.gate("passing_n", "OR2x2_ASAP7_75t_R", {"A": valid, "B": advance, "Y": passing_n})
-    start_n = edit.net("frame_start_n")
-    edit.gate("frame_start_n", "OR2x2_ASAP7_75t_R", {"A": passing_n, "B": frame_first, "Y": start_n})
+    start_sources = [valid, advance, frame_first]
+    near = netlist.fanout(start_sources, 3)
+    start_p = find(netlist, start_sources, lambda v: not (v[valid] or v[advance] or v[frame_first]), near)
+    start_n = find(netlist, start_sources, lambda v: v[valid] or v[advance] or v[frame_first], near)
+    if start_n is None:
+        start_n = edit.net("frame_start_n")
+        edit.gate("frame_start_n", "OR2x2_ASAP7_75t_R", {"A": passing_n, "B": frame_first, "Y": start_n})
 
     # the snapshot's loads of the removed register take the new frame start, which has its polarity
     for instance, pin in netlist.loads[old_start.pins["QN"]]:
@@ -440,7 +445,10 @@ def build(netlist, edit):
     reset = reset_net(netlist, core_tree, False, anchors)
     print(f"core reset {reset}, inverted {reset_n}")
     clear = edit.net("count_clear")
-    edit.gate("count_clear", "NAND2x2_ASAP7_75t_R", {"A": reset_n, "B": start_n, "Y": clear})
+    if start_p is not None:
+        edit.gate("count_clear", "OR2x2_ASAP7_75t_R", {"A": reset, "B": start_p, "Y": clear})
+    else:
+        edit.gate("count_clear", "NAND2x2_ASAP7_75t_R", {"A": reset_n, "B": start_n, "Y": clear})
     escape_n = edit.net("escape_n")
     edit.gate("escape_n", "OR3x1_ASAP7_75t_R", {"A": passing_n, "B": mode[0], "C": mode[1], "Y": escape_n})
     carry_n = [escape_n]
@@ -577,10 +585,12 @@ def build(netlist, edit):
     for index, members in chains.items():
         if chain_clock[index] is not None:
             single.update(member.name for member in members)
-    # The new registers of a stage are dealt out over the clock leaves of their kin, fewest new sinks first,
-    # because a leaf that takes many of them grows late and fails hold on the paths that end there.
+    # The new registers of a stage are dealt out over the clock leaves and scan enable nets of their kin,
+    # fewest new loads first, because a leaf that takes many of them grows late and fails hold on the paths
+    # that end there, and a scan enable net that takes many needs a buffer.
     chain_of = {member.name: index for index, members in chains.items() for member in members}
     added = {}
+    enabled = {}
     for name, _, net in [item for item in edit.connections if item[1] == "CLK"]:
         unit = register_key(name).rsplit(".", 1)[0]
         root, _ = clock_root(netlist, net)
@@ -590,16 +600,19 @@ def build(netlist, edit):
                  and clock_root(netlist, instance.pins["CLK"]) == (root, False)]
         if not peers:
             sys.exit(f"no placed register of {unit} on {root} for {name}")
-        leaves = sorted({peer.pins["CLK"] for peer in peers},
-                        key=lambda leaf: (added.get(leaf, 0), len(netlist.loads[leaf]), leaf))
-        leaf = leaves[0]
+        places = sorted({(peer.pins["CLK"], peer.pins["SE"]) for peer in peers},
+                        key=lambda place: (added.get(place[0], 0) + enabled.get(place[1], 0),
+                                           len(netlist.loads[place[0]]), place))
+        leaf, enable = places[0]
         added[leaf] = added.get(leaf, 0) + 1
-        peers = [peer.name for peer in peers if peer.pins["CLK"] == leaf]
+        enabled[enable] = enabled.get(enable, 0) + 1
+        peers = [peer.name for peer in peers if (peer.pins["CLK"], peer.pins["SE"]) == (leaf, enable)]
         edit.peers.append((name, peers))
         group = (unit, root, tuple(sorted({chain_of[peer] for peer in peers})))
         if group not in edit.groups:
             edit.groups.append(group)
-    print(f"new sinks by clock leaf: " + ", ".join(f"{leaf} {count}" for leaf, count in sorted(added.items())))
+    print("new sinks by clock leaf: " + ", ".join(f"{leaf} {count}" for leaf, count in sorted(added.items())))
+    print("new loads by scan enable net: " + ", ".join(f"{net} {count}" for net, count in sorted(enabled.items())))
     for unit, root, indices in edit.groups:
         print(f"new registers of {unit} on {root}: peers on chains {', '.join(map(str, indices))}")
 

@@ -89,19 +89,28 @@ POWER_SOURCES := signoff/tulip_fbc.power.toml
 power-sources: $(LAYOUT_DIR)/3_grid.odb
 	scripts/power_sources.sh $(LAYOUT_DIR)/bump_sites.txt "make power-sources" > $(POWER_SOURCES)
 
-# the whole sign-off on the final layout, outside CI
+# the whole sign-off of both revisions, outside CI: the base's final layout, then the ECO revision's
+# stages on it, each judged by the sign-off run and the project's own checks
 FINAL_STAGE := 10_final
+ECO_SIGNOFF_CONFIG := signoff/tulip_fbc_eco.toml
+ECO_TARGETS := eco eco-frozen eco-power-sources eco-design
 
-.PHONY: signoff
+.PHONY: signoff eco-layout
 
-# The power sources are written again from this layout's grid, so a changed outline shows as a change
-# of the committed file.
-# SIGNOFF_FLAGS takes options of the run, such as --record.
+# The power sources and the ECO revision's frozen table are written again from the layouts, so a change
+# of either shows as a change of a committed file.
+# SIGNOFF_FLAGS and ECO_SIGNOFF_FLAGS take options of each run, such as --record.
 SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
-signoff: $(SYNTH_NETLIST) $(LAYOUT_DIR)/$(FINAL_STAGE).def $(LAYOUT_DIR)/$(FINAL_STAGE).gds power-sources
+eco-layout: $(LAYOUT_DIR)/$(FINAL_STAGE).def
+	$(MAKE) --no-print-directory -f eco/eco.mk $(ECO_TARGETS)
+
+signoff: $(SYNTH_NETLIST) $(LAYOUT_DIR)/$(FINAL_STAGE).def $(LAYOUT_DIR)/$(FINAL_STAGE).gds power-sources eco-layout
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -f eco/eco.mk eco-checks || status=1; \
 	exit $$status
 
 # the project's own checks of the final layout, beside sign-off; each prints a closing PASS or FAIL line

@@ -6,6 +6,9 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
+# a recipe that fails leaves no target behind, so that the next call makes it again
+.DELETE_ON_ERROR:
+
 include tools/flow.mk
 
 ECO_BASE ?= HEAD

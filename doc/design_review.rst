@@ -188,3 +188,151 @@ covers it. A finding whose test or run does not exist yet says so.
        seen a cycle without a valid beat.
      - Bench run ``reset_edges``: both cut-packet cases are dropped whole and
        the next packet is executed.
+
+Late changes
+------------
+
+The escaped-segment count's behaviour and the plan for both late changes on
+the routed database were reviewed the same way, against the requirements, the
+specification and the change plan alone, before either change was laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 19
+     - The two changes do not fit 400 cells. The plan's 68 flip-flops of the
+       count, each with a hold multiplexer, a 16-bit counter and the read
+       multiplexer come to about 181 cells, and the first change took 237
+       on the placed database, 418 together before any repair.
+     - serious
+     - Both changes are hand-mapped gate edits on the routed database
+       (``eco/eco1_gates.py``, ``eco/eco2_gates.py``) that reuse the existing
+       logic and the flip-flops' inverted outputs, in place of fan-in cones
+       copied from a new synthesis (248 and 385 cells). They add 150 and 209
+       cells, 359 together, and move none.
+     - Goal ``eco_cells`` of ``signoff/tulip_fbc_eco.toml``; run records
+       eco-1 to eco-4 (``runs/eco_routed.rst``).
+   * - 20
+     - The encoder's snapshot mixes frames. If the flags and ENC_FRAMES were
+       taken when the input takes ``enc_pix_sof`` and the count when the
+       first segment leaves E7, a post in between pairs the flags of frame N
+       with the count of frame N-1.
+     - serious
+     - Every encoder part of the snapshot is taken in the same cycle, when the
+       frame's first segment leaves E7. The flags come from the input's
+       register of the completed frame, which changes only at the next
+       ``enc_pix_sof``, at least 16 segments later.
+     - Bench: ESCAPES and STATUS read after each directed case and each
+       markers step of the ECO revision's cases.
+   * - 21
+     - Reads of STATUS and ESCAPES can pair two frames when a snapshot lands
+       between the two packets.
+     - minor
+     - ``doc/interface.rst`` states that each read is whole and gives a read
+       sequence bracketed by ENC_FRAMES.
+     - Not tested; the order of two reads is the reader's.
+   * - 22
+     - ESCAPES and ENC_FRAMES describe different frames (ENC_FRAMES is n
+       while ESCAPES is of frame n-1), and the first snapshot after a core
+       reset describes no frame.
+     - minor
+     - Stated in ``doc/interface.rst``.
+     - Bench runs ``core_reset``: ESCAPES reads 0 at the first frame after
+       each core reset.
+   * - 23
+     - Back-pressure that holds the first segment of a frame between E1 and
+       E7 holds the encoder's snapshot for as long as the stall lasts.
+     - minor
+     - Stated in ``doc/interface.rst``.
+     - Not tested on its own; the ``starved`` and ``workload`` runs stall the
+       pipeline without reading the snapshot during the stall.
+   * - 24
+     - A core reset after the input took ``enc_pix_sof`` and before that
+       segment left E7 loses the snapshot of the frame before, which the base
+       revision reports.
+     - minor
+     - Stated in the core reset row of ``doc/interface.rst``.
+     - Not tested in that window; the ``core_reset`` runs reset at random
+       points and expect 0 after the reset.
+   * - 25
+     - Splicing a new flip-flop into the nearest chain could join a ring_clk
+       register to a core_clk chain.
+     - serious
+     - A new flip-flop takes the chain place of an existing flip-flop of its
+       own clock and unit. The 17 ring-side bits join chain 16, which grows
+       from 170 to 187.
+     - Own scan shift check on the ECO layout (``make -f eco/eco.mk
+       eco-checks``), all 17 chains with the lengths of the ECO chain table.
+   * - 26
+     - New sinks on one clock leaf make it late. Sixteen held status bits on
+       one leaf of eight sinks cost 13 hold buffers in a trial.
+     - minor
+     - New flip-flops are dealt over the leaves of their stage, at most five
+       to a leaf.
+     - Slack and clocks checks of the ECO revision's sign-off run. Hold at FF
+       falls from +9.4 to +5.2 ps on a scan path into a leaf that took new
+       sinks (``runs/eco_routed.rst``).
+   * - 27
+     - No test plan for the count.
+     - minor
+     - Model, cases and bench patches of the second change
+       (``eco/eco2_model.patch``, ``eco/eco2_bench.patch``).
+     - Bench of the ECO revision: directed cases at every ratio and several
+       widths, a frame cut short by ``enc_pix_sof``, core and ring resets and
+       one frame of 66,048 escaped segments.
+   * - 28
+     - The moment that ends a count is named loosely, so an odd line's spare
+       cycle could count a segment twice.
+     - minor
+     - A segment counts when the E8 stage is valid and the pipeline advances,
+       which a bubble is not.
+     - Bench: ESCAPES after the directed case ``odd`` (an odd nseg, with
+       the line buffer's spare cycle) compared with the model.
+   * - 29
+     - The overflow flag could be read as gathering over frames.
+     - minor
+     - ``doc/interface.rst`` states that it belongs to the frame's snapshot.
+     - Bench: the frame after the overflow reads bit 15 clear.
+   * - 30
+     - The first change's margin after routing is not known for either half.
+     - minor
+     - Both cap registers are reported after routing.
+     - ``runs/eco_routed.rst``: encoder and decoder cap registers at SS.
+   * - 31
+     - The first change's assertion checks only that the cap stays within
+       half the nominal.
+     - minor
+     - None in the RTL. The full rule is the model's, against which the bench
+       compares every section and word.
+     - Bench of the ECO revision, cases ``zerospend2``, ``zerohead`` and the
+       ratio runs.
+   * - 32
+     - The new held bits of the crossing have no named constraint or
+       crossing entry.
+     - minor
+     - They are bits of ``status_hold``, which the crossing entry and the
+       clock-to-clock maximum delays already cover.
+     - Crossings and constrained checks of the ECO revision's sign-off run.
+   * - 33
+     - The first change alone has no delivery path if its approval is
+       withheld.
+     - minor
+     - The first stage is a database of its own (``11_eco1``), and
+       ``signoff/tulip_fbc_eco.toml -D change=eco1 -D stage=11_eco1`` judges
+       it. The ECO revision delivered is both changes.
+     - Partial sign-off run of the first stage (``runs/eco_routed.rst``).
+   * - 34
+     - Registers that the second change leaves in place now load at the
+       moment the first segment leaves E7 (the snapshot's toggle and held
+       word), and the leaf rule covers only new flip-flops.
+     - minor
+     - They keep their own clock leaves, which are ungated core_clk leaves,
+       so they load at any cycle; only their enable changed.
+     - Bench of the ECO revision; slack and clocks checks of its sign-off
+       run.

@@ -324,6 +324,47 @@ The scan and four-state simulations use the kit's behavioural cell models,
 which exist for RVT cells only, so LVT and SLVT cells are simulated as their
 RVT twins.
 
+The ECO revision
+----------------
+
+The two late changes carry their own model, cases and testbench changes as
+patches in ``eco/``, which ``make -f eco/eco.mk`` applies to copies of the
+tree. ``model/make_cases.py --eco1`` writes the cases with the capped carry,
+and ``--eco2`` adds the expected ESCAPES and STATUS bit 15 after every line
+of every case (``<case>_escapes.hex``), the case ``overflow`` (4:1, 256
+segments) and ``overflow_repeat.hex``, one frame of 258 lines in which 66,048
+segments escape. The model's tests cover the restart of the count at each
+frame, its saturation with the flag, and a frame cut short by
+``enc_pix_sof``.
+
+The patched testbench reads ESCAPES and STATUS over the ring and compares
+them with the model:
+
+==========================================  =====================================================
+run                                         reads checked
+==========================================  =====================================================
+``directed``                                after every case, after a frame cut short by
+                                            ``enc_pix_sof`` (``frames3``), after the overflow frame
+                                            (65,535 and bit 15 set) and after the frame that
+                                            follows it (bit 15 clear)
+``markers``                                 after each step
+``core_reset``                              0 at the first frame after each core reset, then the
+                                            model's count
+``ring_reset``                              0 after a ring reset in mid-frame and after one
+                                            between frames, then the model's count
+==========================================  =====================================================
+
+The sign-off configuration ``signoff/tulip_fbc_eco.toml`` runs this testbench,
+its coverage and mutants on the patched RTL and gate-level runs on the ECO
+netlist. The ECO stages' netlists are proved equal to their patched RTL by the
+equivalence tool (``runs/eco_routed.rst``), and ``make -f eco/eco.mk
+eco-checks`` runs the project's own checks on the ECO layout.
+
+Not tested in the ECO revision: the value kept by ESCAPES across a core reset
+until the next snapshot, the snapshot held back by a stall with the first
+segment of a frame between E1 and E7, and a core reset in that window, which
+loses the snapshot of the frame before (``doc/interface.rst``).
+
 Not verified
 ------------
 
@@ -331,8 +372,6 @@ Not verified
 * Gate-level runs of the testbench outside the sign-off command.
 * The next state of bits 0 to 4 of ``nominal_after_q`` in both allocators,
   register by register (see Equivalence).
-* The late changes' revision, which is a patch in ``eco/`` and has its own
-  cases; see ``runs/``.
 * A four-state simulation of the RTL. Since reset assertion passes the
   synchronizers, the synchronized reset is unknown until the second clock
   edge, and the modules' assertions written with ``disable iff (!rst_n)``

@@ -153,16 +153,19 @@ class Edit:
         return min(nets, key=lambda net: (len(self.loads.get(net, [])), net))
 
     # new cells
+    # A cell and its output net take different names, because a netlist reader may keep the two in one
+    # name space.
     def gate(self, label, kind, *inputs):
         name = f"{self.prefix}{label}"
+        cell = f"{self.prefix}g_{label}"
         master = MASTERS[kind]
         output = OUTPUTS.get(kind, "Y")
         pins = dict(zip(PINS[kind], inputs))
         if len(pins) != len(inputs) or any(net is None for net in inputs):
             raise ValueError(f"{label}: {kind} with inputs {inputs}")
         pins[output] = name
-        instance = Instance(name, master, pins)
-        self.placed.instances[name] = instance
+        instance = Instance(cell, master, pins)
+        self.placed.instances[cell] = instance
         self.placed.driver[name] = (instance, output)
         for pin, net in pins.items():
             if pin != output:

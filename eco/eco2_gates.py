@@ -279,10 +279,12 @@ class Edit:
     def net(self, name):
         return self.prefix + name
 
+    # A cell and its output net take different names, because a netlist reader may keep the two in one
+    # name space.
     def gate(self, name, master, pins):
-        self.cells.append((self.prefix + name, master))
+        self.cells.append((self.prefix + "g_" + name, master))
         for pin, net in pins.items():
-            self.connections.append((self.prefix + name, pin, net))
+            self.connections.append((self.prefix + "g_" + name, pin, net))
 
     def flop(self, name, clock, data, output):
         self.cells.append((name, FLOP))

@@ -37,6 +37,21 @@ foreach net [$block getNets] {
 global_route -start_incremental
 source $edit_file
 
+# The edit lists name new registers as the synthesis does, with plain brackets, where the database holds
+# the flow's own registers with escaped ones. Every instance name of the lists takes the escaped form, since
+# the extraction read back from DEF left the pins of plain-bracket instances unannotated.
+proc escaped {name} {
+  string map {\[ \\[ \] \\]} [string map {\\[ [ \\] ]} $name]
+}
+set eco_cells [lmap item $eco_cells { lreplace $item 0 0 [escaped [lindex $item 0]] }]
+set eco_connections [lmap item $eco_connections { lreplace $item 0 0 [escaped [lindex $item 0]] }]
+set eco_rewired [lmap item $eco_rewired { lreplace $item 0 0 [escaped [lindex $item 0]] }]
+set eco_clock_peers [lmap item $eco_clock_peers {
+  list [escaped [lindex $item 0]] [lmap peer [lindex $item 1] { escaped $peer }]
+}]
+set eco_removed_registers [lmap item $eco_removed_registers { escaped $item }]
+set eco_renamed [lmap item $eco_renamed { lmap name $item { escaped $name } }]
+
 proc find_net {name} {
   set net [$::block findNet $name]
   if {$net eq "NULL"} {
@@ -129,6 +144,8 @@ sweep $left
 
 # A register that the change drops is read only by its scan chain once the sweep is done. The chain is
 # closed around it, and its own inputs are swept in turn.
+# Registers whose scan input moves are listed, for the frozen check.
+set spliced {}
 foreach name $eco_removed_registers {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -144,6 +161,7 @@ foreach name $eco_removed_registers {
     }
     $term disconnect
     $term connect $chain
+    lappend spliced [[$term getInst] getName]
   }
   set inputs {}
   foreach term [$inst findITerm D] {
@@ -231,6 +249,7 @@ foreach item $eco_clock_peers {
   [$inst findITerm SI] connect $chain_net
   [$nearest findITerm SI] disconnect
   [$nearest findITerm SI] connect $output
+  lappend spliced [$nearest getName]
   puts $clock_report [format "%s clock %s scan ahead of %s, %.1f um away" $name \
     [[[$nearest findITerm CLK] getNet] getName] [$nearest getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
 }
@@ -363,6 +382,9 @@ foreach name $gone {
 }
 foreach name $registers {
   puts $report "new_register $name"
+}
+foreach name [lsort -unique $spliced] {
+  puts $report "chain_moved $name"
 }
 close $report
 

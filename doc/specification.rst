@@ -215,10 +215,21 @@ Segment s of a line gets the budget
 * B(s) = nominal(s) + min(carry(s-1), cap(s)) for s >= 1,
 
 where carry(s) = B(s) - length(s) is the part of the budget that section s did
-not use. In this revision cap(s) is the register field ``carry_cap`` (reset
+not use. In the base revision cap(s) is the register field ``carry_cap`` (reset
 value 128, at most 128) for every segment. Carry above the cap is dropped, so a
 budget is at most 128 + 128 = 256 bits, and a coded section's stride is at
 most 30.
+
+In the ECO revision the carry into a segment is also held to half its nominal,
+and a segment whose section on the line above spent nothing takes no carry:
+
+* cap(s) = min(carry_cap, floor(nominal(s) / 2)), or
+* cap(s) = 0 where spend'(s) = 0 on the line above, except on the first line of
+  a frame, where every spend counts as nonzero.
+
+The decoder applies the same rule from the section headers, so both halves
+keep the same budgets. The ECO revision also counts the encoder's escaped
+segments of each frame (``doc/interface.rst``, ESCAPES).
 
 Nominal budgets
 ~~~~~~~~~~~~~~~

@@ -18,9 +18,21 @@ stage      start             reference netlist                            patche
 Stages
 ------
 
-A stage copies the fan-in cones of the changed registers from the reference
-netlist into the database (``eco/eco1_cones.py``), and ``eco/eco_stage.tcl``
-then edits it in one session of the router:
+A stage takes an edit list, the new cells with their connections and the pins
+of existing cells that move to new nets, and ``eco/eco_stage.tcl`` applies it
+in one session of the router. The edit list comes from one of two scripts:
+
+* ``eco/eco1_gates.py`` and ``eco/eco2_gates.py`` (the default, ``ECO1_EDIT``
+  and ``ECO2_EDIT`` at ``gates``) map each change by hand into cells of the
+  kit. They find the existing nets that they need by register names and by
+  their function on random words, reuse the existing select logic, and take
+  the flip-flops' inverted outputs, so that few inverters are needed. Each
+  simulates the next state of every changed register against the synthesis
+  of the patched RTL before it writes the list.
+* ``eco/eco1_cones.py`` (``cones``) copies the fan-in cones of the changed
+  registers from the synthesis of the patched RTL.
+
+The session then works as follows:
 
 1. Fill comes out whole. The new cells, nets and data connections are made,
    and the logic that only the old data inputs read is swept.
@@ -44,65 +56,85 @@ then edits it in one session of the router:
 Results
 -------
 
-Counts from ``build/eco/layout/*_cells.txt``. Each stage is counted against
-its own start.
+Runs eco-1 and eco-2 copied the cones of both changes. Together they added
+633 cells, against the 400 that the specification allows for both changes,
+so both changes were mapped by hand, which runs eco-3 and eco-4 made (commit
+c9baae3, base layout of route-7). Counts from
+``build/eco/layout/*_cells.txt``, each stage against its own start:
 
-==================================  ===========  ===========
-figure                              11_eco1      12_eco2
-==================================  ===========  ===========
-changed registers                   16           36
-new flip-flops                      8            68
-dropped registers                   0            1
-copied gates                        191          305
-inverters at cuts                   31           8
-cells from the repair               18           4
-cells added                         248          385
-cells removed                       28           123
-cells resized or moved              0            0
-nets routed again                   501          633
-router's DRC and antennas           0 and 0      0 and 0
-==================================  ===========  ===========
+==================================  ===========  ===========  ===========  ===========
+figure                              eco-1        eco-2        eco-3        eco-4
+                                    (cones)      (cones)      (gates)      (gates)
+==================================  ===========  ===========  ===========  ===========
+stage                               11_eco1      12_eco2      11_eco1      12_eco2
+new flip-flops                      8            68           8            68
+cells of the edit                   230          381          141          207
+cells from the repair               18           4            9            2
+cells added                         248          385          150          209
+cells removed                       28           123          0            1
+cells resized or moved              0            0            0            0
+pins moved to new nets              16           36           60           22
+router's DRC and antennas           0 and 0      0 and 0      0 and 0      0 and 0
+==================================  ===========  ===========  ===========  ===========
 
-Slack in the router's timer on each stage's own extraction (the "before"
-column of each stage reads its start's SPEF):
+With the gate edits the ECO revision adds 359 cells and moves none. The
+first change's 141 cells are 8 flip-flops and mostly AOI22, AND4, MAJ and AO22
+gates: the compares of the carry cap with half the nominal and, for a frame's
+first segment, with the fixed half of each ratio, and the zero flags. Its 9
+repair buffers isolate existing nets that the new gates load (the decoder's
+``take`` tree, ``next_scaled_q`` and the index bits). The second change's 207
+cells are 68 flip-flops, one OAI22 hold multiplexer for each of the 51 bits
+that hold (the completed-frame copy, the held word and the ring-side bits), a
+carry chain with an XNOR2 and an AOI21 for each bit of the count, and two
+cells for each bit of the ring node's read. Its only removed cell is the
+input's ``frame_start_q``, whose loads move to an existing net that holds its
+complement.
 
-=======================  ==========  ==========  ==========
-check                    10_final    11_eco1     12_eco2
-=======================  ==========  ==========  ==========
-setup WNS, SS            +19.0 ps    +18.7 ps    +18.7 ps
-hold WNS, FF             +9.4 ps     +9.4 ps     +9.4 ps
-encoder cap register     +374.8 ps   +292.7 ps   +288.2 ps
-decoder cap register     +165.0 ps   +99.9 ps    +99.0 ps
-decoder zero flags                   +118.3 ps   +118.3 ps
-=======================  ==========  ==========  ==========
+Slack in the router's timer on each stage's own extraction:
+
+=======================  ==========  ==========  ==========  ==========  ==========
+check                    10_final    eco-1       eco-2       eco-3       eco-4
+=======================  ==========  ==========  ==========  ==========  ==========
+setup WNS, SS            +19.0 ps    +18.7 ps    +18.7 ps    +18.9 ps    +18.9 ps
+hold WNS, SS             +29.2 ps                            +29.2 ps    +18.1 ps
+hold WNS, FF             +9.4 ps     +9.4 ps     +9.4 ps     +9.6 ps     +5.2 ps
+encoder cap register     +374.8 ps   +292.7 ps   +288.2 ps   +156.1 ps   +156.9 ps
+decoder cap register     +165.0 ps   +99.9 ps    +99.0 ps    +130.0 ps   +129.9 ps
+encoder zero flags                   n/a         n/a         +345.8 ps   +342.6 ps
+decoder zero flags                   +118.3 ps   +118.3 ps   +144.8 ps   +145.0 ps
+=======================  ==========  ==========  ==========  ==========  ==========
 
 The decoder's cap register kept 25.1 ps in the rehearsal on the placed
-database. On the routed database its worst path starts at the parser's
-``read_slot[0]``, passes the budget loop's adders to ``take`` (fan-out 46 on
-``rebuffer10998``) and ends in two copied gates of the cap select, with
-99.9 ps to spare. The setup repair resized 37 of the new cells, 30 of them
-to another threshold voltage, and put 15 buffers on the new nets, so the
-path is not thin and was left as it is::
+database. After routing it keeps 130.0 ps with the gate edit. Its worst path
+runs from the decoder's ratio through the compare of the frame's carry cap
+with the fixed half of each ratio to ``cap_q[4]``.
 
-    46   29.6   65.6   41.2 1015.7 v rebuffer10998/Y (INVx4_ASAP7_75t_SL)
-     1    6.0   37.4   64.4 1149.9 v eco1__152378_/Y (AO32x2_ASAP7_75t_SL)
-     1    6.1   84.1   40.4 1190.4 ^ eco1__152403_/Y (NOR2x1_ASAP7_75t_SL)
-                            99.9   slack (MET)
+Hold at FF falls from +9.4 to +5.2 ps in eco-4. The worst path is an
+existing scan path, ``u_enc.u_budget.mode_length_q[1]`` to the scan input of
+``u_enc.valid_q[11]``, flip-flop to flip-flop with no cell between them. The
+clock leaf of ``valid_q[11]`` took new flip-flops of the count, which delays
+it, and the stage's repairs may not touch existing cells. New flip-flops are
+dealt over the leaves of their stage, at most five to a leaf; a trial that
+put 16 held status bits on one leaf of eight sinks cost 13 hold buffers. The
+path meets hold with its 8 ps of uncertainty.
 
 Equivalence
 -----------
 
 ``make -f eco/eco.mk eco1-equivalence`` and ``eco2-equivalence`` prove each
 stage's netlist against its patched RTL (``tools/eqcheck.sh``, scan held off,
-scan outputs left out):
+scan outputs left out). The figures are those of eco-3 and eco-4, made again
+with the cell names of the next section; eco-1 and eco-2 were proved the same
+way, and the base's netlist against the change-1 RTL was seen to fail:
 
-==========================================  ================================================
+==========================================  =======================================================
 proof                                       verdict
-==========================================  ================================================
-11_eco1 against the change 1 RTL            EQUIVALENT (exit 0), 147,269 fill cells dropped
-12_eco2 against the change 1 and 2 RTL      EQUIVALENT (exit 0), 147,161 fill cells dropped
-10_final against the change 1 RTL           NOT-EQUIVALENT (exit 1), 13,982 points differ
-==========================================  ================================================
+==========================================  =======================================================
+11_eco1 (eco-3) against the change 1 RTL    EQUIVALENT (exit 0), 147,270 fill and tap cells dropped
+12_eco2 (eco-4) against the change 1 and    EQUIVALENT (exit 0), 147,191 fill and tap cells dropped
+2 RTL
+10_final against the change 1 RTL           NOT-EQUIVALENT (exit 1), 13,982 points differ (eco-1)
+==========================================  =======================================================
 
 The summary line of each proof::
 
@@ -110,56 +142,35 @@ The summary line of each proof::
     mode replace, with registers free (not paired one to one), assuming inputs
     held at constants: scan_en=0; ... boxes, compared at their pins alone: 14
 
-Sign-off and own checks
------------------------
+Outside the changed registers the ECO revision's logic is that of the base.
+The sign-off configuration's ``[frozen]`` table keeps ``logic`` against the
+base's routed DEF, which allows only sizes, buffers, inverter pairs and swaps
+of like pins to differ, and excepts by name the registers whose next state the
+changes alter (both allocators' ``cap_q``, the configuration crossing
+``u_config``, the ring node's ``data_reg``), the new and removed registers and
+the 41 existing registers whose scan input moved to a new neighbour.
+``signoff run signoff/tulip_fbc_eco.toml --only frozen`` passed 8 of 8 items
+with 161 changes allowed by these exceptions.
 
-``signoff run signoff/tulip_fbc_eco.toml -D change=eco1 -D stage=11_eco1 -j 4
---only frozen,slack,equiv,goals`` on the first stage passed frozen (7 of 7,
-with the 8 new sinks and 28 removed cells excepted), equiv (6 of 6) and
-slack (36 of 36, setup +26.4 ps and hold +9.4 ps), with ``cells_added``
-246, ``cells_removed`` 28 and ``cells_moved`` 0. Its goals item
-``eco_cells`` passed at 246. The other goals need figures that only a whole
-run measures. That run was made on a first form of the stage, which added
-246 cells where the final one adds 248, and it was not repeated.
+Cell names
+----------
 
-``signoff run signoff/tulip_fbc_eco.toml -j 4 --only
-frozen,slack,equiv,goals --out build/so_eco_partial`` on the ECO revision
-(12_eco2) passed frozen (7 of 7, with 77 sinks and 151 removed cells
-excepted), equiv (6 of 6) and slack (36 of 36, setup +26.4 ps at SS and hold
-+9.4 ps at FF), with ``cells_added`` 633, ``cells_removed`` 151,
-``cells_resized`` 0, ``cells_moved`` 0 and ``nets_rerouted`` 1,316. Its goal
-``eco_cells`` failed::
+A first whole sign-off run of eco-4 stopped in its netlist reader on a cell
+named like its output net (``eco1_dec_after_spend_zero``), which the edit
+scripts gave to both, and a second failed parasitics on 228 nets, each with
+a pin of a new register::
 
-    fail eco_cells: 633 (at most 400)
+  fail SS: 228 of 103404 loaded nets have no or partial parasitics (unrouted
+    or open?): _005893_, _005919_, _007117_, _007122_, _007791_ and 223 more
 
-``make -f eco/eco.mk eco-checks`` runs the project's own checks on the last
-stage. On 11_eco1 and on 12_eco2 the scan shift through all 17 chains, the
-four-state run, the threshold voltages (6.5% SLVT), the clock report and the
-floorplan check (20 of 20) passed.
+The synthesis names registers with plain brackets
+(``head_zero_q[2]$_DFFE_PP_``), while the database holds the flow's own
+registers with escaped ones (``pending_data_q\[11\]$_DFFE_PP_``). The
+extraction that sign-off reads back from the DEF then names a new register's
+pins in a form that its timing session does not find, although the wires
+reach them: the router's own extraction had every pin, and lvs passed 7 of 7
+on that layout. The edit scripts now name each cell apart from its net
+(``eco1_g_*``, ``eco2_g_*``), and the stage escapes the brackets of every
+instance name of the edit lists. The parasitics check of the first stage
+then passed 3 of 3.
 
-Misses and what was not run
----------------------------
-
-* Both changes together add 633 cells (248 and 385), against the 400 that
-  the specification allows for cells added and moved. Change 2 alone adds
-  385: 68 flip-flops (the live count and flag, the completed-frame copy, 17
-  bits of the held snapshot and 17 ring-side bits), 305 copied gates and 8
-  inverters. The goal ``eco_cells`` of ``signoff/tulip_fbc_eco.toml``
-  therefore fails, and change 2 needs a smaller structure.
-* The change 2 patches are those of the change's own branch at the time of
-  this run, taken as they stood. If they change, the stage, the
-  ``[frozen]`` exceptions (``make -f eco/eco.mk eco-frozen``) and this record
-  must be made again.
-* The change detection of ``eco/eco1_cones.py`` first missed
-  ``u_config.enc_count[15:13]``, whose next state differs from the base's
-  only when the lower 13 bits are all ones, which no random word reached. A
-  register that reads a dropped or new register now counts as changed.
-  Other changes that random words cannot reach are still found only by the
-  equivalence proof.
-* No gate-level simulation of either stage, no bench run on the patched
-  copies and no whole sign-off run of the ECO revision were made here. The
-  checks that the partial runs left out (among them lock, design, bench,
-  rtl, crossings, routing, drc, lvs and ir) are unchecked on the ECO
-  revision.
-* The extraction of every stage is the router's own. Hold at the SRAM inputs
-  rests on their typical-only timing views and is an estimate.

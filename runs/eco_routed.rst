@@ -174,3 +174,65 @@ on that layout. The edit scripts now name each cell apart from its net
 instance name of the edit lists. The parasitics check of the first stage
 then passed 3 of 3.
 
+Sign-off of the ECO revision
+----------------------------
+
+Run signoff-eco-1 is ``signoff run signoff/tulip_fbc_eco.toml --record -j 14``
+on eco-4 (commit 4b8a459, the layouts of the main checkout), in 33 minutes on
+14 cores. It ended ``SIGNOFF PASS`` with 29 checks passed, and wrote its
+figures into ``runs/signoff.csv`` under ``tulip_fbc_eco``::
+
+  PASS  bench        16 of 16 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          7 of 7 items passed
+  PASS  frozen       8 of 8 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  goals        5 of 5 items passed
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS tulip_fbc_eco: 29 passed; not applicable: antenna, rebuilt,
+    levels, faults, record
+
+=====================================  ====================  ====================
+figure                                 base (signoff-5)      ECO (signoff-eco-1)
+=====================================  ====================  ====================
+setup slack, func, SS / TT / FF        +26.6 / +230.7 /      +26.6 / +230.9 /
+                                       +301.4 ps             +301.5 ps
+hold slack, func, FF / TT / SS         +9.4 / +16.7 /        +4.3 / +10.4 /
+                                       +29.3 ps              +16.3 ps
+setup slack, shift, SS                 +4,427 ps             +4,313 ps
+port registers from the mean, SS       16.1 ps               15.9 ps
+clock slew at TT                       27.7 ps               50.7 ps
+clock skew                             28.5 ps               36.0 ps
+power at the workload                  101.7 mW              101.7 mW
+static drop, VDD / VSS                 1.83% / 2.70%         1.83% / 2.69%
+cells added + moved (goal 400)         n/a                   359 + 0
+cells removed, resized                 n/a                   1, 0
+flip-flops                             16,030                16,105
+synthesized cells                      83,526                84,041
+placed cells, utilization              98,309, 50.5%         98,667, 50.6%
+mutants caught, all / control          96.7%, 100%           100%, 95.0%
+lines and branches covered             100%, 99.8%           100%, 99.8%
+=====================================  ====================  ====================
+
+The changes cost hold margin and clock slew, both inside their limits. The new
+flip-flops load existing clock leaves, which makes those leaves later and
+slower: hold at FF falls from +9.4 to +4.3 ps on scan paths into them, and the
+worst clock slew at TT rises from 27.7 to 50.7 ps, against a limit of 60 ps.
+The stage's repairs may touch only the new cells, so neither was bought back;
+a later change on these leaves has about 9 ps of slew left.
+
+Misses and what was not run
+---------------------------
+
+* The stage's repairs leave existing cells alone, so the hold and clock slew
+  that the new sinks cost on their leaves were not repaired (above).
+* The frozen check keeps the logic of everything but the registers that the
+  changes alter; within ``u_config`` it allows any change, since the second
+  change reworks its status snapshot.
+* The first change alone was last judged by a partial run on a stage made
+  with copied cones (eco-1). Its hand-mapped stage (eco-3) passed the
+  parasitics check alone and its equivalence proof, and no whole run judged it.
+* The extraction of the stages is the router's own. Paths through the SRAMs
+  rest on their typical-only views and are estimates.

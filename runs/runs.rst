@@ -50,6 +50,13 @@ eco-1      cab0e9d, change 1  routed, GDS     +18.7 ps         0       +9.4 ps (
            on 10_final                                                                                           removed, 0 moved
 eco-2      as eco-1, change   routed, GDS     +18.7 ps         0       +9.4 ps (FF)  none      0 (router)        385 added, 123
            2 on eco-1                                                                                            removed, 0 moved
+eco-3      4b8a459, change    routed, GDS     +18.9 ps         0       +9.6 ps (FF)  none      0 (router)        150 added, 0
+           1 hand-mapped                                                                                         removed, 0 moved
+eco-4      as eco-3, change   routed, GDS     +18.9 ps         0       +5.2 ps (FF)  none      0 (router)        209 added, 1
+           2 hand-mapped                                                                                         removed, 0 moved
+signoff-   eco-4              whole sign-off  +26.6 ps func,   0       +4.3 ps (FF)  none      0                 359 added +
+eco-1                         of the ECO      +4,313 ps shift                                                    moved, 101.7 mW
+                              revision, PASS
 =========  =================  ==============  ===============  ======  ============  ========  ================  =================
 
 Records:
@@ -76,5 +83,7 @@ Records:
   line buffers, and the layout without them (route-7).
 * ``signoff_fifth.rst``: ``make signoff`` of the base revision from a clean
   checkout, recorded in ``signoff.csv`` (signoff-5).
-* ``eco_routed.rst``: both late changes as stages on the routed database
-  (eco-1, eco-2), with their equivalence proofs and partial sign-off runs.
+* ``eco_routed.rst``: both late changes as stages on the routed database,
+  first with copied cones (eco-1, eco-2) and then hand-mapped (eco-3,
+  eco-4), their equivalence proofs and the ECO revision's sign-off run
+  (signoff-eco-1).

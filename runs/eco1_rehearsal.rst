@@ -323,3 +323,9 @@ What was not run on revision 2:
   patched copy were run.
 * The change adds 237 cells and removes 31, which leaves 163 of the 400 cells
   that both late changes may add or move, or 132 if removed cells count.
+
+The rehearsal's make file and its scripts on the placed database
+(``eco/eco1.mk``, ``eco/eco1_before.tcl`` and ``eco/eco1_place.tcl``) were
+replaced by the stages on the routed database (``eco/eco.mk`` and
+``eco/eco_stage.tcl``, ``eco_routed.rst``) and removed after commit d8f5605,
+where they remain in the history.

@@ -360,6 +360,12 @@ netlist. The ECO stages' netlists are proved equal to their patched RTL by the
 equivalence tool (``runs/eco_routed.rst``), and ``make -f eco/eco.mk
 eco-checks`` runs the project's own checks on the ECO layout.
 
+The mutants of the ECO revision's release run (signoff-6) left one control
+mutant uncaught: ``if (!rst_n)`` held false for the decoder allocator's
+``first_line_q``. That register is set by the first segment of every frame
+before it is read, so the mutant may change no output, but this is not shown,
+and no test catches it.
+
 Not tested in the ECO revision: the value kept by ESCAPES across a core reset
 until the next snapshot, the snapshot held back by a stall with the first
 segment of a frame between E1 and E7, and a core reset in that window, which

@@ -57,6 +57,10 @@ eco-4      as eco-3, change   routed, GDS     +18.9 ps         0       +5.2 ps (
 signoff-   eco-4              whole sign-off  +26.6 ps func,   0       +4.3 ps (FF)  none      0                 359 added +
 eco-1                         of the ECO      +4,313 ps shift                                                    moved, 101.7 mW
                               revision, PASS
+signoff-6  d8f5605, clean     make signoff,   +26.6 ps func,   0       +9.4 ps,      none      0                 both PASS as
+           checkout           both            ECO +26.6 ps             ECO +4.3 ps                               release runs,
+                              revisions                                (FF)                                      records 19 and
+                                                                                                                 20 of 20
 =========  =================  ==============  ===============  ======  ============  ========  ================  =================
 
 Records:
@@ -87,3 +91,6 @@ Records:
   first with copied cones (eco-1, eco-2) and then hand-mapped (eco-3,
   eco-4), their equivalence proofs and the ECO revision's sign-off run
   (signoff-eco-1).
+* ``signoff_sixth.rst``: ``make signoff`` of both revisions from a clean
+  checkout, with release runs of both configurations and both hand-off sets
+  (signoff-6).

@@ -88,6 +88,19 @@ def tokenize(expression):
     return re.findall(r"[A-Za-z_][\w\[\]]*|[01]|[!*+^()'&|]", expression)
 
 
+def netlist_cells(netlists, liberty, extra=()):
+    """Liberty cells of every master that the netlists use, and of the extra masters; stops where one has none.
+    Fill and decap cells of a routed netlist connect nothing, so they are not read."""
+    masters = set(extra)
+    for path in netlists:
+        masters |= set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+|fake\w+)\s+\S+\s*\(\s*\.", open(path).read(), re.M))
+    cells = parse_liberty(liberty, masters)
+    unknown = sorted(master for master in masters if master not in cells)
+    if unknown:
+        sys.exit(f"no liberty for {unknown}")
+    return cells
+
+
 def parse_function(expression):
     tokens = tokenize(expression)
     position = 0
@@ -612,14 +625,7 @@ def main():
                         help="the kept nets NET[i] equal the data inputs of the placed registers REGISTER[i]")
     arguments = parser.parse_args()
 
-    # fill and decap cells of a routed netlist connect nothing and have no timing view
-    masters = set()
-    for path in (arguments.placed, arguments.changed):
-        masters |= set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+|fake\w+)\s+\S+\s*\(\s*\.", open(path).read(), re.M))
-    cells = parse_liberty(arguments.liberty, masters)
-    unknown = sorted(master for master in masters if master not in cells)
-    if unknown:
-        sys.exit(f"no liberty for {unknown}")
+    cells = netlist_cells((arguments.placed, arguments.changed), arguments.liberty)
 
     placed = Design(arguments.placed, cells)
     changed = Design(arguments.changed, cells)

@@ -14,7 +14,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from eco1_cones import MASK, Design, Instance, Round, clock_peers, parse_liberty, placed_clock, register_key  # noqa: E402
+from eco1_cones import MASK, Design, Instance, Round, clock_peers, netlist_cells, placed_clock, register_key  # noqa: E402
 
 REGISTER_CELL = "DFFHQNx1_ASAP7_75t_R"
 DRAWS = 6
@@ -561,13 +561,8 @@ def main():
     parser.add_argument("--tcl", required=True, type=Path, help="edit list for the layout script")
     arguments = parser.parse_args()
 
-    masters = set(MASTERS.values()) | {REGISTER_CELL}
-    for path in (arguments.placed, arguments.changed):
-        masters |= set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+|fake\w+)\s+\S+\s*\(\s*\.", path.read_text(), re.M))
-    cells = parse_liberty(arguments.liberty, masters)
-    unknown = sorted(master for master in masters if master not in cells)
-    if unknown:
-        sys.exit(f"no liberty for {unknown}")
+    cells = netlist_cells((arguments.placed, arguments.changed), arguments.liberty,
+                          set(MASTERS.values()) | {REGISTER_CELL})
     placed = Design(arguments.placed, cells)
     changed = Design(arguments.changed, cells)
     edit = Edit(placed, changed, arguments.prefix)

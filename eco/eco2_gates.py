@@ -10,7 +10,7 @@ import re
 import sys
 from pathlib import Path
 
-from eco1_cones import evaluate, parse_function, parse_liberty, parse_netlist, register_key, Design, Round
+from eco1_cones import evaluate, netlist_cells, parse_function, parse_netlist, register_key, Design, Round
 
 FLOP = "DFFHQNx1_ASAP7_75t_R"
 COUNT_BITS = 16
@@ -367,14 +367,8 @@ def main():
                         help="synthesized netlist of the changed RTL, whose next states the edit is simulated against")
     arguments = parser.parse_args()
 
-    masters = set()
-    for path in [arguments.placed] + ([arguments.changed] if arguments.changed else []):
-        masters |= set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+|fake\w+)\s+\S+\s*\(\s*\.", open(path).read(), re.M))
-    masters |= {FLOP}
-    cells = parse_liberty(arguments.liberty, masters | set(MASTERS))
-    unknown = sorted(master for master in masters | set(MASTERS) if master not in cells)
-    if unknown:
-        sys.exit(f"no liberty for {unknown}")
+    netlists = [arguments.placed] + ([arguments.changed] if arguments.changed else [])
+    cells = netlist_cells(netlists, arguments.liberty, {FLOP} | set(MASTERS))
     netlist = Netlist(arguments.placed, cells)
     edit = Edit(arguments.prefix)
 

@@ -183,29 +183,32 @@ proc median {values} {
   set sorted [lsort -integer $values]
   lindex $sorted [expr {[llength $sorted] / 2}]
 }
-set local_pins 8
-for {set pass 0} {$pass < 3} {incr pass} {
-  foreach inst $added {
-    set xs {}
-    set ys {}
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$term getMTerm] eq "NULL"} continue
-      if {[[$term getMTerm] getName] in {CLK SE SI}} continue
-      if {[llength [$net getITerms]] > $local_pins} continue
-      foreach other [$net getITerms] {
-        set peer [$other getInst]
-        if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE"} continue
-        lassign [centre $peer] x y
-        lappend xs $x
-        lappend ys $y
+proc place_at_medians {cells} {
+  set local_pins 8
+  for {set pass 0} {$pass < 3} {incr pass} {
+    foreach inst $cells {
+      set xs {}
+      set ys {}
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$term getMTerm] eq "NULL"} continue
+        if {[[$term getMTerm] getName] in {CLK SE SI}} continue
+        if {[llength [$net getITerms]] > $local_pins} continue
+        foreach other [$net getITerms] {
+          set peer [$other getInst]
+          if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE"} continue
+          lassign [centre $peer] x y
+          lappend xs $x
+          lappend ys $y
+        }
       }
+      if {![llength $xs]} continue
+      $inst setLocation [median $xs] [median $ys]
+      $inst setPlacementStatus PLACED
     }
-    if {![llength $xs]} continue
-    $inst setLocation [median $xs] [median $ys]
-    $inst setPlacementStatus PLACED
   }
 }
+place_at_medians $added
 foreach inst $added {
   if {[$inst getPlacementStatus] eq "NONE"} {
     error "eco: [$inst getName] has no placed neighbour"
@@ -214,7 +217,9 @@ foreach inst $added {
 
 # A new flip-flop takes the clock leaf, scan enable and chain place of the nearest placed register that
 # shares its clock in the changed netlist. It goes into the chain just ahead of that register, so that its
-# own output drives the neighbour's scan input.
+# own output drives the neighbour's scan input. It is then placed beside that register, because a sink far
+# from its leaf's others loads the leaf with wire and delays every register on it, which costs hold on
+# paths into them. The logic between the new flip-flops and their loads is placed again after them.
 set clock_report [open $results_dir/${stage}_registers.txt w]
 foreach item $eco_clock_peers {
   lassign $item name peers
@@ -250,10 +255,12 @@ foreach item $eco_clock_peers {
   [$nearest findITerm SI] disconnect
   [$nearest findITerm SI] connect $output
   lappend spliced [$nearest getName]
-  puts $clock_report [format "%s clock %s scan ahead of %s, %.1f um away" $name \
+  $inst setLocation {*}[$nearest getLocation]
+  puts $clock_report [format "%s clock %s scan ahead of %s, %.1f um from its data" $name \
     [[[$nearest findITerm CLK] getNet] getName] [$nearest getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
 }
 close $clock_report
+place_at_medians [lmap inst $added { expr {[$inst getName] in $registers ? [continue] : $inst} }]
 
 # The placed cells stay locked until the change is routed, so that the legalizer and the repairs move
 # none of them. Their own status comes back afterwards.

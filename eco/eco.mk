@@ -190,3 +190,23 @@ eco-frozen: $(ECO_STAGES:%=$(ECO_LAYOUT)/%.odb)
 	  echo "]"; \
 	  echo 'reason = "the new flip-flops of both changes are new sinks on existing clock leaves, the cells that only the replaced logic read are removed, the registers next to them on a scan chain take a new scan input, and the logic of the registers that the changes alter differs: both allocators cap registers, the status snapshot, its ring-side registers and the frame count of the configuration crossing, and the ring node read data"'; \
 	} > $(ECO_FROZEN_TABLE)
+
+# clock arrival at FF on each leaf, at the start and after each stage, and the leaves whose registers moved
+.PHONY: eco-leaf-arrivals
+
+$(ECO_LAYOUT)/%_leaf_arrivals.txt: LAYOUT_DIR := $(ECO_LAYOUT)
+$(ECO_LAYOUT)/%_leaf_arrivals.txt: LAYOUT_THREADS := 4
+$(ECO_LAYOUT)/%_leaf_arrivals.txt: export ECO_STAGE = $*
+$(ECO_LAYOUT)/%_leaf_arrivals.txt: $(ECO_LAYOUT)/%.odb eco/leaf_arrivals.tcl flow/corners.tcl
+	$(call LAYOUT_RUN,$*_leaf_arrivals,eco/leaf_arrivals.tcl)
+
+eco-leaf-arrivals: $(addprefix $(ECO_LAYOUT)/,$(addsuffix _leaf_arrivals.txt,10_final $(ECO_STAGES)))
+	for stage in $(ECO_STAGES); do \
+	  test -s $(ECO_LAYOUT)/$${stage}_leaf_arrivals.txt; \
+	  echo "$$stage: leaves whose registers' arrival moved by more than 0.5 ps (latest and earliest shift, leaf, registers, earliest and latest arrival, ps)"; \
+	  join <(sort $(ECO_LAYOUT)/10_final_leaf_arrivals.txt) <(sort $(ECO_LAYOUT)/$${stage}_leaf_arrivals.txt) \
+	    | awk '{ early = $$6 - $$3; late = $$7 - $$4; \
+	      if (early > 0.5 || early < -0.5 || late > 0.5 || late < -0.5) \
+	        printf "  %+5.1f %+5.1f  %-28s %3d -> %3d  %6.1f %6.1f -> %6.1f %6.1f\n", late, early, $$1, $$2, $$5, $$3, $$4, $$6, $$7 }' \
+	    | sort -g -r -k1; \
+	done

@@ -190,3 +190,39 @@ eco-frozen: $(ECO_STAGES:%=$(ECO_LAYOUT)/%.odb)
 	  echo "]"; \
 	  echo 'reason = "the new flip-flops of both changes are new sinks on existing clock leaves, the cells that only the replaced logic read are removed, the registers next to them on a scan chain take a new scan input, and the logic of the registers that the changes alter differs: both allocators cap registers, the status snapshot, its ring-side registers and the frame count of the configuration crossing, and the ring node read data"'; \
 	} > $(ECO_FROZEN_TABLE)
+
+# The surviving control mutant of the ECO revision, first_line_q of the decoder's allocator without its
+# reset, is proved to change no output: a miter of the patched allocator against the mutated one, and a
+# proof on the parser that the first take after a reset starts a frame, which the miter assumes. The
+# three runs after them must end in a counterexample: the miter without the parser's guarantee, the miter
+# of a mutant that does change an output (next_scaled_q without reset), and the parser with resets of
+# one edge.
+MUTANT_PROOF_DIR := $(ECO_DIR)/eco2/mutant_proof
+MUTANT_PROOF_RTL := tulip_fbc_pkg.sv tulip_allocator.sv tulip_clock_gate.sv tulip_dec_parser.sv tulip_dec_output.sv
+MUTANT_PROOF_SOURCES := $(wildcard eco/proof/*.sv eco/proof/*.sby)
+MUTANT_PROOF_ALLOCATOR := $(ECO_DIR)/eco2/project/rtl/tulip_allocator.sv
+
+define expect_counterexample
+	cd $(MUTANT_PROOF_DIR) && { sby -f $(1) $(2) > $(2).log 2>&1 && status=0 || status=$$?; }; \
+	done="$$(grep -o 'DONE (.*' $(2).log | tail -1)"; echo "$(2): $$done"; [[ $$status == 2 && "$$done" == "DONE (FAIL, rc=2)" ]]
+endef
+
+.PHONY: eco2-mutant-proof
+
+eco2-mutant-proof: $(ECO_DIR)/eco2/project/.patched eco/proof/mutate.py $(MUTANT_PROOF_SOURCES)
+	rm -rf $(MUTANT_PROOF_DIR)
+	mkdir -p $(MUTANT_PROOF_DIR)
+	cp $(addprefix $(ECO_DIR)/eco2/project/rtl/,$(MUTANT_PROOF_RTL)) $(MUTANT_PROOF_SOURCES) $(MUTANT_PROOF_DIR)
+	python3 eco/proof/mutate.py --register first_line_q --module tulip_allocator_mutant \
+	  $(MUTANT_PROOF_ALLOCATOR) $(MUTANT_PROOF_DIR)/tulip_allocator_mutant.sv
+	python3 eco/proof/mutate.py --register next_scaled_q --module tulip_allocator_mutant \
+	  $(MUTANT_PROOF_ALLOCATOR) $(MUTANT_PROOF_DIR)/tulip_allocator_next_scaled.sv
+	cd $(MUTANT_PROOF_DIR) && sby -f allocator.sby equal > equal.log 2>&1 || { tail -20 equal.log; exit 1; }
+	tail -1 $(MUTANT_PROOF_DIR)/equal.log
+	cd $(MUTANT_PROOF_DIR) && sby -f parser.sby first_take > first_take.log 2>&1 || { tail -20 first_take.log; exit 1; }
+	tail -1 $(MUTANT_PROOF_DIR)/first_take.log
+	cd $(MUTANT_PROOF_DIR) && sby -f parser.sby first_take_reached > first_take_reached.log 2>&1 || { tail -20 first_take_reached.log; exit 1; }
+	tail -1 $(MUTANT_PROOF_DIR)/first_take_reached.log
+	$(call expect_counterexample,allocator.sby,no_contract)
+	$(call expect_counterexample,allocator.sby,next_scaled)
+	$(call expect_counterexample,parser.sby,short_reset)

@@ -361,10 +361,26 @@ equivalence tool (``runs/eco_routed.rst``), and ``make -f eco/eco.mk
 eco-checks`` runs the project's own checks on the ECO layout.
 
 The mutants of the ECO revision's release run (signoff-6) left one control
-mutant uncaught: ``if (!rst_n)`` held false for the decoder allocator's
-``first_line_q``. That register is set by the first segment of every frame
-before it is read, so the mutant may change no output, but this is not shown,
-and no test catches it.
+mutant uncaught: ``if (!rst_n)`` held false for ``first_line_q`` of the
+decoder's allocator. It changes no output, and ``make -f eco/eco.mk
+eco2-mutant-proof`` proves this with SymbiYosys on the patched RTL in about
+30 s. A miter of ``tulip_allocator`` against the mutated copy that
+``eco/proof/mutate.py`` writes shares all inputs and starts both copies in the
+same arbitrary state. The spend memory is cut: both copies are proved to drive
+its pins alike in every cycle and are given the same free read data.
+Induction of depth 2 proves ``nominal``, ``cap`` and every register equal in
+every cycle, except ``first_line_q`` between a reset and the first take after
+it. The miter assumes that this take starts a frame. A second proof shows this
+on ``tulip_dec_parser`` with the output stage and the parse clock gate, all
+other inputs free, by induction over four core cycles. It assumes only that
+every reset of the decoder spans at least two clock edges, which the
+specification's three cycles of ``core_rst_n`` give through the synchronizer.
+A reset of one edge while the output stage has stopped the pipeline does not
+reach the gated parser, and the mutant then changes ``cap``. The target
+requires a counterexample in that case, for the miter without the parser's
+guarantee, and for a lost reset of ``next_scaled_q``. A single reset edge
+from the synchronizer's power-up contents in the first two cycles is not
+covered.
 
 Not tested in the ECO revision: the value kept by ESCAPES across a core reset
 until the next snapshot, the snapshot held back by a stall with the first

@@ -43,7 +43,9 @@ The session then works as follows:
    flip-flop is a scan flip-flop and takes the clock leaf net, the scan
    enable and the chain place of the nearest existing flip-flop that shares
    its clock in the reference netlist. It enters the chain just ahead of that
-   flip-flop. No clock buffer or clock gate is added.
+   flip-flop and is placed beside it, and the new logic is placed again
+   between the flip-flops and their loads. No clock buffer or clock gate is
+   added.
 4. Every existing cell is locked while the new cells are legalized and
    repaired. Setup and hold are repaired with the existing cells and every
    net whose pins did not change marked untouchable, so the repairs size and

@@ -117,8 +117,46 @@ existing scan path, ``u_enc.u_budget.mode_length_q[1]`` to the scan input of
 clock leaf of ``valid_q[11]`` took new flip-flops of the count, which delays
 it, and the stage's repairs may not touch existing cells. New flip-flops are
 dealt over the leaves of their stage, at most five to a leaf; a trial that
-put 16 held status bits on one leaf of eight sinks cost 13 hold buffers. The
-path meets hold with its 8 ps of uncertainty.
+put 16 held status bits on one leaf of eight sinks cost 13 hold buffers.
+
+Clock leaves of the new flip-flops
+----------------------------------
+
+Dealing the new flip-flops over the leaves did not keep them near those
+leaves. Each was placed at the median of its data, up to 78 um from the
+registers of the leaf that took it (12 of the count's 17 flip-flops more than
+50 um). The leaf's wire to such a sink delays every register on it. ``make -f eco/eco.mk eco-leaf-arrivals`` reads the clock arrival at FF
+of the registers on each leaf against the base:
+
+==========================  ==========  ==================  ==================
+leaf                        registers   latest, eco-4       latest, eco-6
+==========================  ==========  ==================  ==================
+``clknet_leaf_217``         13 -> 17    +13.2 ps            +1.8 ps
+``clknet_leaf_272``         12 -> 16    +11.9 ps            +1.8 ps
+``clknet_leaf_218``         13 -> 15    +11.6 ps            +1.0 ps
+``clknet_leaf_295``          8 -> 12    +11.0 ps            +2.2 ps
+``clknet_leaf_221``         11 -> 13    +10.8 ps            +0.8 ps
+``clknet_leaf_230``          8 -> 11    +10.0 ps            +1.7 ps
+``clknet_leaf_268``         14 -> 19    +6.3 ps             +2.6 ps
+==========================  ==========  ==================  ==================
+
+Since commit 3edfdfe each new flip-flop is placed beside the register whose
+leaf it takes, and the new logic is placed again between the flip-flops and
+their loads. Runs eco-5 (``11_eco1``) and eco-6 (``12_eco2``) are the stages
+made so, on the same base. The data wires grow instead of the clock wires, and
+the repairs bought the longer nets with 6 more buffers:
+
+=======================  ==============  ==============
+check                    eco-3, eco-4    eco-5, eco-6
+=======================  ==============  ==============
+cells added              150 + 209       152 + 213
+setup WNS, SS            +18.9 ps        +18.8 ps
+hold WNS, FF             +5.2 ps         +9.4 ps
+core clock skew, SS      35.4 ps         28.1 ps
+router's DRC, antennas   0, 0            0, 0
+=======================  ==============  ==============
+
+Both stages were proved equivalent to their patched RTL again, as below.
 
 Equivalence
 -----------
@@ -196,40 +234,46 @@ figures into ``runs/signoff.csv`` under ``tulip_fbc_eco``::
   SIGNOFF PASS tulip_fbc_eco: 29 passed; not applicable: antenna, rebuilt,
     levels, faults, record
 
-=====================================  ====================  ====================
-figure                                 base (signoff-5)      ECO (signoff-eco-1)
-=====================================  ====================  ====================
-setup slack, func, SS / TT / FF        +26.6 / +230.7 /      +26.6 / +230.9 /
-                                       +301.4 ps             +301.5 ps
-hold slack, func, FF / TT / SS         +9.4 / +16.7 /        +4.3 / +10.4 /
-                                       +29.3 ps              +16.3 ps
-setup slack, shift, SS                 +4,427 ps             +4,313 ps
-port registers from the mean, SS       16.1 ps               15.9 ps
-clock slew at TT                       27.7 ps               50.7 ps
-clock skew                             28.5 ps               36.0 ps
-power at the workload                  101.7 mW              101.7 mW
-static drop, VDD / VSS                 1.83% / 2.70%         1.83% / 2.69%
-cells added + moved (goal 400)         n/a                   359 + 0
-cells removed, resized                 n/a                   1, 0
-flip-flops                             16,030                16,105
-synthesized cells                      83,526                84,041
-placed cells, utilization              98,309, 50.5%         98,667, 50.6%
-mutants caught, all / control          96.7%, 100%           100%, 95.0%
-lines and branches covered             100%, 99.8%           100%, 99.8%
-=====================================  ====================  ====================
+=====================================  ================  ==================  ==================
+figure                                 base (signoff-5)  ECO (signoff-eco-1)  ECO (signoff-eco-2)
+=====================================  ================  ==================  ==================
+setup slack, func, SS / TT / FF        +26.6 / +230.7 /  +26.6 / +230.9 /    +26.6 / +230.4 /
+                                       +301.4 ps         +301.5 ps           +301.7 ps
+hold slack, func, FF / TT / SS         +9.4 / +16.7 /    +4.3 / +10.4 /      +9.4 / +16.7 /
+                                       +29.3 ps          +16.3 ps            +29.3 ps
+setup slack, shift, SS                 +4,427 ps         +4,313 ps           +4,325 ps
+port registers from the mean, SS       16.1 ps           15.9 ps             16.1 ps
+clock slew at TT                       27.7 ps           50.7 ps             29.5 ps
+clock skew                             28.5 ps           36.0 ps             28.6 ps
+power at the workload                  101.7 mW          101.7 mW            101.6 mW
+static drop, VDD / VSS                 1.83% / 2.70%     1.83% / 2.69%       1.83% / 2.69%
+cells added + moved (goal 400)         n/a               359 + 0             365 + 0
+cells removed, resized                 n/a               1, 0                1, 0
+flip-flops                             16,030            16,105              16,105
+synthesized cells                      83,526            84,041              84,041
+placed cells, utilization              98,309, 50.5%     98,667, 50.6%       98,673, 50.6%
+mutants caught, all / control          96.7%, 100%       100%, 95.0%         100%, 95.0%
+lines and branches covered             100%, 99.8%       100%, 99.8%         100%, 99.8%
+=====================================  ================  ==================  ==================
 
-The changes cost hold margin and clock slew, both inside their limits. The new
-flip-flops load existing clock leaves, which makes those leaves later and
-slower: hold at FF falls from +9.4 to +4.3 ps on scan paths into them, and the
-worst clock slew at TT rises from 27.7 to 50.7 ps, against a limit of 60 ps.
-The stage's repairs may touch only the new cells, so neither was bought back;
-a later change on these leaves has about 9 ps of slew left.
+In signoff-eco-1 the changes cost hold margin and clock slew, both inside
+their limits: the new flip-flops at their data's median loaded their leaves
+with wire, hold at FF fell from +9.4 to +4.3 ps on scan paths into them, and
+the worst clock slew at TT rose from 27.7 to 50.7 ps against a limit of 60 ps.
+Run signoff-eco-2 is ``signoff run signoff/tulip_fbc_eco.toml -j 8`` on eco-6
+(commit 3edfdfe, the layouts of the main checkout, not recorded), in 51
+minutes. It ended ``SIGNOFF PASS`` with 30 checks passed, its record check
+passing 20 of 20 against signoff-eco-1's figures. With the flip-flops beside
+their leaves, hold at FF is the base's +9.4 ps again, now on the decoder
+allocator's scan path ``triple_q[0]`` to ``division_phase_q[1]``, and the
+worst clock slew is 29.5 ps, at ``u_config.status_hold[49]``.
 
 Misses and what was not run
 ---------------------------
 
-* The stage's repairs leave existing cells alone, so the hold and clock slew
-  that the new sinks cost on their leaves were not repaired (above).
+* The stage's repairs leave existing cells alone. The new sinks still delay
+  the registers of their leaves by up to 2.6 ps at FF (eco-6), which was not
+  repaired.
 * The frozen check keeps the logic of everything but the registers that the
   changes alter; within ``u_config`` it allows any change, since the second
   change reworks its status snapshot.

@@ -274,10 +274,13 @@ specification and the change plan alone, before either change was laid out.
        one leaf of eight sinks cost 13 hold buffers in a trial.
      - minor
      - New flip-flops are dealt over the leaves of their stage, at most five
-       to a leaf.
-     - Slack and clocks checks of the ECO revision's sign-off run. Hold at FF
-       falls from +9.4 to +5.2 ps on a scan path into a leaf that took new
-       sinks (``runs/eco_routed.rst``).
+       to a leaf, and each is placed beside a register of its leaf. Placed at
+       their data's median, up to 78 um from their leaves, they delayed those
+       leaves by up to 13.2 ps at FF.
+     - Slack and clocks checks of the ECO revision's sign-off run
+       signoff-eco-2: hold at FF +9.4 ps as in the base, clock slew at TT
+       29.5 ps. ``make -f eco/eco.mk eco-leaf-arrivals``: no leaf later by
+       more than 2.6 ps (``runs/eco_routed.rst``).
    * - 27
      - No test plan for the count.
      - minor

@@ -61,6 +61,14 @@ signoff-6  d8f5605, clean     make signoff,   +26.6 ps func,   0       +9.4 ps, 
            checkout           both            ECO +26.6 ps             ECO +4.3 ps                               release runs,
                               revisions                                (FF)                                      records 19 and
                                                                                                                  20 of 20
+eco-5      3edfdfe, change    routed, GDS     +18.8 ps         0       +9.4 ps (FF)  none      0 (router)        152 added, 0
+           1, flip-flops                                                                                         removed, 0 moved
+           beside leaves
+eco-6      as eco-5, change   routed, GDS     +18.8 ps         0       +9.4 ps (FF)  none      0 (router)        213 added, 1
+           2                                                                                                     removed, 0 moved
+signoff-   eco-6              whole sign-off  +26.6 ps func,   0       +9.4 ps (FF)  none      0                 365 added +
+eco-2                         of the ECO      +4,325 ps shift                                                    moved, 101.6 mW,
+                              revision, PASS                                                                     slew 29.5 ps
 =========  =================  ==============  ===============  ======  ============  ========  ================  =================
 
 Records:

@@ -37,12 +37,16 @@
      problem = entry.index_frames();
      if (problem != "") fail_now($sformatf("case %s: %s", name, problem));
      entry.id = case_list.size();
-@@ -275,12 +284,16 @@ module tulip_fbc_tb;
+@@ -275,12 +284,20 @@ module tulip_fbc_tb;
    int memory_open_words = 0;
    bit memory_open_sof = 0;
    int memory_lines_visible = 0;
 +  bit words_unchecked = 0;
 +  longint last_word_cycle = 0;
++
++  // back-pressure held by a test, which lets through only the words it allows
++  bit cmp_stopped = 0;
++  int cmp_allowed = 0;
  
    task automatic take_word(input word_t actual);
      expected_word_t expected;
@@ -55,7 +59,21 @@
        report_error($sformatf("enc_cmp gave a word that no case expects: sof %b eol %b data %032h", actual.sof, actual.eol, actual.data));
      end else begin
        expected = expected_words[expected_word_position];
-@@ -546,15 +559,31 @@ module tulip_fbc_tb;
+@@ -322,11 +339,13 @@ module tulip_fbc_tb;
+     if (enc_cmp_valid === 1'b1 && enc_cmp_ready) begin
+       if (!core_sync_second) report_error("enc_cmp transfer at an edge at which the core is held in reset");
+       transfer_count++;
++      if (cmp_stopped && cmp_allowed > 0) cmp_allowed--;
+       take_word({enc_cmp_sof, enc_cmp_eol, enc_cmp_data});
+     end
+     cmp_holding = enc_cmp_valid === 1'b1 && !enc_cmp_ready;
+     cmp_held = {enc_cmp_sof, enc_cmp_eol, enc_cmp_data};
+     enc_cmp_ready <= (chance(cmp_random, 100 - cmp_ready_percent) || !core_judging) ? 1'b0 : 1'b1;
++    if (cmp_stopped) enc_cmp_ready <= cmp_allowed > 0;
+     memory_lines_visible <= memory_line_start.size();
+   end
+ 
+@@ -546,15 +565,31 @@ module tulip_fbc_tb;
    int memory_plan = 0;
    int memory_plan_lines = 0;
  
@@ -90,7 +108,7 @@
        expected.word = entry.words[word];
        expected.case_id = entry.id;
        expected.line = entry.word_line[word];
-@@ -565,9 +594,11 @@ module tulip_fbc_tb;
+@@ -565,9 +600,11 @@ module tulip_fbc_tb;
    endtask
  
    // memory_base is the memory's index of the frame's first word
@@ -104,7 +122,7 @@
        expected.segment = entry.decoded[segment];
        expected.case_id = entry.id;
        expected.line = segment / entry.nseg;
-@@ -579,11 +610,11 @@ module tulip_fbc_tb;
+@@ -579,11 +616,11 @@ module tulip_fbc_tb;
      end
    endtask
  
@@ -121,7 +139,7 @@
    endtask
  
    task automatic queue_case(input tulip_case entry);
-@@ -663,6 +694,7 @@ module tulip_fbc_tb;
+@@ -663,6 +700,7 @@ module tulip_fbc_tb;
      feed_raw_position = feed_raw.size();
      accept_cycle.delete();
      latency_has_predecessor = 0;
@@ -129,25 +147,65 @@
    endtask
  
    // configuration
-@@ -719,6 +751,17 @@ module tulip_fbc_tb;
+@@ -719,6 +757,57 @@ module tulip_fbc_tb;
      if (value !== expected) report_error($sformatf("%s reads %04h, expected %04h", what, value, expected));
    endtask
  
-+  // Once every queued frame has passed E7, the last snapshot holds the frame before the last one, or the
-+  // reset value after the first frame since a core reset.
-+  task automatic check_escapes(input string what);
-+    logic [16:0] expected;
++  // Once the first segments of the first frames queued since the last core reset have passed E7, the last
++  // snapshot holds the frame before the last of them, or the reset value after the first one.
++  function automatic logic [16:0] escapes_after(input int frames);
++    return frames > 1 ? escape_frames[frames - 2] : 17'd0;
++  endfunction
++
++  task automatic check_escape_read(input logic [16:0] expected, input string what);
 +    logic [15:0] status;
-+    expected = escape_frames.size() > 1 ? escape_frames[escape_frames.size() - 2] : 17'd0;
 +    read_expect(8'h07, expected[15:0], {"ESCAPES ", what});
 +    ring.read(8'h04, status);
 +    if (status[15] !== expected[16]) report_error($sformatf("STATUS bit 15 %s is %b, expected %b", what, status[15], expected[16]));
 +  endtask
 +
++  task automatic check_escapes(input string what);
++    check_escape_read(escapes_after(escape_frames.size()), what);
++  endtask
++
++  // the encoder's part of the snapshot, with ENC_FRAMES
++  task automatic check_snapshot(input int frames, input logic [16:0] escapes, input string what);
++    read_expect(8'h05, 16'(frames), {"ENC_FRAMES ", what});
++    check_escape_read(escapes, what);
++  endtask
++
++  // The input takes a segment at every advance of the pipeline while it is offered one, so the segments
++  // taken after a frame's first count its advances from E1, and the seventh takes it out of E7.
++  // Back-pressure is held until the encoder stops, and single words are then let through until the input
++  // has taken the segment at position first of the source queue and at least beyond more. A word can let
++  // the pipeline advance more than once, so the advances are counted.
++  task automatic hold_first_segment(input int first, input int beyond, output int taken_after, input string what);
++    int refused;
++    longint start;
++    cmp_allowed = 0;
++    cmp_stopped = 1;
++    refused = 0;
++    start = cycle;
++    while (source_position <= first + beyond) begin
++      @(negedge core_clk);
++      refused = enc_pix_valid && enc_pix_ready === 1'b0 ? refused + 1 : 0;
++      if (refused >= 20 && cmp_allowed == 0) begin
++        cmp_allowed = 1;
++        refused = 0;
++      end
++      if (cycle - start > 50000) fail_now($sformatf("%s: the input stopped at segment %0d, before %0d", what, source_position, first + beyond + 1));
++    end
++    cmp_allowed = 0;
++    repeat (100) @(negedge core_clk);
++    taken_after = source_position - first - 1;
++    $display("%s: the encoder stopped %0d segments after the first of its frame, at cycle %0d", what, taken_after, cycle);
++    if (enc_pix_ready !== 1'b0) report_error($sformatf("%s: the encoder did not stop", what));
++  endtask
++
    task automatic set_traffic(input int source_gap, input int feed_gap, input int cmp_ready, input int pix_ready);
      source_gap_percent = source_gap;
      feed_gap_percent = feed_gap;
-@@ -847,8 +890,68 @@ module tulip_fbc_tb;
+@@ -847,8 +936,100 @@ module tulip_fbc_tb;
        $display("%s: mean line cycles %.2f in and %.2f out, %0d allowed", names[i], enc_mean, dec_mean, allowed);
        if (enc_line_starts.size() > 2 && round_cycles(enc_mean) > allowed) report_error($sformatf("%s: the encoder takes %.2f cycles a line", names[i], enc_mean));
        if (dec_line_starts.size() > 2 && round_cycles(dec_mean) > allowed) report_error($sformatf("%s: the decoder takes %.2f cycles a line", names[i], dec_mean));
@@ -168,6 +226,38 @@
 +    wait_drained("frames3 after the frame cut short");
 +    settle_idle();
 +    check_escapes("after the frame that follows a frame cut short");
++  endtask
++
++  // The encoder's part of the snapshot waits while back-pressure holds the first segment of a frame before
++  // E7, and is taken once the stall ends. The first segments of four frames in a row are held, each a
++  // little later than the one before, and a frame whose first segment has passed E7 is counted.
++  task automatic test_escape_stall();
++    tulip_case entry;
++    int frames;
++    int first;
++    int advances;
++    int started;
++    load_case("ratio3", entry);
++    configure(entry);
++    set_traffic(0, 0, 100, 100);
++    measure_latency = 0;
++    frames = escape_frames.size();
++    queue_frame(entry, 0);
++    for (int hold = 0; hold < 4; hold++) begin
++      first = source_queue.size();
++      queue_frame(entry, (hold + 1) % 2);
++      hold_first_segment(first, hold + 3, advances, "stall");
++      started = frames + hold + 1 + (advances >= 7 ? 1 : 0);
++      settle_ring();
++      check_snapshot(started, escapes_after(started), $sformatf("with the first segment of a frame held after %0d advances", advances));
++      repeat (5000) @(negedge core_clk);
++      check_snapshot(started, escapes_after(started), $sformatf("after 5,000 more cycles held after %0d advances", advances));
++    end
++
++    cmp_stopped = 0;
++    wait_drained("the frames after the stalls");
++    settle_idle();
++    check_snapshot(frames + 5, escapes_after(frames + 5), "after the stalls");
 +  endtask
 +
 +  // One frame of more than 65,535 escaped segments, the overflow case's lines over and over. Its words are
@@ -216,7 +306,19 @@
    endtask
  
    // The reset falls between two edges while all four core ports carry traffic. Every output that is high
-@@ -916,6 +1019,7 @@ module tulip_fbc_tb;
+@@ -906,7 +1087,11 @@ module tulip_fbc_tb;
+     tulip_case first;
+     tulip_case second;
+     int pass_lines;
++    int pass_start;
+     int resume;
++    int first_held;
++    int advances;
++    logic [16:0] kept;
+     load_case("ratio3", first);
+     load_case("ratio4", second);
+     set_traffic(0, 0, 80, 80);
+@@ -916,15 +1101,19 @@ module tulip_fbc_tb;
      // a complete pass that the memory keeps
      queue_case(first);
      wait_drained("first pass");
@@ -224,7 +326,19 @@
      pass_lines = memory_line_start.size();
      ring.stage(second.ratio, second.nseg, second.carry_cap);
  
-@@ -944,7 +1048,9 @@ module tulip_fbc_tb;
+     // core reset in the middle of a pass, with the ring clock stopped so the configuration cannot arrive
+     resume = expected_segments.size() + first.nseg + 20;
++    pass_start = source_queue.size();
+     queue_case(first);
+     wait_decoded(resume);
+     $display("core reset after %0d ARM writes", ring.arm_writes);
+     drop_core_reset(0);
++    expect_inside_frame(pass_start, first.frame_segment[1], "the first core reset");
++    check_snapshot(3, escapes_after(3), "in the first core reset");
+     abort_streams(pass_lines, 0);
+     for (int frame = 0; frame < first.frames; frame++) queue_decoder_frame(first, frame, first.frame_word[frame]);
+     queue_case(first);
+@@ -944,7 +1133,9 @@ module tulip_fbc_tb;
      settle_ring();
      read_expect(8'h05, 16'd1, "ENC_FRAMES at the first frame after a core reset");
      read_expect(8'h06, 16'd1, "DEC_FRAMES at the first frame after a core reset");
@@ -234,15 +348,76 @@
      read_expect(8'h01, 16'(second.ratio), "RATIO after a core reset");
      read_expect(8'h02, 16'(second.nseg), "SEGMENTS after a core reset");
  
-@@ -969,6 +1075,7 @@ module tulip_fbc_tb;
+@@ -969,8 +1160,68 @@ module tulip_fbc_tb;
      release_core_reset(0);
      wait_ready("the second core reset");
      wait_drained("the pass after the second core reset");
 +    check_escapes("after the pass that follows the second core reset");
      read_expect(8'h01, 16'(first.ratio), "RATIO after a core reset");
      settle_idle();
++
++    // The ring-side registers keep the last snapshot through a core reset in the middle of a frame and
++    // after its release, until the first snapshot after it, which describes no frame.
++    pass_lines = memory_line_start.size();
++    resume = expected_segments.size() + second.nseg + 20;
++    pass_start = source_queue.size();
++    queue_case(second);
++    wait_decoded(resume);
++    drop_core_reset(0);
++    expect_inside_frame(pass_start, second.frame_segment[1], "the third core reset");
++    kept = escapes_after(3);
++    check_snapshot(3, kept, "in the third core reset");
++    abort_streams(pass_lines, pass_lines);
++    release_core_idle();
++    check_snapshot(3, kept, "after a core reset, before any frame");
++    queue_frame(second, 0);
++    wait_drained("the frame after the third core reset");
++    settle_idle();
++    check_snapshot(1, 17'd0, "after the first frame since a core reset");
++
++    // A core reset while back-pressure holds the first segment of a frame before E7 loses the snapshot
++    // of the frame before it, and the registers keep the one before that.
++    pass_lines = memory_line_start.size();
++    queue_frame(second, 1);
++    first_held = source_queue.size();
++    queue_frame(second, 0);
++    hold_first_segment(first_held, 2, advances, "core reset in a stall");
++    if (advances > 6) report_error($sformatf("the first segment of the frame passed E7 after %0d advances, before the core reset", advances));
++    settle_ring();
++    kept = escapes_after(2);
++    check_snapshot(2, kept, "while the first segment of a frame is held before E7");
++    #(core_period_ns * 0.3);
++    core_rst_n = 1'b0;
++    repeat (3) @(posedge core_clk);
++    cmp_stopped = 0;
++    check_snapshot(2, kept, "in a core reset with the first segment of a frame held before E7");
++    abort_streams(pass_lines, pass_lines);
++    release_core_idle();
++    check_snapshot(2, kept, "after a core reset that lost the first segment of a frame");
++    configure(first);
++    queue_case(first);
++    wait_drained("the pass after the fourth core reset");
++    settle_idle();
++    check_snapshot(2, escapes_after(2), "after the pass that follows a core reset in a stall");
++  endtask
++
++  // the input took the frame's first segment 16 or more segments ago, and not the next frame's
++  task automatic expect_inside_frame(input int first, input int length, input string what);
++    if (source_position < first + 16 || source_position > first + length) begin
++      report_error($sformatf("%s fell at segment %0d, not inside the frame of segments %0d to %0d", what, source_position, first, first + length - 1));
++    end
++  endtask
++
++  // releases the core reset with nothing offered and waits until both halves are ready
++  task automatic release_core_idle();
++    @(posedge core_clk);
++    #0.4;
++    core_rst_n = 1'b1;
++    wait_ready("a core reset");
    endtask
-@@ -1047,12 +1154,14 @@ module tulip_fbc_tb;
+ 
+   task automatic check_ring_protocol();
+@@ -1047,12 +1298,14 @@ module tulip_fbc_tb;
      read_expect(8'h04, 16'd0, "STATUS after a ring reset");
      read_expect(8'h05, 16'd0, "ENC_FRAMES after a ring reset");
      read_expect(8'h06, 16'd0, "DEC_FRAMES after a ring reset");
@@ -257,7 +432,7 @@
    endtask
  
    task automatic find_default_case(output tulip_case found);
-@@ -1074,6 +1183,16 @@ module tulip_fbc_tb;
+@@ -1074,6 +1327,16 @@ module tulip_fbc_tb;
      if (ring.arm_writes % 2 == 0) ring.arm(2'b11);
      ring_reset_midframe(second, 1);
      settle_idle();
@@ -274,7 +449,7 @@
    endtask
  
    // ring_rst_n falls between two ring_clk edges. A run of beats that is still being copied between E0
-@@ -1383,6 +1502,7 @@ module tulip_fbc_tb;
+@@ -1383,6 +1646,7 @@ module tulip_fbc_tb;
        read_expect(8'h04, status[step], $sformatf("STATUS after start of frame %0d", step));
        read_expect(8'h05, 16'(step + 1), $sformatf("ENC_FRAMES after start of frame %0d", step));
        read_expect(8'h06, 16'(decoder_frames), $sformatf("DEC_FRAMES after start of frame %0d", step));
@@ -282,13 +457,14 @@
      end
      wait_drained("markers");
      settle_idle();
-@@ -1404,7 +1524,10 @@ module tulip_fbc_tb;
+@@ -1404,7 +1668,11 @@ module tulip_fbc_tb;
        "ratios": test_ratios();
        "starved": test_starved();
        "short": test_short();
 -      "directed": test_directed();
 +      "directed": begin
 +        test_directed();
++        test_escape_stall();
 +        test_escape_overflow();
 +      end
        "core_reset": test_core_reset();

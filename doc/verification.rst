@@ -346,13 +346,52 @@ run                                         reads checked
 ``directed``                                after every case, after a frame cut short by
                                             ``enc_pix_sof`` (``frames3``), after the overflow frame
                                             (65,535 and bit 15 set) and after the frame that
-                                            follows it (bit 15 clear)
+                                            follows it (bit 15 clear); with ENC_FRAMES, while
+                                            back-pressure holds the first segment of each of four
+                                            frames in a row after three, four, six and seven
+                                            advances, again 5,000 cycles later, and after the
+                                            stalls
 ``markers``                                 after each step
 ``core_reset``                              0 at the first frame after each core reset, then the
-                                            model's count
+                                            model's count; with ENC_FRAMES, the last snapshot
+                                            while the core is held in reset in mid-frame and after
+                                            the release before any frame, and the snapshot before
+                                            the lost one while back-pressure holds the first
+                                            segment of a frame in E3 through a core reset and
+                                            after its release
 ``ring_reset``                              0 after a ring reset in mid-frame and after one
                                             between frames, then the model's count
 ==========================================  =====================================================
+
+The testbench holds the first segment of a frame by stopping
+``enc_cmp_ready`` until the encoder stops, then letting single words through
+until the input has taken the segment and a few more. The input takes a
+segment at every advance of the pipeline while one is offered, so the
+segments taken after the first count its advances. A word can let the
+pipeline advance more than once, so the stages reached depend on the words,
+and the run prints them.
+
+The directed run fails on the ECO revision's RTL (testbench patch of commit
+4eb0c8d). With the first segment of a frame held after seven advances, which
+takes it out of E7, the snapshot has not been taken: ENC_FRAMES reads 0x0020
+where 0x0021 is expected, and ESCAPES reads 0x0067 where the model's count of
+the frame before, 0x00BC, is expected, in both reads of that stall. Held
+after three, four and six advances the snapshot waits, as
+``doc/interface.rst`` states, and it is taken once the stall ends. A display
+of the encoder's stage flags in a scratch copy showed the segment in E8 at
+that hold, so the RTL takes the encoder's part of the snapshot when the first
+segment leaves E8, one advance later than the interface document states.
+The check stays in, so the bench of the ECO revision fails until the RTL or
+the document is changed.
+
+The new checks were seen to fail on faults planted in scratch copies of the
+patched RTL. With ESCAPES and STATUS bit 15 cleared on the ring side by the
+core reset, core_reset read 0 in both resets in mid-frame, after the release
+and around the core reset in a stall. With the encoder's snapshot taken when
+the first segment of a frame leaves E1, and the count itself unchanged, the
+directed run's holds after three, four and six advances read the next
+frame's ENC_FRAMES and count, and so did core_reset in the stall, in the core
+reset and after its release.
 
 The sign-off configuration ``signoff/tulip_fbc_eco.toml`` runs this testbench,
 its coverage and mutants on the patched RTL and gate-level runs on the ECO
@@ -366,10 +405,9 @@ mutant uncaught: ``if (!rst_n)`` held false for the decoder allocator's
 before it is read, so the mutant may change no output, but this is not shown,
 and no test catches it.
 
-Not tested in the ECO revision: the value kept by ESCAPES across a core reset
-until the next snapshot, the snapshot held back by a stall with the first
-segment of a frame between E1 and E7, and a core reset in that window, which
-loses the snapshot of the frame before (``doc/interface.rst``).
+Not tested in the ECO revision: a stall that holds the first segment of a
+frame in E1 to E3 or in E6, and a core reset with that segment in a stage
+other than E3.
 
 Not verified
 ------------

@@ -382,7 +382,8 @@ of the encoder's stage flags in a scratch copy showed the segment in E8 at
 that hold, so the RTL takes the encoder's part of the snapshot when the first
 segment leaves E8, one advance later than the interface document states.
 The check stays in, so the bench of the ECO revision fails until the RTL or
-the document is changed.
+the document is changed. The sign-off command then judges neither coverage nor
+mutants of the ECO revision, because both need every run to pass.
 
 The new checks were seen to fail on faults planted in scratch copies of the
 patched RTL. With ESCAPES and STATUS bit 15 cleared on the ring side by the

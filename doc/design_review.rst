@@ -221,11 +221,11 @@ specification and the change plan alone, before either change was laid out.
    * - 20
      - The encoder's snapshot mixes frames. If the flags and ENC_FRAMES were
        taken when the input takes ``enc_pix_sof`` and the count when the
-       first segment leaves E7, a post in between pairs the flags of frame N
+       first segment leaves E8, a post in between pairs the flags of frame N
        with the count of frame N-1.
      - serious
      - Every encoder part of the snapshot is taken in the same cycle, when the
-       frame's first segment leaves E7. The flags come from the input's
+       frame's first segment leaves E8. The flags come from the input's
        register of the completed frame, which changes only at the next
        ``enc_pix_sof``, at least 16 segments later.
      - Bench: ESCAPES and STATUS read after each directed case and each
@@ -247,19 +247,21 @@ specification and the change plan alone, before either change was laid out.
        each core reset.
    * - 23
      - Back-pressure that holds the first segment of a frame between E1 and
-       E7 holds the encoder's snapshot for as long as the stall lasts.
+       E8 holds the encoder's snapshot for as long as the stall lasts.
      - minor
      - Stated in ``doc/interface.rst``.
-     - Not tested on its own; the ``starved`` and ``workload`` runs stall the
-       pipeline without reading the snapshot during the stall.
+     - Bench run ``directed``: six stalls hold a frame's first segment 3 to 9
+       stage advances after it was taken, and the snapshot is read during
+       each stall and 5,000 cycles later.
    * - 24
      - A core reset after the input took ``enc_pix_sof`` and before that
-       segment left E7 loses the snapshot of the frame before, which the base
+       segment left E8 loses the snapshot of the frame before, which the base
        revision reports.
      - minor
      - Stated in the core reset row of ``doc/interface.rst``.
-     - Not tested in that window; the ``core_reset`` runs reset at random
-       points and expect 0 after the reset.
+     - Bench runs ``core_reset``: a reset with the segment held two advances
+       after it was taken; the older snapshot is read during the stall, in
+       the reset and after it.
    * - 25
      - Splicing a new flip-flop into the nearest chain could join a ring_clk
        register to a core_clk chain.
@@ -332,10 +334,23 @@ specification and the change plan alone, before either change was laid out.
      - Partial sign-off run of the first stage (``runs/eco_routed.rst``).
    * - 34
      - Registers that the second change leaves in place now load at the
-       moment the first segment leaves E7 (the snapshot's toggle and held
+       moment the first segment leaves E8 (the snapshot's toggle and held
        word), and the leaf rule covers only new flip-flops.
      - minor
      - They keep their own clock leaves, which are ungated core_clk leaves,
        so they load at any cycle; only their enable changed.
      - Bench of the ECO revision; slack and clocks checks of its sign-off
        run.
+   * - 35
+     - The interface document put the ECO revision's snapshot seven stage
+       advances after ``enc_pix_sof`` is taken, as the first segment leaves
+       E7. The RTL takes it one advance later, as the segment leaves E8 with
+       its line buffer write: with the segment held after seven advances,
+       ENC_FRAMES read 0x0020 for 0x0021 and ESCAPES 0x0067 for 0x00bc.
+     - minor
+     - The document states E8 and eight advances. The count and the snapshot
+       move together, so every frame's count is whole either way; the RTL,
+       its gate edit and the layout are unchanged.
+     - Bench run ``directed``: stalls hold a frame's first segment in E8
+       (seven advances) and beyond it (nine), and the snapshot is checked on
+       both sides. The check failed on the RTL while it expected E7.

@@ -132,7 +132,7 @@ ESCAPES (0x07)             reserved, reads 0           escaped segments of the e
 STATUS bit 15              reserved, reads 0           ``enc_escape_overflow``, the count of that
                                                        frame saturated
 encoder's status snapshot  taken as the encoder takes  taken as the frame's first segment leaves
-                           ``enc_pix_sof``             stage E7, seven stage advances later
+                           ``enc_pix_sof``             stage E8, eight stage advances later
 scan chains                17 chains                   17 chains, with the new flip-flops in
                                                        existing chains
 =========================  ==========================  ==========================================

@@ -198,22 +198,22 @@ Escaped-segment count
 ~~~~~~~~~~~~~~~~~~~~~
 
 The ECO revision counts the escaped segments of every frame at the encoder.
-A segment counts when its section leaves stage E7 (escape truncation) in mode
-escape (mode code 3), whatever the ratio and nseg, on every line of the frame
-and the first line included. Segments that the input drops while it waits for
+A segment counts when its section leaves stage E8 (line buffer write) in mode
+escape (mode code 3), which E7 gave it, whatever the ratio and nseg, on every
+line of the frame and the first line included. Segments that the input drops while it waits for
 a start of frame never enter the pipeline and are not counted. The count is 16
 bits wide. It stops at 65,535, and a further escaped segment of the same frame
 sets ``enc_escape_overflow``, which stays set to the end of that frame. The
 flag belongs to the frame's snapshot and does not gather over frames, so a
 frame without overflow reads it clear again.
 
-A frame's count ends when the first segment of the next frame leaves E7. In
+A frame's count ends when the first segment of the next frame leaves E8. In
 that cycle the encoder's part of the status snapshot is taken: the count and
 the overflow flag of the frame that ended, the three encoder flags that the
 input gathered for that frame, and ENC_FRAMES, one higher. The new frame's
 first segment starts the next count at 0 or 1 and clears the overflow flag.
-The encoder's part is therefore taken seven stage advances after the input
-takes the segment with ``enc_pix_sof`` (E1 to E7), plus any cycles in which
+The encoder's part is therefore taken eight stage advances after the input
+takes the segment with ``enc_pix_sof`` (E1 to E8), plus any cycles in which
 back-pressure stops the pipeline between them. In the base revision it is
 taken when the input takes ``enc_pix_sof``. The decoder's part of the snapshot
 is taken as in the base revision.
@@ -223,8 +223,8 @@ together: after the snapshot of the start of frame n, ENC_FRAMES reads n, and
 ESCAPES and those STATUS bits describe frame n - 1. The encoder's first
 snapshot after a core reset describes no frame and reads ESCAPES 0 with bit 15
 clear, and so does any snapshot that the decoder takes before it. The count of
-a frame is readable only once the first segment of the next frame has left E7.
-While back-pressure holds that segment between E1 and E7, the encoder's part
+a frame is readable only once the first segment of the next frame has left E8.
+While back-pressure holds that segment between E1 and E8, the encoder's part
 of the snapshot waits with it, however long the stall lasts.
 
 The count crosses to the ring domain in the same held word as STATUS,
@@ -241,7 +241,7 @@ ENC_FRAMES again, and repeats the reads if the two values of ENC_FRAMES differ.
 case                                           outcome in the ECO revision
 =============================================  ======================================================
 enc_pix_sof on the first segment of a line     the frame before is complete and is cut short; its
-before the frame has all its lines             count holds its segments that left E7 before the new
+before the frame has all its lines             count holds its segments that left E8 before the new
                                                frame's first segment
 enc_pix_sof on any other segment               no new frame; the segment counts in the current frame
 more than 65,535 escaped segments in a frame   ESCAPES reads 65,535 and STATUS bit 15 reads 1 for that
@@ -250,10 +250,10 @@ more than 65,535 escaped segments in a frame   ESCAPES reads 65,535 and STATUS b
 core reset                                     The count, the flag and the copy of the last completed
                                                frame are cleared, and the segments in the pipeline are
                                                lost. A frame cut by the reset is never reported, and
-                                               a frame whose first segment had not left E7 is not
+                                               a frame whose first segment had not left E8 is not
                                                counted in ENC_FRAMES. A reset that comes after the
                                                input took enc_pix_sof and before that segment left
-                                               E7 also loses the snapshot of the frame before,
+                                               E8 also loses the snapshot of the frame before,
                                                which the base revision reports. The ring-side
                                                registers keep their values until the next
                                                snapshot.

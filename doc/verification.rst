@@ -347,10 +347,10 @@ run                                         reads checked
                                             ``enc_pix_sof`` (``frames3``), after the overflow frame
                                             (65,535 and bit 15 set) and after the frame that
                                             follows it (bit 15 clear); with ENC_FRAMES, while
-                                            back-pressure holds the first segment of each of four
-                                            frames in a row after three, four, six and seven
-                                            advances, again 5,000 cycles later, and after the
-                                            stalls
+                                            back-pressure holds the first segment of each of six
+                                            frames in a row after three, four, six, seven and
+                                            twice nine advances, again 5,000 cycles later, and
+                                            after the stalls
 ``markers``                                 after each step
 ``core_reset``                              0 at the first frame after each core reset, then the
                                             model's count; with ENC_FRAMES, the last snapshot
@@ -371,19 +371,15 @@ segments taken after the first count its advances. A word can let the
 pipeline advance more than once, so the stages reached depend on the words,
 and the run prints them.
 
-The directed run fails on the ECO revision's RTL (testbench patch of commit
-4eb0c8d). With the first segment of a frame held after seven advances, which
-takes it out of E7, the snapshot has not been taken: ENC_FRAMES reads 0x0020
-where 0x0021 is expected, and ESCAPES reads 0x0067 where the model's count of
-the frame before, 0x00BC, is expected, in both reads of that stall. Held
-after three, four and six advances the snapshot waits, as
-``doc/interface.rst`` states, and it is taken once the stall ends. A display
-of the encoder's stage flags in a scratch copy showed the segment in E8 at
-that hold, so the RTL takes the encoder's part of the snapshot when the first
-segment leaves E8, one advance later than the interface document states.
-The check stays in, so the bench of the ECO revision fails until the RTL or
-the document is changed. The sign-off command then judges neither coverage nor
-mutants of the ECO revision, because both need every run to pass.
+With the first segment of a frame held after seven advances, the first
+form of the directed run (commit 4eb0c8d) expected the snapshot taken, since
+``doc/interface.rst`` then put it at E7, and failed on the ECO revision's RTL:
+ENC_FRAMES read 0x0020 where 0x0021 was expected, and ESCAPES 0x0067 where
+the model's count of the frame before, 0x00BC, was expected. The RTL takes
+the encoder's part of the snapshot as the first segment leaves E8, with its
+line buffer write, one advance later. The document now states E8 (design
+review finding 35), and the run checks both sides of that stage: it fails
+unless some stall holds the segment in E8 and some beyond it.
 
 The new checks were seen to fail on faults planted in scratch copies of the
 patched RTL. With ESCAPES and STATUS bit 15 cleared on the ring side by the
@@ -423,8 +419,8 @@ from the synchronizer's power-up contents in the first two cycles is not
 covered.
 
 Not tested in the ECO revision: a stall that holds the first segment of a
-frame in E1 to E3 or in E6, and a core reset with that segment in a stage
-other than E3.
+frame in E1 to E3, E6 or E9 (the runs hold it in E4, E5, E7, E8 and E10), and
+a core reset with that segment in a stage other than E3.
 
 Not verified
 ------------

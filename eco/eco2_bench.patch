@@ -151,7 +151,7 @@
      if (value !== expected) report_error($sformatf("%s reads %04h, expected %04h", what, value, expected));
    endtask
  
-+  // Once the first segments of the first frames queued since the last core reset have passed E7, the last
++  // Once the first segments of the first frames queued since the last core reset have passed E8, the last
 +  // snapshot holds the frame before the last of them, or the reset value after the first one.
 +  function automatic logic [16:0] escapes_after(input int frames);
 +    return frames > 1 ? escape_frames[frames - 2] : 17'd0;
@@ -175,7 +175,7 @@
 +  endtask
 +
 +  // The input takes a segment at every advance of the pipeline while it is offered one, so the segments
-+  // taken after a frame's first count its advances from E1, and the seventh takes it out of E7.
++  // taken after a frame's first count its advances from E1, and the eighth takes it out of E8.
 +  // Back-pressure is held until the encoder stops, and single words are then let through until the input
 +  // has taken the segment at position first of the source queue and at least beyond more. A word can let
 +  // the pipeline advance more than once, so the advances are counted.
@@ -205,7 +205,7 @@
    task automatic set_traffic(input int source_gap, input int feed_gap, input int cmp_ready, input int pix_ready);
      source_gap_percent = source_gap;
      feed_gap_percent = feed_gap;
-@@ -847,8 +936,100 @@ module tulip_fbc_tb;
+@@ -847,8 +936,110 @@ module tulip_fbc_tb;
        $display("%s: mean line cycles %.2f in and %.2f out, %0d allowed", names[i], enc_mean, dec_mean, allowed);
        if (enc_line_starts.size() > 2 && round_cycles(enc_mean) > allowed) report_error($sformatf("%s: the encoder takes %.2f cycles a line", names[i], enc_mean));
        if (dec_line_starts.size() > 2 && round_cycles(dec_mean) > allowed) report_error($sformatf("%s: the decoder takes %.2f cycles a line", names[i], dec_mean));
@@ -229,25 +229,32 @@
 +  endtask
 +
 +  // The encoder's part of the snapshot waits while back-pressure holds the first segment of a frame before
-+  // E7, and is taken once the stall ends. The first segments of four frames in a row are held, each a
-+  // little later than the one before, and a frame whose first segment has passed E7 is counted.
++  // E8, and is taken once the stall ends. The first segments of six frames in a row are held, each a
++  // little later than the one before, and a frame whose first segment has passed E8 is counted. Some stall
++  // must hold it in E8 and some beyond, so that both sides of that stage are seen.
 +  task automatic test_escape_stall();
 +    tulip_case entry;
 +    int frames;
 +    int first;
 +    int advances;
 +    int started;
++    int in_last_stage;
++    int beyond_last_stage;
 +    load_case("ratio3", entry);
 +    configure(entry);
 +    set_traffic(0, 0, 100, 100);
 +    measure_latency = 0;
 +    frames = escape_frames.size();
++    in_last_stage = 0;
++    beyond_last_stage = 0;
 +    queue_frame(entry, 0);
-+    for (int hold = 0; hold < 4; hold++) begin
++    for (int hold = 0; hold < 6; hold++) begin
 +      first = source_queue.size();
 +      queue_frame(entry, (hold + 1) % 2);
 +      hold_first_segment(first, hold + 3, advances, "stall");
-+      started = frames + hold + 1 + (advances >= 7 ? 1 : 0);
++      if (advances == 7) in_last_stage++;
++      if (advances >= 8) beyond_last_stage++;
++      started = frames + hold + 1 + (advances >= 8 ? 1 : 0);
 +      settle_ring();
 +      check_snapshot(started, escapes_after(started), $sformatf("with the first segment of a frame held after %0d advances", advances));
 +      repeat (5000) @(negedge core_clk);
@@ -257,7 +264,10 @@
 +    cmp_stopped = 0;
 +    wait_drained("the frames after the stalls");
 +    settle_idle();
-+    check_snapshot(frames + 5, escapes_after(frames + 5), "after the stalls");
++    check_snapshot(frames + 7, escapes_after(frames + 7), "after the stalls");
++    if (in_last_stage == 0 || beyond_last_stage == 0) begin
++      report_error($sformatf("the stalls held a first segment in E8 %0d times and beyond it %0d times", in_last_stage, beyond_last_stage));
++    end
 +  endtask
 +
 +  // One frame of more than 65,535 escaped segments, the overflow case's lines over and over. Its words are
@@ -306,7 +316,7 @@
    endtask
  
    // The reset falls between two edges while all four core ports carry traffic. Every output that is high
-@@ -906,7 +1087,11 @@ module tulip_fbc_tb;
+@@ -906,7 +1097,11 @@ module tulip_fbc_tb;
      tulip_case first;
      tulip_case second;
      int pass_lines;
@@ -318,7 +328,7 @@
      load_case("ratio3", first);
      load_case("ratio4", second);
      set_traffic(0, 0, 80, 80);
-@@ -916,15 +1101,19 @@ module tulip_fbc_tb;
+@@ -916,15 +1111,19 @@ module tulip_fbc_tb;
      // a complete pass that the memory keeps
      queue_case(first);
      wait_drained("first pass");
@@ -338,7 +348,7 @@
      abort_streams(pass_lines, 0);
      for (int frame = 0; frame < first.frames; frame++) queue_decoder_frame(first, frame, first.frame_word[frame]);
      queue_case(first);
-@@ -944,7 +1133,9 @@ module tulip_fbc_tb;
+@@ -944,7 +1143,9 @@ module tulip_fbc_tb;
      settle_ring();
      read_expect(8'h05, 16'd1, "ENC_FRAMES at the first frame after a core reset");
      read_expect(8'h06, 16'd1, "DEC_FRAMES at the first frame after a core reset");
@@ -348,7 +358,7 @@
      read_expect(8'h01, 16'(second.ratio), "RATIO after a core reset");
      read_expect(8'h02, 16'(second.nseg), "SEGMENTS after a core reset");
  
-@@ -969,8 +1160,68 @@ module tulip_fbc_tb;
+@@ -969,8 +1170,68 @@ module tulip_fbc_tb;
      release_core_reset(0);
      wait_ready("the second core reset");
      wait_drained("the pass after the second core reset");
@@ -375,22 +385,22 @@
 +    settle_idle();
 +    check_snapshot(1, 17'd0, "after the first frame since a core reset");
 +
-+    // A core reset while back-pressure holds the first segment of a frame before E7 loses the snapshot
++    // A core reset while back-pressure holds the first segment of a frame before E8 loses the snapshot
 +    // of the frame before it, and the registers keep the one before that.
 +    pass_lines = memory_line_start.size();
 +    queue_frame(second, 1);
 +    first_held = source_queue.size();
 +    queue_frame(second, 0);
 +    hold_first_segment(first_held, 2, advances, "core reset in a stall");
-+    if (advances > 6) report_error($sformatf("the first segment of the frame passed E7 after %0d advances, before the core reset", advances));
++    if (advances > 7) report_error($sformatf("the first segment of the frame passed E8 after %0d advances, before the core reset", advances));
 +    settle_ring();
 +    kept = escapes_after(2);
-+    check_snapshot(2, kept, "while the first segment of a frame is held before E7");
++    check_snapshot(2, kept, "while the first segment of a frame is held before E8");
 +    #(core_period_ns * 0.3);
 +    core_rst_n = 1'b0;
 +    repeat (3) @(posedge core_clk);
 +    cmp_stopped = 0;
-+    check_snapshot(2, kept, "in a core reset with the first segment of a frame held before E7");
++    check_snapshot(2, kept, "in a core reset with the first segment of a frame held before E8");
 +    abort_streams(pass_lines, pass_lines);
 +    release_core_idle();
 +    check_snapshot(2, kept, "after a core reset that lost the first segment of a frame");
@@ -417,7 +427,7 @@
    endtask
  
    task automatic check_ring_protocol();
-@@ -1047,12 +1298,14 @@ module tulip_fbc_tb;
+@@ -1047,12 +1308,14 @@ module tulip_fbc_tb;
      read_expect(8'h04, 16'd0, "STATUS after a ring reset");
      read_expect(8'h05, 16'd0, "ENC_FRAMES after a ring reset");
      read_expect(8'h06, 16'd0, "DEC_FRAMES after a ring reset");
@@ -432,7 +442,7 @@
    endtask
  
    task automatic find_default_case(output tulip_case found);
-@@ -1074,6 +1327,16 @@ module tulip_fbc_tb;
+@@ -1074,6 +1337,16 @@ module tulip_fbc_tb;
      if (ring.arm_writes % 2 == 0) ring.arm(2'b11);
      ring_reset_midframe(second, 1);
      settle_idle();
@@ -449,7 +459,7 @@
    endtask
  
    // ring_rst_n falls between two ring_clk edges. A run of beats that is still being copied between E0
-@@ -1383,6 +1646,7 @@ module tulip_fbc_tb;
+@@ -1383,6 +1656,7 @@ module tulip_fbc_tb;
        read_expect(8'h04, status[step], $sformatf("STATUS after start of frame %0d", step));
        read_expect(8'h05, 16'(step + 1), $sformatf("ENC_FRAMES after start of frame %0d", step));
        read_expect(8'h06, 16'(decoder_frames), $sformatf("DEC_FRAMES after start of frame %0d", step));
@@ -457,7 +467,7 @@
      end
      wait_drained("markers");
      settle_idle();
-@@ -1404,7 +1668,11 @@ module tulip_fbc_tb;
+@@ -1404,7 +1678,11 @@ module tulip_fbc_tb;
        "ratios": test_ratios();
        "starved": test_starved();
        "short": test_short();

@@ -136,7 +136,7 @@
      .section_shift  (section_shift)
    );
  
-+  // escaped segments of the frame, counted as they leave E7
++  // escaped segments of the frame, counted as they leave E8
 +  // The first segment of a frame starts the count again. frame_start hands the count of the frame before
 +  // it to the status snapshot in the same cycle, together with the input's flags of that frame.
 +  logic        section_passes;

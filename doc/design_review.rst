@@ -331,7 +331,8 @@ specification and the change plan alone, before either change was laid out.
      - The first stage is a database of its own (``11_eco1``), and
        ``signoff/tulip_fbc_eco.toml -D change=eco1 -D stage=11_eco1`` judges
        it. The ECO revision delivered is both changes.
-     - Partial sign-off run of the first stage (``runs/eco_routed.rst``).
+     - Whole sign-off run of the first stage, signoff-eco1, with its frozen
+       check repeated on its own table (``runs/eco_routed.rst``).
    * - 34
      - Registers that the second change leaves in place now load at the
        moment the first segment leaves E8 (the snapshot's toggle and held

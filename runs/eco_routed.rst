@@ -268,6 +268,32 @@ their leaves, hold at FF is the base's +9.4 ps again, now on the decoder
 allocator's scan path ``triple_q[0]`` to ``division_phase_q[1]``, and the
 worst clock slew is 29.5 ps, at ``u_config.status_hold[49]``.
 
+The first change alone
+----------------------
+
+Run signoff-eco1 is ``signoff run signoff/tulip_fbc_eco.toml -D change=eco1
+-D stage=11_eco1 -j 10`` on eco-5 (commit e42af2a), in 43 minutes. It passed
+28 checks and failed two::
+
+  FAIL  frozen       7 of 8 items passed
+        fail listed: 107 frozen.except names that match no change: u_config.*,
+          u_ring.data_reg*, u_enc.u_input.frame_start_q*, ... and 102 more
+  FAIL  record       18 of 20 items passed
+        fail eco_cells: 152, recorded as 359 (within 7.18)
+        fail excepted_endpoints: 328, recorded as 396 (within 0.02)
+
+The frozen table held the exceptions of both changes, and those of the second
+match nothing in the first stage. Since commit dadd7da each change has its own
+table (``signoff/tulip_fbc_eco1.frozen.toml``, ``tulip_fbc_eco2.frozen.toml``),
+which the configuration's ``change`` variable picks, and the frozen check of
+the first stage alone (frozen-eco1) then passed 8 of 8 items. The record
+check compares every run of this configuration with the ECO revision's row of
+``runs/signoff.csv``, so the first change alone fails it on its own cell count
+and exception count, which differ by design. Its figures: setup +26.6 ps at
+SS, hold +9.4 ps at FF, clock slew 29.1 ps at TT, 152 cells added and none
+moved, mutants 100% and 95% (the same surviving control mutant as the ECO
+revision, proved above in ``doc/verification.rst``).
+
 Misses and what was not run
 ---------------------------
 
@@ -277,8 +303,9 @@ Misses and what was not run
 * The frozen check keeps the logic of everything but the registers that the
   changes alter; within ``u_config`` it allows any change, since the second
   change reworks its status snapshot.
-* The first change alone was last judged by a partial run on a stage made
-  with copied cones (eco-1). Its hand-mapped stage (eco-3) passed the
-  parasitics check alone and its equivalence proof, and no whole run judged it.
+* The first change alone (eco-5) was judged by a whole run that failed
+  frozen on the second change's exceptions and record on the revision's
+  figures; frozen alone passed with its own table, and the whole run was not
+  repeated.
 * The extraction of the stages is the router's own. Paths through the SRAMs
   rest on their typical-only views and are estimates.

@@ -69,6 +69,11 @@ eco-6      as eco-5, change   routed, GDS     +18.8 ps         0       +9.4 ps (
 signoff-   eco-6              whole sign-off  +26.6 ps func,   0       +9.4 ps (FF)  none      0                 365 added +
 eco-2                         of the ECO      +4,325 ps shift                                                    moved, 101.6 mW,
                               revision, PASS                                                                     slew 29.5 ps
+signoff-   eco-5, change 1    whole sign-off  +26.6 ps func,   0       +9.4 ps (FF)  none      0                 152 added;
+eco1       alone              of stage        +4,427 ps shift                                                    frozen and record
+                              11_eco1, FAIL                                                                      failed
+frozen-    dadd7da, eco-5     frozen check    n/a              n/a     n/a           n/a       n/a               8 of 8, own table
+eco1
 =========  =================  ==============  ===============  ======  ============  ========  ================  =================
 
 Records:

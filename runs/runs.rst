@@ -74,6 +74,10 @@ eco1       alone              of stage        +4,427 ps shift                   
                               11_eco1, FAIL                                                                      failed
 frozen-    dadd7da, eco-5     frozen check    n/a              n/a     n/a           n/a       n/a               8 of 8, own table
 eco1
+signoff-7  dadd7da, clean     make signoff,   +26.6 ps func,   0       +9.4 ps,      none      0                 both PASS as
+           checkout           both            ECO +26.6 ps             ECO +9.4 ps                               release runs,
+                              revisions                                (FF)                                      365 added,
+                                                                                                                 slew 29.5 ps
 =========  =================  ==============  ===============  ======  ============  ========  ================  =================
 
 Records:
@@ -107,3 +111,6 @@ Records:
 * ``signoff_sixth.rst``: ``make signoff`` of both revisions from a clean
   checkout, with release runs of both configurations and both hand-off sets
   (signoff-6).
+* ``signoff_seventh.rst``: ``make signoff`` of both revisions from a clean
+  checkout for release 1.1, with release runs of both configurations, the
+  ECO revision's mutant proof and both hand-off sets (signoff-7).

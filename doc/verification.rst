@@ -396,9 +396,9 @@ netlist. The ECO stages' netlists are proved equal to their patched RTL by the
 equivalence tool (``runs/eco_routed.rst``), and ``make -f eco/eco.mk
 eco-checks`` runs the project's own checks on the ECO layout.
 
-The mutants of the ECO revision's release run (signoff-6) left one control
-mutant uncaught: ``if (!rst_n)`` held false for ``first_line_q`` of the
-decoder's allocator. It changes no output, and ``make -f eco/eco.mk
+The mutants of the ECO revision's release runs (signoff-6, signoff-7) left
+one control mutant uncaught: ``if (!rst_n)`` held false for ``first_line_q``
+of the decoder's allocator. It changes no output, and ``make -f eco/eco.mk
 eco2-mutant-proof`` proves this with SymbiYosys on the patched RTL in about
 30 s. A miter of ``tulip_allocator`` against the mutated copy that
 ``eco/proof/mutate.py`` writes shares all inputs and starts both copies in the

@@ -78,6 +78,9 @@ signoff-7  dadd7da, clean     make signoff,   +26.6 ps func,   0       +9.4 ps, 
            checkout           both            ECO +26.6 ps             ECO +9.4 ps                               release runs,
                               revisions                                (FF)                                      365 added,
                                                                                                                  slew 29.5 ps
+signoff-   8b694f7, eco-6     whole sign-off  +26.6 ps func,   0       +9.4 ps (FF)  none      0                 record of the
+eco-3                         of the ECO                                                                         ECO revision
+                              revision, PASS                                                                     rewritten
 =========  =================  ==============  ===============  ======  ============  ========  ================  =================
 
 Records:

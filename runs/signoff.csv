@@ -20,17 +20,17 @@ tulip_fbc_eco,bench_dec_latency_cycles,10
 tulip_fbc_eco,bench_dec_line_cycles,256
 tulip_fbc_eco,bench_dec_starved_latency_cycles,10
 tulip_fbc_eco,bench_enc_line_cycles,256
-tulip_fbc_eco,cell_area_um2,13939.4
+tulip_fbc_eco,cell_area_um2,13939.8
 tulip_fbc_eco,core_area_um2,53742.1
 tulip_fbc_eco,die_area_um2,57911.3
-tulip_fbc_eco,eco_cells,359
+tulip_fbc_eco,eco_cells,365
 tulip_fbc_eco,excepted_endpoints,396
 tulip_fbc_eco,exceptions,18
-tulip_fbc_eco,hold_slack_ns,0.004285
+tulip_fbc_eco,hold_slack_ns,0.009399
 tulip_fbc_eco,max_delays_ns,11.0667
 tulip_fbc_eco,period_ns,1.0667
-tulip_fbc_eco,power_mw,101.665
-tulip_fbc_eco,setup_slack_ns,0.02657
+tulip_fbc_eco,power_mw,101.613
+tulip_fbc_eco,setup_slack_ns,0.02656
 tulip_fbc_eco,synth_cells,84041
 tulip_fbc_eco,timed_endpoints,68154
-tulip_fbc_eco,wire_length_um,686419
+tulip_fbc_eco,wire_length_um,683611

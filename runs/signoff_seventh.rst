@@ -123,4 +123,8 @@ not searched for crossings, the macros' power and drop are the
 specification's figures, the DRC deck read 120 of the 600 windows, and ten
 compare points of the rtl check rest on random cycles (``rtl_proof.rst``).
 The ECO revision's record in ``runs/signoff.csv`` was that of signoff-eco-1
-when signoff-7 compared against it.
+when signoff-7 compared against it. Run signoff-eco-3, ``signoff run
+signoff/tulip_fbc_eco.toml --record -j 14`` on the same layout in the main
+checkout (commit 8b694f7, 31 minutes), ended ``SIGNOFF PASS`` with 29 checks
+passed and wrote the ECO revision's figures again: 365 cells for 359, hold
++9.4 ps for +4.3 ps, 101.6 mW for 101.7 mW.

@@ -229,6 +229,11 @@ MUTANT_PROOF_RTL := tulip_fbc_pkg.sv tulip_allocator.sv tulip_clock_gate.sv tuli
 MUTANT_PROOF_SOURCES := $(wildcard eco/proof/*.sv eco/proof/*.sby)
 MUTANT_PROOF_ALLOCATOR := $(ECO_DIR)/eco2/project/rtl/tulip_allocator.sv
 
+define expect_proof
+	cd $(MUTANT_PROOF_DIR) && sby -f $(1) $(2) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }; \
+	tail -1 $(2).log
+endef
+
 define expect_counterexample
 	cd $(MUTANT_PROOF_DIR) && { sby -f $(1) $(2) > $(2).log 2>&1 && status=0 || status=$$?; }; \
 	done="$$(grep -o 'DONE (.*' $(2).log | tail -1)"; echo "$(2): $$done"; [[ $$status == 2 && "$$done" == "DONE (FAIL, rc=2)" ]]
@@ -244,12 +249,9 @@ eco2-mutant-proof: $(ECO_DIR)/eco2/project/.patched eco/proof/mutate.py $(MUTANT
 	  $(MUTANT_PROOF_ALLOCATOR) $(MUTANT_PROOF_DIR)/tulip_allocator_mutant.sv
 	python3 eco/proof/mutate.py --register next_scaled_q --module tulip_allocator_mutant \
 	  $(MUTANT_PROOF_ALLOCATOR) $(MUTANT_PROOF_DIR)/tulip_allocator_next_scaled.sv
-	cd $(MUTANT_PROOF_DIR) && sby -f allocator.sby equal > equal.log 2>&1 || { tail -20 equal.log; exit 1; }
-	tail -1 $(MUTANT_PROOF_DIR)/equal.log
-	cd $(MUTANT_PROOF_DIR) && sby -f parser.sby first_take > first_take.log 2>&1 || { tail -20 first_take.log; exit 1; }
-	tail -1 $(MUTANT_PROOF_DIR)/first_take.log
-	cd $(MUTANT_PROOF_DIR) && sby -f parser.sby first_take_reached > first_take_reached.log 2>&1 || { tail -20 first_take_reached.log; exit 1; }
-	tail -1 $(MUTANT_PROOF_DIR)/first_take_reached.log
+	$(call expect_proof,allocator.sby,equal)
+	$(call expect_proof,parser.sby,first_take)
+	$(call expect_proof,parser.sby,first_take_reached)
 	$(call expect_counterexample,allocator.sby,no_contract)
 	$(call expect_counterexample,allocator.sby,next_scaled)
 	$(call expect_counterexample,parser.sby,short_reset)

@@ -2,7 +2,7 @@
 BUILD_ROOT ?= build
 SYNTH_DIR := $(BUILD_ROOT)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/tulip_fbc.v
-SYNTH_SDC := constraints/tulip_fbc_func.sdc
+SYNTH_SDC ?= constraints/tulip_fbc_func.sdc
 
 # A constraint that matches nothing is only a warning (SDC-002) in synthesis, so the log is searched for it.
 define synthesize
@@ -37,7 +37,7 @@ EQUIVALENCE_FAULT = status=0; tools/eqcheck.sh --fault $(1) $(2) $(SYNTH_DIR)/st
 # layout, through global placement; each stage reads the database of the one before
 LAYOUT_DIR := $(BUILD_ROOT)/layout
 LAYOUT_THREADS := 8
-LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(SYNTH_SDC)
+LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(SYNTH_SDC) $(LAYOUT_SETTINGS)
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 LAYOUT_RUN = mkdir -p $(LAYOUT_DIR) && LAYOUT_NETLIST=$(SYNTH_NETLIST) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	laypnr -exit -no_init -threads $(LAYOUT_THREADS) -log $(LAYOUT_DIR)/$(1).log $(2) > /dev/null
@@ -111,16 +111,17 @@ HANDOFF_RUN = mkdir -p $(1)/logs && LAYOUT_DIR=$(2) HANDOFF_STAGE=$(3) HANDOFF_D
 	laypnr -exit -no_init -threads $(HANDOFF_THREADS) -log $(1)/logs/$(4).log $(5) > /dev/null \
 	|| { tail -5 $(1)/logs/$(4).log; exit 1; }
 
-# rules for one revision's views (arguments: views folder, layout folder, final stage), for $(eval)
+# rules for one revision's views (arguments: views folder, layout folder, final stage, further environment,
+# func constraints), for $(eval)
 define HANDOFF_LAYOUT_RULES
 $(1)/tulip_fbc.lef: $(2)/$(3).odb flow/handoff.tcl flow/settings.tcl
-	$$(call HANDOFF_RUN,$(1),$(2),$(3),abstract,flow/handoff.tcl)
+	$$(call HANDOFF_RUN,$(1),$(2),$(3),abstract,flow/handoff.tcl,$(4))
 
 $(1)/tulip_fbc.v: $(1)/tulip_fbc.lef ;
 
-$(1)/tulip_fbc_%.lib: $(2)/$(3).odb flow/handoff_timing.tcl flow/settings.tcl constraints/tulip_fbc_func.sdc
-	$$(call HANDOFF_RUN,$(1),$(2),$(3),model_$$*,flow/handoff_timing.tcl,HANDOFF_CORNER=$$*)
+$(1)/tulip_fbc_%.lib: $(2)/$(3).odb flow/handoff_timing.tcl flow/settings.tcl $(5)
+	$$(call HANDOFF_RUN,$(1),$(2),$(3),model_$$*,flow/handoff_timing.tcl,HANDOFF_CORNER=$$* $(4))
 
-$(1)/tulip_fbc_%.sdc: $(2)/$(3).odb flow/handoff_timing.tcl flow/settings.tcl constraints/tulip_fbc_%.sdc
-	$$(call HANDOFF_RUN,$(1),$(2),$(3),constraints_$$*,flow/handoff_timing.tcl,HANDOFF_MODE=$$*)
+$(1)/tulip_fbc_%.sdc: $(2)/$(3).odb flow/handoff_timing.tcl flow/settings.tcl $(5) constraints/tulip_fbc_shift.sdc
+	$$(call HANDOFF_RUN,$(1),$(2),$(3),constraints_$$*,flow/handoff_timing.tcl,HANDOFF_MODE=$$* $(4))
 endef

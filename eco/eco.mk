@@ -49,7 +49,7 @@ $(ECO_DIR)/$(1)/project/.patched: $(2)
 
 # synthesis of the patched RTL by the copy's own recipe
 $(ECO_DIR)/$(1)/project/build/synth/tulip_fbc.v: $(ECO_DIR)/$(1)/project/.patched
-	$$(MAKE) -C $(ECO_DIR)/$(1)/project --no-print-directory synth
+	$$(MAKE) -C $(ECO_DIR)/$(1)/project --no-print-directory BUILD_ROOT=build synth
 
 $(1)-synth: $(ECO_DIR)/$(1)/project/build/synth/tulip_fbc.v
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the design description of a patched copy with its paths taken from the project's root."""
+"""Writes the design description of a patched copy with its paths taken from the project's root, and for a
+speed grade its core clock and func constraints."""
 import argparse
 import json
 from pathlib import Path
@@ -9,6 +10,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("copy", type=Path, help="patched copy of the tree, relative to the project's root")
     parser.add_argument("output", type=Path)
+    parser.add_argument("--core-period-ns", type=float, help="the core clock's period, for a speed grade")
+    parser.add_argument("--flow-sdc", help="the flow's func constraints, relative to the project's root")
     arguments = parser.parse_args()
 
     copy = arguments.copy.as_posix().rstrip("/")
@@ -36,6 +39,18 @@ def main():
     if any("+cases=" in run for run in bench["plusargs"]):
         raise SystemExit(f"a run of {copy} names its cases already")
     bench["plusargs"] = [f"{run} +cases={copy}/tests/cases" for run in bench["plusargs"]]
+
+    # a speed grade: the core clock's period and target, and the grade's own func constraints
+    if arguments.core_period_ns is not None:
+        cores = [clock for clock in design["clocks"] if clock["port"] == "core_clk"]
+        if len(cores) != 1:
+            raise SystemExit(f"{copy}/design.json has {len(cores)} core_clk entries")
+        cores[0]["period_ns"] = arguments.core_period_ns
+        cores[0]["target_ns"] = arguments.core_period_ns
+    if arguments.flow_sdc is not None:
+        if not Path(arguments.flow_sdc).exists():
+            raise SystemExit(f"{arguments.flow_sdc} does not exist")
+        design["flow"]["sdc"] = [arguments.flow_sdc]
 
     arguments.output.write_text(json.dumps(design, indent=2) + "\n")
     return 0

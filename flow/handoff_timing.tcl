@@ -46,8 +46,8 @@ set final_stage [expr {[info exists ::env(HANDOFF_STAGE)] ? $::env(HANDOFF_STAGE
 read_db $results_dir/$final_stage.odb
 source $platform_dir/setRC.tcl
 
-# constraints
-set sdc_file constraints/${design}_$mode.sdc
+# constraints of the configuration, from the settings (a speed grade names its own func constraints)
+set sdc_file [expr {$mode eq "func" ? $sdc_file : $shift_sdc_file}]
 set channel [open $sdc_file]
 set constraints [read $channel]
 close $channel

@@ -30,5 +30,8 @@ if empty:
     print(f"gds: {len(empty)} cells have no layout, such as {', '.join(sorted(empty)[:5])}")
     sys.exit(1)
 
-layout.write(gds)
+# no creation or modification dates, so that the same layout always streams to the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds, save_options)
 print(f"gds: wrote {gds}, top cell {top.name} with {top.child_cells()} cells")

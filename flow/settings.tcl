@@ -119,3 +119,8 @@ set fill_cells [concat {*}[lmap vt $vt_flavours { lmap size {DECAPx10 DECAPx6 DE
 set cell_gds [lmap vt $vt_flavours { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
 set klayout_tech $platform_dir/KLayout/asap7.lyt
 set gds_allow_empty {fakeram.*|fakeregfile.*}
+
+# a configuration's own settings, sourced last: speed grade 8533 gives grade8533/settings.tcl
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}

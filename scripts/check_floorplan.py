@@ -2,9 +2,11 @@
 import argparse
 import json
 import math
+import os
 import re
 import subprocess
 import sys
+from fractions import Fraction
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -16,12 +18,30 @@ BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 NORTH_PINS = re.compile(r"^(ring_|core_clk$|core_rst_n$|scan_|test_mode$)")
 LAYER_LEVEL = re.compile(r"^M(\d+)$")
+SCAN_PORT = re.compile(r"^scan_(in|out)\[(\d+)\]$")
+EDGES = ("south", "east", "north", "west")
 
 
 def read_settings():
+    # A configuration's own settings file is sourced by flow/settings.tcl from the environment. The flow runs
+    # from the project root, so a relative name is taken from there rather than from the caller's folder.
+    environment = dict(os.environ)
+    overrides = environment.get("LAYOUT_SETTINGS", "")
+    if overrides:
+        path = Path(overrides) if Path(overrides).is_absolute() else ROOT / overrides
+        if not path.is_file():
+            raise FileNotFoundError(f"LAYOUT_SETTINGS names {overrides}, which is not a file")
+        environment["LAYOUT_SETTINGS"] = str(path)
+    # tclsh reading from its input reports an error and goes on with exit status 0, so each is caught here
     script = (
-        "package require json::write\n"
-        f"source {{{SETTINGS}}}\n"
+        "if {[catch {\n"
+        "  package require json::write\n"
+        f"  source {{{SETTINGS}}}\n"
+        "} message]} {\n"
+        "  puts stderr $message\n"
+        "  exit 1\n"
+        "}\n"
+        "unset message\n"
         "set fields {}\n"
         "foreach name [info globals] {\n"
         "  if {![array exists ::$name] && ![string match tcl_* $name] && $name ni {argv argv0 argc errorCode errorInfo auto_path}} {\n"
@@ -30,7 +50,9 @@ def read_settings():
         "}\n"
         "puts [json::write object {*}$fields]\n"
     )
-    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, env=environment)
+    if result.returncode:
+        raise RuntimeError(f"settings could not be read: {result.stderr.strip()}")
     return json.loads(result.stdout)
 
 
@@ -131,6 +153,227 @@ def read_def(path):
     return design
 
 
+def to_microns(words, units):
+    converted = []
+    for index, word in enumerate(words):
+        if re.fullmatch(r"-?\d+", word) and (index == 0 or words[index - 1] != "MASK"):
+            converted.append(Fraction(int(word), units))
+        else:
+            converted.append(word)
+    return tuple(converted)
+
+
+def read_frame(path):
+    text = Path(path).read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    section = re.search(r"^PINS (\d+) ;(.*?)^END PINS", text, re.M | re.S)
+    if not units or not die or not section:
+        raise ValueError(f"{path} lacks its units, die area or pins")
+    units = int(units.group(1))
+    frame = {"die": to_microns(die.groups(), units), "rows": [], "pins": {}}
+    for row in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+) \d+ ;", text, re.M):
+        x, y, count, step = (int(value) for value in row.groups())
+        frame["rows"].append((Fraction(x, units), Fraction(y, units), Fraction(count * step, units)))
+
+    # each pin as its + clauses, with placement and shapes kept apart from the other attributes
+    for entry in re.split(r"\n\s*- ", "\n" + section.group(2)):
+        words = entry.split()
+        if not words:
+            continue
+        if words[-1] != ";":
+            raise ValueError(f"{path}: pin entry not closed: {' '.join(words[:6])}")
+        clauses = [[]]
+        for word in words[:-1]:
+            if word == "+":
+                clauses.append([])
+            else:
+                clauses[-1].append(word)
+        pin = {"location": None, "shapes": [], "attributes": []}
+        for clause in clauses[1:]:
+            if clause and clause[0] in ("PLACED", "FIXED", "COVER"):
+                pin["location"] = to_microns(clause, units)
+            elif clause and clause[0] in ("PORT", "LAYER", "POLYGON", "VIA"):
+                pin["shapes"].append(to_microns(clause, units))
+            else:
+                pin["attributes"].append(tuple(clause))
+        pin["shapes"] = tuple(pin["shapes"])
+        pin["attributes"] = tuple(pin["attributes"])
+        frame["pins"][unescape(clauses[0][0])] = pin
+    if len(frame["pins"]) != int(section.group(1)):
+        raise ValueError(f"{path} declares {section.group(1)} pins and lists {len(frame['pins'])}")
+    return frame
+
+
+def read_chain_table(path):
+    lines = [line for line in Path(path).read_text().splitlines() if line.strip()]
+    if not lines or lines[0].split()[:2] != ["chain", "clock"]:
+        raise ValueError(f"{path} has no chain table heading")
+    chains = []
+    for line in lines[1:]:
+        words = line.split()
+        if len(words) < 3 or not words[0].isdigit() or not words[2].isdigit():
+            raise ValueError(f"{path}: unparsed line: {line.strip()}")
+        chains.append((int(words[0]), words[1]))
+    return chains
+
+
+def core_extent(rows, row_height):
+    return (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[0] + row[2] for row in rows), max(row[1] for row in rows) + row_height)
+
+
+def attempt(reader, path):
+    try:
+        return reader(path), None
+    except (OSError, ValueError) as error:
+        return None, f"could not read {path}: {error.strerror if isinstance(error, OSError) and error.strerror else error}"
+
+
+def point(x, y):
+    return f"({float(x):g}, {float(y):g})"
+
+
+def pin_edge(location, die):
+    x, y = location[2], location[3]
+    distances = {"south": y - die[1], "east": die[2] - x, "north": die[3] - y, "west": x - die[0]}
+    return min(EDGES, key=lambda edge: distances[edge])
+
+
+def pin_order(frame):
+    edges = {edge: [] for edge in EDGES}
+    for name, pin in frame["pins"].items():
+        if ("SPECIAL",) in pin["attributes"] or pin["location"] is None:
+            continue
+        edge = pin_edge(pin["location"], frame["die"])
+        along = pin["location"][2] if edge in ("south", "north") else pin["location"][3]
+        edges[edge].append((along, name))
+    return {edge: [name for _, name in sorted(pins)] for edge, pins in edges.items()}
+
+
+def pin_differences(design, reference):
+    differences = []
+    for name in design:
+        if name not in reference:
+            continue
+        ours, theirs = design[name], reference[name]
+        if ours["location"] != theirs["location"]:
+            if ours["location"] and theirs["location"]:
+                differences.append(f"{name} {ours['location'][0]} at {point(*ours['location'][2:4])} "
+                                   f"{ours['location'][5]}, reference {theirs['location'][0]} at "
+                                   f"{point(*theirs['location'][2:4])} {theirs['location'][5]}")
+            else:
+                differences.append(f"{name} {'placed' if ours['location'] else 'unplaced'} here only")
+        elif ours["shapes"] != theirs["shapes"]:
+            layers = sorted({clause[1] for clause in ours["shapes"] if clause[0] == "LAYER"})
+            reference_layers = sorted({clause[1] for clause in theirs["shapes"] if clause[0] == "LAYER"})
+            differences.append(f"{name} shapes on {layers}, reference on {reference_layers}"
+                               if layers != reference_layers else f"{name} shapes differ on {layers}")
+        elif ours["attributes"] != theirs["attributes"]:
+            differences.append(f"{name} {' '.join(' '.join(clause) for clause in ours['attributes'])}, reference "
+                               f"{' '.join(' '.join(clause) for clause in theirs['attributes'])}")
+    return differences
+
+
+def check_reference(checks, layout, stage, reference, reference_stage, settings):
+    frame, frame_error = attempt(read_frame, layout / f"{stage}.def")
+    other, other_error = attempt(read_frame, reference / f"{reference_stage}.def")
+    floorplan, floorplan_error = attempt(read_frame, layout / "1_floorplan.def")
+    other_floorplan, other_floorplan_error = attempt(read_frame, reference / "1_floorplan.def")
+    error = frame_error or other_error
+
+    # die and core
+    if error:
+        checks.check("reference die", False, error)
+    else:
+        checks.check("reference die", frame["die"] == other["die"],
+                     f"die {point(*frame['die'][:2])} to {point(*frame['die'][2:])} um, reference "
+                     f"{point(*other['die'][:2])} to {point(*other['die'][2:])}")
+    core_error = floorplan_error or other_floorplan_error
+    if not core_error and not (floorplan["rows"] and other_floorplan["rows"]):
+        core_error = "no rows in a 1_floorplan.def"
+    if core_error:
+        checks.check("reference core", False, core_error)
+    else:
+        row_height = Fraction(settings["row_height"])
+        core = core_extent(floorplan["rows"], row_height)
+        other_core = core_extent(other_floorplan["rows"], row_height)
+        checks.check("reference core", core == other_core,
+                     f"rows span {point(*core[:2])} to {point(*core[2:])} um, reference "
+                     f"{point(*other_core[:2])} to {point(*other_core[2:])}")
+
+    # pins, their placement and their order along each edge
+    if error:
+        checks.check("reference pins", False, error)
+        checks.check("reference pin order", False, error)
+    else:
+        missing = [name for name in other["pins"] if name not in frame["pins"]]
+        extra = [name for name in frame["pins"] if name not in other["pins"]]
+        differences = pin_differences(frame["pins"], other["pins"])
+        examples = (([f"missing {missing[:3]}"] if missing else []) + ([f"extra {extra[:3]}"] if extra else [])
+                    + differences[:3])
+        checks.check("reference pins", other["pins"] and not missing and not extra and not differences,
+                     f"{len(frame['pins'])} pins, reference {len(other['pins'])}, {len(missing)} missing, "
+                     f"{len(extra)} extra, {len(differences)} differing in layer, shape, placement, direction or use" +
+                     "".join(f"; {example}" for example in examples))
+        order = pin_order(frame)
+        other_order = pin_order(other)
+        changed = []
+        for edge in EDGES:
+            if order[edge] != other_order[edge]:
+                position, ours, theirs = next((index, first, second) for index, (first, second) in enumerate(
+                    zip(order[edge] + [None] * len(other_order[edge]), other_order[edge] + [None] * len(order[edge])))
+                    if first != second)
+                changed.append(f"{edge} edge from position {position}: {ours}, reference {theirs}")
+        checks.check("reference pin order", any(other_order.values()) and not changed,
+                     ", ".join(f"{len(order[edge])} {edge}" for edge in EDGES) +
+                     (" in the reference order" if not changed else "; " + "; ".join(changed)))
+
+    # bump sites
+    bumps, bumps_error = attempt(lambda path: Path(path).read_text().splitlines(), layout / "bump_sites.txt")
+    other_bumps, other_bumps_error = attempt(lambda path: Path(path).read_text().splitlines(), reference / "bump_sites.txt")
+    if bumps_error or other_bumps_error:
+        checks.check("reference bump sites", False, bumps_error or other_bumps_error)
+    else:
+        line = next((index + 1 for index, (first, second) in enumerate(zip(bumps, other_bumps)) if first != second), None)
+        if line is None and len(bumps) != len(other_bumps):
+            line = min(len(bumps), len(other_bumps)) + 1
+        checks.check("reference bump sites", other_bumps and line is None,
+                     f"{len(bumps)} lines, reference {len(other_bumps)}" +
+                     ("" if line is None else f", first difference on line {line}"))
+
+    # scan ports and chains
+    count = int(settings["scan_core_chains"]) + 1
+    expected = {f"scan_{kind}[{index}]" for kind in ("in", "out") for index in range(count)}
+    if error:
+        checks.check("reference scan ports", False, error)
+    else:
+        ports = {name for name in frame["pins"] if name.startswith("scan_")}
+        other_ports = {name for name in other["pins"] if name.startswith("scan_")}
+        numbered = {name for name in ports if SCAN_PORT.match(name)}
+        checks.check("reference scan ports", ports == other_ports and numbered == expected,
+                     f"{len(ports)} scan ports, reference {len(other_ports)}, scan_in and scan_out 0 to {count - 1} "
+                     f"{'present' if numbered == expected else 'not matched: ' + str(sorted(numbered ^ expected)[:3])}" +
+                     ("" if ports == other_ports else f", differing {sorted(ports ^ other_ports)[:3]}"))
+    chains, chains_error = attempt(read_chain_table, layout / "scan_chains.txt")
+    other_chains, other_chains_error = attempt(read_chain_table, reference / "scan_chains.txt")
+    if chains_error or other_chains_error:
+        checks.check("reference scan chains", False, chains_error or other_chains_error)
+    else:
+        numbered = ([number for number, _ in chains] == list(range(count))
+                    and [number for number, _ in other_chains] == list(range(count)))
+        clocks = sorted({clock for _, clock in chains})
+        detail = (f"{len(chains)} chains, reference {len(other_chains)}, {count} expected, "
+                  f"numbered {'0 to ' + str(count - 1) if numbered else 'otherwise'}, " +
+                  ", ".join(f"{sum(1 for _, chain_clock in chains if chain_clock == clock)} on {clock}" for clock in clocks))
+        if chains != other_chains:
+            ours, theirs = next((first, second) for first, second in zip(chains + [(None, None)] * len(other_chains),
+                                                                           other_chains + [(None, None)] * len(chains))
+                                if first != second)
+            detail += f", first difference chain {ours[0]} on {ours[1]}, reference chain {theirs[0]} on {theirs[1]}"
+        checks.check("reference scan chains", numbered and chains == other_chains, detail)
+
+
 class Checks:
     def __init__(self):
         self.results = []
@@ -170,7 +413,12 @@ def main():
     parser = argparse.ArgumentParser(description="Holds a placed layout to the floorplan and scan targets.")
     parser.add_argument("layout_dir")
     parser.add_argument("stage", help="stage whose DEF is checked, such as 5_place")
+    parser.add_argument("--reference", metavar="DIR",
+                        help="layout folder whose die, core, pins, bump sites and scan ports must be kept")
+    parser.add_argument("--reference-stage", metavar="STAGE", help="stage of the reference, the same by default")
     arguments = parser.parse_args()
+    if arguments.reference_stage and not arguments.reference:
+        parser.error("--reference-stage needs --reference")
 
     settings = read_settings()
     layout = Path(arguments.layout_dir)
@@ -354,8 +602,16 @@ def main():
                  f"{len(scan) - len(unreached)} of {len(scan)} scan enables from scan_en through buffers, "
                  f"{len(loose)} scan inputs unconnected")
 
+    # drop-in replacement of a reference layout
+    if arguments.reference:
+        reference_stage = arguments.reference_stage or arguments.stage
+        check_reference(checks, layout, arguments.stage, Path(arguments.reference), reference_stage, settings)
+
     failed = checks.failed()
-    print(f"check_floorplan: {len(checks.results) - len(failed)} passed, {len(failed)} failed")
+    summary = f"check_floorplan: {len(checks.results) - len(failed)} passed, {len(failed)} failed"
+    if arguments.reference:
+        summary += f" against {arguments.reference} {reference_stage}" + (f": {', '.join(failed)}" if failed else "")
+    print(summary)
     return 1 if failed else 0
 
 

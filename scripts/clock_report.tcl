@@ -4,7 +4,8 @@ try {
   set layout_dir $results_dir
   set checks_dir $::env(CHECKS_DIR)
   set stage [expr {[info exists ::env(LAYOUT_STAGE)] ? $::env(LAYOUT_STAGE) : "10_final"}]
-  set spread_limit 53.0
+  # port registers within 5% of the core period of the mean arrival: 53 ps at 1,066.7 ps, or the configuration's own
+  set spread_limit [expr {[info exists ::env(CLOCK_SPREAD_LIMIT)] ? $::env(CLOCK_SPREAD_LIMIT) : 53.0}]
   file mkdir $checks_dir
 
   # typical corner on the final database and its extracted wires

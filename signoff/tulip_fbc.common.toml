@@ -1,26 +1,4 @@
-# modes, port budgets, macros, crossings and scan of both revisions
-
-[[mode]]
-name = "func"
-sdc = ["constraints/tulip_fbc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tulip_fbc_shift.sdc"]
-
-# The specification gives the scan ports no budget in func, where they carry no traffic. These entries hold
-# them to the budgets that the func constraints give them: half the period of each chain's clock.
-[[timing.port]]
-name = ["scan_in[16]", "scan_out[16]"]
-modes = ["func"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.533]
-output_ns = [0.0, 0.533]
+# raw resets, macros, crossings and scan of every configuration: the base and ECO revisions and speed grade 8533
 
 # The raw resets are asynchronous inputs, bounded by a maximum delay of one period of their own clock. Their
 # input delay of 0 only gives that path a launch clock.

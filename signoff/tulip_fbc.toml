@@ -1,4 +1,4 @@
-include = ["signoff/tulip_fbc.limits.toml", "signoff/tulip_fbc.power.toml", "signoff/tulip_fbc.common.toml"]
+include = ["signoff/tulip_fbc.limits.toml", "signoff/tulip_fbc.power.toml", "signoff/tulip_fbc.modes.toml", "signoff/tulip_fbc.common.toml"]
 design = "design.json"
 patience = 2
 

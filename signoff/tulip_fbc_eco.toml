@@ -1,5 +1,6 @@
 include = [
-  "signoff/tulip_fbc.limits.toml", "signoff/tulip_fbc_eco.power.toml", "signoff/tulip_fbc.common.toml",
+  "signoff/tulip_fbc.limits.toml", "signoff/tulip_fbc_eco.power.toml", "signoff/tulip_fbc.modes.toml",
+  "signoff/tulip_fbc.common.toml",
   "signoff/tulip_fbc_$change.frozen.toml",
 ]
 design = "build/eco/$change/design.json"

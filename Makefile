@@ -11,7 +11,13 @@ endif
 
 SIGNOFF_CONFIG := signoff/tulip_fbc.toml
 
+# speed grade 8533, built by grade8533/grade.mk in a folder of its own
+GRADE_ROOT := build/8533
+GRADE_SDC := constraints/tulip_fbc_8533_func.sdc
+GRADE_SETTINGS := grade8533/settings.tcl
+
 include tools/flow.mk
+include scripts/checks.mk
 
 .PHONY: synth qmax equivalence equivalence-fault ci
 
@@ -54,12 +60,13 @@ define ci_step
 	echo "$$status $(1) $$(( $$(date +%s) - start )) s" | tee -a $(CI_DIR)/steps.txt
 endef
 
-.PHONY: ci ci-bench ci-implementation
+.PHONY: ci ci-bench ci-implementation ci-grade ci-grade-floorplan
 
 ci:
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
-	start=$$(date +%s); $(MAKE) --no-print-directory -j2 ci-bench ci-implementation; \
+	start=$$(date +%s); $(MAKE) --no-print-directory -j3 ci-bench ci-implementation ci-grade; \
+	$(MAKE) --no-print-directory ci-grade-floorplan; \
 	echo "total $$(( $$(date +%s) - start )) s"
 	passed=$$(grep -c "^PASS" $(CI_DIR)/steps.txt || true); failed=$$(grep -c "^FAIL" $(CI_DIR)/steps.txt || true); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
@@ -79,6 +86,19 @@ ci-implementation:
 	$(call ci_step,early,$(MAKE) --no-print-directory BUILD_ROOT=$(CI_DIR) early)
 	$(call ci_step,floorplan,$(MAKE) --no-print-directory BUILD_ROOT=$(CI_DIR) floorplan-check)
 
+# speed grade 8533 through global placement in build/ci/8533, its placed netlist against its patched RTL, and
+# its placed layout against the base's as a drop-in once both are placed
+CI_GRADE := $(MAKE) --no-print-directory -f grade8533/grade.mk GRADE_ROOT=$(CI_DIR)/8533
+
+ci-grade:
+	$(call ci_step,grade_synthesis,$(CI_GRADE) synth)
+	$(call ci_step,grade_layout,$(CI_GRADE) place)
+	$(call ci_step,grade_equivalence,$(CI_GRADE) equivalence-placed)
+	$(call ci_step,grade_early,$(CI_GRADE) early)
+
+ci-grade-floorplan:
+	$(call ci_step,grade_floorplan,$(CI_GRADE) floorplan-check REFERENCE_LAYOUT=$(CI_DIR)/layout)
+
 # sign-off's power sources from the grid's bump sites
 # A bump feeds the M9 strap along its pad, so each bump gives a source point every micron of the
 # strap under the pad rather than one at its centre. The grid stage clips each pad's span to its strap.
@@ -89,29 +109,37 @@ POWER_SOURCES := signoff/tulip_fbc.power.toml
 power-sources: $(LAYOUT_DIR)/3_grid.odb
 	scripts/power_sources.sh $(LAYOUT_DIR)/bump_sites.txt "make power-sources" > $(POWER_SOURCES)
 
-# the whole sign-off of both revisions, outside CI: the base's final layout, then the ECO revision's
-# stages on it, each judged by the sign-off run and the project's own checks
+# the whole sign-off of every configuration, outside CI: the base's final layout, the ECO revision's stages
+# on it, and speed grade 8533, each judged by the sign-off run and the project's own checks
 FINAL_STAGE := 10_final
 ECO_SIGNOFF_CONFIG := signoff/tulip_fbc_eco.toml
 ECO_TARGETS := eco eco-frozen eco-power-sources eco-design
+GRADE_SIGNOFF_CONFIG := signoff/tulip_fbc_8533.toml
+GRADE_TARGETS := layout design power-sources
 
-.PHONY: signoff eco-layout
+.PHONY: signoff eco-layout grade-layout
 
 # The power sources and the ECO revision's frozen table are written again from the layouts, so a change
 # of either shows as a change of a committed file.
-# SIGNOFF_FLAGS and ECO_SIGNOFF_FLAGS take options of each run, such as --record.
+# SIGNOFF_FLAGS, ECO_SIGNOFF_FLAGS and GRADE_SIGNOFF_FLAGS take options of each run, such as --record.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 eco-layout: $(LAYOUT_DIR)/$(FINAL_STAGE).def
 	$(MAKE) --no-print-directory -f eco/eco.mk $(ECO_TARGETS)
 
-signoff: $(SYNTH_NETLIST) $(LAYOUT_DIR)/$(FINAL_STAGE).def $(LAYOUT_DIR)/$(FINAL_STAGE).gds power-sources eco-layout
+grade-layout:
+	$(MAKE) --no-print-directory -f grade8533/grade.mk $(GRADE_TARGETS)
+
+signoff: $(SYNTH_NETLIST) $(LAYOUT_DIR)/$(FINAL_STAGE).def $(LAYOUT_DIR)/$(FINAL_STAGE).gds power-sources eco-layout grade-layout
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -f eco/eco.mk eco-checks || status=1; \
 	$(MAKE) --no-print-directory -f eco/eco.mk eco2-mutant-proof || status=1; \
+	signoff run $(GRADE_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -f grade8533/grade.mk checks || status=1; \
 	exit $$status
 
 # the project's own checks of the final layout, beside sign-off; each prints a closing PASS or FAIL line
@@ -121,28 +149,15 @@ CHECKS_DIR := $(BUILD_ROOT)/checks
 FINAL_NETLIST := $(LAYOUT_DIR)/$(FINAL_STAGE).v
 FINAL_DEF := $(LAYOUT_DIR)/$(FINAL_STAGE).def
 SCAN_CHAINS := $(LAYOUT_DIR)/scan_chains.txt
-# The floorplan check counts fill cells into the placed utilization, so it reads the routed layout before fill.
 ROUTED_STAGE := 9_route
 
 .PHONY: checks checks-fault
 
 checks: $(FINAL_NETLIST) $(FINAL_DEF) $(LAYOUT_DIR)/$(ROUTED_STAGE).odb
-	mkdir -p $(CHECKS_DIR)
-	status=0; \
-	python3 scripts/scan_shift.py $(FINAL_NETLIST) $(SCAN_CHAINS) $(CHECKS_DIR)/scan_shift | tee $(CHECKS_DIR)/scan_shift.txt || status=1; \
-	python3 scripts/xcheck.py $(FINAL_NETLIST) $(CHECKS_DIR)/xcheck | tee $(CHECKS_DIR)/xcheck.txt || status=1; \
-	python3 scripts/vt_share.py $(FINAL_DEF) | tee $(CHECKS_DIR)/vt_share.txt || status=1; \
-	$(call CLOCK_REPORT,$(CHECKS_DIR)/clock_report,$(LAYOUT_DIR)) | tee $(CHECKS_DIR)/clock_report.txt || status=1; \
-	python3 scripts/check_floorplan.py $(LAYOUT_DIR) $(ROUTED_STAGE) | tee $(CHECKS_DIR)/floorplan.txt || status=1; \
-	exit $$status
+	$(call OWN_CHECKS,$(FINAL_NETLIST),$(SCAN_CHAINS),$(CHECKS_DIR),$(FINAL_DEF),$(LAYOUT_DIR),$(ROUTED_STAGE))
 
 # Each check must fail on a planted fault or a missing input, with a closing line that names the reason.
 FAULTS_DIR := $(CHECKS_DIR)/faults
-
-define expect_failure
-	$(3) > $(FAULTS_DIR)/$(1).txt 2>&1 && { echo "$(1): the check passed"; exit 1; } || true; \
-	last="$$(tail -1 $(FAULTS_DIR)/$(1).txt)"; echo "$(1): $$last"; [[ "$$last" == "$(2)"* ]]
-endef
 
 checks-fault: $(FINAL_NETLIST) $(FINAL_DEF)
 	rm -rf $(FAULTS_DIR)
@@ -161,13 +176,22 @@ checks-fault: $(FINAL_NETLIST) $(FINAL_DEF)
 # hand-off views of each revision's final layout in build/handoff/REVISION, each read back by the open tools:
 # the GDS against the abstract, the abstract against every corner's timing model, and the netlist, each mode's
 # constraints and the extraction together
-HANDOFF_REVISIONS := base eco
+HANDOFF_REVISIONS := base eco 8533
 HANDOFF_LAYOUT_base := $(LAYOUT_DIR)
 HANDOFF_STAGE_base := $(FINAL_STAGE)
 HANDOFF_CHAINS_base := $(LAYOUT_DIR)/scan_chains.txt
+HANDOFF_SDC_base := constraints/tulip_fbc_func.sdc
 HANDOFF_LAYOUT_eco := $(BUILD_ROOT)/eco/layout
 HANDOFF_STAGE_eco := 12_eco2
 HANDOFF_CHAINS_eco := $(HANDOFF_LAYOUT_eco)/$(HANDOFF_STAGE_eco)_scan_chains.txt
+HANDOFF_SDC_eco := constraints/tulip_fbc_func.sdc
+HANDOFF_LAYOUT_8533 := $(GRADE_ROOT)/layout
+HANDOFF_STAGE_8533 := $(FINAL_STAGE)
+HANDOFF_CHAINS_8533 := $(HANDOFF_LAYOUT_8533)/scan_chains.txt
+HANDOFF_SDC_8533 := $(GRADE_SDC)
+HANDOFF_ENV_8533 := LAYOUT_SDC=$(GRADE_SDC) LAYOUT_SETTINGS=$(GRADE_SETTINGS)
+# the grade is a drop-in for the base grade, so its abstract's size and pins must be the base's
+HANDOFF_REFERENCE_8533 := $(HANDOFF_ROOT)/base/tulip_fbc.lef
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_ROOT)/$(1)/,tulip_fbc.gds tulip_fbc.lef $(HANDOFF_CORNERS:%=tulip_fbc_%.lib) \
 	tulip_fbc.v tulip_fbc.spef $(HANDOFF_MODES:%=tulip_fbc_%.sdc) tulip_fbc_scan_chains.txt)
@@ -182,10 +206,11 @@ handoff: $(HANDOFF_REVISIONS:%=handoff-%)
 
 # the views of one revision, copied or written from its final stage, and their checks
 define HANDOFF_REVISION_RULES
-handoff-$(1): $(call HANDOFF_VIEWS,$(1))
+handoff-$(1): $(call HANDOFF_VIEWS,$(1)) $(HANDOFF_REFERENCE_$(1))
 	status=0; \
 	$$(call HANDOFF_GDS_CHECK,$(HANDOFF_ROOT)/$(1)) || status=1; \
 	for check in abstract $(HANDOFF_MODES); do $$(call HANDOFF_CHECK,$(HANDOFF_ROOT)/$(1),$$$$check) || status=1; done; \
+	$(if $(HANDOFF_REFERENCE_$(1)),python3 scripts/compare_abstracts.py $(HANDOFF_ROOT)/$(1)/tulip_fbc.lef $(HANDOFF_REFERENCE_$(1)) || status=1;) \
 	ls -l $(call HANDOFF_VIEWS,$(1)); \
 	exit $$$$status
 
@@ -204,7 +229,7 @@ $(HANDOFF_ROOT)/$(1)/tulip_fbc_scan_chains.txt: $(HANDOFF_LAYOUT_$(1))/$(HANDOFF
 	cp $(HANDOFF_CHAINS_$(1)) $$@
 endef
 
-$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call HANDOFF_LAYOUT_RULES,$(HANDOFF_ROOT)/$(revision),$(HANDOFF_LAYOUT_$(revision)),$(HANDOFF_STAGE_$(revision)))))
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call HANDOFF_LAYOUT_RULES,$(HANDOFF_ROOT)/$(revision),$(HANDOFF_LAYOUT_$(revision)),$(HANDOFF_STAGE_$(revision)),$(HANDOFF_ENV_$(revision)),$(HANDOFF_SDC_$(revision)))))
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call HANDOFF_REVISION_RULES,$(revision))))
 
 # The ECO revision's layout is made by the ECO flow on a copy of the base's routed database, not by this
@@ -212,6 +237,10 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call HANDOFF_REVISION_RULES,$(r
 # stop here while it is missing.
 $(HANDOFF_LAYOUT_eco)/%:
 	@echo "handoff: no $@; the ECO flow writes it"; exit 1
+
+# The speed grade's layout is made by its own make file (make -f grade8533/grade.mk layout).
+$(HANDOFF_LAYOUT_8533)/%:
+	@echo "handoff: no $@; make -f grade8533/grade.mk layout writes it"; exit 1
 
 # Each check must fail on a view with a planted fault, in a copy of one revision's views.
 HANDOFF_FAULT_REVISION ?= base
@@ -240,3 +269,7 @@ handoff-fault: $(call HANDOFF_VIEWS,$(HANDOFF_FAULT_REVISION))
 	rm $(FAULTS_DIR)/cut_gds/tulip_fbc.gds
 	head -c 1000000 $(HANDOFF_DIR)/tulip_fbc.gds > $(FAULTS_DIR)/cut_gds/tulip_fbc.gds
 	$(call expect_failure,cut_gds,FAIL handoff gds: could not read,$(call HANDOFF_GDS_CHECK,$(FAULTS_DIR)/cut_gds))
+	sed '/^  PIN enc_pix_valid$$/,/^  END enc_pix_valid$$/ s/RECT  4.512 0 4.536 0.084 ;/RECT  6.512 0 6.536 0.084 ;/' \
+	  $(HANDOFF_DIR)/tulip_fbc.lef > $(FAULTS_DIR)/moved_rect.lef
+	$(call expect_failure,moved_pin_shape,FAIL compare_abstracts: differences in pin shapes,python3 scripts/compare_abstracts.py $(FAULTS_DIR)/moved_rect.lef $(HANDOFF_DIR)/tulip_fbc.lef)
+	$(call expect_failure,missing_abstract,FAIL compare_abstracts: could not read,python3 scripts/compare_abstracts.py $(FAULTS_DIR)/missing.lef $(HANDOFF_DIR)/tulip_fbc.lef)

@@ -355,3 +355,99 @@ specification and the change plan alone, before either change was laid out.
      - Bench run ``directed``: stalls hold a frame's first segment in E8
        (seven advances) and beyond it (nine), and the snapshot is checked on
        both sides. The check failed on the RTL while it expected E7.
+
+Speed grade 8533
+----------------
+
+The plan's section on speed grade 8533 was reviewed against the budgets before
+the grade's implementation, and the grade's own runs added the findings from
+39 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 36
+     - The worst path is the allocators' scale division (``division_phase_q``
+       to ``partial_q``), not the budget loops. On the base's layout it misses
+       937.5 ps by 93 ps in the encoder and 110 ps in the decoder. It has
+       exactly three cycles, and a fourth or a pipeline stage in the step makes
+       a 2,048-pixel line 257 cycles long.
+     - serious
+     - The division of both halves is the path to close, by implementation
+       first. Its only fallback is a faster step within the same three cycles.
+     - ``runs/grade_8533.rst``: the division's worst endpoints by stage in
+       runs grade-1 and grade-2, and its sign-off slack at SS, +31.1 ps in the
+       decoder (signoff-8533-1). The goals check of the grade:
+       ``bench_enc_line_cycles`` and ``bench_dec_line_cycles`` 256. The
+       implementation closed it, so the step is unchanged.
+   * - 37
+     - The cell ceiling of 100,000 could be read as a bound on placed cells,
+       with 98,673 placed in the ECO revision.
+     - none
+     - None. Sign-off holds the synthesized netlist to 1.5 times the ceiling.
+     - The size check of the grade: 84,614 synthesized cells
+       (signoff-8533-1).
+   * - 38
+     - A port-register window copied from the base (53 ps) would let a
+       register 50 ps from the mean pass at 937.5 ps, where 5% is 46.9 ps.
+     - minor
+     - The grade holds port registers within 46.9 ps.
+     - The clock report of the grade's layout at SS, TT and FF against
+       46.9 ps (``make -f grade8533/grade.mk checks``), and sign-off's port
+       skew, 15.9 ps at SS (signoff-8533-1).
+   * - 39
+     - The base's func constraints hold 1,066.7 ps in the clock, in both
+       crossing bounds and in the core reset's bound, and 533 ps on the scan
+       ports, so a grade that changed only the period would pass a 1,000 ps
+       ring-to-core path.
+     - minor
+     - ``constraints/tulip_fbc_8533_func.sdc`` derives every one of those
+       bounds from the grade's period.
+     - The timing, sdc, constrained and exceptions checks of the grade
+       (signoff-8533-1), and the constraints' lines in
+       ``runs/grade_8533.rst``.
+   * - 40
+     - A drop estimate that scales the base's power by the clock alone leaves
+       out SLVT leakage, and up to 28,000 SLVT cells would take VSS to about
+       3.1 to 3.2%.
+     - minor
+     - The plan strengthens the straps for about 3.2% within the same bump
+       sites if a rail passes 3%. The grade has 9.5% SLVT cells, and with the
+       base's grid its drop is 2.12% on VDD and 2.87% on VSS, so the grid
+       was not changed.
+     - The ir check of the grade (signoff-8533-1). There is no figure after a
+       grid change, since none was made.
+   * - 41
+     - The testbench measures the decoder's latency with a constant equal to
+       the stages after D4, so a stage added after D4 would make the figure
+       one cycle short.
+     - minor
+     - The grade keeps every pipeline as it is.
+     - ``bench_dec_latency_cycles`` of the grade, 10 (signoff-8533-1).
+   * - 42
+     - The locked testbench's ``split_config`` run needs the ARM write, which
+       takes a fixed time on the 100 MHz ring, to land while the decoder
+       replays a stored frame. At 937.5 ps the decoder finishes the replay
+       first, and the run stops at its own check. It passes at 960 ps and
+       slower, so the run tests its own timing, not the design.
+     - minor
+     - None in the design. The run stands open for the grade in
+       ``signoff/pending``, with the checks that need every run to pass
+       (coverage, mutants, and the gate-level runs of ``split_config``). A
+       stand-in copy of the testbench slows the decoder's output in that run
+       alone (``grade8533/split_config_stand_in.patch``).
+     - ``make -f grade8533/grade.mk stand-in``: testbench, coverage, mutants
+       and gate-level runs of the stand-in on the grade's RTL and netlists.
+   * - 43
+     - The GDS carried its write dates, so a rebuilt layout could not be
+       compared with a released one byte for byte.
+     - minor
+     - The GDS is written without dates. Release 1.1's GDS, which has them,
+       is compared record by record with the dates left out.
+     - The rebuild of the base and ECO revisions in release 1.2's run.

@@ -153,3 +153,66 @@ loops, the parser's pointer loop, the packer's merge levels, the parser's field
 extraction and the allocator's scale division, which runs in radix 4 over
 three cycles. Standard cells are LVT and RVT first, and SLVT is used only
 where timing needs it, with SLVT at most 35% of the cells.
+
+Speed grade 8533
+----------------
+
+Speed grade 8533 runs the ECO revision's function at 1,066.7 MHz, the DFI
+clock of an 8,533 MT/s channel divided by eight, a period of 937.5 ps. Its RTL
+is the frozen RTL with both late changes' patches from ``eco/``, synthesized
+afresh at the grade's period, and ``grade8533/grade.mk`` builds it in
+``build/8533/`` with the base's flow scripts. The ring and shift clocks, the
+corners, the uncertainty, the port budgets and the pipelines are the base
+grade's.
+
+The grade is a drop-in for the base grade. The die, the core, the macro
+places, the pins and their order, the power grid, the bump sites and the 17
+scan chains on their ports come from the same settings, and the floorplan
+check compares each of them with the base's layout. Only the func
+constraints (``constraints/tulip_fbc_8533_func.sdc``) and the repair margins
+(``grade8533/settings.tcl``) differ.
+
+Cycle budget
+~~~~~~~~~~~~
+
+At the slow corner a cycle of 937.5 ps, less 32 ps of setup uncertainty, about
+90 ps of clock to output, 25 ps of setup and 15 ps between stage clock gates,
+leaves about 775 ps, or 738 ps of logic after the 5% late derate. That is
+122 ps less than the base grade's 860 ps. A path from SRAM read data, at
+240 ps a read, keeps about 500 ps of logic.
+
+The allocators' scale division is the longest path. Its radix-4 steps use the
+three cycles that they have, and with lines back to back the nominal of
+segment 4 must be registered two cycles after the previous line's last section
+leaves the loop stage, so neither another cycle nor a pipeline stage in the
+step is open. On the base's layout the division misses the grade's period by
+93 ps in the encoder and 110 ps in the decoder. Synthesis at the grade's
+period, SLVT on the division's cone and repair with a margin above the clock
+tree's skew close it (``runs/grade_8533.rst``). The repair margins are 40 ps
+at placement, 30 ps after the clock tree and 20 ps at global routing, against
+0, 10 and 5 ps for the base grade, because the tree spent up to 26 ps of skew
+between a division's launch and capture registers.
+
+Port registers and clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port registers must be clocked within 5% of the period of the clock's mean
+arrival, 46.9 ps at 937.5 ps, at every corner. The tree is built with the
+base's settings, with its skew bounded at 25 ps.
+
+The func constraints derive every bound that follows the core clock from its
+period: the clock, the maximum delays of both crossings and of the raw core
+reset (one core period), and the budget of the core's scan ports in func
+(half a period, 468.75 ps). The port budgets of the pixel, compressed and ring
+ports are absolute and the base grade's. The shift constraints are the base
+grade's.
+
+Power grid
+~~~~~~~~~~
+
+The grade keeps the base's grid and bump sites. Its workload power at
+937.5 ps is about 14% above the base's, in proportion to the clock, and its
+SLVT cells add leakage at SS. The static drop on VSS is within the 3% limit
+with that grid (``runs/grade_8533.rst``), so the straps were not changed, and
+an integrator can route the same supply to both grades. Like the base's, the
+figure is an estimate, since the SRAMs' views are typical only.

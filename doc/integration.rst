@@ -3,10 +3,11 @@ Tulip-FBC integration notes
 
 Tulip-FBC sits between the display composer, the memory port of one x16
 LPDDR5X channel and scanout, and is configured over the chip's register ring.
-It is delivered in two revisions: the base revision, and the ECO revision,
-which adds two late changes to the base's routed database. These notes list
-what the chip around it must provide, which applies to both revisions unless
-stated otherwise. The ports and their handshakes are specified in
+It is delivered in two revisions, the base revision and the ECO revision,
+which adds two late changes to the base's routed database, and in a second
+speed grade, 8533, which implements the ECO revision's function afresh at a
+faster core clock. These notes list what the chip around it must provide,
+which applies to all three unless stated otherwise. The ports and their handshakes are specified in
 ``doc/interface.rst``.
 
 Memory port
@@ -146,6 +147,40 @@ with that frame's flags. Which segments count, and the outcome of resets and
 of reads while a snapshot moves, are specified in ``doc/interface.rst`` under
 Escaped-segment count.
 
+Speed grade 8533
+----------------
+
+Speed grade 8533 serves LPDDR5X-8533 channels, whose DFI clock is 1,066.7 MHz.
+It has the ECO revision's function, registers and stream, so a frame written
+by either is read back by the other, and the same reference model serves both.
+It is a drop-in for the base grade: the same die, pins, pin shapes and order,
+bump sites, and 17 scan chains on the same ports. Its abstract is compared
+with the base's by ``make handoff``. Everything else that these notes ask of
+the chip holds for it, apart from the differences below.
+
+===========================  ===============================  ===============================
+item                         base and ECO revisions           speed grade 8533
+===========================  ===============================  ===============================
+core_clk                     937.5 MHz (1,066.7 ps)           1,066.7 MHz (937.5 ps)
+throughput                   256 cycles a 2,048-pixel line    256 cycles, 14% less time
+crossing and raw core reset  1,066.7 ps                       937.5 ps
+maximum delay
+scan ports in func           533 ps                           468.75 ps
+port registers               within 53 ps of the mean clock   within 46.9 ps
+                             arrival
+pixel, compressed and ring   430, 480 and 5,000 ps            unchanged
+port budgets
+workload power at TT         101.7 mW                         116.1 mW
+static drop, VDD / VSS       1.83% / 2.70%                    2.12% / 2.87%
+func constraints             ``tulip_fbc_func.sdc``           ``tulip_fbc_8533_func.sdc``
+===========================  ===============================  ===============================
+
+The grade's layout is its own, so its netlist, scan chain lengths and
+inversions, extraction and timing models differ from the other revisions', and
+its views go together. Its supply reaches the same bump sites with the same
+grid, so the drop above is measured on the sites that the base grade uses
+(runs ``signoff-5`` and ``signoff-8533-1``).
+
 Hand-off views
 --------------
 
@@ -157,6 +192,7 @@ revision                   views                             final layout
 =========================  ================================  ===============================
 base                       ``build/handoff/base/``           ``build/layout/10_final.odb``
 ECO                        ``build/handoff/eco/``            ``build/eco/layout/12_eco2.odb``
+8533                       ``build/handoff/8533/``           ``build/8533/layout/10_final.odb``
 =========================  ================================  ===============================
 
 Every folder holds the same files:
@@ -189,21 +225,27 @@ netlist's ports must match the abstract, and each mode's constraints and the
 extraction must be read on it at SS without a warning. ``make handoff-fault``
 plants one fault for each check in a copy of the base views, or of the ECO
 revision's with ``HANDOFF_FAULT_REVISION=eco``, and passes only if every check
-fails.
+fails. For the speed grade the abstract must also have the base's size, and
+pins of the same names, directions, uses and shapes in the same order
+(``scripts/compare_abstracts.py``), and ``make handoff-fault`` shows that a
+moved pin shape fails that comparison.
 
-``make handoff`` does not run the ECO flow. The ECO revision's views wait for
+``make handoff`` does not run the ECO flow or the grade's flow. The ECO revision's views wait for
 its final database, and stop with a message that names the missing file
-until the ECO flow has written it. The ECO flow is run from its own make file
-on a copy of the base's routed database, and each revision's views can be
-written alone:
+until the ECO flow has written it, and the grade's views likewise wait for
+its layout. The ECO flow is run from its own make file on a copy of the base's
+routed database, the grade's flow from its own make file, and each set of
+views can be written alone:
 
-=================================  =============================================================
-target                             result
-=================================  =============================================================
-``make -f eco/eco.mk eco1``        the first change, stage ``11_eco1``, and its equivalence proof
-``make -f eco/eco.mk eco2``        the second change on the first, stage ``12_eco2``, and its
-                                   proof
-``make -f eco/eco.mk eco``         both
-``make handoff-base``              the base revision's views alone
-``make handoff-eco``               the ECO revision's views alone
-=================================  =============================================================
+=====================================  =============================================================
+target                                 result
+=====================================  =============================================================
+``make -f eco/eco.mk eco1``            the first change, stage ``11_eco1``, and its equivalence proof
+``make -f eco/eco.mk eco2``            the second change on the first, stage ``12_eco2``, and its
+                                       proof
+``make -f eco/eco.mk eco``             both
+``make -f grade8533/grade.mk layout``  speed grade 8533's layout in ``build/8533/layout/``
+``make handoff-base``                  the base revision's views alone
+``make handoff-eco``                   the ECO revision's views alone
+``make handoff-8533``                  speed grade 8533's views alone
+=====================================  =============================================================

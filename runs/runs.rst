@@ -81,6 +81,18 @@ signoff-7  dadd7da, clean     make signoff,   +26.6 ps func,   0       +9.4 ps, 
 signoff-   8b694f7, eco-6     whole sign-off  +26.6 ps func,   0       +9.4 ps (FF)  none      0                 record of the
 eco-3                         of the ECO                                                                         ECO revision
                               revision, PASS                                                                     rewritten
+grade-1    ECO RTL at         routed, GDS     -2.8 ps          -5.7    +9.4 ps (FF)  none      0 (router)        98,920 cells,
+           937.5 ps; base                                                                                        9.0% SLVT
+           settings
+grade-2    as grade-1;        routed, GDS     +24.5 ps         0       +8.4 ps (FF)  none      0 (router)        99,737 cells,
+           114ded6                                                                                               50.9%, 9.5% SLVT
+signoff-   grade-2            whole sign-off  +31.1 ps func,   0       +8.1 ps (FF)  none      0                 116.1 mW, IR
+8533-1                        of the grade    +4,445 ps shift                                                    2.87%; split_config
+                                                                                                                 fails (locked)
+stand-in-  grade-2, 114ded6   bench,          n/a              n/a     n/a           n/a       n/a               16 of 16 runs,
+8533                          coverage,                                                                          mutants 30/30 and
+                              mutants,                                                                           19/20, gatesim
+                              gatesim                                                                            24 of 24
 =========  =================  ==============  ===============  ======  ============  ========  ================  =================
 
 Records:
@@ -117,3 +129,6 @@ Records:
 * ``signoff_seventh.rst``: ``make signoff`` of both revisions from a clean
   checkout for release 1.1, with release runs of both configurations, the
   ECO revision's mutant proof and both hand-off sets (signoff-7).
+* ``grade_8533.rst``: speed grade 8533 at 937.5 ps, its first layouts with
+  the worst paths by class (grade-1, grade-2), its whole sign-off run
+  (signoff-8533-1) and the stand-in testbench (stand-in-8533).

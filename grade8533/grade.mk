@@ -112,11 +112,11 @@ SIGNOFF_FLAGS ?=
 signoff: $(SYNTH_NETLIST) $(LAYOUT_DIR)/$(FINAL_STAGE).odb $(GRADE_ROOT)/design.json power-sources
 	signoff run $(GRADE_CONFIG) -D root=$(GRADE_ROOT) $(SIGNOFF_FLAGS)
 
-# The drop-in checks must fail on a copy of the grade's placed layout with one pin moved, the die or the core
+# The drop-in checks must fail on a copy of the grade's routed layout with one pin moved, the die or the core
 # changed, a scan port renamed, a chain on another clock, a bump site moved or the base's bump sites missing.
 # Each fault's closing line must name the check that it trips.
 FAULTS_DIR := $(GRADE_ROOT)/checks/faults
-DROP_IN_CHECK = python3 scripts/check_floorplan.py $(1) $(PLACED_STAGE) --reference $(2)
+DROP_IN_CHECK = python3 scripts/check_floorplan.py $(1) $(ROUTED_STAGE) --reference $(2)
 
 define expect_failed_check
 	$(3) > $(FAULTS_DIR)/$(1).txt 2>&1 && { echo "$(1): the check passed"; exit 1; } || true; \
@@ -125,26 +125,26 @@ endef
 
 .PHONY: floorplan-fault
 
-floorplan-fault: $(LAYOUT_DIR)/$(PLACED_STAGE).odb
-	test -f $(REFERENCE_LAYOUT)/$(PLACED_STAGE).def || { echo "grade floorplan: no base layout $(REFERENCE_LAYOUT)"; exit 1; }
+floorplan-fault: $(LAYOUT_DIR)/$(ROUTED_STAGE).odb
+	test -f $(REFERENCE_LAYOUT)/$(ROUTED_STAGE).def || { echo "grade floorplan: no base layout $(REFERENCE_LAYOUT)"; exit 1; }
 	rm -rf $(FAULTS_DIR)
 	for fault in moved_pin die core scan_port chain_clock changed_bump no_bumps; do \
 	  mkdir -p $(FAULTS_DIR)/$$fault; \
-	  ln -s $(abspath $(LAYOUT_DIR))/{1_floorplan.def,$(PLACED_STAGE).def,bump_sites.txt,scan_chains.txt} $(FAULTS_DIR)/$$fault/; \
+	  ln -s $(abspath $(LAYOUT_DIR))/{1_floorplan.def,$(ROUTED_STAGE).def,bump_sites.txt,scan_chains.txt} $(FAULTS_DIR)/$$fault/; \
 	done
-	rm $(FAULTS_DIR)/{moved_pin,die,scan_port}/$(PLACED_STAGE).def $(FAULTS_DIR)/core/1_floorplan.def \
+	rm $(FAULTS_DIR)/{moved_pin,die,scan_port}/$(ROUTED_STAGE).def $(FAULTS_DIR)/core/1_floorplan.def \
 	  $(FAULTS_DIR)/chain_clock/scan_chains.txt $(FAULTS_DIR)/{changed_bump,no_bumps}/bump_sites.txt
-	sed '/^    - scan_in\[0\] /,/ ;$$/ s/FIXED ( 115788 196518 )/FIXED ( 118788 196518 )/' $(LAYOUT_DIR)/$(PLACED_STAGE).def \
-	  > $(FAULTS_DIR)/moved_pin/$(PLACED_STAGE).def
+	sed '/^    - scan_in\[0\] /,/ ;$$/ s/FIXED ( 115788 196518 )/FIXED ( 118788 196518 )/' $(LAYOUT_DIR)/$(ROUTED_STAGE).def \
+	  > $(FAULTS_DIR)/moved_pin/$(ROUTED_STAGE).def
 	$(call expect_failed_check,moved_pin,reference pins,$(call DROP_IN_CHECK,$(FAULTS_DIR)/moved_pin,$(REFERENCE_LAYOUT)))
-	sed 's/^DIEAREA ( 0 0 ) ( 294624 196560 ) ;/DIEAREA ( 0 0 ) ( 294624 196776 ) ;/' $(LAYOUT_DIR)/$(PLACED_STAGE).def \
-	  > $(FAULTS_DIR)/die/$(PLACED_STAGE).def
+	sed 's/^DIEAREA ( 0 0 ) ( 294624 196560 ) ;/DIEAREA ( 0 0 ) ( 294624 196776 ) ;/' $(LAYOUT_DIR)/$(ROUTED_STAGE).def \
+	  > $(FAULTS_DIR)/die/$(ROUTED_STAGE).def
 	$(call expect_failed_check,die,reference die,$(call DROP_IN_CHECK,$(FAULTS_DIR)/die,$(REFERENCE_LAYOUT)))
 	sed 's/^ROW ROW_0 asap7sc7p5t 4320 4320 N DO 5296 /ROW ROW_0 asap7sc7p5t 4104 4320 N DO 5300 /' $(LAYOUT_DIR)/1_floorplan.def \
 	  > $(FAULTS_DIR)/core/1_floorplan.def
 	$(call expect_failed_check,core,reference core,$(call DROP_IN_CHECK,$(FAULTS_DIR)/core,$(REFERENCE_LAYOUT)))
-	sed 's/^    - scan_out\[16\] + NET /    - scan_out_16 + NET /' $(LAYOUT_DIR)/$(PLACED_STAGE).def \
-	  > $(FAULTS_DIR)/scan_port/$(PLACED_STAGE).def
+	sed 's/^    - scan_out\[16\] + NET /    - scan_out_16 + NET /' $(LAYOUT_DIR)/$(ROUTED_STAGE).def \
+	  > $(FAULTS_DIR)/scan_port/$(ROUTED_STAGE).def
 	$(call expect_failed_check,scan_port,reference scan ports,$(call DROP_IN_CHECK,$(FAULTS_DIR)/scan_port,$(REFERENCE_LAYOUT)))
 	sed 's/^16    ring_clk /16    core_clk /' $(LAYOUT_DIR)/scan_chains.txt > $(FAULTS_DIR)/chain_clock/scan_chains.txt
 	$(call expect_failed_check,chain_clock,reference scan chains,$(call DROP_IN_CHECK,$(FAULTS_DIR)/chain_clock,$(REFERENCE_LAYOUT)))

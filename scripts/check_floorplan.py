@@ -20,6 +20,7 @@ NORTH_PINS = re.compile(r"^(ring_|core_clk$|core_rst_n$|scan_|test_mode$)")
 LAYER_LEVEL = re.compile(r"^M(\d+)$")
 SCAN_PORT = re.compile(r"^scan_(in|out)\[(\d+)\]$")
 EDGES = ("south", "east", "north", "west")
+STITCH_STAGE = 6
 
 
 def read_settings():
@@ -355,6 +356,12 @@ def check_reference(checks, layout, stage, reference, reference_stage, settings)
                      f"{len(ports)} scan ports, reference {len(other_ports)}, scan_in and scan_out 0 to {count - 1} "
                      f"{'present' if numbered == expected else 'not matched: ' + str(sorted(numbered ^ expected)[:3])}" +
                      ("" if ports == other_ports else f", differing {sorted(ports ^ other_ports)[:3]}"))
+    # The chains are stitched at 6_stitch, so a placed layout before it has no chain table yet.
+    stitched = re.match(r"(\d+)_", stage)
+    if stitched and int(stitched.group(1)) < STITCH_STAGE:
+        print(f"note reference scan chains: not compared, {stage} comes before the chains are stitched at "
+              f"stage {STITCH_STAGE}")
+        return
     chains, chains_error = attempt(read_chain_table, layout / "scan_chains.txt")
     other_chains, other_chains_error = attempt(read_chain_table, reference / "scan_chains.txt")
     if chains_error or other_chains_error:

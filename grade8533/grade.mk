@@ -176,3 +176,8 @@ $(STAND_IN_ROOT)/design.json: $(STAND_IN_COPY)/.patched eco/eco_design.py
 stand-in: $(STAND_IN_ROOT)/design.json $(SYNTH_NETLIST) $(LAYOUT_DIR)/$(FINAL_STAGE).odb
 	signoff run signoff/tulip_fbc_8533_stand_in.toml -D root=$(GRADE_ROOT) --only $(STAND_IN_CHECKS) \
 	  --out $(STAND_IN_ROOT)/signoff
+
+# picture of the grade's final layout: macros over the cell density
+runs/layout_8533.png: $(LAYOUT_DIR)/$(FINAL_STAGE).def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_IMAGE_DEF=$< LAYOUT_IMAGE=$@ openroad -no_init -exit flow/image.tcl \
+	  > $(LAYOUT_DIR)/image_final.log 2>&1

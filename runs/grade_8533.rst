@@ -121,6 +121,15 @@ The drop on VSS, 2.87%, is within the 3% limit with the base's grid, so the
 straps were not changed. The plan had expected 3.1 to 3.2% for up to 28,000
 SLVT cells; the grade has about 9,500 (9.5%).
 
+Run signoff-8533-2 repeated the whole run on the same layout with
+``--record`` and wrote the grade's figures into ``runs/signoff.csv``. Its
+figures equal signoff-8533-1's, and with the testbench items listed in
+``signoff/pending`` it ends::
+
+  SIGNOFF OPEN tulip_fbc_8533 (not signed off): 24 passed; open: bench,
+    coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt,
+    levels, faults, record
+
 Stand-in testbench
 ------------------
 

@@ -89,6 +89,9 @@ grade-2    as grade-1;        routed, GDS     +24.5 ps         0       +8.4 ps (
 signoff-   grade-2            whole sign-off  +31.1 ps func,   0       +8.1 ps (FF)  none      0                 116.1 mW, IR
 8533-1                        of the grade    +4,445 ps shift                                                    2.87%; split_config
                                                                                                                  fails (locked)
+signoff-   grade-2, 1d20033   whole sign-off  +31.1 ps func    0       +8.1 ps (FF)  none      0                 OPEN, figures as
+8533-2                        --record                                                                           signoff-8533-1,
+                                                                                                                 recorded
 stand-in-  grade-2, 114ded6   bench,          n/a              n/a     n/a           n/a       n/a               16 of 16 runs,
 8533                          coverage,                                                                          mutants 30/30 and
                               mutants,                                                                           19/20, gatesim

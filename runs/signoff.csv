@@ -16,6 +16,23 @@ tulip_fbc,setup_slack_ns,0.026581
 tulip_fbc,synth_cells,83526
 tulip_fbc,timed_endpoints,67854
 tulip_fbc,wire_length_um,678540
+tulip_fbc_8533,bench_dec_latency_cycles,10
+tulip_fbc_8533,bench_dec_line_cycles,256
+tulip_fbc_8533,bench_dec_starved_latency_cycles,10
+tulip_fbc_8533,bench_enc_line_cycles,256
+tulip_fbc_8533,cell_area_um2,14101.3
+tulip_fbc_8533,core_area_um2,53742.1
+tulip_fbc_8533,die_area_um2,57911.3
+tulip_fbc_8533,excepted_endpoints,396
+tulip_fbc_8533,exceptions,18
+tulip_fbc_8533,hold_slack_ns,0.008051
+tulip_fbc_8533,max_delays_ns,10.9375
+tulip_fbc_8533,period_ns,0.9375
+tulip_fbc_8533,power_mw,116.09
+tulip_fbc_8533,setup_slack_ns,0.031096
+tulip_fbc_8533,synth_cells,84614
+tulip_fbc_8533,timed_endpoints,68154
+tulip_fbc_8533,wire_length_um,688041
 tulip_fbc_eco,bench_dec_latency_cycles,10
 tulip_fbc_eco,bench_dec_line_cycles,256
 tulip_fbc_eco,bench_dec_starved_latency_cycles,10

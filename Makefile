@@ -274,3 +274,26 @@ handoff-fault: $(call HANDOFF_VIEWS,$(HANDOFF_FAULT_REVISION))
 	  $(HANDOFF_DIR)/tulip_fbc.lef > $(FAULTS_DIR)/moved_rect.lef
 	$(call expect_failure,moved_pin_shape,FAIL compare_abstracts: differences in pin shapes,python3 scripts/compare_abstracts.py $(FAULTS_DIR)/moved_rect.lef $(HANDOFF_DIR)/tulip_fbc.lef)
 	$(call expect_failure,missing_abstract,FAIL compare_abstracts: could not read,python3 scripts/compare_abstracts.py $(FAULTS_DIR)/missing.lef $(HANDOFF_DIR)/tulip_fbc.lef)
+
+# The base and ECO layouts of this build against another build of them (RELEASE_BUILD, its build folder):
+# DEF and netlist byte for byte, and GDS record for record apart from the write dates, which releases
+# before 1.2 stamped into their GDS. The comparison must fail on a GDS with one point moved.
+RELEASE_BUILD ?=
+RELEASE_FILES := layout/10_final.def layout/10_final.v eco/layout/12_eco2.def eco/layout/12_eco2.v
+RELEASE_GDS := layout/10_final.gds eco/layout/12_eco2.gds
+
+.PHONY: compare-release
+
+compare-release:
+	test -n "$(RELEASE_BUILD)" || { echo "compare-release: give RELEASE_BUILD, the other build folder"; exit 1; }
+	status=0; \
+	for file in $(RELEASE_FILES); do \
+	  if cmp -s $(BUILD_ROOT)/$$file $(RELEASE_BUILD)/$$file; then echo "PASS same bytes: $$file"; \
+	  else echo "FAIL differs or missing: $$file"; status=1; fi; \
+	done; \
+	for file in $(RELEASE_GDS); do \
+	  python3 scripts/gds_compare.py $(BUILD_ROOT)/$$file $(RELEASE_BUILD)/$$file || status=1; \
+	  if python3 scripts/gds_compare.py --fault $(BUILD_ROOT)/$$file $(RELEASE_BUILD)/$$file > /dev/null; then \
+	    echo "FAIL gds_compare passed a moved point in $$file"; status=1; fi; \
+	done; \
+	exit $$status

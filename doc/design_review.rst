@@ -434,8 +434,9 @@ the grade's implementation, and the grade's own runs added the findings from
      - The locked testbench's ``split_config`` run needs the ARM write, which
        takes a fixed time on the 100 MHz ring, to land while the decoder
        replays a stored frame. At 937.5 ps the decoder finishes the replay
-       first, and the run stops at its own check. It passes at 960 ps and
-       slower, so the run tests its own timing, not the design.
+       first, and the run stops at its own check. The same RTL passed it at
+       960, 970, 1,000 and 1,066.7 ps, so the run tests its own timing, not
+       the design.
      - minor
      - None in the design. The run stands open for the grade in
        ``signoff/pending``, with the checks that need every run to pass

@@ -314,10 +314,15 @@ script                                                                          
                                                                                                clock after the first reset assertion on
 ``scripts/vt_share.py``                                                                        SLVT at most 35% of the cells of the final layout
 ``scripts/clock_report.tcl``                                                                   insertion delay and skew of each clock, and port registers
-                                                                                               within 53 ps of the mean clock arrival, at the slow, typical
-                                                                                               and fast corners
+                                                                                               within 53 ps of the mean clock arrival (46.9 ps for speed
+                                                                                               grade 8533), at the slow, typical and fast corners
 ``scripts/check_floorplan.py``                                                                 outline, utilization, halos, blockages, pin sides and order,
-                                                                                               macro orientations, routing layers and scan flip-flops
+                                                                                               macro orientations, routing layers and scan flip-flops; with
+                                                                                               ``--reference``, the same die, core, pins, bump sites and
+                                                                                               scan chains as a reference layout
+``scripts/compare_abstracts.py``                                                               the size and the pins of two abstracts equal, run by ``make
+                                                                                               handoff`` on speed grade 8533's abstract against the base's
+``scripts/gds_compare.py``                                                                     two GDS files equal record by record apart from their dates
 =============================================================================================  ============================================================
 
 The scan and four-state simulations use the kit's behavioural cell models,
@@ -444,3 +449,36 @@ Known weaknesses of the specified algorithm, seen in the model:
   error on the second line after an escape.
 * Under a line with one busy segment, that segment's nominal stops at 128 bits
   and about 7,200 bits of the remainder go unshared.
+
+Speed grade 8533
+----------------
+
+Speed grade 8533 runs the ECO revision's RTL, model, cases and testbench at a
+core period of 937.5 ps, which its design description gives the testbench.
+Fifteen of the sixteen runs pass in its sign-off runs (signoff-8533-1 and -2).
+``split_config`` fails at its own check that the decoder is still replaying
+the stored frame when the ARM write lands: the ring reads and the staging
+write before it take a fixed time at 100 MHz, and at 937.5 ps the decoder
+has finished the replay by then. The simulator ran that test on the grade's
+RTL at core periods of 1,066.7, 1,000, 970 and 960 ps, where it passes, and at
+937.5 ps, where it fails. The testbench is locked, so the run and the checks
+that need every run to pass (coverage, mutants and the gate-level runs of
+``split_config``) stand open for the grade in ``signoff/pending``.
+
+``make -f grade8533/grade.mk stand-in`` copies the grade's tree, applies
+``grade8533/split_config_stand_in.patch``, which holds the decoder's pixel
+output ready on 60% of cycles in ``split_config`` instead of 80%, and runs the
+sign-off command's design, bench, coverage, mutant and gate-level checks with
+``signoff/tulip_fbc_8533_stand_in.toml`` on the grade's RTL and netlists. All
+pass (stand-in-8533): 16 of 16 runs, 100% of lines and 99.8% of branches, 30 of
+30 mutants and 19 of 20 in control, and 24 of 24 gate-level runs. The surviving
+control mutant is the ECO revision's, whose proof above holds for the same
+RTL. The locked ``split_config`` itself is not seen to pass at 937.5 ps.
+
+The grade's own checks run as ``make -f grade8533/grade.mk checks`` with port
+registers held within 46.9 ps, and the floorplan check compares the grade's
+routed layout with the base's (die, core, pins and their order, bump sites,
+scan ports and chains). ``make -f grade8533/grade.mk floorplan-fault`` plants
+seven faults in a copy of the grade's routed layout, and each fails the
+comparison that it should. In CI the same comparison runs on the placed
+layouts, where the chains are not yet stitched and are left out with a note.

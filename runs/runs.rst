@@ -92,6 +92,10 @@ signoff-   grade-2            whole sign-off  +31.1 ps func,   0       +8.1 ps (
 signoff-   grade-2, 1d20033   whole sign-off  +31.1 ps func    0       +8.1 ps (FF)  none      0                 OPEN, figures as
 8533-2                        --record                                                                           signoff-8533-1,
                                                                                                                  recorded
+signoff-8  dbad847, clean     make signoff,   +26.6 ps func,   0       +9.4 ps,      none      0                 base and ECO PASS
+           checkout           three           ECO +26.6 ps,            ECO +9.4 ps,                              as release runs,
+                              configurations  8533 +31.1 ps            8533 +8.1 ps                              8533 OPEN
+                                                                       (FF)                                      (split_config)
 stand-in-  grade-2, 114ded6   bench,          n/a              n/a     n/a           n/a       n/a               16 of 16 runs,
 8533                          coverage,                                                                          mutants 30/30 and
                               mutants,                                                                           19/20, gatesim
@@ -135,3 +139,6 @@ Records:
 * ``grade_8533.rst``: speed grade 8533 at 937.5 ps, its first layouts with
   the worst paths by class (grade-1, grade-2), its whole sign-off run
   (signoff-8533-1) and the stand-in testbench (stand-in-8533).
+* ``signoff_eighth.rst``: ``make signoff`` of the three configurations from a
+  clean checkout for release 1.2, the base and ECO revisions against release
+  1.1's files, and the three hand-off sets (signoff-8).

@@ -12,9 +12,7 @@ endif
 SIGNOFF_CONFIG := signoff/tulip_fbc.toml
 
 # speed grade 8533, built by grade8533/grade.mk in a folder of its own
-GRADE_ROOT := build/8533
-GRADE_SDC := constraints/tulip_fbc_8533_func.sdc
-GRADE_SETTINGS := grade8533/settings.tcl
+include grade8533/config.mk
 
 include tools/flow.mk
 include scripts/checks.mk
@@ -181,11 +179,11 @@ HANDOFF_REVISIONS := base eco 8533
 HANDOFF_LAYOUT_base := $(LAYOUT_DIR)
 HANDOFF_STAGE_base := $(FINAL_STAGE)
 HANDOFF_CHAINS_base := $(LAYOUT_DIR)/scan_chains.txt
-HANDOFF_SDC_base := constraints/tulip_fbc_func.sdc
+HANDOFF_SDC_base := $(SYNTH_SDC)
 HANDOFF_LAYOUT_eco := $(BUILD_ROOT)/eco/layout
 HANDOFF_STAGE_eco := 12_eco2
 HANDOFF_CHAINS_eco := $(HANDOFF_LAYOUT_eco)/$(HANDOFF_STAGE_eco)_scan_chains.txt
-HANDOFF_SDC_eco := constraints/tulip_fbc_func.sdc
+HANDOFF_SDC_eco := $(SYNTH_SDC)
 HANDOFF_LAYOUT_8533 := $(GRADE_ROOT)/layout
 HANDOFF_STAGE_8533 := $(FINAL_STAGE)
 HANDOFF_CHAINS_8533 := $(HANDOFF_LAYOUT_8533)/scan_chains.txt

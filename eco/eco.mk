@@ -20,11 +20,8 @@ ECO_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 ECO_LIBRARIES = $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
 	$(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
-# change 1 alone, and change 1 then change 2
-ECO1_PATCHES := eco/eco1_carry_cap.patch eco/eco1_model.patch eco/eco1_bench.patch
-ECO2_PATCHES := $(ECO1_PATCHES) eco/eco2_escapes.patch eco/eco2_model.patch eco/eco2_bench.patch
-ECO1_CASE_OPTIONS := --eco1
-ECO2_CASE_OPTIONS := --eco2
+# change 1 alone, and change 1 then change 2, with their patches from eco/patched_copy.mk
+include eco/patched_copy.mk
 ECO1_UNITS := u_enc.u_allocator u_dec.u_allocator
 ECO2_UNITS ?= u_enc u_config u_ring
 
@@ -36,16 +33,7 @@ eco2: $(ECO_LAYOUT)/12_eco2.odb eco2-equivalence
 
 # patched copy of the committed tree with its model's cases (arguments: change, patches, case options)
 define patched_copy
-$(ECO_DIR)/$(1)/project/.patched: $(2)
-	rm -rf $(ECO_DIR)/$(1)/project $(ECO_DIR)/$(1)/cases
-	mkdir -p $(ECO_DIR)/$(1)/project
-	git archive $(ECO_BASE) | tar -x -C $(ECO_DIR)/$(1)/project
-	for patch in $(2); do patch -p1 --forward --no-backup-if-mismatch -d $(ECO_DIR)/$(1)/project < $$$$patch; done
-	cd $(ECO_DIR)/$(1)/project && python3 model/make_cases.py $(3) --dir $$(abspath $(ECO_DIR)/$(1)/cases) | tail -1
-	rm -rf $(ECO_DIR)/$(1)/project/tests/cases
-	cp -r $(ECO_DIR)/$(1)/cases $(ECO_DIR)/$(1)/project/tests/cases
-	cd $(ECO_DIR)/$(1)/project && python3 model/test_model.py 2>&1 | tail -3
-	touch $$@
+$(call PATCHED_COPY_RULE,$(ECO_DIR)/$(1)/project,$(ECO_DIR)/$(1)/cases,$(ECO_BASE),$(2),$(3))
 
 # synthesis of the patched RTL by the copy's own recipe
 $(ECO_DIR)/$(1)/project/build/synth/tulip_fbc.v: $(ECO_DIR)/$(1)/project/.patched

@@ -10,18 +10,18 @@ SHELL := /bin/bash
 # a recipe that fails leaves no target behind, so that the next call makes it again
 .DELETE_ON_ERROR:
 
+include grade8533/config.mk
+include eco/patched_copy.mk
+
 GRADE_BASE ?= HEAD
-GRADE_ROOT ?= build/8533
 GRADE_COPY := $(GRADE_ROOT)/project
 GRADE_CASES := $(GRADE_ROOT)/cases
-GRADE_PATCHES := eco/eco1_carry_cap.patch eco/eco1_model.patch eco/eco1_bench.patch \
-	eco/eco2_escapes.patch eco/eco2_model.patch eco/eco2_bench.patch
-GRADE_CASE_OPTIONS := --eco2
+GRADE_PATCHES := $(ECO2_PATCHES)
 
 # the grade's constraints, layout settings and sign-off configuration
 BUILD_ROOT := $(GRADE_ROOT)
-SYNTH_SDC := constraints/tulip_fbc_8533_func.sdc
-LAYOUT_SETTINGS := grade8533/settings.tcl
+SYNTH_SDC := $(GRADE_SDC)
+LAYOUT_SETTINGS := $(GRADE_SETTINGS)
 export LAYOUT_SDC := $(SYNTH_SDC)
 export LAYOUT_SETTINGS
 GRADE_CONFIG := signoff/tulip_fbc_8533.toml
@@ -36,16 +36,7 @@ include scripts/checks.mk
 .PHONY: copy synth place layout equivalence equivalence-placed floorplan-check early design
 
 # patched copy of the committed tree with its model's cases
-$(GRADE_COPY)/.patched: $(GRADE_PATCHES)
-	rm -rf $(GRADE_COPY) $(GRADE_CASES)
-	mkdir -p $(GRADE_COPY)
-	git archive $(GRADE_BASE) | tar -x -C $(GRADE_COPY)
-	for patch in $(GRADE_PATCHES); do patch -p1 --forward --no-backup-if-mismatch -d $(GRADE_COPY) < $$patch; done
-	cd $(GRADE_COPY) && python3 model/make_cases.py $(GRADE_CASE_OPTIONS) --dir $(abspath $(GRADE_CASES)) | tail -1
-	rm -rf $(GRADE_COPY)/tests/cases
-	cp -r $(GRADE_CASES) $(GRADE_COPY)/tests/cases
-	cd $(GRADE_COPY) && python3 model/test_model.py 2>&1 | tail -3
-	touch $@
+$(eval $(call PATCHED_COPY_RULE,$(GRADE_COPY),$(GRADE_CASES),$(GRADE_BASE),$(GRADE_PATCHES),$(ECO2_CASE_OPTIONS)))
 
 # the copy's files come with it, and synthesis follows the copy
 $(RTL_FILES): | $(GRADE_COPY)/.patched ;

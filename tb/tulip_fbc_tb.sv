@@ -1121,6 +1121,14 @@ module tulip_fbc_tb;
   // The encoder codes odd (3:1, 17 segments, cap 128) while the decoder decodes a stored frame of
   // carrycap64 (2:1, 64 segments, cap 64), and a ring reset falls in the middle of both frames. The
   // memory feed is held at each frame that needs a new decoder configuration until ARM has posted it.
+  // The decoder's ARM write must land while the decoder replays the stored frame a second time. It comes
+  // after the ring reset, three register reads and a staging, which take a fixed time on the ring clock,
+  // while the replays take a number of core cycles; at a short core period the decoder would finish the
+  // replay first. So the feed is also held once the second replay's first line is in, and let go at the
+  // first core cycle after the ARM write's first beat is on the ring: the write then lands inside the
+  // replay at any core period, and the decoder is taking words again while ARM crosses to the core. The
+  // decoder still has three lines of the replay to decode against the write's time on the ring and its
+  // crossing, so the check that it had not finished the replay when the write came back can still fail.
   task automatic test_split_config();
     tulip_case coded;
     tulip_case stored;
@@ -1131,6 +1139,9 @@ module tulip_fbc_tb;
     int second_replay;
     int coded_start;
     int second_coded;
+    int replay_word;
+    int hold_word;
+    longint start;
     load_case("odd", coded);
     load_case("carrycap64", stored);
     find_default_case(defaults);
@@ -1150,10 +1161,20 @@ module tulip_fbc_tb;
     replay_start = expected_segments.size();
     replay_stored_frame(stored, 0, stored_lines);
     second_replay = expected_segments.size();
+    replay_word = feed_raw.size();
     replay_stored_frame(stored, 0, stored_lines);
+    hold_word = replay_word + memory_line_count[0];
     encoder_start = source_queue.size();
     coded_start = expected_segments.size();
     queue_frame(coded, 0);
+
+    // the hold, set as soon as the second replay's first line has been taken, at most one word later
+    fork
+      begin
+        while (feed_raw_position < hold_word) @(negedge core_clk);
+        feed_hold = 1;
+      end
+    join_none
 
     // ring reset with both halves in the middle of their frames
     while (source_position < encoder_start + coded.nseg || expected_segment_position < replay_start + 8) @(negedge core_clk);
@@ -1172,11 +1193,27 @@ module tulip_fbc_tb;
     encoder_start = source_queue.size();
     second_coded = expected_segments.size();
     queue_frame(coded, 0);
-    while (source_position <= encoder_start || expected_segment_position <= second_replay) @(negedge core_clk);
+    start = cycle;
+    while (source_position <= encoder_start || expected_segment_position <= second_replay || !feed_hold) begin
+      @(negedge core_clk);
+      if (cycle - start > 20000) fail_now("the encoder's second frame or the decoder's held replay did not come");
+    end
 
     // the decoder takes the 3:1 configuration in the middle of its frame; the encoder's armed one is
     // back at its reset value, and the ARM write posts it too
-    ring.arm(2'b10);
+    $display("ARM for the decoder issued at cycle %0d, with the decoder out to segment %0d of %0d of the second replay (from segment %0d of the run) and the feed held after %0d of its %0d words",
+             cycle, expected_segment_position - second_replay, coded_start - second_replay, second_replay, feed_raw_position - replay_word, feed_raw.size() - replay_word);
+    fork
+      ring.arm(2'b10);
+      begin
+        @(posedge ring_clk);
+        @(negedge core_clk);
+        feed_hold = 0;
+        $display("feed let go at cycle %0d, with the ARM write's first beat on the ring", cycle);
+      end
+    join
+    $display("ARM write executed and its beats drained by cycle %0d, with the decoder out to segment %0d of %0d of the second replay",
+             cycle, expected_segment_position - second_replay, coded_start - second_replay);
     if (expected_segment_position >= coded_start) report_error("the decoder finished the stored frame before ARM was written");
     settle_ring();
     feed_line_limit = memory_plan_lines;

@@ -275,9 +275,12 @@ handoff-fault: $(call HANDOFF_VIEWS,$(HANDOFF_FAULT_REVISION))
 
 # The base and ECO layouts of this build against another build of them (RELEASE_BUILD, its build folder):
 # DEF and netlist byte for byte, and GDS record for record apart from the write dates, which releases
-# before 1.2 stamped into their GDS. The comparison must fail on a GDS with one point moved.
+# before 1.2 stamped into their GDS. The comparison must fail on a GDS with one point moved. Speed grade
+# 8533's DEF, netlist and GDS, first built in release 1.2 with a GDS written without dates, compare byte
+# for byte.
 RELEASE_BUILD ?=
-RELEASE_FILES := layout/10_final.def layout/10_final.v eco/layout/12_eco2.def eco/layout/12_eco2.v
+RELEASE_FILES := layout/10_final.def layout/10_final.v eco/layout/12_eco2.def eco/layout/12_eco2.v \
+	8533/layout/10_final.def 8533/layout/10_final.v 8533/layout/10_final.gds
 RELEASE_GDS := layout/10_final.gds eco/layout/12_eco2.gds
 
 .PHONY: compare-release
@@ -295,3 +298,42 @@ compare-release:
 	    echo "FAIL gds_compare passed a moved point in $$file"; status=1; fi; \
 	done; \
 	exit $$status
+
+# The testbench's split_config run at several core periods, on the RTL of the base revision (this tree), of
+# the ECO revision and speed grade 8533 (both one patched copy of this commit), and the run as release 1.2
+# had it on the grade's RTL, which must fail at the grade's period. Writes the run record
+# runs/split_config_periods.rst; the copies are made afresh each time, from the committed trees.
+SPLIT_CONFIG_DIR := $(BUILD_ROOT)/split_config
+SPLIT_CONFIG_RELEASE := dbad847
+SPLIT_CONFIG_RECORD := runs/split_config_periods.rst
+
+.PHONY: split-config-periods
+
+split-config-periods:
+	rm -rf $(SPLIT_CONFIG_DIR)
+	$(MAKE) --no-print-directory -f grade8533/grade.mk GRADE_ROOT=$(SPLIT_CONFIG_DIR)/head copy
+	$(MAKE) --no-print-directory -f grade8533/grade.mk GRADE_ROOT=$(SPLIT_CONFIG_DIR)/release_1.2 GRADE_BASE=$(SPLIT_CONFIG_RELEASE) copy
+	python3 scripts/split_config_periods.py --build $(SPLIT_CONFIG_DIR)/runs --out $(SPLIT_CONFIG_RECORD) \
+	  --run "base:.:1.0667:pass" \
+	  --run "ECO revision:$(SPLIT_CONFIG_DIR)/head/project:1.0667:pass" \
+	  --run "grade 8533:$(SPLIT_CONFIG_DIR)/head/project:0.9375:pass" \
+	  --run "grade 8533:$(SPLIT_CONFIG_DIR)/head/project:1.2:pass" \
+	  --run "grade 8533:$(SPLIT_CONFIG_DIR)/head/project:0.8:pass" \
+	  --run "grade 8533:$(SPLIT_CONFIG_DIR)/head/project:0.7:pass" \
+	  --run "grade 8533, release 1.2's run:$(SPLIT_CONFIG_DIR)/release_1.2/project:0.9375:fail"
+
+# The record's script must fail on a run whose outcome is not the one named, and on a passing run that
+# lacks the lines that the record reads (release 1.2's run at 1,066.7 ps passes but prints none of them).
+.PHONY: split-config-periods-fault
+
+split-config-periods-fault: FAULTS_DIR := $(SPLIT_CONFIG_DIR)/faults
+split-config-periods-fault:
+	test -f $(SPLIT_CONFIG_DIR)/release_1.2/project/.patched || { echo "split-config-periods-fault: make split-config-periods first"; exit 1; }
+	rm -rf $(FAULTS_DIR)
+	mkdir -p $(FAULTS_DIR)
+	$(call expect_failure,outcome,split_config_periods: release 1.2 named to pass at 0.9375 ns: FAIL,\
+	  python3 scripts/split_config_periods.py --build $(FAULTS_DIR)/outcome --out $(FAULTS_DIR)/outcome.rst \
+	  --run "release 1.2 named to pass:$(SPLIT_CONFIG_DIR)/release_1.2/project:0.9375:pass")
+	$(call expect_failure,lines,split_config_periods: release 1.2 at 1.0667 ns passed without the lines,\
+	  python3 scripts/split_config_periods.py --build $(FAULTS_DIR)/lines --out $(FAULTS_DIR)/lines.rst \
+	  --run "release 1.2:$(SPLIT_CONFIG_DIR)/release_1.2/project:1.0667:pass")

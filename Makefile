@@ -324,6 +324,8 @@ split-config-periods:
 
 # The record's script must fail on a run whose outcome is not the one named, and on a passing run that
 # lacks the lines that the record reads (release 1.2's run at 1,066.7 ps passes but prints none of them).
+# The run's own check that the decoder had not finished the replay when the ARM write came back must still
+# fail with the hold: a copy whose hold leaves one line of the replay instead of three fails it at 700 ps.
 .PHONY: split-config-periods-fault
 
 split-config-periods-fault: FAULTS_DIR := $(SPLIT_CONFIG_DIR)/faults
@@ -337,3 +339,11 @@ split-config-periods-fault:
 	$(call expect_failure,lines,split_config_periods: release 1.2 at 1.0667 ns passed without the lines,\
 	  python3 scripts/split_config_periods.py --build $(FAULTS_DIR)/lines --out $(FAULTS_DIR)/lines.rst \
 	  --run "release 1.2:$(SPLIT_CONFIG_DIR)/release_1.2/project:1.0667:pass")
+	cp -r $(SPLIT_CONFIG_DIR)/head/project $(FAULTS_DIR)/late_hold
+	sed -i 's/hold_word = replay_word + memory_line_count\[0\];/hold_word = replay_word + memory_line_count[0] + memory_line_count[1] + memory_line_count[2];/' \
+	  $(FAULTS_DIR)/late_hold/tb/tulip_fbc_tb.sv
+	grep -q "memory_line_count\[2\];" $(FAULTS_DIR)/late_hold/tb/tulip_fbc_tb.sv || { echo "late_hold: the fault was not planted"; exit 1; }
+	$(call expect_failure,late_hold,split_config_periods: late hold at 0.7 ns: FAIL,\
+	  python3 scripts/split_config_periods.py --build $(FAULTS_DIR)/late_hold_runs --out $(FAULTS_DIR)/late_hold.rst \
+	  --run "late hold:$(FAULTS_DIR)/late_hold:0.7:pass")
+	grep -h "ERROR.*the decoder finished the stored frame before ARM was written" $(FAULTS_DIR)/late_hold_runs/run0_*.log

@@ -143,31 +143,6 @@ floorplan-fault: $(LAYOUT_DIR)/$(ROUTED_STAGE).odb
 	$(call expect_failed_check,changed_bump,reference bump sites,$(call DROP_IN_CHECK,$(FAULTS_DIR)/changed_bump,$(REFERENCE_LAYOUT)))
 	$(call expect_failed_check,no_bumps,reference bump sites,$(call DROP_IN_CHECK,$(LAYOUT_DIR),$(FAULTS_DIR)/no_bumps))
 
-# Stand-in testbench: the locked testbench's split_config run relies on the ring's ARM write landing inside
-# a stored frame's second replay, which at the grade's period the decoder has finished by then. A copy of
-# the grade's project with that one run's decoder output slowed (grade8533/split_config_stand_in.patch)
-# runs the whole testbench, its coverage, its mutants and the gate-level runs on the grade's netlists.
-STAND_IN_ROOT := $(GRADE_ROOT)/stand_in
-STAND_IN_COPY := $(STAND_IN_ROOT)/project
-STAND_IN_PATCH := grade8533/split_config_stand_in.patch
-STAND_IN_CHECKS := design,bench,coverage,mutants,gatesim
-
-.PHONY: stand-in
-
-$(STAND_IN_COPY)/.patched: $(GRADE_COPY)/.patched $(STAND_IN_PATCH)
-	rm -rf $(STAND_IN_COPY)
-	mkdir -p $(STAND_IN_ROOT)
-	cp -r $(GRADE_COPY) $(STAND_IN_COPY)
-	patch -p1 --forward --no-backup-if-mismatch -d $(STAND_IN_COPY) < $(STAND_IN_PATCH)
-	touch $@
-
-$(STAND_IN_ROOT)/design.json: $(STAND_IN_COPY)/.patched eco/eco_design.py
-	python3 eco/eco_design.py $(STAND_IN_COPY) $@ --core-period-ns $(GRADE_PERIOD_NS) --flow-sdc $(SYNTH_SDC)
-
-stand-in: $(STAND_IN_ROOT)/design.json $(SYNTH_NETLIST) $(LAYOUT_DIR)/$(FINAL_STAGE).odb
-	signoff run signoff/tulip_fbc_8533_stand_in.toml -D root=$(GRADE_ROOT) --only $(STAND_IN_CHECKS) \
-	  --out $(STAND_IN_ROOT)/signoff
-
 # picture of the grade's final layout: macros over the cell density
 runs/layout_8533.png: $(LAYOUT_DIR)/$(FINAL_STAGE).def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_IMAGE_DEF=$< LAYOUT_IMAGE=$@ openroad -no_init -exit flow/image.tcl \

@@ -431,20 +431,23 @@ the grade's implementation, and the grade's own runs added the findings from
      - The grade keeps every pipeline as it is.
      - ``bench_dec_latency_cycles`` of the grade, 10 (signoff-8533-1).
    * - 42
-     - The locked testbench's ``split_config`` run needs the ARM write, which
-       takes a fixed time on the 100 MHz ring, to land while the decoder
-       replays a stored frame. At 937.5 ps the decoder finishes the replay
-       first, and the run stops at its own check. The same RTL passed it at
-       960, 970, 1,000 and 1,066.7 ps, so the run tests its own timing, not
-       the design.
+     - In release 1.2 the testbench's ``split_config`` run needed the ARM
+       write, which takes a fixed time on the 100 MHz ring, to land while the
+       decoder replays a stored frame. At 937.5 ps the decoder finished the
+       replay first, and the run stopped at its own check. The same RTL
+       passed it at 960, 970, 1,000 and 1,066.7 ps, so the run tested its own
+       timing, not the design.
      - minor
-     - None in the design. The run stands open for the grade in
-       ``signoff/pending``, with the checks that need every run to pass
-       (coverage, mutants, and the gate-level runs of ``split_config``). A
-       stand-in copy of the testbench slows the decoder's output in that run
-       alone (``grade8533/split_config_stand_in.patch``).
-     - ``make -f grade8533/grade.mk stand-in``: testbench, coverage, mutants
-       and gate-level runs of the stand-in on the grade's RTL and netlists.
+     - None in the design. Since release 1.2.1 the run reaches its ARM write
+       by events: it holds the decoder's memory feed in the stored frame's
+       second replay until the write's first beat is on the ring, so the
+       write lands inside the replay at any core period
+       (``doc/verification.rst``).
+     - ``make split-config-periods``: the run passes on the grade's RTL at
+       937.5, 1,200, 800 and 700 ps and on the base and ECO revisions' at
+       1,066.7 ps, and release 1.2's form fails at 937.5 ps
+       (``runs/split_config_periods.rst``); the grade's bench, coverage,
+       mutant and gate-level checks in its sign-off run (signoff-9).
    * - 43
      - The GDS carried its write dates, so a rebuilt layout could not be
        compared with a released one byte for byte.

@@ -147,7 +147,9 @@ split_config               the encoder coding ``odd`` (3:1, 17 segments, cap 128
                            middle of a decoder frame, taken at its next start of
                            frame; the encoder's armed configuration back at its
                            reset value after the ring reset and posted by that
-                           write
+                           write; the decoder's feed held in the stored frame's
+                           second replay until the ARM write is on the ring
+                           (below)
 reset_edges                core_rst_n falling between edges under traffic on all     Resets
                            four ports: both ready outputs still high between E0
                            and E1, every output low just after E1, a transfer in
@@ -161,6 +163,57 @@ reset_edges                core_rst_n falling between edges under traffic on all
                            core traffic and configuration kept through the ring
                            resets
 =========================  ========================================================  ======================
+
+The sequence of ``split_config``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run stores one 2:1 frame of ``carrycap64`` (four lines of 64 segments),
+arms the encoder alone with the 3:1 configuration of ``odd``, and has the
+decoder replay the stored frame twice while the encoder codes ``odd``:
+
+1. Once the encoder has coded its first line and the decoder has given out
+   eight segments of the first replay, the ring reset falls; the run checks
+   that neither half has finished its frame, reads back RATIO, SEGMENTS and
+   CARRY_CAP at their reset values, and stages the 3:1 configuration again.
+2. The encoder starts a second frame of ``odd``, which it must code at the
+   configuration that it holds, since nothing has been armed since the reset.
+3. The decoder's memory feed is held once the second replay's first line has
+   been taken (at most one word later), and the run waits until the encoder
+   is in its second frame and the decoder has given out the second replay's
+   first line.
+4. ARM = 2 is written with the feed held. The feed is let go at the first
+   core cycle after the write's first beat is on the ring, so the decoder is
+   taking words again while the write is executed on the ring and crosses to
+   the core. When the ring agent has seen the write executed and its beats
+   drained, the run checks that the decoder has not finished the replay.
+5. The memory lines of both ``odd`` frames are let into the feed: the decoder
+   must take the 3:1 configuration at the first of them. A frame at the reset
+   values follows, staged and armed once the decoder is in the second ``odd``
+   frame.
+
+The hold in step 3 is there because the ARM write comes after the ring reset,
+three register reads and a staging, which take a fixed time on the 100 MHz
+ring clock, while the replays take a number of core cycles. Without the hold,
+the run reached its ARM write by the ratio of the two clocks: at 937.5 ps the
+decoder finished the second replay first and the run stopped at its own check
+(release 1.2's form of the run). With the hold, the write is issued with the
+decoder at the same point of the replay at every core period, with three of
+its four lines still to decode. The check of step 4 still fails where the
+decoder finishes the replay before the write comes back: a copy of the run
+whose hold leaves one line instead of three fails it at 700 ps
+(``make split-config-periods-fault``).
+
+``make split-config-periods`` runs ``split_config`` with a probe bound into
+the RTL that prints each cycle at which the core domain takes a posted
+configuration, and writes ``runs/split_config_periods.rst``: the run passes at
+1,066.7 ps on the base and ECO revisions' RTL and at 937.5, 1,200, 800 and
+700 ps on the grade's, and release 1.2's form of the run fails at 937.5 ps on
+the grade's RTL. In that record the ARM write is issued at every period with
+the decoder 65 segments into the replay of 256, the core domain takes it 77
+to 96 segments in, and the decoder is 105 to 139 segments in when the write
+comes back.
+The probe names RTL signals, so those runs are of the RTL alone; the
+sign-off command runs the testbench itself on the RTL and on the netlists.
 
 The invariants that the ports cannot show (nominals within the line budget,
 budgets within 256 bits, no line-buffer pair read before it is written, the
@@ -204,7 +257,9 @@ own configuration (split_config, core_reset)       once and the stored 2:1 frame
 configuration kept through a ring reset            f8f609e: the reset values were posted and the
                                                    next frames were coded at 2:1
 split_config's checks that both frames are in      a first form of the run that waited for the
-progress at the ring reset and at the ARM write    decoder too long
+progress at the ring reset and at the ARM write    decoder too long; release 1.2's form at 937.5
+                                                   ps; a hold that leaves one line of the replay,
+                                                   at 700 ps (make split-config-periods-fault)
 =================================================  ==================================================
 
 Coverage and mutants
@@ -455,25 +510,31 @@ Speed grade 8533
 
 Speed grade 8533 runs the ECO revision's RTL, model, cases and testbench at a
 core period of 937.5 ps, which its design description gives the testbench.
-Fifteen of the sixteen runs pass in its sign-off runs (signoff-8533-1 and -2).
-``split_config`` fails at its own check that the decoder is still replaying
-the stored frame when the ARM write lands: the ring reads and the staging
-write before it take a fixed time at 100 MHz, and at 937.5 ps the decoder
-has finished the replay by then. The simulator ran that test on the grade's
-RTL at core periods of 1,066.7, 1,000, 970 and 960 ps, where it passes, and at
-937.5 ps, where it fails. The testbench is locked, so the run and the checks
-that need every run to pass (coverage, mutants and the gate-level runs of
-``split_config``) stand open for the grade in ``signoff/pending``.
+In release 1.2, fifteen of the sixteen runs passed in its sign-off runs
+(signoff-8533-1, -2 and signoff-8): ``split_config`` stopped at its own check
+that the decoder was still replaying the stored frame when the ARM write
+landed, and the coverage, mutant and gate-level checks that need that run
+stood open. Since the run reaches its ARM write by events (The sequence of
+``split_config``, above), it passes at 937.5 ps, and so do the checks that
+need it. In a partial sign-off run of the grade with the testbench of commit
+b22ccb7 (release 1.2's pending rows still in place, each of which then failed
+for having nothing under it), the bench passed 16 of 16
+runs, coverage was 100% of lines (958) and 99.8% of branches (488 of 489, the
+ECO revision's uncovered branch in ``tulip_enc_escape``), the mutants 30 of 30
+and 19 of 20 in control, and the gate-level runs 24 of 24 on the synthesized
+and final netlists; these are the ECO revision's scores in release 1.2. The
+surviving control mutant is the ECO revision's, whose proof above holds for
+the same RTL. Release 1.2.1's run signoff-9 judged them again
+(``runs/signoff_ninth.rst``).
 
-``make -f grade8533/grade.mk stand-in`` copies the grade's tree, applies
-``grade8533/split_config_stand_in.patch``, which holds the decoder's pixel
-output ready on 60% of cycles in ``split_config`` instead of 80%, and runs the
-sign-off command's design, bench, coverage, mutant and gate-level checks with
-``signoff/tulip_fbc_8533_stand_in.toml`` on the grade's RTL and netlists. All
-pass (stand-in-8533): 16 of 16 runs, 100% of lines and 99.8% of branches, 30 of
-30 mutants and 19 of 20 in control, and 24 of 24 gate-level runs. The surviving
-control mutant is the ECO revision's, whose proof above holds for the same
-RTL. The locked ``split_config`` itself is not seen to pass at 937.5 ps.
+With the changed run, the base revision's coverage (100% of 920 lines, 455 of
+456 branches) and mutants (29 of 30, 20 of 20 in control) and the ECO
+revision's (100% of 958 lines, 488 of 489 branches; 30 of 30, 19 of 20) are
+those of release 1.2 (signoff-8) in partial sign-off runs with the
+testbench of commit b22ccb7, and again in signoff-9: the hold changes when
+the decoder takes words in one run, and the counts of covered lines and
+branches and of caught mutants, with the same uncovered branch and the same
+survivors, did not move.
 
 The grade's own checks run as ``make -f grade8533/grade.mk checks`` with port
 registers held within 46.9 ps, and the floorplan check compares the grade's

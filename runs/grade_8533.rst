@@ -114,8 +114,14 @@ locked testbench, ``split_config``. It needs the ring's ARM write to land
 while the decoder replays a stored frame, and the ring's reads and write before
 it take a fixed time at 100 MHz. At 937.5 ps the decoder finishes the replay
 first. The simulator ran it on the grade's RTL at other core periods: it
-passes at 1,066.7, 1,000, 970 and 960 ps and fails at 937.5 ps. The run stands
-open for the grade in ``signoff/pending``, with the checks that it stops.
+passes at 1,066.7, 1,000, 970 and 960 ps and fails at 937.5 ps. In release
+1.2 the run stood open for the grade in ``signoff/pending``, with the checks
+that it stops. Since release 1.2.1 the run reaches its ARM write by events and
+passes at 937.5 ps, and the grade is signed off (``split_config_change.rst``).
+Run stand-in-8533 of release 1.2 judged a copy of the testbench whose
+``split_config`` held the decoder's output ready on 60% of cycles instead of
+80%: bench 16 of 16, coverage 100% and 99.8%, mutants 30 of 30 and 19 of 20,
+gate-level runs 24 of 24. That copy was removed in release 1.2.1.
 
 The drop on VSS, 2.87%, is within the 3% limit with the base's grid, so the
 straps were not changed. The plan had expected 3.1 to 3.2% for up to 28,000
@@ -130,28 +136,7 @@ figures equal signoff-8533-1's, and with the testbench items listed in
     coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt,
     levels, faults, record
 
-Stand-in testbench
-------------------
-
-``make -f grade8533/grade.mk stand-in`` runs the testbench with
-``grade8533/split_config_stand_in.patch``, which holds the decoder's pixel
-output ready on 60% of cycles in ``split_config`` instead of 80%, on the
-grade's RTL and netlists at 937.5 ps::
-
-  PASS  design       14 of 14 items passed
-  PASS  bench        16 of 16 items passed
-  PASS  coverage     3 of 3 items passed
-  PASS  mutants      2 of 2 items passed
-  PASS  gatesim      24 of 24 items passed
-
-Coverage is 100% of lines and 99.8% of branches, and the mutants check
-catches 30 of 30 and 19 of 20 in control. The survivor is the ECO revision's,
-the reset of the decoder allocator's ``first_line_q`` held off, whose proof
-(``make -f eco/eco.mk eco2-mutant-proof``) is on the same RTL.
-
 Not run
 -------
 
-The grade's first layout (grade-1) had no whole sign-off run. The stand-in
-changes only the one run's traffic, so the locked ``split_config`` itself is
-still not seen to pass at 937.5 ps.
+The grade's first layout (grade-1) had no whole sign-off run.

@@ -100,6 +100,14 @@ stand-in-  grade-2, 114ded6   bench,          n/a              n/a     n/a      
 8533                          coverage,                                                                          mutants 30/30 and
                               mutants,                                                                           19/20, gatesim
                               gatesim                                                                            24 of 24
+split-     40f58c2            split_config    n/a              n/a     n/a           n/a       n/a               passes at 700 to
+config     (testbench of      in the                                                                             1,200 ps; release
+           b22ccb7)           simulator                                                                          1.2's form fails
+                                                                                                                 at 937.5 ps
+signoff-9  6d30b23, clean     make signoff,   +26.6 ps func,   0       +9.4 ps,      none      0                 all three PASS as
+           checkout           three           ECO +26.6 ps,            ECO +9.4 ps,                              release runs;
+                              configurations  8533 +31.1 ps            8533 +8.1 ps                              layouts equal
+                                                                       (FF)                                      release 1.2's
 =========  =================  ==============  ===============  ======  ============  ========  ================  =================
 
 Records:
@@ -138,7 +146,16 @@ Records:
   ECO revision's mutant proof and both hand-off sets (signoff-7).
 * ``grade_8533.rst``: speed grade 8533 at 937.5 ps, its first layouts with
   the worst paths by class (grade-1, grade-2), its whole sign-off run
-  (signoff-8533-1) and the stand-in testbench (stand-in-8533).
+  (signoff-8533-1) and release 1.2's stand-in testbench (stand-in-8533),
+  removed in release 1.2.1.
 * ``signoff_eighth.rst``: ``make signoff`` of the three configurations from a
   clean checkout for release 1.2, the base and ECO revisions against release
   1.1's files, and the three hand-off sets (signoff-8).
+* ``split_config_periods.rst``: the testbench's ``split_config`` run at
+  several core periods on the three configurations' RTL, with the cycles of
+  its ARM write (split-config), written by ``make split-config-periods``.
+* ``split_config_change.rst``: the run reaching its ARM write by events, with
+  the figures of release 1.2 and 1.2.1.
+* ``signoff_ninth.rst``: ``make signoff`` of the three configurations from a
+  clean checkout for release 1.2.1, all three as release runs, the layouts
+  against release 1.2's (signoff-9).

@@ -87,13 +87,13 @@ $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb tools/netlist.tcl
 # the project's own checks: the scan shift and four-state runs take the simulator's command from
 # SIMULATION_COMMAND, and the clock report runs in the router's timer (arguments: checks folder, layout folder)
 export SIMULATION_COMMAND := poppy sim --timescale 1ns/1ps -nospecify --threads 4 --build-threads 4 --seed 1 --top {top} -f {files}
+CLOCK_REPORT = LAYOUT_DIR=$(2) LAYOUT_STAGE=$(FINAL_STAGE) CHECKS_DIR=$(1) laypnr -exit -no_init -threads 4 -log $(1).log scripts/clock_report.tcl \
+	| grep -v -E '^(\[(INFO|WARNING)|read |wrote |generated-by: )'
 
 # the testbench compiled two-state, as the sign-off command runs it, for scripts/split_config_periods.py: the
 # command takes the file list and a build folder, and leaves the program BENCH_PROGRAM there
 export BENCH_BUILD_COMMAND := poppy verilate --binary --timing -j 8 --timescale 1ns/1ps --top-module {top} -Wno-fatal -Wno-lint -Wno-style --Mdir {build} -f {files}
 export BENCH_PROGRAM := {build}/V{top}
-CLOCK_REPORT = LAYOUT_DIR=$(2) LAYOUT_STAGE=$(FINAL_STAGE) CHECKS_DIR=$(1) laypnr -exit -no_init -threads 4 -log $(1).log scripts/clock_report.tcl \
-	| grep -v -E '^(\[(INFO|WARNING)|read |wrote |generated-by: )'
 
 # pictures of the final layout: macros over the cell density, and the routing
 runs/layout_final.png: $(LAYOUT_DIR)/10_final.def flow/image.tcl

@@ -84,8 +84,8 @@ def read_log(lines):
     for index, line in enumerate(lines):
         match = ISSUED.match(line)
         if match and "issued" not in events:
-            cycle, position, length, base, words, total = map(int, match.groups())
-            events.update(issued=(cycle, position), length=length, base=base, held=(words, total))
+            cycle, position, _, base, _, _ = map(int, match.groups())
+            events["issued"] = (cycle, position)
             for later in lines[index + 1:]:
                 for key, pattern in (("released", RELEASED), ("taken", TAKEN), ("returned", RETURNED)):
                     found = pattern.match(later)

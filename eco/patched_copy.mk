@@ -1,5 +1,5 @@
 # Both late changes' patches, and the rule that puts patches onto a copy of the committed tree with its
-# model's cases, for the ECO revision's copies (eco/eco.mk) and speed grade 8533's (grade8533/grade.mk)
+# model's cases, for the ECO revision's copies (eco/eco.mk) and those of eco/derivative.mk
 
 # change 1 alone, and change 1 then change 2
 ECO1_PATCHES := eco/eco1_carry_cap.patch eco/eco1_model.patch eco/eco1_bench.patch

@@ -1,71 +1,30 @@
 # Speed grade 8533: the ECO revision's function at a core clock of 937.5 ps, synthesized and laid out afresh
 # in a build folder of its own, on the base grade's die, pins, bump sites and scan ports.
 #   make -f grade8533/grade.mk [target]      targets: synth, place, equivalence-placed, early, layout
-# The frozen RTL stays as it is: both late changes' patches (and the grade's own, if any) go onto a copy of
-# the committed tree, as in eco/eco.mk.
-
-SHELL := /bin/bash
-.SHELLFLAGS := -eo pipefail -c
-
-# a recipe that fails leaves no target behind, so that the next call makes it again
-.DELETE_ON_ERROR:
+# The frozen RTL stays as it is: both late changes' patches go onto a copy of the committed tree, as in
+# eco/eco.mk, by the rules of eco/derivative.mk.
 
 include grade8533/config.mk
-include eco/patched_copy.mk
 
 GRADE_BASE ?= HEAD
-GRADE_COPY := $(GRADE_ROOT)/project
-GRADE_CASES := $(GRADE_ROOT)/cases
-GRADE_PATCHES := $(ECO2_PATCHES)
-
-# the grade's constraints, layout settings and sign-off configuration
-BUILD_ROOT := $(GRADE_ROOT)
-SYNTH_SDC := $(GRADE_SDC)
-LAYOUT_SETTINGS := $(GRADE_SETTINGS)
-export LAYOUT_SDC := $(SYNTH_SDC)
-export LAYOUT_SETTINGS
 GRADE_CONFIG := signoff/tulip_fbc_8533.toml
 GRADE_PERIOD_NS := 0.9375
+GRADE_POWER_SOURCES := signoff/tulip_fbc_8533.power.toml
 
-# the RTL of the patched copy, in the order of its design description
-RTL_FILES := $(addprefix $(GRADE_COPY)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+# the copy, synthesis, layout, equivalence, early sign-off, power sources and sign-off, by the rules that the
+# compact derivative shares; the grade's bump sites are the base grade's
+DERIVATIVE_ROOT := $(GRADE_ROOT)
+DERIVATIVE_BASE := $(GRADE_BASE)
+DERIVATIVE_SDC := $(GRADE_SDC)
+DERIVATIVE_SETTINGS := $(GRADE_SETTINGS)
+DERIVATIVE_CONFIG := $(GRADE_CONFIG)
+DERIVATIVE_DESIGN_OPTIONS := --core-period-ns $(GRADE_PERIOD_NS) --flow-sdc $(GRADE_SDC)
+DERIVATIVE_POWER_SOURCES := $(GRADE_POWER_SOURCES)
+DERIVATIVE_MAKE := make -f grade8533/grade.mk
 
-include tools/flow.mk
-include scripts/checks.mk
+include eco/derivative.mk
 
-.PHONY: copy synth place layout equivalence equivalence-placed floorplan-check early design
-
-# patched copy of the committed tree with its model's cases
-$(eval $(call PATCHED_COPY_RULE,$(GRADE_COPY),$(GRADE_CASES),$(GRADE_BASE),$(GRADE_PATCHES),$(ECO2_CASE_OPTIONS)))
-
-# the copy's files come with it, and synthesis follows the copy
-$(RTL_FILES): | $(GRADE_COPY)/.patched ;
-
-$(SYNTH_NETLIST): $(GRADE_COPY)/.patched
-
-copy: $(GRADE_COPY)/.patched
-
-synth: $(SYNTH_NETLIST)
-
-# the design description of the grade: the patched copy's, with the grade's core clock and constraints
-design: $(GRADE_ROOT)/design.json
-
-$(GRADE_ROOT)/design.json: $(GRADE_COPY)/.patched eco/eco_design.py
-	python3 eco/eco_design.py $(GRADE_COPY) $@ --core-period-ns $(GRADE_PERIOD_NS) --flow-sdc $(SYNTH_SDC)
-
-equivalence: $(SYNTH_NETLIST)
-	$(call EQUIVALENCE,$(SYNTH_DIR)/equivalence,$(SYNTH_NETLIST))
-
-# layout through global placement, as in CI, and to the final stage
-PLACED_STAGE := 4_global
-FINAL_STAGE := 10_final
-
-place: $(LAYOUT_DIR)/$(PLACED_STAGE).odb
-
-layout: $(LAYOUT_DIR)/$(FINAL_STAGE).odb
-
-equivalence-placed: $(LAYOUT_DIR)/$(PLACED_STAGE).v
-	$(call EQUIVALENCE,$(LAYOUT_DIR)/equivalence,$<)
+.PHONY: floorplan-check checks
 
 # the placed layout held to the floorplan targets, and to the base grade's placed layout as a drop-in
 REFERENCE_LAYOUT := build/layout
@@ -74,34 +33,15 @@ floorplan-check: $(LAYOUT_DIR)/$(PLACED_STAGE).odb
 	test -f $(REFERENCE_LAYOUT)/$(PLACED_STAGE).def || { echo "grade floorplan: no base layout $(REFERENCE_LAYOUT)"; exit 1; }
 	python3 scripts/check_floorplan.py $(LAYOUT_DIR) $(PLACED_STAGE) --reference $(REFERENCE_LAYOUT)
 
-early: $(LAYOUT_DIR)/$(PLACED_STAGE).odb $(GRADE_ROOT)/design.json
-	signoff run $(GRADE_CONFIG) -D root=$(GRADE_ROOT) --early $(LAYOUT_DIR)/$(PLACED_STAGE).def
-
-# sign-off's power sources from the grade's bump sites, which are the base grade's
-GRADE_POWER_SOURCES := signoff/tulip_fbc_8533.power.toml
-
-.PHONY: power-sources checks signoff
-
-power-sources: $(LAYOUT_DIR)/3_grid.odb
-	scripts/power_sources.sh $(LAYOUT_DIR)/bump_sites.txt "make -f grade8533/grade.mk power-sources" > $(GRADE_POWER_SOURCES)
-
 # the project's own checks on the grade's final layout, by the recipe of scripts/checks.mk, with port registers
 # held within 5% of the grade's period (46.9 ps at 937.5 ps)
 export CLOCK_SPREAD_LIMIT := 46.9
 
 # The floorplan check also holds the grade to the base grade's routed layout as a drop-in: die, core, pins,
 # bump sites and scan chains.
-ROUTED_STAGE := 9_route
-
 checks: $(LAYOUT_DIR)/$(FINAL_STAGE).v $(LAYOUT_DIR)/$(ROUTED_STAGE).odb
 	test -f $(REFERENCE_LAYOUT)/$(ROUTED_STAGE).def || { echo "grade checks: no base layout $(REFERENCE_LAYOUT)"; exit 1; }
 	$(call OWN_CHECKS,$(LAYOUT_DIR)/$(FINAL_STAGE).v,$(LAYOUT_DIR)/scan_chains.txt,$(GRADE_ROOT)/checks,$(LAYOUT_DIR)/$(FINAL_STAGE).def,$(LAYOUT_DIR),$(ROUTED_STAGE),--reference $(REFERENCE_LAYOUT))
-
-# sign-off of the grade, with SIGNOFF_FLAGS such as --record
-SIGNOFF_FLAGS ?=
-
-signoff: $(SYNTH_NETLIST) $(LAYOUT_DIR)/$(FINAL_STAGE).odb $(GRADE_ROOT)/design.json power-sources
-	signoff run $(GRADE_CONFIG) -D root=$(GRADE_ROOT) $(SIGNOFF_FLAGS)
 
 # The drop-in checks must fail on a copy of the grade's routed layout with one pin moved, the die or the core
 # changed, a scan port renamed, a chain on another clock, a bump site moved or the base's bump sites missing.

@@ -100,6 +100,8 @@ def read_def(path):
     design["units"] = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
     design["die"] = tuple(int(value) for value in die.groups())
+    design["column_tracks"] = {layer: int(step) for step, layer in
+                               re.findall(r"^TRACKS X -?\d+ DO \d+ STEP (\d+) LAYER (\S+) ;", text, re.M)}
     for row in re.finditer(r"^ROW (\S+) \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", text, re.M):
         name, x, y, count_x, count_y, step_x, step_y = row.groups()
         design["rows"].append((name, int(x), int(y), int(count_x) * int(step_x)))
@@ -449,13 +451,24 @@ def main():
     core = (min(row[1] for row in floorplan["rows"]), min(row[2] for row in floorplan["rows"]),
             max(row[1] + row[3] for row in floorplan["rows"]),
             max(row[2] for row in floorplan["rows"]) + round(float(settings["row_height"]) * units))
+
+    # a frozen outline: the rows span exactly the frozen core, and the die adds the pin margin all round
+    if "frozen_core_size" in settings:
+        core_width, core_height = (Fraction(value) for value in tcl_list(settings["frozen_core_size"]))
+        margin = Fraction(settings["pin_margin"])
+        expected_core = tuple(round(value * units) for value in (margin, margin, margin + core_width, margin + core_height))
+        expected_die = (0, 0, round((core_width + 2 * margin) * units), round((core_height + 2 * margin) * units))
+        checks.check("frozen outline", core == expected_core and design["die"] == expected_die,
+                     f"die {die_width:.3f} x {die_height:.3f} um, core rows {(core[2] - core[0]) / units:.3f} x "
+                     f"{(core[3] - core[1]) / units:.3f} um from ({core[0] / units:g}, {core[1] / units:g}), frozen core "
+                     f"{float(core_width):.3f} x {float(core_height):.3f} um inside a {float(margin):g} um margin")
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units / units
     macro_area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
                      for c in design["components"].values() if masters[c["master"]]["class"].startswith("BLOCK"))
     starting = (cell_area(floorplan, masters, True) + macro_area) / core_area
     target = float(settings["target_utilization"])
     checks.check("starting utilization", abs(starting - target) <= 0.01,
-                 f"{100 * starting:.1f}% of the core at the floorplan, target {100 * target:.0f}%")
+                 f"{100 * starting:.1f}% of the core at the floorplan, target {100 * target:.1f}%")
     placed = (cell_area(design, masters, False) + macro_area) / core_area
     ceiling = float(settings["placed_utilization_limit"])
     checks.check("placed utilization", placed <= ceiling,
@@ -540,6 +553,48 @@ def main():
     checks.check("north pins", on_north and not wrong_north and not missing_north,
                  f"{len(on_north)} ring, clock, reset and test pins on the north edge" +
                  (f", misplaced {(wrong_north + missing_north)[:3]}" if wrong_north or missing_north else ""))
+    # south pins at an even pitch across the core, alternating over the bus layers, and north pins in their
+    # order at their own pitch about the centre; each pin lies on its layer's nearest track, so it may stand
+    # half a track step from its place
+    pin_layers = tcl_list(settings["bus_pin_layers"])
+    missing_tracks = [layer for layer in pin_layers if layer not in design["column_tracks"]]
+    if missing_tracks:
+        raise ValueError(f"no vertical tracks on {missing_tracks} in {arguments.stage}.def")
+    slack = max(design["column_tracks"][layer] for layer in pin_layers) / 2 + 0.5
+
+    def spread(names, left, pitch):
+        deviation = max(abs(placed_pins[name]["x"] - (left + (index + 0.5) * pitch)) for index, name in enumerate(names))
+        wrong = [name for index, name in enumerate(names) if placed_pins[name]["layers"] != [pin_layers[index % len(pin_layers)]]]
+        return deviation, wrong
+
+    if on_south == south and len(south) > 1:
+        pitch = (core[2] - core[0]) / len(south)
+        deviation, wrong = spread(south, core[0], pitch)
+        checks.check("south pin pitch", deviation <= slack and not wrong,
+                     f"{pitch / units:.4f} um a pin from the core's west edge, within {deviation / units:.3f} um of "
+                     f"place (half a track {(slack - 0.5) / units:.3f} um), {len(wrong)} pins off the alternation of {pin_layers}")
+    else:
+        checks.check("south pin pitch", False, "the south pins are not in the fabric's order")
+    count = int(settings["scan_core_chains"]) + 1
+    scan_in = [f"scan_in[{index}]" for index in range(count)]
+    scan_out = [f"scan_out[{index}]" for index in range(count)]
+
+    def bus(name):
+        return sorted((pin for pin in signal_pins if pin.startswith(f"{name}[")), key=lambda pin: int(pin[len(name) + 1:-1]))
+    half = count // 2
+    north = (scan_in[:half] + scan_out[:half] + ["ring_in_valid"] + bus("ring_in_data") +
+             ["ring_rst_n", "ring_clk", "core_clk", "core_rst_n", "ring_out_valid"] + bus("ring_out_data") +
+             ["test_mode", "scan_en"] + scan_in[half:] + scan_out[half:])
+    along_north = sorted(on_north, key=lambda name: placed_pins[name]["x"])
+    if along_north == north:
+        north_pitch = float(settings["north_pin_pitch"]) * units
+        deviation, wrong = spread(north, (core[0] + core[2]) / 2 - len(north) * north_pitch / 2, north_pitch)
+        checks.check("north pin order", deviation <= slack and not wrong,
+                     f"{len(north)} pins in order at {settings['north_pin_pitch']} um about the centre, within "
+                     f"{deviation / units:.3f} um of place, {len(wrong)} off the alternation of {pin_layers}")
+    else:
+        checks.check("north pin order", False, f"{len(along_north)} pins, {len(north)} expected, first out of order: "
+                     f"{next((a, b) for a, b in zip(along_north + [''] * len(north), north + [''] * len(along_north)) if a != b)}")
     other = [name for name in placed_pins if name not in on_south and name not in on_north]
     bus_layers = set(tcl_list(settings["bus_pin_layers"]))
     wrong_layer = [name for name in south if name in placed_pins and not set(placed_pins[name]["layers"]) <= bus_layers]
@@ -608,6 +663,19 @@ def main():
     checks.check("scan enable", scan and not unreached and not loose,
                  f"{len(scan) - len(unreached)} of {len(scan)} scan enables from scan_en through buffers, "
                  f"{len(loose)} scan inputs unconnected")
+
+    # chains, once stitched
+    stitched = re.match(r"(\d+)_", arguments.stage)
+    if stitched and int(stitched.group(1)) >= STITCH_STAGE:
+        chains, chains_error = attempt(read_chain_table, layout / "scan_chains.txt")
+        if chains_error:
+            checks.check("scan chains", False, chains_error)
+        else:
+            clocks = sorted({clock for _, clock in chains})
+            checks.check("scan chains", [number for number, _ in chains] == list(range(count)),
+                         f"{len(chains)} chains numbered {[number for number, _ in chains][:1]} to "
+                         f"{[number for number, _ in chains][-1:]}, {count} expected, " +
+                         ", ".join(f"{sum(1 for _, chain_clock in chains if chain_clock == clock)} on {clock}" for clock in clocks))
 
     # drop-in replacement of a reference layout
     if arguments.reference:

@@ -11,8 +11,9 @@ endif
 
 SIGNOFF_CONFIG := signoff/tulip_fbc.toml
 
-# speed grade 8533, built by grade8533/grade.mk in a folder of its own
+# speed grade 8533 and the compact derivative, each built by its own make file in a folder of its own
 include grade8533/config.mk
+include compact/config.mk
 
 include tools/flow.mk
 include scripts/checks.mk
@@ -58,12 +59,12 @@ define ci_step
 	echo "$$status $(1) $$(( $$(date +%s) - start )) s" | tee -a $(CI_DIR)/steps.txt
 endef
 
-.PHONY: ci ci-bench ci-implementation ci-grade ci-grade-floorplan
+.PHONY: ci ci-bench ci-implementation ci-grade ci-grade-floorplan ci-compact
 
 ci:
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
-	start=$$(date +%s); $(MAKE) --no-print-directory -j3 ci-bench ci-implementation ci-grade; \
+	start=$$(date +%s); $(MAKE) --no-print-directory -j4 ci-bench ci-implementation ci-grade ci-compact; \
 	$(MAKE) --no-print-directory ci-grade-floorplan; \
 	echo "total $$(( $$(date +%s) - start )) s"
 	passed=$$(grep -c "^PASS" $(CI_DIR)/steps.txt || true); failed=$$(grep -c "^FAIL" $(CI_DIR)/steps.txt || true); \
@@ -97,6 +98,17 @@ ci-grade:
 ci-grade-floorplan:
 	$(call ci_step,grade_floorplan,$(CI_GRADE) floorplan-check REFERENCE_LAYOUT=$(CI_DIR)/layout)
 
+# the compact derivative through global placement in build/ci/compact, its placed netlist against its patched
+# RTL, and its placed layout against its own floorplan figures
+CI_COMPACT := $(MAKE) --no-print-directory -f compact/compact.mk COMPACT_ROOT=$(CI_DIR)/compact
+
+ci-compact:
+	$(call ci_step,compact_synthesis,$(CI_COMPACT) synth)
+	$(call ci_step,compact_layout,$(CI_COMPACT) place)
+	$(call ci_step,compact_equivalence,$(CI_COMPACT) equivalence-placed)
+	$(call ci_step,compact_early,$(CI_COMPACT) early)
+	$(call ci_step,compact_floorplan,$(CI_COMPACT) floorplan-check)
+
 # sign-off's power sources from the grid's bump sites
 # A bump feeds the M9 strap along its pad, so each bump gives a source point every micron of the
 # strap under the pad rather than one at its centre. The grid stage clips each pad's span to its strap.
@@ -108,21 +120,25 @@ power-sources: $(LAYOUT_DIR)/3_grid.odb
 	scripts/power_sources.sh $(LAYOUT_DIR)/bump_sites.txt "make power-sources" > $(POWER_SOURCES)
 
 # the whole sign-off of every configuration, outside CI: the base's final layout, the ECO revision's stages
-# on it, and speed grade 8533, each judged by the sign-off run and the project's own checks
+# on it, speed grade 8533 and the compact derivative, each judged by the sign-off run and the project's own checks
 FINAL_STAGE := 10_final
 ECO_SIGNOFF_CONFIG := signoff/tulip_fbc_eco.toml
 ECO_TARGETS := eco eco-frozen eco-power-sources eco-design
 GRADE_SIGNOFF_CONFIG := signoff/tulip_fbc_8533.toml
 GRADE_TARGETS := layout design power-sources
+COMPACT_SIGNOFF_CONFIG := signoff/tulip_fbc_compact.toml
+COMPACT_TARGETS := layout design power-sources
 
-.PHONY: signoff eco-layout grade-layout
+.PHONY: signoff eco-layout grade-layout compact-layout
 
 # The power sources and the ECO revision's frozen table are written again from the layouts, so a change
 # of either shows as a change of a committed file.
-# SIGNOFF_FLAGS, ECO_SIGNOFF_FLAGS and GRADE_SIGNOFF_FLAGS take options of each run, such as --record.
+# SIGNOFF_FLAGS, ECO_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS and COMPACT_SIGNOFF_FLAGS take options of each run,
+# such as --record.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+COMPACT_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 eco-layout: $(LAYOUT_DIR)/$(FINAL_STAGE).def
 	$(MAKE) --no-print-directory -f eco/eco.mk $(ECO_TARGETS)
@@ -130,7 +146,11 @@ eco-layout: $(LAYOUT_DIR)/$(FINAL_STAGE).def
 grade-layout:
 	$(MAKE) --no-print-directory -f grade8533/grade.mk $(GRADE_TARGETS)
 
-signoff: $(SYNTH_NETLIST) $(LAYOUT_DIR)/$(FINAL_STAGE).def $(LAYOUT_DIR)/$(FINAL_STAGE).gds power-sources eco-layout grade-layout
+compact-layout:
+	$(MAKE) --no-print-directory -f compact/compact.mk $(COMPACT_TARGETS)
+
+signoff: $(SYNTH_NETLIST) $(LAYOUT_DIR)/$(FINAL_STAGE).def $(LAYOUT_DIR)/$(FINAL_STAGE).gds power-sources eco-layout grade-layout \
+	compact-layout
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_FLAGS) || status=1; \
@@ -138,6 +158,8 @@ signoff: $(SYNTH_NETLIST) $(LAYOUT_DIR)/$(FINAL_STAGE).def $(LAYOUT_DIR)/$(FINAL
 	$(MAKE) --no-print-directory -f eco/eco.mk eco2-mutant-proof || status=1; \
 	signoff run $(GRADE_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -f grade8533/grade.mk checks || status=1; \
+	signoff run $(COMPACT_SIGNOFF_CONFIG) $(COMPACT_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -f compact/compact.mk checks || status=1; \
 	exit $$status
 
 # the project's own checks of the final layout, beside sign-off; each prints a closing PASS or FAIL line
@@ -174,7 +196,7 @@ checks-fault: $(FINAL_NETLIST) $(FINAL_DEF)
 # hand-off views of each revision's final layout in build/handoff/REVISION, each read back by the open tools:
 # the GDS against the abstract, the abstract against every corner's timing model, and the netlist, each mode's
 # constraints and the extraction together
-HANDOFF_REVISIONS := base eco 8533
+HANDOFF_REVISIONS := base eco 8533 compact
 HANDOFF_LAYOUT_base := $(LAYOUT_DIR)
 HANDOFF_STAGE_base := $(FINAL_STAGE)
 HANDOFF_CHAINS_base := $(LAYOUT_DIR)/scan_chains.txt
@@ -190,6 +212,11 @@ HANDOFF_SDC_8533 := $(GRADE_SDC)
 HANDOFF_ENV_8533 := LAYOUT_SDC=$(GRADE_SDC) LAYOUT_SETTINGS=$(GRADE_SETTINGS)
 # the grade is a drop-in for the base grade, so its abstract's size and pins must be the base's
 HANDOFF_REFERENCE_8533 := $(HANDOFF_ROOT)/base/tulip_fbc.lef
+HANDOFF_LAYOUT_compact := $(COMPACT_ROOT)/layout
+HANDOFF_STAGE_compact := $(FINAL_STAGE)
+HANDOFF_CHAINS_compact := $(HANDOFF_LAYOUT_compact)/scan_chains.txt
+HANDOFF_SDC_compact := $(SYNTH_SDC)
+HANDOFF_ENV_compact := LAYOUT_SETTINGS=$(COMPACT_SETTINGS)
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_ROOT)/$(1)/,tulip_fbc.gds tulip_fbc.lef $(HANDOFF_CORNERS:%=tulip_fbc_%.lib) \
 	tulip_fbc.v tulip_fbc.spef $(HANDOFF_MODES:%=tulip_fbc_%.sdc) tulip_fbc_scan_chains.txt)
@@ -239,6 +266,10 @@ $(HANDOFF_LAYOUT_eco)/%:
 # The speed grade's layout is made by its own make file (make -f grade8533/grade.mk layout).
 $(HANDOFF_LAYOUT_8533)/%:
 	@echo "handoff: no $@; make -f grade8533/grade.mk layout writes it"; exit 1
+
+# The compact derivative's layout is made by its own make file (make -f compact/compact.mk layout).
+$(HANDOFF_LAYOUT_compact)/%:
+	@echo "handoff: no $@; make -f compact/compact.mk layout writes it"; exit 1
 
 # Each check must fail on a view with a planted fault, in a copy of one revision's views.
 HANDOFF_FAULT_REVISION ?= base

@@ -77,6 +77,15 @@ equivalence-placed: $(LAYOUT_DIR)/$(PLACED_STAGE).v
 early: $(LAYOUT_DIR)/$(PLACED_STAGE).odb $(DERIVATIVE_ROOT)/design.json
 	signoff run $(DERIVATIVE_CONFIG) -D root=$(DERIVATIVE_ROOT) --early $(LAYOUT_DIR)/$(PLACED_STAGE).def
 
+# worst setup paths by class at the slow corner, of the stage PATH_STAGE
+PATH_STAGE ?= 8_global_route
+
+.PHONY: path-classes
+
+path-classes: $(LAYOUT_DIR)/$(PATH_STAGE).odb flow/path_classes.tcl
+	export PATH_STAGE=$(PATH_STAGE); $(call LAYOUT_RUN,$(PATH_STAGE)_classes,flow/path_classes.tcl)
+	cat $(LAYOUT_DIR)/$(PATH_STAGE)_classes.rpt
+
 # sign-off's power sources from the configuration's bump sites
 .PHONY: power-sources signoff
 

@@ -25,6 +25,13 @@ check_antennas
 report_stage 8_global_route
 save_stage 8_global_route
 
+# A configuration may stop after global routing, to judge congestion before routing in detail; the guides
+# feed its congestion map.
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)]} {
+  write_guides $results_dir/8_global_route.guide
+  exit
+}
+
 # detailed route
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
   -output_drc $results_dir/9_route_drc.rpt -droute_end_iter $route_iterations

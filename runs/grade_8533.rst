@@ -15,7 +15,7 @@ whose bounds follow the period::
   set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 Each stage's worst setup path by class was read with
-``grade8533/path_classes.tcl`` at SS (ideal clocks at placement, propagated
+``flow/path_classes.tcl`` (then in ``grade8533/``) at SS (ideal clocks at placement, propagated
 after the tree, the flow's extraction at the final stage).
 
 Starting point

@@ -1,4 +1,5 @@
-# raw resets, macros, crossings and scan of every configuration: the base and ECO revisions and speed grade 8533
+# raw resets, macros, crossings and scan of every configuration: the base and ECO revisions, speed grade 8533
+# and the compact derivative
 
 # The raw resets are asynchronous inputs, bounded by a maximum delay of one period of their own clock. Their
 # input delay of 0 only gives that path a launch clock.

@@ -1,9 +1,10 @@
-# Worst setup paths of speed grade 8533 by class, at the slow corner: the allocators' scale division, the
-# budget loops, the parser's loops, the packer's merge levels, paths from SRAM read data, and port paths.
+# Worst setup paths of the ECO revision's function by class, at the slow corner: the allocators' scale
+# division, the budget loops, the parser's loops, the packer's merge levels, paths from SRAM read data, and
+# port paths.
 # PATH_STAGE names the stage; before the tree (up to 6_stitch) clocks are ideal and wires are estimated from
 # placement, after it clocks are propagated, and the final stage reads its extraction.
 # Writes $results_dir/<stage>_classes.rpt with one line a class and the worst path of each below.
-source [file join [file dirname [info script]] .. flow corners.tcl]
+source [file join [file dirname [info script]] corners.tcl]
 
 set stage $::env(PATH_STAGE)
 set tree_built [expr {[regexp {^([0-9]+)_} $stage -> number] && $number >= 7}]

@@ -33,6 +33,23 @@ tulip_fbc_8533,setup_slack_ns,0.031096
 tulip_fbc_8533,synth_cells,84614
 tulip_fbc_8533,timed_endpoints,68154
 tulip_fbc_8533,wire_length_um,688041
+tulip_fbc_compact,bench_dec_latency_cycles,10
+tulip_fbc_compact,bench_dec_line_cycles,256
+tulip_fbc_compact,bench_dec_starved_latency_cycles,10
+tulip_fbc_compact,bench_enc_line_cycles,256
+tulip_fbc_compact,cell_area_um2,14005.3
+tulip_fbc_compact,core_area_um2,44377.3
+tulip_fbc_compact,die_area_um2,48173.3
+tulip_fbc_compact,excepted_endpoints,396
+tulip_fbc_compact,exceptions,18
+tulip_fbc_compact,hold_slack_ns,0.007807
+tulip_fbc_compact,max_delays_ns,11.0667
+tulip_fbc_compact,period_ns,1.0667
+tulip_fbc_compact,power_mw,101.711
+tulip_fbc_compact,setup_slack_ns,0.036462
+tulip_fbc_compact,synth_cells,84041
+tulip_fbc_compact,timed_endpoints,68154
+tulip_fbc_compact,wire_length_um,665542
 tulip_fbc_eco,bench_dec_latency_cycles,10
 tulip_fbc_eco,bench_dec_line_cycles,256
 tulip_fbc_eco,bench_dec_starved_latency_cycles,10

@@ -455,3 +455,71 @@ the grade's implementation, and the grade's own runs added the findings from
      - The GDS is written without dates. Release 1.1's GDS, which has them,
        is compared record by record with the dates left out.
      - The rebuild of the base and ECO revisions in release 1.2's run.
+
+Compact derivative
+------------------
+
+The plan's section on the compact derivative was reviewed against the budgets
+before its implementation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 44
+     - An outline derived at 55% with round-to-nearest grids gives a die of
+       48,173 um2 against the goal of 48,200 um2, and a synthesized cell area
+       above about 11,670 um2 would round the core up one 2.16 um step to
+       49,381 um2.
+     - minor
+     - The slot is a fixed die of 268.704 x 179.28 um, held by
+       ``compact/settings.tcl`` from the first run, whatever the netlist's
+       area.
+     - The floorplan's printed utilization at the first synthesis, 55.5%
+       (``runs/compact.rst``), the floorplan check's frozen outline, and the
+       goals check on ``die_area_um2``, 48,173 um2 (signoff-compact-1).
+   * - 45
+     - The macros keep their area, so the cells' current density rises about
+       1.36 times, and the base's grid and 50 um bumps would put the VSS peak
+       at about 3.7%.
+     - serious
+     - Bump sites and straps designed for at least 26% less drop, with the
+       drop read on the first routed layout before the grid is settled.
+     - The ir check on the first layout with the base's grid, 3.04% on VSS
+       (compact-ir-1), three grids compared (compact-grid-1 to -3), and the
+       sign-off ir check with bumps at 37.5 um a rail, 1.39% on VDD and 2.20%
+       on VSS, 27% less
+       (signoff-compact-1).
+   * - 46
+     - The band below the line buffers was counted with the gap between the
+       line-buffer rows in its free area. Without the gap the band runs at 61
+       to 66%, above the base flow's placement density of 0.62.
+     - serious
+     - The band's own density is the congestion budget, the gap is open to
+       every unit, and the global placement density is 0.70, above the
+       band's figure.
+     - Global placement and routing of each attempt with the router's
+       overflow, the congestion map and the band's density: 58.2% in the
+       band and 47.1% in the gap, no overflow (compact-1,
+       ``runs/compact.rst``).
+   * - 47
+     - Rows in the 17.28 um channels would be 13.28 um long with 2 um halos,
+       under the 14 um that a row beside a macro needs for a tap.
+     - none
+     - None. The halos are 1.08 um, so the rows are 15.12 um, and the
+       floorplan stage stops on a shorter row.
+     - The floorplan stage's row check and the floorplan check's row length,
+       0 of 2,479 rows under 14 um (compact-1).
+   * - 48
+     - The 74 north pins at 0.864 um need 63.9 um, more than the 57.2 um
+       between the line-buffer rows.
+     - none
+     - None. Pins on M5 and M7 may stand over the line buffers, whose
+       obstructions stop at M4.
+     - The floorplan check's north pin order and sides, and the sign-off
+       placement and routing checks (signoff-compact-1).

@@ -216,3 +216,105 @@ SLVT cells add leakage at SS. The static drop on VSS is within the 3% limit
 with that grid (``runs/grade_8533.rst``), so the straps were not changed, and
 an integrator can route the same supply to both grades. Like the base's, the
 figure is an estimate, since the SRAMs' views are typical only.
+
+Compact derivative
+------------------
+
+The compact derivative runs the ECO revision's function at the base grade's
+937.5 MHz in a smaller slot. Its RTL is the frozen RTL with both late changes'
+patches from ``eco/``, synthesized at 1,066.7 ps with the base's func
+constraints, and ``compact/compact.mk`` builds it in ``build/compact/`` with
+the base's flow scripts and the settings in ``compact/settings.tcl``. The
+clocks, corners, port budgets, pins and their order, scan and pipelines are
+the base grade's. The rules that it shares with speed grade 8533 (the patched
+copy, synthesis, layout, equivalence and sign-off targets) are written once in
+``eco/derivative.mk``.
+
+Outline
+~~~~~~~
+
+The slot is a die of 268.704 x 179.28 um (48,173 um2). It is what the
+outline rule above gives at 55% for a synthesized cell area of about 11,060 to
+11,670 um2: H = 79 rows of 2.16 um = 170.64 um, and W = 1.5 x 179.28 - 8.64 =
+260.28 um, rounded to 301 steps of 0.864 um = 260.064 um. The ECO revision
+synthesizes to 11,565.5 um2 of standard cells, so with the macros'
+13,061.7 um2 the floorplan starts at 55.5%. The settings hold the core size,
+so a later netlist cannot move the die, whose area is a sign-off goal of at
+most 48,200 um2.
+
+Macros and the band below them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros keep the base's arrangement, placed by the same rules from the
+narrower core. Each half's row of line buffers takes 4 x 16.72 + 2 x 17.28 =
+101.44 um, so the two rows leave a gap of 57.18 um between them at the
+centre, 84 um tall. The band below the line buffers is 86.64 um tall, against
+103.92 um in the base. The spend SRAMs stand under the inner line buffers and
+the FIFOs on the centre line, as in the base, and the rows between them are
+18.1 um long, above the 14 um that a tap needs. The channels keep 17.28 um,
+their soft blockages and the 1.08 um halos, so that their rows are 15.12 um.
+
+The band is where the packer's and the parser's eight-lane networks and the
+752 bus pin wires meet, so its cell density is the congestion budget. The gap
+between the line-buffer rows is left open to every unit. At global placement
+it takes 16% of the cells (2,211 um2), mostly the two allocators, which read
+the spend SRAMs at the gap's lower corners, the encoder's word assembly and
+the decoder's FIFO control, which meet the FIFOs on the centre line, and the
+configuration and ring logic behind the north pins
+(``make -f compact/compact.mk maps``, which also writes a congestion map from
+the router's guides):
+
+=============  ================  ================  ===============
+region         free area (um2)   compact           base
+=============  ================  ================  ===============
+band           19,955            58.2%             43.3%
+gap            4,695             47.1%             28.3%
+channels       5,160             3.4%              3.4%
+=============  ================  ================  ===============
+
+The free area is the region less its macros and their halos, and the density
+counts standard cells without taps after global routing's repair. The global
+placement density is 0.70, above the band's figure, so that the placer packs
+the band rather than pushing the lanes away from their pins. The placed
+utilization limit of the floorplan check is 66%: the layout reaches 61.4%
+with taps and repairs, and the rest leaves room for one more round of repair.
+
+Pins
+~~~~
+
+The 752 bus pins share the 260.064 um core, 0.3458 um a pin, or 0.692 um on
+each of M5 and M7. That is 14.4 M5 tracks or 10.8 M7 tracks a pin. The 74
+north pins at 0.864 um need 63.9 um about the centre line, more than the gap,
+so the outer pins of each end stand over the inner line buffers. Those pins
+are on M5 and M7 and the SRAMs' obstructions stop at M4. The floorplan check
+holds each pin to within half a track of its place at these pitches.
+
+Power grid
+~~~~~~~~~~
+
+The straps are the base's. The workload power is about the base's and the
+macros keep their area, so the current density in the cell regions is about
+1.36 times the base's, and on the base's bump sites the drop on VSS reached
+3.04% (run ``compact-ir-1``), with its peak at the south edge under the
+FIFO column, 33 um from the nearest VSS bump. Each bump serves an area that
+grows with the square of its pitch, so the drop from the bumps to the straps
+falls about as that area. Three choices were laid out from the same netlist
+and measured (runs ``compact-grid-1`` to ``-3``, ``runs/compact.rst``):
+
+==============================================  ==========  ==========
+grid                                            VDD         VSS
+==============================================  ==========  ==========
+base: 50 um bumps a rail, 0.8 um M9 straps      2.02%       3.04%
+M9 straps 1.12 um wide                          1.77%       2.82%
+bumps at 43.2 um on a 10.8 um strap pitch       2.47%       2.51%
+bumps at 37.5 um, every third strap             1.39%       2.21%
+==============================================  ==========  ==========
+
+Bumps at 37.5 um (1.78 times as many sites) lower the worst rail by 27%. The
+fall is less than the pitch alone would give, since part of the drop lies in
+the via stacks and the M1 and M2 rails, which the bumps do not change. Wider
+straps help little because the M8 mesh already carries the current across.
+Bumps every third strap need no change to the straps, so the derivative keeps
+the base's grid and puts the bump rows 37.5 um apart, VDD from 9.375 um above
+the core's lower edge and VSS half a pitch up and across. On the final layout
+the drop is 1.39% on VDD and 2.20% on VSS (signoff-compact-1).

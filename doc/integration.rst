@@ -181,6 +181,44 @@ its views go together. Its supply reaches the same bump sites with the same
 grid, so the drop above is measured on the sites that the base grade uses
 (runs ``signoff-5`` and ``signoff-8533-1``).
 
+Compact derivative
+------------------
+
+The compact derivative fits the ECO revision's function, at the base grade's
+937.5 MHz, into a slot of 268.704 x 179.28 um, 17% less than the base's die.
+Its function, registers, stream, clocks, port budgets, scan ports and chains
+are the ECO revision's, and every requirement of these notes holds for it. An
+integrator meets these differences:
+
+=========================  ==================================  ==================================
+item                       base and ECO revisions              compact derivative
+=========================  ==================================  ==================================
+die                        294.624 x 196.56 um                 268.704 x 179.28 um
+core inside the die        4.32 um margin                      4.32 um margin
+south bus pins             0.380 um a pin from x = 4.32 um     0.3458 um a pin from x = 4.32 um
+north pins                 0.864 um a pin about x = 147.312    0.864 um a pin about x = 134.352
+bump sites, each rail      50 um apart, 16 um pads             37.5 um apart, 16 um pads
+VDD bumps, first site      (7.445, 16.82) um                   (7.445, 13.695) um
+VSS bumps, first site      (26.195, 41.82) um                  (26.195, 32.445) um
+static drop, VDD / VSS     1.83% / 2.70%                       1.39% / 2.20%
+workload power at TT       101.7 mW                            101.7 mW
+=========================  ==================================  ==================================
+
+The pins keep their edges, layers and order. Bus pin i (0 to 751, in the
+fabric's order) stands at x = 4.32 + (i + 0.5) x 0.3458 um on M5 for even i
+and M7 for odd i, each on the nearest track of its layer, and the north pins
+keep the base's pitch about the narrower die's centre line. The supply
+reaches 35 VDD and 28 VSS bump sites over the M9 straps, which the layout
+writes to ``build/compact/layout/bump_sites.txt`` and the sign-off run reads
+from ``signoff/tulip_fbc_compact.power.toml``. The straps themselves are the
+base's. The package must reach each of these sites: with the base's 50 um
+sites the derivative's VSS drop reaches 3.04%, above the 3% limit. Like the
+base's, the drop is an estimate, because the SRAMs' views are typical only.
+
+The derivative's layout is its own, so its netlist, scan chain lengths,
+extraction and timing models differ from the other revisions', and its views
+go together (runs ``signoff-5`` and ``signoff-compact-1``).
+
 Hand-off views
 --------------
 
@@ -193,6 +231,7 @@ revision                   views                             final layout
 base                       ``build/handoff/base/``           ``build/layout/10_final.odb``
 ECO                        ``build/handoff/eco/``            ``build/eco/layout/12_eco2.odb``
 8533                       ``build/handoff/8533/``           ``build/8533/layout/10_final.odb``
+compact                    ``build/handoff/compact/``        ``build/compact/layout/10_final.odb``
 =========================  ================================  ===============================
 
 Every folder holds the same files:
@@ -245,7 +284,9 @@ target                                 result
                                        proof
 ``make -f eco/eco.mk eco``             both
 ``make -f grade8533/grade.mk layout``  speed grade 8533's layout in ``build/8533/layout/``
+``make -f compact/compact.mk layout``  the compact derivative's layout in ``build/compact/layout/``
 ``make handoff-base``                  the base revision's views alone
 ``make handoff-eco``                   the ECO revision's views alone
 ``make handoff-8533``                  speed grade 8533's views alone
+``make handoff-compact``               the compact derivative's views alone
 =====================================  =============================================================

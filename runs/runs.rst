@@ -108,6 +108,21 @@ signoff-9  6d30b23, clean     make signoff,   +26.6 ps func,   0       +9.4 ps, 
            checkout           three           ECO +26.6 ps,            ECO +9.4 ps,                              release runs;
                               configurations  8533 +31.1 ps            8533 +8.1 ps                              layouts equal
                                                                        (FF)                                      release 1.2's
+compact-1  ECO RTL at         routed, GDS     +29.7 ps         0       +9.4 ps (FF)  none      0 (router)        98,706 cells,
+           1,066.7 ps in the                                                                                     61.4%; IR VSS
+           slot; 9d49d8a                                                                                         3.04% (compact-ir-1)
+           with 50 um bumps
+compact-   compact-1, bumps   routed; ir      n/a              n/a     n/a           none      n/a               IR 2.47% / 2.51%
+grid-1     43.2 um
+compact-   compact-1, M9      routed; ir      n/a              n/a     n/a           none      n/a               IR 1.77% / 2.82%
+grid-2     1.12 um
+compact-   compact-1, bumps   routed; ir      n/a              n/a     n/a           none      n/a               IR 1.39% / 2.21%
+grid-3     37.5 um
+compact-2  bumps 37.5 um;     routed, GDS     +29.7 ps         0       +9.4 ps (FF)  none      0 (router)        layout equal to
+           9d49d8a                                                                                               compact-1's
+signoff-   compact-2,         whole sign-off  +36.5 ps func,   0       +7.8 ps (FF)  none      0                 PASS, recorded;
+compact-1  074bb65            --record        +4,432 ps shift                                                    101.7 mW, IR
+                                                                                                                 1.39% / 2.20%
 =========  =================  ==============  ===============  ======  ============  ========  ================  =================
 
 Records:
@@ -159,3 +174,7 @@ Records:
 * ``signoff_ninth.rst``: ``make signoff`` of the three configurations from a
   clean checkout for release 1.2.1, all three as release runs, the layouts
   against release 1.2's (signoff-9).
+* ``compact.rst``: the compact derivative in its slot, the first layout with
+  the base's grid (compact-1, with its ir run compact-ir-1 and timing run
+  compact-timing-1), three grids compared (compact-grid-1 to -3), the layout
+  with bumps at 37.5 um (compact-2) and its sign-off run (signoff-compact-1).

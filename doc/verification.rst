@@ -543,3 +543,24 @@ scan ports and chains). ``make -f grade8533/grade.mk floorplan-fault`` plants
 seven faults in a copy of the grade's routed layout, and each fails the
 comparison that it should. In CI the same comparison runs on the placed
 layouts, where the chains are not yet stitched and are left out with a note.
+
+Compact derivative
+------------------
+
+The compact derivative has the ECO revision's RTL, so its testbench runs,
+coverage, mutants and gate-level runs are the ECO revision's, judged again on
+its own synthesized and final netlists by its sign-off run
+(signoff-compact-1): 16 of 16 runs, 958 of 958 lines and 488 of 489
+branches, 30 of 30 mutants and 19 of 20 in control with the same survivor,
+and 24 of 24 gate-level runs. Its own checks run as ``make -f
+compact/compact.mk checks`` with port registers held within 53 ps. Its
+floorplan check holds the layout to the slot's own figures: the frozen die
+and core, the starting utilization of 55.5%, a placed utilization of at most
+66%, the halos and keep-outs, the bus pins at 0.3458 um alternating over M5
+and M7 in the fabric's order, the north pins in their order at 0.864 um about
+the centre, 17 chains and the routing layers. ``make -f compact/compact.mk
+floorplan-fault`` plants a grown die, a bus pin moved 0.1 um, two north pins
+swapped and a chain missing, and each fails the check that it should. The
+congestion map and the band densities (``make -f compact/compact.mk maps``)
+are figures for the eye and the records, and ``maps-fault`` sees both scripts
+fail on guides cut short and on a missing layout.

@@ -278,7 +278,7 @@ def pin_differences(design, reference):
     return differences
 
 
-def check_reference(checks, layout, stage, reference, reference_stage, settings):
+def check_reference(checks, layout, stage, reference, reference_stage, settings, chain_table):
     frame, frame_error = attempt(read_frame, layout / f"{stage}.def")
     other, other_error = attempt(read_frame, reference / f"{reference_stage}.def")
     floorplan, floorplan_error = attempt(read_frame, layout / "1_floorplan.def")
@@ -364,7 +364,7 @@ def check_reference(checks, layout, stage, reference, reference_stage, settings)
         print(f"note reference scan chains: not compared, {stage} comes before the chains are stitched at "
               f"stage {STITCH_STAGE}")
         return
-    chains, chains_error = attempt(read_chain_table, layout / "scan_chains.txt")
+    chains, chains_error = attempt(read_chain_table, chain_table)
     other_chains, other_chains_error = attempt(read_chain_table, reference / "scan_chains.txt")
     if chains_error or other_chains_error:
         checks.check("reference scan chains", False, chains_error or other_chains_error)
@@ -425,12 +425,15 @@ def main():
     parser.add_argument("--reference", metavar="DIR",
                         help="layout folder whose die, core, pins, bump sites and scan ports must be kept")
     parser.add_argument("--reference-stage", metavar="STAGE", help="stage of the reference, the same by default")
+    parser.add_argument("--chains", metavar="FILE",
+                        help="the layout's scan chain table, scan_chains.txt in the layout folder by default")
     arguments = parser.parse_args()
     if arguments.reference_stage and not arguments.reference:
         parser.error("--reference-stage needs --reference")
 
     settings = read_settings()
     layout = Path(arguments.layout_dir)
+    chain_table = Path(arguments.chains) if arguments.chains else layout / "scan_chains.txt"
     lefs = tcl_list(settings["cell_lefs"]) + tcl_list(settings["macro_lefs"])
     masters = read_lefs(lefs)
     design = read_def(layout / f"{arguments.stage}.def")
@@ -667,7 +670,7 @@ def main():
     # chains, once stitched
     stitched = re.match(r"(\d+)_", arguments.stage)
     if stitched and int(stitched.group(1)) >= STITCH_STAGE:
-        chains, chains_error = attempt(read_chain_table, layout / "scan_chains.txt")
+        chains, chains_error = attempt(read_chain_table, chain_table)
         if chains_error:
             checks.check("scan chains", False, chains_error)
         else:
@@ -680,7 +683,8 @@ def main():
     # drop-in replacement of a reference layout
     if arguments.reference:
         reference_stage = arguments.reference_stage or arguments.stage
-        check_reference(checks, layout, arguments.stage, Path(arguments.reference), reference_stage, settings)
+        check_reference(checks, layout, arguments.stage, Path(arguments.reference), reference_stage, settings,
+                        chain_table)
 
     failed = checks.failed()
     summary = f"check_floorplan: {len(checks.results) - len(failed)} passed, {len(failed)} failed"

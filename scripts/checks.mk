@@ -8,7 +8,7 @@ define OWN_CHECKS
 	python3 scripts/xcheck.py $(1) $(3)/xcheck | tee $(3)/xcheck.txt || status=1; \
 	python3 scripts/vt_share.py $(4) | tee $(3)/vt_share.txt || status=1; \
 	$(call CLOCK_REPORT,$(3)/clock_report,$(5)) | tee $(3)/clock_report.txt || status=1; \
-	python3 scripts/check_floorplan.py $(5) $(6) $(7) | tee $(3)/floorplan.txt || status=1; \
+	python3 scripts/check_floorplan.py $(5) $(6) --chains $(2) $(7) | tee $(3)/floorplan.txt || status=1; \
 	exit $$status
 endef
 

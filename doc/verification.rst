@@ -372,7 +372,8 @@ script                                                                          
                                                                                                within 53 ps of the mean clock arrival (46.9 ps for speed
                                                                                                grade 8533), at the slow, typical and fast corners
 ``scripts/check_floorplan.py``                                                                 outline, utilization, halos, blockages, pin sides and order,
-                                                                                               macro orientations, routing layers and scan flip-flops; with
+                                                                                               macro orientations, routing layers, scan flip-flops and the
+                                                                                               17 chains of the chain table given by ``--chains``; with
                                                                                                ``--reference``, the same die, core, pins, bump sites and
                                                                                                scan chains as a reference layout
 ``scripts/compare_abstracts.py``                                                               the size and the pins of two abstracts equal, run by ``make

@@ -123,6 +123,13 @@ compact-2  bumps 37.5 um;     routed, GDS     +29.7 ps         0       +9.4 ps (
 signoff-   compact-2,         whole sign-off  +36.5 ps func,   0       +7.8 ps (FF)  none      0                 PASS, recorded;
 compact-1  074bb65            --record        +4,432 ps shift                                                    101.7 mW, IR
                                                                                                                  1.39% / 2.20%
+signoff-   dd395ce, clean     make signoff,   +26.6 ps func,   0       +9.4 ps,      none      0                 all four PASS as
+10         checkout           four            ECO +26.6 ps,            ECO +9.4 ps,                              release runs; ECO
+                              configurations  8533 +31.1 ps,           8533 +8.1                                 floorplan check
+                                              compact                  ps, compact                               failed (check
+                                              +36.5 ps                 +7.8 ps (FF)                              fixed, 6b736fe);
+                                                                                                                 layouts equal
+                                                                                                                 release 1.2.1's
 =========  =================  ==============  ===============  ======  ============  ========  ================  =================
 
 Records:
@@ -178,3 +185,7 @@ Records:
   the base's grid (compact-1, with its ir run compact-ir-1 and timing run
   compact-timing-1), three grids compared (compact-grid-1 to -3), the layout
   with bumps at 37.5 um (compact-2) and its sign-off run (signoff-compact-1).
+* ``signoff_tenth.rst``: ``make signoff`` of the four configurations from a
+  clean checkout for release 1.3, all four as release runs, the ECO
+  revision's floorplan check and its fix, the layouts against release 1.2.1's
+  and the four hand-off sets (signoff-10).

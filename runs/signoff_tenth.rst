@@ -11,8 +11,9 @@ of ``signoff/tulip_fbc.toml``, ``signoff/tulip_fbc_eco.toml``,
 checks``, ``make -f eco/eco.mk eco-checks``, ``make -f eco/eco.mk
 eco2-mutant-proof``, ``make -f grade8533/grade.mk checks`` and ``make -f
 compact/compact.mk checks``, in 193 minutes on 14 cores. ``signoff/pending``
-was empty. No committed file that the run writes again (the power sources of
-the base and the derivative and the ECO revision's frozen table) changed.
+was empty. No committed file that the run writes
+again (the power sources of the four configurations and the ECO revision's
+frozen tables) changed.
 
 The run ended with exit status 2: all four sign-off runs passed, but the ECO
 revision's floorplan check failed one item (below). The fault was in the

@@ -2,7 +2,8 @@
 # 179.28 um, synthesized at 1,066.7 ps with the base grade's func constraints and laid out afresh in a build
 # folder of its own, with its floorplan, pin pitch, bump sites and grid set in compact/settings.tcl.
 #   make -f compact/compact.mk [target]   targets: synth, equivalence, place, equivalence-placed, early,
-#     floorplan-check, global-route, layout, design, power-sources, checks, signoff
+#     floorplan-check, floorplan-fault, global-route, maps, path-classes, layout, design, power-sources, checks,
+#     signoff
 # The frozen RTL stays as it is: both late changes' patches go onto a copy of the committed tree by the
 # rules of eco/derivative.mk.
 
@@ -23,9 +24,14 @@ include eco/derivative.mk
 
 .PHONY: floorplan-check global-route checks
 
-# the placed layout held to the derivative's own floorplan figures (compact/settings.tcl)
-floorplan-check: $(LAYOUT_DIR)/$(PLACED_STAGE).odb
-	python3 scripts/check_floorplan.py $(LAYOUT_DIR) $(PLACED_STAGE)
+# The placed layout held to the derivative's own floorplan figures (compact/settings.tcl). Its spare cells
+# enter at detailed placement, so the check reads that stage.
+SPARE_STAGE := 5_place
+
+$(LAYOUT_DIR)/$(SPARE_STAGE).odb: flow/spare_cells.tcl
+
+floorplan-check: $(LAYOUT_DIR)/$(SPARE_STAGE).odb
+	python3 scripts/check_floorplan.py $(LAYOUT_DIR) $(SPARE_STAGE)
 
 # the route stage stopped after global routing, with its guides, to judge congestion before detailed routing
 global-route: $(LAYOUT_DIR)/8_global_route.guide
@@ -71,9 +77,11 @@ runs/layout_compact.png: $(LAYOUT_DIR)/$(FINAL_STAGE).def flow/image.tcl
 	  > $(LAYOUT_DIR)/image_final.log 2>&1
 
 # The floorplan check must fail on a copy of the routed layout with the die grown one row, a bus pin moved
-# 0.1 um off its place, two north pins swapped, or a chain missing from the chain table. Each fault must
-# fail the check that it plants.
+# 0.1 um off its place, two north pins swapped, a chain missing from the chain table, the cells of one spare
+# island deleted, or a spare gate's input moved off its tie net. Each fault must fail the check that it plants.
 FAULTS_DIR := $(COMPACT_ROOT)/checks/faults
+FAULT_ISLAND := spare_band_1_2
+DEF_FAULTS := die moved_pin north_order missing_island untied_input
 
 define expect_failed_floorplan
 	python3 scripts/check_floorplan.py $(FAULTS_DIR)/$(1) $(ROUTED_STAGE) > $(FAULTS_DIR)/$(1).txt 2>&1 \
@@ -85,11 +93,12 @@ endef
 
 floorplan-fault: $(LAYOUT_DIR)/$(ROUTED_STAGE).odb
 	rm -rf $(FAULTS_DIR)
-	for fault in die moved_pin north_order chains; do \
+	for fault in $(DEF_FAULTS) chains; do \
 	  mkdir -p $(FAULTS_DIR)/$$fault; \
 	  ln -s $(abspath $(LAYOUT_DIR))/{1_floorplan.def,$(ROUTED_STAGE).def,scan_chains.txt} $(FAULTS_DIR)/$$fault/; \
 	done
-	rm $(FAULTS_DIR)/{die,moved_pin,north_order}/$(ROUTED_STAGE).def $(FAULTS_DIR)/chains/scan_chains.txt
+	for fault in $(DEF_FAULTS); do rm $(FAULTS_DIR)/$$fault/$(ROUTED_STAGE).def; done
+	rm $(FAULTS_DIR)/chains/scan_chains.txt
 	sed 's/^DIEAREA ( 0 0 ) ( 268704 179280 ) ;/DIEAREA ( 0 0 ) ( 268704 179496 ) ;/' $(LAYOUT_DIR)/$(ROUTED_STAGE).def \
 	  > $(FAULTS_DIR)/die/$(ROUTED_STAGE).def
 	$(call expect_failed_floorplan,die,frozen outline)
@@ -102,3 +111,9 @@ floorplan-fault: $(LAYOUT_DIR)/$(ROUTED_STAGE).odb
 	$(call expect_failed_floorplan,north_order,north pin order)
 	head -n -1 $(LAYOUT_DIR)/scan_chains.txt > $(FAULTS_DIR)/chains/scan_chains.txt
 	$(call expect_failed_floorplan,chains,scan chains)
+	sed '/^COMPONENTS/,/^END COMPONENTS/ {/^    - $(FAULT_ISLAND)_/d}' $(LAYOUT_DIR)/$(ROUTED_STAGE).def \
+	  > $(FAULTS_DIR)/missing_island/$(ROUTED_STAGE).def
+	$(call expect_failed_floorplan,missing_island,spare islands)
+	sed -e 's/ ( $(FAULT_ISLAND)_nand2_0 A )//' -e 's/^\(    - scan_en ( PIN scan_en )\)/\1 ( $(FAULT_ISLAND)_nand2_0 A )/' \
+	  $(LAYOUT_DIR)/$(ROUTED_STAGE).def > $(FAULTS_DIR)/untied_input/$(ROUTED_STAGE).def
+	$(call expect_failed_floorplan,untied_input,spare ties)

@@ -19,3 +19,16 @@ set bump_pitch 37.5
 # line-buffer rows at 47%. The density goal stays above the band's, so that the lanes keep to their pins.
 set place_density 0.70
 set placed_utilization_limit 0.66
+
+# spare cells
+# Islands for a later change in metal alone, placed after global placement on a grid over the band and the
+# gap, clear of the channels, the halos and the hot area behind the first decoder pixel-output pins (x from
+# those pins, y in um). The ring node sits in the gap, so the gap's islands take a ring_clk flip-flop.
+set spare_pitch {26.0 22.0}
+set spare_cells {nand2 NAND2x1 2 nor2 NOR2x1 2 inv INVx1 2 aoi22 AOI22x1 1 oai22 OAI22x1 1 xor2 XOR2x1 1 buf BUFx2 1
+  flop SDFHx1 1 tiehi TIEHIx1 1 tielo TIELOx1 1}
+set spare_flavour R
+set spare_clocks {band core_clk gap ring_clk}
+set spare_hot_area {dec_pix_data[10] dec_pix_data[39] 14.0 30.0}
+# 10 x 4 sites over the band and 2 x 4 over the gap
+set spare_islands 48

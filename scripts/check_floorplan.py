@@ -21,6 +21,10 @@ LAYER_LEVEL = re.compile(r"^M(\d+)$")
 SCAN_PORT = re.compile(r"^scan_(in|out)\[(\d+)\]$")
 EDGES = ("south", "east", "north", "west")
 STITCH_STAGE = 6
+SPARE_STAGE = 5
+SPARE = re.compile(r"^spare_([a-z]+)_(\d+)_(\d+)_([a-z0-9]+)_(\d+)$")
+CELL_FUNCTION = re.compile(r"^([A-Z0-9]+?)x\d")
+CLOCK_GATE = re.compile(r"^ICG")
 
 
 def read_settings():
@@ -383,6 +387,313 @@ def check_reference(checks, layout, stage, reference, reference_stage, settings,
         checks.check("reference scan chains", numbered and chains == other_chains, detail)
 
 
+def round_half_up(value):
+    return math.floor(value + 0.5)
+
+
+def spare_regions(design, masters, units, core, row_height):
+    # the band below the line buffers, the gap between their rows, and what is kept clear: macros with their
+    # halos, the channels and their soft blockages
+    blocked = []
+    line_buffers = []
+    for component in design["components"].values():
+        if not masters[component["master"]]["class"].startswith("BLOCK"):
+            continue
+        box = box_of(component, masters, units)
+        halo = component["halo"] or (0, 0, 0, 0)
+        grown = (box[0] - halo[0], box[1] - halo[1], box[2] + halo[2], box[3] + halo[3])
+        blocked.append(grown)
+        if box[3] == core[3]:
+            line_buffers.append(grown)
+    if len(line_buffers) < 2:
+        raise ValueError(f"{len(line_buffers)} macros on the north edge, two rows of line buffers expected")
+    line_buffers.sort()
+    lowest = min(box[1] for box in line_buffers)
+    band_top = max((y + row_height for _, _, y, _ in design["rows"] if y + row_height <= lowest), default=None)
+    if band_top is None:
+        raise ValueError("no row lies below the line buffers")
+    openings = sorted(((right[0] - left[2], left[2], right[0]) for left, right in zip(line_buffers, line_buffers[1:])
+                       if right[0] > left[2]), reverse=True)
+    if not openings:
+        raise ValueError("the line buffers leave no gap")
+    _, gap_left, gap_right = openings[0]
+    channels = [(left, band_top, right, core[3]) for _, left, right in openings[1:]]
+    channels += [box for soft, box in design["blockages"] if soft]
+    regions = {"band": (core[0], core[1], core[2], band_top), "gap": (gap_left, band_top, gap_right, core[3])}
+    return regions, blocked, channels
+
+
+def spare_sites(region, pitch, units):
+    left, bottom, right, top = region
+    columns = max(1, round_half_up((right - left) / (pitch[0] * units)))
+    rows = max(1, round_half_up((top - bottom) / (pitch[1] * units)))
+    return {(row, column): (left + (column + 0.5) * (right - left) / columns, bottom + (row + 0.5) * (top - bottom) / rows)
+            for row in range(rows) for column in range(columns)}
+
+
+def read_chain_lengths(path):
+    read_chain_table(path)
+    lines = [line.split() for line in Path(path).read_text().splitlines()[1:] if line.strip()]
+    return {int(words[0]): (words[1], int(words[2])) for words in lines}
+
+
+def check_spares(checks, design, masters, settings, stage, chain_table, core, used=()):
+    stage_number = re.match(r"(\d+)_", stage)
+    if stage_number and int(stage_number.group(1)) < SPARE_STAGE:
+        print(f"note spare cells: not judged, {stage} comes before the spares are placed at stage {SPARE_STAGE}")
+        return
+    units = design["units"]
+    row_height = round(float(settings["row_height"]) * units)
+    pitch = [float(value) for value in tcl_list(settings["spare_pitch"])]
+    words = tcl_list(settings["spare_cells"])
+    mix = {kind: (cell, int(count)) for kind, cell, count in zip(words[0::3], words[1::3], words[2::3])}
+    clocks = dict(zip(tcl_list(settings["spare_clocks"])[0::2], tcl_list(settings["spare_clocks"])[1::2]))
+    expected_islands = int(settings["spare_islands"])
+    regions, blocked, channels = spare_regions(design, masters, units, core, row_height)
+    first_pin, last_pin, hot_bottom, hot_top = tcl_list(settings["spare_hot_area"])
+    hot_edges = []
+    for name in (first_pin, last_pin):
+        pin = design["pins"].get(name)
+        if not pin or pin["x"] is None:
+            raise ValueError(f"no placed pin {name} for the hot area")
+        hot_edges.append(pin["x"])
+    hot = (min(hot_edges), round(float(hot_bottom) * units), max(hot_edges), round(float(hot_top) * units))
+    keep_clear = [("halo", box) for box in blocked] + [("channel", box) for box in channels] + [("hot area", hot)]
+
+    # islands by name
+    islands = {}
+    strays = []
+    for name, component in design["components"].items():
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE.match(name)
+        if not match or match.group(1) not in regions or match.group(4) not in mix:
+            strays.append(name)
+            continue
+        island = f"spare_{match.group(1)}_{match.group(2)}_{match.group(3)}"
+        islands.setdefault(island, {"region": match.group(1), "site": (int(match.group(2)), int(match.group(3))),
+                                    "cells": {}})["cells"][name] = (match.group(4), component)
+    sites = {region: spare_sites(box, pitch, units) for region, box in regions.items()}
+    empty = [f"{region}_{row}_{column}" for region in sites for row, column in sites[region]
+             if f"spare_{region}_{row}_{column}" not in islands]
+    wrong_mix = []
+    for island, content in islands.items():
+        found = {}
+        for kind, component in content["cells"].values():
+            function = CELL_FUNCTION.match(component["master"])
+            wanted = CELL_FUNCTION.match(mix[kind][0])
+            key = kind if function and wanted and function.group(1) == wanted.group(1) else f"{kind} as {component['master']}"
+            found[key] = found.get(key, 0) + 1
+        if found != {kind: count for kind, (_, count) in mix.items()}:
+            wrong_mix.append(island)
+    per_island = sum(count for _, count in mix.values())
+    spare_count = sum(len(content["cells"]) for content in islands.values())
+    by_region = {region: sum(1 for content in islands.values() if content["region"] == region) for region in regions}
+    checks.check("spare islands", len(islands) == expected_islands and not wrong_mix and not strays,
+                 f"{len(islands)} islands ({', '.join(f'{count} in the {region}' for region, count in by_region.items())}), "
+                 f"{expected_islands} expected, {spare_count} spare cells, {len(wrong_mix)} without the mix of "
+                 f"{per_island} cells" + (f", such as {wrong_mix[0]}" if wrong_mix else "") +
+                 (f", {len(strays)} spare names outside the pattern, such as {strays[0]}" if strays else "") +
+                 (f"; grid sites without an island: {', '.join(empty[:6])}" if empty else ""))
+
+    # place: in its region, clear of halos, channels and the hot area, on its grid site, cells together
+    radius = round(3.0 * units)
+    misplaced = []
+    centres = []
+    for island, content in sorted(islands.items()):
+        boxes = [box_of(component, masters, units) for _, component in content["cells"].values()]
+        if any(component["x"] is None for _, component in content["cells"].values()):
+            misplaced.append(f"{island} not placed")
+            continue
+        centre = (sum((box[0] + box[2]) / 2 for box in boxes) / len(boxes), sum((box[1] + box[3]) / 2 for box in boxes) / len(boxes))
+        centres.append((content["region"], centre))
+        region = regions[content["region"]]
+        site = sites[content["region"]].get(content["site"])
+        if any(box[0] < region[0] or box[1] < region[1] or box[2] > region[2] or box[3] > region[3] for box in boxes):
+            misplaced.append(f"{island} outside the {content['region']}")
+        clash = next((kind for kind, area in keep_clear for box in boxes if overlaps(box, area)), None)
+        if clash:
+            misplaced.append(f"{island} in a {clash}")
+        if site is None or abs(centre[0] - site[0]) > pitch[0] * units / 4 or abs(centre[1] - site[1]) > pitch[1] * units / 4:
+            misplaced.append(f"{island} off its grid site")
+        if any(abs((box[0] + box[2]) / 2 - centre[0]) > radius or abs((box[1] + box[3]) / 2 - centre[1]) > radius for box in boxes):
+            misplaced.append(f"{island} spread beyond {radius / units:g} um")
+    checks.check("spare placement", islands and not misplaced,
+                 f"{len(islands) - len({item.split()[0] for item in misplaced})} of {len(islands)} islands inside their "
+                 f"region, clear of halos, channels and the hot area ({point(hot[0] / units, hot[1] / units)} to "
+                 f"{point(hot[2] / units, hot[3] / units)} um), within a quarter pitch of their site and "
+                 f"{radius / units:g} um of their centre" + (f"; {'; '.join(misplaced[:4])}" if misplaced else ""))
+
+    # reach: Manhattan distance from each logic cell to the nearest island, by region
+    if centres:
+        import numpy as np
+        islands_x = np.array([centre[0] for _, centre in centres])
+        islands_y = np.array([centre[1] for _, centre in centres])
+        reach = []
+        for region, box in regions.items():
+            points = []
+            for name, component in design["components"].items():
+                master = masters[component["master"]]
+                if (component["x"] is None or name.startswith("spare_") or master["class"].startswith("BLOCK")
+                        or "WELLTAP" in master["class"] or "SPACER" in master["class"] or "ENDCAP" in master["class"]):
+                    continue
+                cell = box_of(component, masters, units)
+                x, y = (cell[0] + cell[2]) / 2, (cell[1] + cell[3]) / 2
+                if box[0] <= x < box[2] and box[1] <= y < box[3]:
+                    points.append((x, y))
+            if not points:
+                continue
+            points = np.array(points)
+            distance = (np.abs(points[:, 0:1] - islands_x) + np.abs(points[:, 1:2] - islands_y)).min(axis=1) / units
+            reach.append(f"{region} {distance.max():.1f} um at most, {np.percentile(distance, 99):.1f} um for 99% of "
+                         f"{len(points)} cells")
+        print(f"note spare reach: Manhattan distance from a cell's centre to the nearest island's, {'; '.join(reach)}")
+
+    # data inputs on the island's own tie nets, gate outputs open
+    pins_of = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if instance in design["components"]:
+                pins_of[(instance, pin)] = net
+    drivers = {}
+    port_nets = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                port_nets[pin] = net
+            component = design["components"].get(instance)
+            if component and masters[component["master"]]["pins"].get(pin) == "OUTPUT":
+                drivers.setdefault(net, []).append((instance, pin))
+    tied = 0
+    untied = []
+    driven = []
+    outputs = 0
+    taken = []
+    idle = [name for name in used if name not in design["components"]]
+    for island, content in sorted(islands.items()):
+        ties = {name for name, (kind, _) in content["cells"].items() if kind in ("tiehi", "tielo")}
+        for name, (kind, component) in content["cells"].items():
+            if kind in ("tiehi", "tielo"):
+                continue
+            directions = masters[component["master"]]["pins"]
+            # a spare that a later change used drives its net, whatever its inputs
+            if name in used:
+                if all((name, pin) in pins_of for pin, direction in directions.items() if direction == "OUTPUT"):
+                    taken.append(name)
+                else:
+                    idle.append(name)
+                continue
+            inputs = ["D"] if kind == "flop" else [pin for pin, direction in directions.items() if direction == "INPUT"]
+            for pin in inputs:
+                net = pins_of.get((name, pin))
+                sources = drivers.get(net, [])
+                if net and len(sources) == 1 and sources[0][0] in ties:
+                    tied += 1
+                else:
+                    untied.append(f"{name}/{pin}")
+            if kind != "flop":
+                for pin in (pin for pin, direction in directions.items() if direction == "OUTPUT"):
+                    outputs += 1
+                    if (name, pin) in pins_of:
+                        driven.append(f"{name}/{pin}")
+    checks.check("spare ties", islands and tied and not untied and not driven and not idle,
+                 f"{tied} data inputs on their island's own tie cells, {len(untied)} elsewhere, "
+                 f"{outputs - len(driven)} of {outputs} gate outputs open" +
+                 (f", {len(taken)} used by a later change and connected" if used else "") +
+                 (f", listed as used but not connected: {', '.join(sorted(idle)[:3])}" if idle else "") +
+                 (f", not tied: {', '.join(untied[:3])}" if untied else "") +
+                 (f", connected: {', '.join(driven[:3])}" if driven else ""))
+
+    # flip-flops: clocked from their domain's port with no clock gate, scan enable from scan_en
+    def clock_source(net):
+        gated = False
+        for _ in range(64):
+            ports = [pin for instance, pin in design["nets"].get(net, []) if instance == "PIN"]
+            if ports:
+                return ports[0], gated
+            sources = drivers.get(net, [])
+            if len(sources) != 1:
+                return None, gated
+            instance = sources[0][0]
+            master = design["components"][instance]["master"]
+            if CLOCK_GATE.match(master):
+                gated = True
+                net = pins_of.get((instance, "CLK"))
+            elif BUFFER.match(master) or INVERTER.match(master):
+                net = pins_of.get((instance, "A"))
+            else:
+                return None, gated
+        return None, gated
+
+    flops = {name: content["region"] for content in islands.values()
+             for name, (kind, _) in content["cells"].items() if kind == "flop"}
+    wrong_clock = []
+    unclocked = 0
+    for name, region in sorted(flops.items()):
+        port, gated = clock_source(pins_of.get((name, "CLK")))
+        if port != clocks.get(region) or gated:
+            wrong_clock.append(f"{name} on {port}{' through a clock gate' if gated else ''}")
+            unclocked += 1
+        if (name, "SE") not in pins_of or (name, "SI") not in pins_of:
+            wrong_clock.append(f"{name} without its scan enable or scan input")
+    detail = (f"{len(flops)} spare flip-flops, " +
+              ", ".join(f"{sum(1 for region in flops.values() if region == name)} on {clock}" for name, clock in clocks.items()) +
+              f", {len(flops) - unclocked} from their port without a clock gate")
+
+    # chains, once stitched: each spare on a chain of its own clock, the core chains balanced
+    chained = True
+    if stage_number and int(stage_number.group(1)) >= STITCH_STAGE:
+        lengths, lengths_error = attempt(read_chain_lengths, chain_table)
+        if lengths_error:
+            wrong_clock.append(lengths_error)
+            lengths = {}
+        on_chain = {}
+        traced = {}
+        for number in sorted(lengths):
+            net = port_nets.get(f"scan_out[{number}]")
+            count = 0
+            for _ in range(100000):
+                if net is None or ("PIN", f"scan_in[{number}]") in design["nets"].get(net, []):
+                    break
+                sources = drivers.get(net, [])
+                if len(sources) != 1:
+                    net = None
+                    break
+                instance = sources[0][0]
+                master = design["components"][instance]["master"]
+                if SCAN_FLOP.match(master):
+                    count += 1
+                    if instance in flops:
+                        on_chain[instance] = number
+                    net = pins_of.get((instance, "SI"))
+                elif BUFFER.match(master) or INVERTER.match(master):
+                    net = pins_of.get((instance, "A"))
+                else:
+                    net = None
+            traced[number] = count if net is not None else None
+        broken = [number for number in lengths if traced.get(number) != lengths[number][1]]
+        off_chain = [name for name in flops if name not in on_chain]
+        foreign = [name for name, number in on_chain.items() if lengths[number][0] != clocks.get(flops[name])]
+        core_lengths = [length for clock, length in lengths.values() if clock == "core_clk"]
+        balanced = bool(core_lengths) and max(core_lengths) - min(core_lengths) <= 1
+        wrong_clock += ([f"chain {number} " + (f"traced as {traced[number]} flip-flops" if traced.get(number) is not None
+                                               else "broken before its scan input") + f", table {lengths[number][1]}"
+                         for number in broken] +
+                        [f"{name} on no chain" for name in off_chain] +
+                        [f"{name} on chain {on_chain[name]} of {lengths[on_chain[name]][0]}" for name in foreign])
+        chained = balanced
+        by_clock = {}
+        for clock, length in lengths.values():
+            by_clock.setdefault(clock, []).append(length)
+        detail += (f"; on chains of their own clock: {len(flops) - len(off_chain) - len(foreign)} of {len(flops)}, "
+                   f"{len(lengths)} chains traced, " +
+                   ", ".join(f"{len(values)} on {clock} of {min(values)} to {max(values)} flip-flops"
+                             for clock, values in sorted(by_clock.items())) +
+                   ("" if balanced else ", core chains unbalanced"))
+    checks.check("spare flops", flops and not wrong_clock and chained,
+                 detail + (f"; {'; '.join(wrong_clock[:4])}" if wrong_clock else ""))
+
+
 class Checks:
     def __init__(self):
         self.results = []
@@ -427,6 +738,8 @@ def main():
     parser.add_argument("--reference-stage", metavar="STAGE", help="stage of the reference, the same by default")
     parser.add_argument("--chains", metavar="FILE",
                         help="the layout's scan chain table, scan_chains.txt in the layout folder by default")
+    parser.add_argument("--spares-used", metavar="FILE",
+                        help="cell counts of a metal-only change, whose spare_gate lines name the spares it connected")
     arguments = parser.parse_args()
     if arguments.reference_stage and not arguments.reference:
         parser.error("--reference-stage needs --reference")
@@ -434,6 +747,12 @@ def main():
     settings = read_settings()
     layout = Path(arguments.layout_dir)
     chain_table = Path(arguments.chains) if arguments.chains else layout / "scan_chains.txt"
+    used = set()
+    if arguments.spares_used:
+        lines = Path(arguments.spares_used).read_text().splitlines()
+        used = {line.split()[2] for line in lines if line.startswith("spare_gate ") and len(line.split()) == 4}
+        if not used:
+            raise ValueError(f"{arguments.spares_used} names no spare gate")
     lefs = tcl_list(settings["cell_lefs"]) + tcl_list(settings["macro_lefs"])
     masters = read_lefs(lefs)
     design = read_def(layout / f"{arguments.stage}.def")
@@ -679,6 +998,10 @@ def main():
                          f"{len(chains)} chains numbered {[number for number, _ in chains][:1]} to "
                          f"{[number for number, _ in chains][-1:]}, {count} expected, " +
                          ", ".join(f"{sum(1 for _, chain_clock in chains if chain_clock == clock)} on {clock}" for clock in clocks))
+
+    # spare cells, where the settings ask for them
+    if "spare_cells" in settings:
+        check_spares(checks, design, masters, settings, arguments.stage, chain_table, core, used)
 
     # drop-in replacement of a reference layout
     if arguments.reference:

@@ -21,3 +21,8 @@ $(1)/.patched: $(4)
 	cd $(1) && python3 model/test_model.py 2>&1 | tail -3
 	touch $$@
 endef
+
+# the metal revision of the compact derivative: both changes, then the reset value of the carry cap and the
+# REVISION register
+METAL_PATCHES := $(ECO2_PATCHES) eco/metal_rtl.patch eco/metal_model.patch eco/metal_bench.patch
+METAL_CASE_OPTIONS := --metal

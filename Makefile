@@ -59,12 +59,12 @@ define ci_step
 	echo "$$status $(1) $$(( $$(date +%s) - start )) s" | tee -a $(CI_DIR)/steps.txt
 endef
 
-.PHONY: ci ci-bench ci-implementation ci-grade ci-grade-floorplan ci-compact
+.PHONY: ci ci-bench ci-implementation ci-grade ci-grade-floorplan ci-compact ci-metal
 
 ci:
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
-	start=$$(date +%s); $(MAKE) --no-print-directory -j4 ci-bench ci-implementation ci-grade ci-compact; \
+	start=$$(date +%s); $(MAKE) --no-print-directory -j5 ci-bench ci-implementation ci-grade ci-compact ci-metal; \
 	$(MAKE) --no-print-directory ci-grade-floorplan; \
 	echo "total $$(( $$(date +%s) - start )) s"
 	passed=$$(grep -c "^PASS" $(CI_DIR)/steps.txt || true); failed=$$(grep -c "^FAIL" $(CI_DIR)/steps.txt || true); \
@@ -109,6 +109,14 @@ ci-compact:
 	$(call ci_step,compact_early,$(CI_COMPACT) early)
 	$(call ci_step,compact_floorplan,$(CI_COMPACT) floorplan-check)
 
+# the metal revision's bench on its patched RTL in build/ci/metal, and its run against the model at a carry
+# cap of 128, which must fail
+CI_METAL := $(MAKE) --no-print-directory -f compact/metal.mk COMPACT_ROOT=$(CI_DIR)/metal BENCH_OUT=$(CI_DIR)/metal/so_bench
+
+ci-metal:
+	$(call ci_step,metal_bench,$(CI_METAL) bench)
+	$(call ci_step,metal_bench_fault,grep -q "^PASS metal_bench" $(CI_DIR)/steps.txt && $(CI_METAL) bench-fault)
+
 # sign-off's power sources from the grid's bump sites
 # A bump feeds the M9 strap along its pad, so each bump gives a source point every micron of the
 # strap under the pad rather than one at its centre. The grid stage clips each pad's span to its strap.
@@ -120,7 +128,9 @@ power-sources: $(LAYOUT_DIR)/3_grid.odb
 	scripts/power_sources.sh $(LAYOUT_DIR)/bump_sites.txt "make power-sources" > $(POWER_SOURCES)
 
 # the whole sign-off of every configuration, outside CI: the base's final layout, the ECO revision's stages
-# on it, speed grade 8533 and the compact derivative, each judged by the sign-off run and the project's own checks
+# on it, speed grade 8533, the compact derivative and its metal revision, each judged by the sign-off run and
+# the project's own checks. The compact derivative's rebuilt layout is held to its committed fingerprint
+# before the metal revision is made on it, and again beside the checks.
 FINAL_STAGE := 10_final
 ECO_SIGNOFF_CONFIG := signoff/tulip_fbc_eco.toml
 ECO_TARGETS := eco eco-frozen eco-power-sources eco-design
@@ -128,17 +138,20 @@ GRADE_SIGNOFF_CONFIG := signoff/tulip_fbc_8533.toml
 GRADE_TARGETS := layout design power-sources
 COMPACT_SIGNOFF_CONFIG := signoff/tulip_fbc_compact.toml
 COMPACT_TARGETS := layout design power-sources
+METAL_SIGNOFF_CONFIG := signoff/tulip_fbc_compact_metal.toml
+METAL_TARGETS := metal equivalence record design
 
-.PHONY: signoff eco-layout grade-layout compact-layout
+.PHONY: signoff eco-layout grade-layout compact-layout metal-layout
 
 # The power sources and the ECO revision's frozen table are written again from the layouts, so a change
 # of either shows as a change of a committed file.
-# SIGNOFF_FLAGS, ECO_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS and COMPACT_SIGNOFF_FLAGS take options of each run,
-# such as --record.
+# SIGNOFF_FLAGS, ECO_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS, COMPACT_SIGNOFF_FLAGS and METAL_SIGNOFF_FLAGS take
+# options of each run, such as --record.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 COMPACT_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+METAL_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 eco-layout: $(LAYOUT_DIR)/$(FINAL_STAGE).def
 	$(MAKE) --no-print-directory -f eco/eco.mk $(ECO_TARGETS)
@@ -149,8 +162,11 @@ grade-layout:
 compact-layout:
 	$(MAKE) --no-print-directory -f compact/compact.mk $(COMPACT_TARGETS)
 
+metal-layout: compact-layout
+	$(MAKE) --no-print-directory -f compact/metal.mk $(METAL_TARGETS)
+
 signoff: $(SYNTH_NETLIST) $(LAYOUT_DIR)/$(FINAL_STAGE).def $(LAYOUT_DIR)/$(FINAL_STAGE).gds power-sources eco-layout grade-layout \
-	compact-layout
+	compact-layout metal-layout
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_FLAGS) || status=1; \
@@ -160,6 +176,9 @@ signoff: $(SYNTH_NETLIST) $(LAYOUT_DIR)/$(FINAL_STAGE).def $(LAYOUT_DIR)/$(FINAL
 	$(MAKE) --no-print-directory -f grade8533/grade.mk checks || status=1; \
 	signoff run $(COMPACT_SIGNOFF_CONFIG) $(COMPACT_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -f compact/compact.mk checks || status=1; \
+	$(MAKE) --no-print-directory -f compact/metal.mk fingerprint-check || status=1; \
+	signoff run $(METAL_SIGNOFF_CONFIG) $(METAL_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -f compact/metal.mk checks || status=1; \
 	exit $$status
 
 # the project's own checks of the final layout, beside sign-off; each prints a closing PASS or FAIL line
@@ -196,7 +215,7 @@ checks-fault: $(FINAL_NETLIST) $(FINAL_DEF)
 # hand-off views of each revision's final layout in build/handoff/REVISION, each read back by the open tools:
 # the GDS against the abstract, the abstract against every corner's timing model, and the netlist, each mode's
 # constraints and the extraction together
-HANDOFF_REVISIONS := base eco 8533 compact
+HANDOFF_REVISIONS := base eco 8533 compact compact_metal
 HANDOFF_LAYOUT_base := $(LAYOUT_DIR)
 HANDOFF_STAGE_base := $(FINAL_STAGE)
 HANDOFF_CHAINS_base := $(LAYOUT_DIR)/scan_chains.txt
@@ -217,6 +236,18 @@ HANDOFF_STAGE_compact := $(FINAL_STAGE)
 HANDOFF_CHAINS_compact := $(HANDOFF_LAYOUT_compact)/scan_chains.txt
 HANDOFF_SDC_compact := $(SYNTH_SDC)
 HANDOFF_ENV_compact := LAYOUT_SETTINGS=$(COMPACT_SETTINGS)
+# the compact derivative's set adds its spare cells and the fingerprint of its base layers
+HANDOFF_EXTRA_compact := $(addprefix $(HANDOFF_ROOT)/compact/,tulip_fbc_spare_cells.txt tulip_fbc_base_fingerprint.txt)
+HANDOFF_LAYOUT_compact_metal := $(COMPACT_ROOT)/metal/layout
+HANDOFF_STAGE_compact_metal := 11_metal
+HANDOFF_CHAINS_compact_metal := $(HANDOFF_LAYOUT_compact_metal)/11_metal_scan_chains.txt
+HANDOFF_SDC_compact_metal := $(SYNTH_SDC)
+HANDOFF_ENV_compact_metal := LAYOUT_SETTINGS=$(COMPACT_SETTINGS)
+# the metal revision's set adds the change's script, edit and patches, its equivalence proof and its record,
+# which lists the masks that differ from the compact derivative's
+METAL_HANDOFF_FILES := eco/metal_stage.tcl eco/metal_gates.py eco/metal_rtl.patch eco/metal_model.patch eco/metal_bench.patch
+HANDOFF_EXTRA_compact_metal := $(addprefix $(HANDOFF_ROOT)/compact_metal/,$(notdir $(METAL_HANDOFF_FILES)) metal_edit.tcl \
+	equivalence.log 11_metal_record.txt)
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_ROOT)/$(1)/,tulip_fbc.gds tulip_fbc.lef $(HANDOFF_CORNERS:%=tulip_fbc_%.lib) \
 	tulip_fbc.v tulip_fbc.spef $(HANDOFF_MODES:%=tulip_fbc_%.sdc) tulip_fbc_scan_chains.txt)
@@ -231,12 +262,12 @@ handoff: $(HANDOFF_REVISIONS:%=handoff-%)
 
 # the views of one revision, copied or written from its final stage, and their checks
 define HANDOFF_REVISION_RULES
-handoff-$(1): $(call HANDOFF_VIEWS,$(1)) $(HANDOFF_REFERENCE_$(1))
+handoff-$(1): $(call HANDOFF_VIEWS,$(1)) $(HANDOFF_EXTRA_$(1)) $(HANDOFF_REFERENCE_$(1))
 	status=0; \
 	$$(call HANDOFF_GDS_CHECK,$(HANDOFF_ROOT)/$(1)) || status=1; \
 	for check in abstract $(HANDOFF_MODES); do $$(call HANDOFF_CHECK,$(HANDOFF_ROOT)/$(1),$$$$check) || status=1; done; \
 	$(if $(HANDOFF_REFERENCE_$(1)),python3 scripts/compare_abstracts.py $(HANDOFF_ROOT)/$(1)/tulip_fbc.lef $(HANDOFF_REFERENCE_$(1)) || status=1;) \
-	ls -l $(call HANDOFF_VIEWS,$(1)); \
+	ls -l $(call HANDOFF_VIEWS,$(1)) $(HANDOFF_EXTRA_$(1)); \
 	exit $$$$status
 
 $(HANDOFF_ROOT)/$(1)/tulip_fbc.gds: $(HANDOFF_LAYOUT_$(1))/$(HANDOFF_STAGE_$(1)).gds
@@ -270,6 +301,33 @@ $(HANDOFF_LAYOUT_8533)/%:
 # The compact derivative's layout is made by its own make file (make -f compact/compact.mk layout).
 $(HANDOFF_LAYOUT_compact)/%:
 	@echo "handoff: no $@; make -f compact/compact.mk layout writes it"; exit 1
+
+$(HANDOFF_ROOT)/compact/tulip_fbc_spare_cells.txt: $(HANDOFF_LAYOUT_compact)/$(HANDOFF_STAGE_compact).odb scripts/spare_table.py
+	mkdir -p $(@D)
+	python3 scripts/spare_table.py $(HANDOFF_LAYOUT_compact)/$(HANDOFF_STAGE_compact).def > $@
+
+$(HANDOFF_ROOT)/compact/tulip_fbc_base_fingerprint.txt: compact/base_fingerprint.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+# The metal revision is made by its own make file (make -f compact/metal.mk metal equivalence record).
+$(HANDOFF_LAYOUT_compact_metal)/%:
+	@echo "handoff: no $@; make -f compact/metal.mk metal writes it"; exit 1
+
+$(addprefix $(HANDOFF_ROOT)/compact_metal/,$(notdir $(METAL_HANDOFF_FILES))): $(HANDOFF_ROOT)/compact_metal/%: eco/%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_ROOT)/compact_metal/metal_edit.tcl $(HANDOFF_ROOT)/compact_metal/11_metal_record.txt: $(HANDOFF_ROOT)/compact_metal/%: \
+  $(HANDOFF_LAYOUT_compact_metal)/%
+	mkdir -p $(@D)
+	cp $< $@
+
+# the proof's log, which the metal revision's make file keeps only once the proof passes
+$(HANDOFF_ROOT)/compact_metal/equivalence.log: $(HANDOFF_LAYOUT_compact_metal)/11_metal.odb
+	test -f $(COMPACT_ROOT)/metal/equivalence_passed.log || { echo "handoff: no passed proof; make -f compact/metal.mk equivalence writes it"; exit 1; }
+	mkdir -p $(@D)
+	cp $(COMPACT_ROOT)/metal/equivalence_passed.log $@
 
 # Each check must fail on a view with a planted fault, in a copy of one revision's views.
 HANDOFF_FAULT_REVISION ?= base

@@ -162,3 +162,9 @@ floorplan-fault: $(METAL_LAYOUT)/11_metal.odb
 	  && { echo "idle_spare: the check passed"; exit 1; } || true
 	grep "^FAIL spare ties: .*listed as used but not connected: spare_band_0_0_nand2_0" $(FAULTS_DIR)/idle_spare.txt
 	tail -1 $(FAULTS_DIR)/idle_spare.txt
+
+# picture of the spare islands with the metal change's gates and nets over them
+runs/compact_spares.png: $(METAL_LAYOUT)/11_metal.odb flow/image_spares.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_IMAGE_DEF=$(METAL_LAYOUT)/11_metal.def LAYOUT_IMAGE=$@ \
+	  LAYOUT_IMAGE_CHANGE=$(METAL_LAYOUT)/11_metal_cells.txt openroad -no_init -exit flow/image_spares.tcl \
+	  > $(METAL_LAYOUT)/image_spares.log 2>&1

@@ -523,3 +523,82 @@ before its implementation.
        obstructions stop at M4.
      - The floorplan check's north pin order and sides, and the sign-off
        placement and routing checks (signoff-compact-1).
+   * - 49
+     - A reset value of 64 for CARRY_CAP changes no coded bit. The first late
+       change caps the carry at min(carry_cap, floor(nominal / 2)) and every
+       nominal is at most 128, so a first frame before a ring write would be
+       the same on both revisions, and mutants that put 128 back into either
+       armed copy would survive.
+     - serious
+     - The metal revision's reset value is 32, which binds wherever a nominal
+       is 66 or more, such as every segment of a first line at 2:1.
+     - The model's tests of ``poweron32`` against ``poweron128``; the
+       ``ring_reset`` run's frame after power-on against the model at 32, and
+       ``make -f compact/metal.mk bench-fault``, in which the same run fails
+       against the model at 128; CARRY_CAP read after each reset; the metal
+       revision's mutants (signoff-compact-metal-1).
+   * - 50
+     - The frozen check compares the metal revision with a start that make
+       rebuilds from the checkout. A new router, an edited script or another
+       thread count would place the cells elsewhere, the check would pass
+       against the rebuilt start, and the metal masks would not fit the base
+       layers already made.
+     - serious
+     - A committed fingerprint of the compact derivative's base layers and
+       placed instances, compared with the rebuilt start before the metal
+       stage runs; placement is on the frozen keep list, and the router's
+       version and thread count stand in ``tools/README.rst``.
+     - ``make -f compact/metal.mk fingerprint-check`` inside the metal
+       revision's make and ``make signoff``, and ``fingerprint-fault``, which
+       fails on a standard cell moved by one site (metal-1).
+   * - 51
+     - Every spare flip-flop was on core_clk, but the ring node, where
+       register changes land, is on ring_clk. A ring-domain bit could not use
+       a spare without a crossing, and a core_clk spare on the ring chain
+       would join two trees not balanced against each other.
+     - minor
+     - The gap's islands hold a ring_clk flip-flop on the ring_clk chain and
+       the band's a core_clk flip-flop on a core_clk chain, each clocked from
+       an ungated leaf.
+     - The floorplan check's spare flip-flop item (8 on ring_clk, 40 on
+       core_clk, 48 on chains of their own clock), the scan shift simulation
+       through all 17 chains, and the shift-mode hold at FF in the compact
+       derivative's sign-off run (signoff-compact-2).
+   * - 52
+     - Tying every spare input also tied the spare flip-flop's scan enable,
+       so its chain would load a constant at every shift.
+     - minor
+     - Only data inputs and a spare flip-flop's D are tied. Its clock, scan
+       enable and scan input are connected like any register's, and spares
+       are placed before scan stitching and the clock tree.
+     - The scan shift simulation through all 17 chains of the compact
+       derivative (``make -f compact/compact.mk checks``, signoff-compact-2).
+   * - 53
+     - An island's reach of 17 um was a straight-line half-diagonal.
+     - minor
+     - The plan states routed distances, about 24 um and about 26 um at the
+       sides of the gap.
+     - The floorplan check's reach note (24.4 um in the band and 24.9 um in
+       the gap at most) and the metal run record's routed length of each new
+       net (metal-1).
+   * - 54
+     - The plan said that a ring reset alone posts the reset values to the
+       core, but the design posts nothing, and the core keeps its loaded cap
+       until the next write to ARM.
+     - minor
+     - The plan and ``doc/interface.rst`` say that a ring reset alone posts
+       nothing.
+     - The ``ring_reset`` run on the metal revision: two frames at 128 across
+       a ring reset in mid-frame, then a frame at 32 only after ARM
+       (signoff-compact-metal-1).
+   * - 55
+     - Changing the carry cap's one reset constant everywhere would change
+       the core's copies too, and equivalence of a change made only in the
+       ring node would fail on two bits of each copy.
+     - minor
+     - The patch sets 32 in the three ring node registers only. The core's
+       copies keep 128, since the core loads the armed configuration before
+       it accepts a segment.
+     - The equivalence proof of the metal revision's netlist with its patched
+       RTL (``make -f compact/metal.mk equivalence`` and the sign-off equiv
+       check, signoff-compact-metal-1).

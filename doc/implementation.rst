@@ -318,3 +318,101 @@ Bumps every third strap need no change to the straps, so the derivative keeps
 the base's grid and puts the bump rows 37.5 um apart, VDD from 9.375 um above
 the core's lower edge and VSS half a pitch up and across. On the final layout
 the drop is 1.39% on VDD and 2.20% on VSS (signoff-compact-1).
+
+Spare cells
+~~~~~~~~~~~
+
+The compact derivative carries spare cells for a later change made in metal
+alone. ``flow/spare_cells.tcl`` places them in islands after global placement,
+before detailed placement, scan stitching and the clock tree, and finds the
+band, the gap, the channels, the halos and the macros from the database. The
+islands stand on a grid of about 26 um across and 22 um up. The band below the
+line buffers, 260.064 x 85.32 um, takes 10 columns of 26.006 um and 4 rows of
+21.33 um. The gap between the line-buffer rows, 55.02 um wide, takes 2 columns
+of 27.51 um and the same 4 rows. That gives 48 islands, 40 in the band and 8
+in the gap. An island that would touch a halo, a channel or the hot area
+behind the first decoder pixel-output pins (x = 185.0 to 195.0 um, y = 14 to
+30 um) moves along its row by the least distance that clears it, at most a
+quarter of the pitch. The four islands beside the spend SRAMs moved 3.9 to
+4.5 um.
+
+An island holds the mix that the two late changes used:
+
+===========  =====  =================================================
+cell         count  use
+===========  =====  =================================================
+NAND2x1      2      AND and OR terms, with an inverter
+NOR2x1       2      AND of inverted terms
+INVx1        2      polarity
+AOI22x1      1      AND-OR terms, or a NOR2 with one pair tied low
+OAI22x1      1      OR-AND terms, or a NAND2 with one pair tied low
+XOR2x1       1      comparators and counters
+BUFx2        1      hold and load repair
+SDFHx1       1      a new register bit, on the scan chain of its clock
+TIEHIx1      1      the island's own tie-high
+TIELOx1      1      the island's own tie-low
+===========  =====  =================================================
+
+The cells are RVT of the smallest drive that the flow allows, as most of the
+netlist is RVT. NOR2 and OAI22 inputs are tied high, all other data inputs
+and the flip-flop's D low, so that every output is steady, and every gate
+output is left open. The gates and tie cells are dont_touch, so that repair
+neither sizes nor removes them. The flip-flops are left free, because the
+tree builder stops on a dont_touch flip-flop, but are fixed once legalized,
+since the repair after the clock tree otherwise moved one 3.5 um out of its
+island. A spare flip-flop's clock, scan enable and scan input are connected as
+any register's: its clock pin is on the port's net before the tree is built,
+so it hangs on an ungated leaf, its scan enable on the nearest register's,
+and the stitching puts it on a chain of its own clock. The gap's islands,
+beside the ring node, hold a ring_clk flip-flop on the ring_clk chain, and
+the band's a core_clk flip-flop on a core_clk chain. The 17 chains keep 997 or
+998 flip-flops on core_clk and 195 on ring_clk.
+
+The 13 cells of an island fill two rows of 2.7 um (1.43 um2), so the 624
+spare cells take 68.6 um2, 0.15% of the core and 0.63% of the 99,046 placed
+cells. The routed distance from a point to the nearest island is at most half
+a column pitch plus half a row pitch: 13.0 + 10.7 = 23.7 um in the band and
+13.8 + 10.7 = 24.4 um in the gap, whose columns are wider. It is more where an
+island moved aside or a macro stands in the way. On the final layout no
+standard cell in the band lies farther than 24.4 um from an island's centre
+(Manhattan distance), and none in the gap farther than 24.9 um, at its east
+side; 99% lie within 22.0 and 22.8 um. The figure does not follow detours
+round the macros. A later change on core_clk at 937.5 MHz must budget the
+wire of that reach on top of its gates. The floorplan check holds the islands
+to this plan.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+The metal revision resets CARRY_CAP to 32 in the ring node's staging register
+and both armed configurations, and adds REVISION at 0x09 (0x0001). It is made
+by ``compact/metal.mk`` on the compact derivative's routed database, in
+``build/compact/metal/``. The RTL patch ``eco/metal_rtl.patch`` goes onto the
+compact derivative's patched copy, and its synthesis serves the equivalence
+proof alone.
+
+``eco/metal_gates.py`` maps the change onto spare gates. Each of the six
+reset bits that change (bits 7 and 5 of the three registers) takes two gates
+on the register's data input: a register whose reset value goes from 1 to 0
+takes D AND rst_n (NAND2 and inverter), and one from 0 to 1 takes D OR NOT
+rst_n (inverter and NAND2), from the nearest net of the ring reset's tree. Bit
+0 of the read data takes six gates. The read select (a data beat of a read
+executed by this node) and the OR of address bits 7 to 4 exist as nets of the
+placed netlist, found by their function. Two NOR2 and two NAND2 decode bits 3
+to 0 as 1001 with the upper bits clear, an inverter takes the old data input,
+and an OAI22 joins them as D OR (select AND address 9). The 18 gates come
+from the island nearest to the register that they serve that still holds
+every kind the function needs, so that each function is wired inside one
+island. The script then simulates the ring node's 84 registers against the
+synthesis of the patched RTL on random words before it writes the edit.
+
+``eco/metal_stage.tcl`` connects the gates on the routed database, routes
+only the nets whose pins changed, and stops if any cell was added, removed,
+moved or resized. Fill stays as it is, and no signal wire reaches M8, so the
+grid layers are untouched. Before the stage runs, ``scripts/fingerprint.py``
+compares the rebuilt start with ``compact/base_fingerprint.txt``, a digest of
+each base layer of the signed-off GDS (every layer below M2 and V1, with M1
+taken from the cells and rails, as via cells add only enclosures inside them)
+and of every instance's cell, place and orientation. A start that a new
+router, an edited script or another thread count placed differently fails
+there, before any metal is drawn on it.

@@ -219,6 +219,73 @@ The derivative's layout is its own, so its netlist, scan chain lengths,
 extraction and timing models differ from the other revisions', and its views
 go together (runs ``signoff-5`` and ``signoff-compact-1``).
 
+Spare cells
+~~~~~~~~~~~
+
+The compact derivative carries 48 islands of spare cells for later changes
+in metal alone: 40 in the band below the line buffers and 8 in the gap
+between their rows, on a grid of about 26 um across and 22 um up, clear of
+the channels, the halos and the hot area behind the first decoder
+pixel-output pins. Each island holds two NAND2, two NOR2, two inverters, an
+AOI22, an OAI22, an XOR2, a buffer, a scan flip-flop and its own tie-high and
+tie-low cell (``doc/implementation.rst``). The hand-off set lists every island
+with its cells and their places in ``tulip_fbc_spare_cells.txt``. A spare
+cell's name gives its island (``spare_<region>_<row>_<column>_<kind>_<n>``).
+
+A later change uses them as the metal revision did. It maps its logic onto
+free spares of the nearest island, moves each input it needs from the tie
+net to its signal, connects the output, and leaves the unused inputs tied.
+A spare gate is free while its output is open. The spare flip-flops are
+already clocked from an ungated leaf of their domain and stitched into a
+chain of it (the gap's on ring_clk, the band's on core_clk), so a new register
+bit takes one without touching the tree or the chains; only its D moves off
+the tie-low net. A change routes only the nets whose pins changed, adds,
+moves and resizes no cell, and leaves M8, M9 and the vias on either side of
+M8 as they are. Every standard cell lies within about 24 um of wire of an
+island (24.4 um at most in the band, 24.9 um at the sides of the gap,
+measured as Manhattan distance), more where a macro stands in the way.
+
+The masks below M2 and V1 are made once, from the signed-off layout.
+``compact/base_fingerprint.txt`` holds a digest of each of those layers and
+of every instance's cell, place and orientation, and ``make -f
+compact/metal.mk fingerprint-check`` compares a rebuilt layout with it, so
+that a change is never drawn on a layout that a new router, another thread
+count or an edited script placed differently. The set holds a copy as
+``tulip_fbc_base_fingerprint.txt``.
+
+Metal revision
+--------------
+
+The metal revision of the compact derivative, built after its tape-out,
+changes two things for software, both in the ring node:
+
+=========================  ==================================  ==================================
+item                       other configurations                metal revision
+=========================  ==================================  ==================================
+CARRY_CAP after reset      128                                 32
+armed carry caps after     128                                 32
+reset
+REVISION (0x09)            reads 0                             reads 0x0001
+=========================  ==================================  ==================================
+
+Software tells the revisions apart by REVISION. A frame coded after power-on
+with no ring write uses a carry cap of 32, as the image-quality approval of
+the third customer was made. Software that writes CARRY_CAP and ARM before
+its first frame sees no difference. A ring reset alone sets the ring node's
+caps to 32 and posts nothing, so the core keeps the cap that it last loaded
+until the next write to ARM or core reset, and a core reset alone reloads the
+armed configurations (``doc/interface.rst``).
+
+For an integrator the revision is the compact derivative with the same die,
+pins, bump sites, clocks, port budgets, scan ports and chains, every cell in
+the same place, and the same masks below M2 and V1. The change uses 18 spare
+gates of four islands in the gap, all on ring_clk at 100 MHz. The masks of M1
+(via enclosures only) and of M2 to M7 and V1 to V6 differ; those of the
+devices, V0, V7, M8, V8 and M9 do not. Its netlist, extraction and timing
+models are its own and go together in ``build/handoff/compact_metal/``, with
+the change's script, its edit, its patches, its equivalence proof and its
+run record, which names the masks that changed.
+
 Hand-off views
 --------------
 
@@ -232,6 +299,7 @@ base                       ``build/handoff/base/``           ``build/layout/10_f
 ECO                        ``build/handoff/eco/``            ``build/eco/layout/12_eco2.odb``
 8533                       ``build/handoff/8533/``           ``build/8533/layout/10_final.odb``
 compact                    ``build/handoff/compact/``        ``build/compact/layout/10_final.odb``
+compact_metal              ``build/handoff/compact_metal/``  ``build/compact/metal/layout/11_metal.odb``
 =========================  ================================  ===============================
 
 Every folder holds the same files:
@@ -289,4 +357,7 @@ target                                 result
 ``make handoff-eco``                   the ECO revision's views alone
 ``make handoff-8533``                  speed grade 8533's views alone
 ``make handoff-compact``               the compact derivative's views alone
+``make -f compact/metal.mk metal``     the metal revision, stage ``11_metal``, on the compact
+                                       derivative's layout once it matches the fingerprint
+``make handoff-compact_metal``         the metal revision's views alone
 =====================================  =============================================================

@@ -147,13 +147,16 @@ address  name        kind  reset       fields
 0x01     RATIO       RW    0           [1:0] staged ratio: 0 for 2:1, 1 for 3:1, 2 or 3 for 4:1
 0x02     SEGMENTS    RW    256         [8:0] staged nseg; a write below 16 stores 16, above 256
                                        stores 256
-0x03     CARRY_CAP   RW    128         [7:0] staged carry cap in bits; a write above 128 stores 128
+0x03     CARRY_CAP   RW    128         [7:0] staged carry cap in bits; a write above 128 stores 128;
+                                       resets to 32 in the metal revision
 0x04     STATUS      RO    0           sticky flags of the last completed frame of each half (below)
 0x05     ENC_FRAMES  RO    0           frames started at the encoder, modulo 65,536
 0x06     DEC_FRAMES  RO    0           frames started at the decoder, modulo 65,536
 0x07     ESCAPES     RO    0           [15:0] escaped segments of the encoder's last completed frame in
                                        the ECO revision (below); reads 0 in the base revision
 0x08     ARM         WO    none        [0] arms the encoder, [1] arms the decoder; reads 0
+0x09     REVISION    RO    0x0001      metal revision of the compact derivative; reads 0 in every
+                                       other configuration, as an unmapped address does
 =======  ==========  ====  ==========  ================================================================
 
 RATIO, SEGMENTS and CARRY_CAP are staging registers. A write to them changes
@@ -162,7 +165,7 @@ the three staged values into the armed configuration of the encoder if bit 0
 is 1 and of the decoder if bit 1 is 1, and then posts both armed
 configurations to the core, also when both bits are 0. The armed
 configurations cannot be read, and their reset values are those of the staging
-registers (2:1, 256 segments, a carry cap of 128).
+registers (2:1, 256 segments, a carry cap of 128, or 32 in the metal revision).
 
 STATUS bits:
 
@@ -377,6 +380,16 @@ ring reset while the core waits for its      The core takes either the reset val
 configuration after a core reset             that the ring domain last posted before the ring
                                              reset.
 ===========================================  ======================================================
+
+In the metal revision both resets keep these outcomes, with a carry cap of 32
+in the staging register and both armed configurations. The core's own copies
+still reset to 128, but the core loads the armed configuration after its reset
+before it accepts a segment, so the first frame after power-on is coded at 32
+unless software writes the ring first. A ring reset alone sets the ring node's
+caps to 32 and posts nothing, so the core keeps the cap that it holds until the
+next write to ARM or the next core reset. A core reset alone makes the core
+reload the armed configurations, which read 32 if ARM has not been written
+since the last ring reset.
 
 A reset must be held low for at least three cycles of its clock, and the clock
 must run while it is low. The outcomes hold whatever state the other domain's

@@ -231,6 +231,14 @@ The decoder applies the same rule from the section headers, so both halves
 keep the same budgets. The ECO revision also counts the encoder's escaped
 segments of each frame (``doc/interface.rst``, ESCAPES).
 
+The metal revision of the compact derivative resets ``carry_cap`` to 32 in the
+ring node, so a frame coded before software writes the ring has cap(s) =
+min(32, floor(nominal(s) / 2)). The cap then binds wherever a nominal is 66 or
+more, for example on every segment of the first line of a frame at 2:1, where
+the nominal is 120. A reset value of 64 would have changed no coded bit, since
+floor(nominal(s) / 2) is at most 64. The write clamp stays at 128, and the
+revision adds the read-only register REVISION (``doc/interface.rst``).
+
 Nominal budgets
 ~~~~~~~~~~~~~~~
 

@@ -550,8 +550,8 @@ Compact derivative
 
 The compact derivative has the ECO revision's RTL, so its testbench runs,
 coverage, mutants and gate-level runs are the ECO revision's, judged again on
-its own synthesized and final netlists by its sign-off run
-(signoff-compact-1): 16 of 16 runs, 958 of 958 lines and 488 of 489
+its own synthesized and final netlists by its sign-off runs
+(signoff-compact-1, and signoff-compact-2 with its spare cells): 16 of 16 runs, 958 of 958 lines and 488 of 489
 branches, 30 of 30 mutants and 19 of 20 in control with the same survivor,
 and 24 of 24 gate-level runs. Its own checks run as ``make -f
 compact/compact.mk checks`` with port registers held within 53 ps. Its
@@ -565,3 +565,92 @@ swapped and a chain missing, and each fails the check that it should. The
 congestion map and the band densities (``make -f compact/compact.mk maps``)
 are figures for the eye and the records, and ``maps-fault`` sees both scripts
 fail on guides cut short and on a missing layout.
+
+With its spare cells the floorplan check also holds each of the 48 islands to
+the plan: its 13 cells and their mix, its place inside the band or the gap,
+clear of the halos, the channels and the hot area and within a quarter pitch
+of its grid site, every data input of a spare on its own island's tie cells,
+every gate output open, and each spare flip-flop clocked from its port
+without a clock gate and on a chain of its own clock. ``floorplan-fault`` adds
+an island whose cells are deleted and a spare gate input moved onto another
+net, and each fails the spare item that it should. On the metal revision's
+layout the check takes the spare gates that the change connected
+(``--spares-used``) as used, and fails if one of them is not connected.
+
+``compact/base_fingerprint.txt`` holds the digest of each base layer and of
+every placed instance of the signed-off layout. ``make -f compact/metal.mk
+fingerprint-check`` compares a rebuilt layout with it, and
+``fingerprint-fault`` sees the comparison fail on a standard cell moved by
+one site, on a gate shape moved by one database unit, on a missing GDS and
+on a fingerprint without layers.
+
+Metal revision
+--------------
+
+The metal revision resets CARRY_CAP to 32 in the ring node's staging register
+and both armed configurations, and adds REVISION at 0x09. Its model, cases
+and testbench changes are the patches ``eco/metal_model.patch`` and
+``eco/metal_bench.patch``, which ``compact/metal.mk`` applies after both late
+changes and ``eco/metal_rtl.patch``. ``model/make_cases.py --metal`` writes
+the ECO revision's cases and two more with the same pixels. ``poweron32`` is
+one frame of four 2,048-pixel lines at the reset configuration (2:1, 256
+segments, a cap of 32), and ``poweron128`` is the same frame at a cap of 128.
+Its first line alternates flat and noise segments, so each noise segment is
+offered 86 bits of carry and takes 32 of them at a cap of 32 and 60 at 128.
+The model's tests show that more than 100 budgets of every line differ
+between the two caps, that the words differ from the second word on (632
+words against 656), and that a cap of 64 gives the words of 128.
+
+The design description allows no more runs, so the new checks go into the
+existing ``ring_reset`` run, ahead of its ring-reset tests because the frame
+after power-on must come before any ring write:
+
+==========================================  =====================================================
+run                                         checks
+==========================================  =====================================================
+``ring_reset``                              the frame after power-on with no ring write, against
+                                            ``poweron32``; CARRY_CAP (32), REVISION (0x0001) and
+                                            ID (0x7FBC) in the first ring accesses after power-on,
+                                            after a ring reset alone in mid-frame and between
+                                            frames, after a core reset alone in mid-frame and
+                                            between frames, and after both resets in mid-frame,
+                                            each kind of reset followed once by CARRY_CAP and once
+                                            by REVISION first; two frames at 128 across a ring
+                                            reset in mid-frame, then the frame at 32 after ARM; a
+                                            core reset in mid-frame while the core holds 128 and
+                                            the armed configurations 32, then a frame at 32; both
+                                            resets in mid-frame at 128, then a frame at 32;
+                                            REVISION unchanged by a write
+``split_config``                            CARRY_CAP reads 32 after a ring reset, and the encoder
+                                            codes ``poweron32`` from its armed configuration after
+                                            that reset
+``ring_reset +reset_cap=128``               must end in BENCH FAIL on the words of the frame after
+(``make -f compact/metal.mk bench-fault``)  power-on
+==========================================  =====================================================
+
+On the ECO revision's RTL the same testbench fails ``ring_reset`` and
+``split_config``: CARRY_CAP reads 0x0080 and REVISION 0x0000 after every
+reset, and 631 of the 632 words of every frame expected at 32 differ. Faults
+planted by hand in copies of the ring node (each armed or staged cap reset to
+128, 64, 0 or 160, REVISION at 0 or decoded at 0x08 or 0x0B) are each caught
+by ``ring_reset`` or ``split_config``, and those in the decoder's armed cap by
+``ring_reset`` alone. The core's own copies of the cap reset to 128, which no
+port shows, so the testbench cannot tell them from 32; the equivalence proof
+of the metal revision's netlist covers them.
+
+In its sign-off run (signoff-compact-metal-1) the testbench passed 16 of 16
+runs, coverage was 959 of 959 lines and 489 of 490 branches (the ECO
+revision's uncovered branch), the gate-level runs passed 24 of 24, and the
+mutants on the metal revision's RTL were caught 30 of 30 and 19 of 20 in
+control. In a run of the mutants alone with the same draw, the two ring node mutants that were drawn (bit 0 of
+``nseg`` inverted, the decoder's ARM condition inverted) were caught by
+``split_config``, and the surviving control mutant is the ECO revision's
+(``first_line_q`` of the decoder's allocator without its reset), whose proof
+above holds, since the allocator and parser are the ECO revision's. A probe
+with another seed drew four other survivors, none in the ring node, all in
+RTL that the metal change leaves as the ECO revision has it: the core reset's
+bypass select held at 1, the FIFO's read enable held at 1, bit 10 of the
+spend memory's write data held at 1, and the allocator's ``take`` held at 1 in
+``take && line_last``. They are listed here and have no better test yet.
+Gate-level runs of the metal revision's testbench outside the sign-off
+command were not made.

@@ -130,6 +130,23 @@ signoff-   dd395ce, clean     make signoff,   +26.6 ps func,   0       +9.4 ps, 
                                               +36.5 ps                 +7.8 ps (FF)                              fixed, 6b736fe);
                                                                                                                  layouts equal
                                                                                                                  release 1.2.1's
+compact-   compact-2's        routed, GDS     +21.2 ps         0       n/a           none      0 (router)        a spare flip-flop
+spare-1    global place,                                                                                         out of its island
+           spares free
+compact-   spares fixed       routed, GDS     +19.8 ps         0       n/a           none      0 (router)        core insertion
+spare-2                                                                                                          336 to 366 ps
+compact-   spare flip-flops   routed, GDS     +9.8 ps          0       +8.0 ps (FF)  none      0 (router)        99,046 cells,
+spare-3    fixed; 4aa32d8                                                                                        61.3%; kept
+signoff-   compact-spare-3,   whole sign-off  +14.5 ps func,   0       +7.1 ps (FF)  none      0                 PASS, recorded;
+compact-2  4aa32d8            --record        +4,433 ps shift                                                    101.2 mW, IR
+                                                                                                                 1.30% / 2.23%
+metal-1    compact-spare-3;   metal stage,    +9.9 ps          0       +8.0 ps (FF)  none      0 (router)        18 spare gates,
+           a057179            GDS                                                                                0 cells changed;
+                                                                                                                 proof passed
+                                                                                                                 on renamed copy
+signoff-   metal-1,           whole sign-off  +14.5 ps func,   0       +7.1 ps (FF)  none      0                 PASS, recorded;
+compact-   a057179            --record        +4,403 ps shift                                                    frozen 0 changes
+metal-1
 =========  =================  ==============  ===============  ======  ============  ========  ================  =================
 
 Records:
@@ -189,3 +206,8 @@ Records:
   clean checkout for release 1.3, all four as release runs, the ECO
   revision's floorplan check and its fix, the layouts against release 1.2.1's
   and the four hand-off sets (signoff-10).
+* ``compact_metal.rst``: the compact derivative with spare cells
+  (compact-spare-1 to -3) and its sign-off run (signoff-compact-2), the
+  fingerprint of its base layers, the metal revision's stage with its
+  inconclusive first proof (metal-1) and its sign-off run
+  (signoff-compact-metal-1).

@@ -37,19 +37,37 @@ tulip_fbc_compact,bench_dec_latency_cycles,10
 tulip_fbc_compact,bench_dec_line_cycles,256
 tulip_fbc_compact,bench_dec_starved_latency_cycles,10
 tulip_fbc_compact,bench_enc_line_cycles,256
-tulip_fbc_compact,cell_area_um2,14005.3
+tulip_fbc_compact,cell_area_um2,13969.9
 tulip_fbc_compact,core_area_um2,44377.3
 tulip_fbc_compact,die_area_um2,48173.3
 tulip_fbc_compact,excepted_endpoints,396
 tulip_fbc_compact,exceptions,18
-tulip_fbc_compact,hold_slack_ns,0.007807
+tulip_fbc_compact,hold_slack_ns,0.007124
 tulip_fbc_compact,max_delays_ns,11.0667
 tulip_fbc_compact,period_ns,1.0667
-tulip_fbc_compact,power_mw,101.711
-tulip_fbc_compact,setup_slack_ns,0.036462
+tulip_fbc_compact,power_mw,101.171
+tulip_fbc_compact,setup_slack_ns,0.014465
 tulip_fbc_compact,synth_cells,84041
-tulip_fbc_compact,timed_endpoints,68154
-tulip_fbc_compact,wire_length_um,665542
+tulip_fbc_compact,timed_endpoints,68250
+tulip_fbc_compact,wire_length_um,665010
+tulip_fbc_compact_metal,bench_dec_latency_cycles,10
+tulip_fbc_compact_metal,bench_dec_line_cycles,256
+tulip_fbc_compact_metal,bench_dec_starved_latency_cycles,10
+tulip_fbc_compact_metal,bench_enc_line_cycles,256
+tulip_fbc_compact_metal,cell_area_um2,13969.9
+tulip_fbc_compact_metal,core_area_um2,44377.3
+tulip_fbc_compact_metal,die_area_um2,48173.3
+tulip_fbc_compact_metal,excepted_endpoints,396
+tulip_fbc_compact_metal,exceptions,18
+tulip_fbc_compact_metal,hold_slack_ns,0.007107
+tulip_fbc_compact_metal,max_delays_ns,11.0667
+tulip_fbc_compact_metal,metal_cells,0
+tulip_fbc_compact_metal,period_ns,1.0667
+tulip_fbc_compact_metal,power_mw,101.171
+tulip_fbc_compact_metal,setup_slack_ns,0.014496
+tulip_fbc_compact_metal,synth_cells,84416
+tulip_fbc_compact_metal,timed_endpoints,68250
+tulip_fbc_compact_metal,wire_length_um,665450
 tulip_fbc_eco,bench_dec_latency_cycles,10
 tulip_fbc_eco,bench_dec_line_cycles,256
 tulip_fbc_eco,bench_dec_starved_latency_cycles,10

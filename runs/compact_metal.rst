@@ -249,3 +249,25 @@ with each mode's constraints and the extraction at SS, all passing. The
 compact set adds ``tulip_fbc_spare_cells.txt`` (48 islands, 624 cells) and
 the fingerprint, and the metal set the change's script, edit and patches,
 its equivalence proof and its run record.
+
+Run rebuild-14
+--------------
+
+From a clean checkout of commit be84bab, ``make -j2`` of the base's final
+DEF and GDS, its power sources and the ECO, grade, compact and metal layouts
+(the prerequisites of ``make signoff``, without its sign-off runs and own
+checks) took 16.4 minutes. The compact derivative's rebuilt layout matched
+the fingerprint before the metal stage ran::
+
+  PASS fingerprint: 20 base layers and 214922 instances equal to compact/base_fingerprint.txt
+
+and its DEF and GDS, and the metal revision's DEF, GDS, netlist and
+extraction, equal those that signoff-compact-2 and signoff-compact-metal-1
+judged, byte for byte. The metal stage's simulation found no differing
+register, its proof passed again (exit 0), and its record was the same.
+``make compare-release RELEASE_BUILD=`` release 1.3's build passed: the base,
+ECO and grade DEF and netlists and the grade's GDS equal byte for byte, the
+base's and ECO revision's GDS record for record, and with ``cmp`` byte for
+byte too. ``make handoff`` then wrote and read back all five sets
+in 27 minutes, every check passing, the grade's abstract equal to the
+base's in size and pins.

@@ -147,6 +147,11 @@ metal-1    compact-spare-3;   metal stage,    +9.9 ps          0       +8.0 ps (
 signoff-   metal-1,           whole sign-off  +14.5 ps func,   0       +7.1 ps (FF)  none      0                 PASS, recorded;
 compact-   a057179            --record        +4,403 ps shift                                                    frozen 0 changes
 metal-1
+rebuild-   be84bab, clean     layouts of the  n/a              n/a     n/a           n/a       n/a               compact and metal
+14         checkout           five; handoff                                                                      equal to the
+                                                                                                                 signed-off ones;
+                                                                                                                 others equal
+                                                                                                                 release 1.3's
 =========  =================  ==============  ===============  ======  ============  ========  ================  =================
 
 Records:
@@ -209,5 +214,6 @@ Records:
 * ``compact_metal.rst``: the compact derivative with spare cells
   (compact-spare-1 to -3) and its sign-off run (signoff-compact-2), the
   fingerprint of its base layers, the metal revision's stage with its
-  inconclusive first proof (metal-1) and its sign-off run
-  (signoff-compact-metal-1).
+  inconclusive first proof (metal-1), its sign-off run
+  (signoff-compact-metal-1), and the five layouts and hand-off sets rebuilt
+  from a clean checkout (rebuild-14).

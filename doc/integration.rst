@@ -245,7 +245,8 @@ M8 as they are. Every standard cell lies within about 24 um of wire of an
 island (24.4 um at most in the band, 24.9 um at the sides of the gap,
 measured as Manhattan distance), more where a macro stands in the way.
 
-The masks below M2 and V1 are made once, from the signed-off layout.
+The masks below M2 and V1, M1 as the cells and rails draw it, are made once,
+from the signed-off layout.
 ``compact/base_fingerprint.txt`` holds a digest of each of those layers and
 of every instance's cell, place and orientation, and ``make -f
 compact/metal.mk fingerprint-check`` compares a rebuilt layout with it, so
@@ -278,10 +279,11 @@ armed configurations (``doc/interface.rst``).
 
 For an integrator the revision is the compact derivative with the same die,
 pins, bump sites, clocks, port budgets, scan ports and chains, every cell in
-the same place, and the same masks below M2 and V1. The change uses 18 spare
-gates of four islands in the gap, all on ring_clk at 100 MHz. The masks of M1
-(via enclosures only) and of M2 to M7 and V1 to V6 differ; those of the
-devices, V0, V7, M8, V8 and M9 do not. Its netlist, extraction and timing
+the same place, and the same masks below M1. The change uses 18 spare gates
+of four islands in the gap, all on ring_clk at 100 MHz. The GDS layers of M2
+to M7 and V1 to V6 differ, and so does M1, where the new vias add their pads
+on the spare cells' pins; those of the devices, V0, V7, M8, V8 and M9 do
+not. Its netlist, extraction and timing
 models are its own and go together in ``build/handoff/compact_metal/``, with
 the change's script, its edit, its patches, its equivalence proof and its
 run record, which names the masks that changed.

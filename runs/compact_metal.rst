@@ -58,8 +58,11 @@ detailed route violations, antennas             0, 0                 0, 0
 placed cells                                    98,706               99,046
 ==============================================  ===================  ===================
 
-The congestion map looks as compact-2's, no router edge is over capacity east
-of x = 195 um, and no spare net is in the router's congestion report. At
+The congestion map (``runs/compact_spares_congestion.png``, ``make -f
+compact/compact.mk maps``) looks as compact-2's, with its one hot area behind
+the first decoder pixel-output pins (worst gcell 155% of its tracks at
+(186.1, 23.1) um by the map's estimate), no router edge is over capacity
+east of x = 195 um, and no spare net is in the router's congestion report. At
 global route the worst paths by class moved from 29.3 to 9.8 ps (encoder
 division), 29.8 to 9.0 ps (decoder division), 58.1 to 69.5 ps (parser, other)
 and 142.7 to 124.7 ps (packer words). The floorplan check passed 27 of 27 on

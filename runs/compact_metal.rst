@@ -274,3 +274,19 @@ base's and ECO revision's GDS record for record, and with ``cmp`` byte for
 byte too. ``make handoff`` then wrote and read back all five sets
 in 27 minutes, every check passing, the grade's abstract equal to the
 base's in size and pins.
+
+Release runs on the clean build
+-------------------------------
+
+In rebuild-14's build, one after the other, ``signoff run
+signoff/tulip_fbc_compact_metal.toml --release -j 14`` (signoff-compact-metal-2)
+and ``signoff run signoff/tulip_fbc_compact.toml -D root=build/compact
+--release -j 14`` (signoff-compact-3) took 32 minutes each and ended::
+
+  SIGNOFF PASS tulip_fbc_compact_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS tulip_fbc_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+as release runs, their record checks passing 20 of 20 and 19 of 19 against
+the figures that signoff-compact-metal-1 and signoff-compact-2 wrote. The own
+checks were not run on that build; its layouts are those on which they
+passed. The base, ECO and grade configurations were not judged again there.

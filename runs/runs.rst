@@ -152,6 +152,12 @@ rebuild-   be84bab, clean     layouts of the  n/a              n/a     n/a      
                                                                                                                  signed-off ones;
                                                                                                                  others equal
                                                                                                                  release 1.3's
+signoff-   rebuild-14         --release       +14.5 ps func,   0       +7.1 ps (FF)  none      0                 PASS as release
+compact-3                                     +4,433 ps shift                                                    run, record 19 of
+                                                                                                                 19
+signoff-   rebuild-14         --release       +14.5 ps func,   0       +7.1 ps (FF)  none      0                 PASS as release
+compact-                                      +4,403 ps shift                                                    run, record 20 of
+metal-2                                                                                                          20
 =========  =================  ==============  ===============  ======  ============  ========  ================  =================
 
 Records:
@@ -215,5 +221,6 @@ Records:
   (compact-spare-1 to -3) and its sign-off run (signoff-compact-2), the
   fingerprint of its base layers, the metal revision's stage with its
   inconclusive first proof (metal-1), its sign-off run
-  (signoff-compact-metal-1), and the five layouts and hand-off sets rebuilt
-  from a clean checkout (rebuild-14).
+  (signoff-compact-metal-1), the five layouts and hand-off sets rebuilt
+  from a clean checkout (rebuild-14), and both compact configurations' release
+  runs on that build (signoff-compact-3, signoff-compact-metal-2).

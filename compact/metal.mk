@@ -1,6 +1,6 @@
 # Metal revision of the compact derivative: make -f compact/metal.mk [target]
 #   targets: copy, synth, design, bench, bench-fault, fingerprint, fingerprint-check, fingerprint-fault, metal,
-#     equivalence, record, checks, floorplan-fault, signoff
+#     gates-fault, equivalence, record, checks, floorplan-fault, signoff
 # The change is a stage on the compact derivative's routed database, which make -f compact/compact.mk
 # layout writes, and which this file never rebuilds.
 
@@ -90,6 +90,17 @@ $(METAL_LAYOUT)/metal_edit.tcl: $(METAL_LAYOUT)/10_final.v $(METAL_LAYOUT)/10_fi
 	  --changed $(METAL_NETLIST) --liberty $(METAL_LIBRARIES) --tcl $@ > $(METAL_LAYOUT)/metal_gates.log \
 	  || { cat $(METAL_LAYOUT)/metal_gates.log; exit 1; }
 	cat $(METAL_LAYOUT)/metal_gates.log
+
+# The mapping's simulation must find the read data's register differing when REVISION's gate is left off.
+.PHONY: gates-fault
+
+gates-fault: $(METAL_LAYOUT)/10_final.v $(METAL_LAYOUT)/10_final.def $(METAL_NETLIST)
+	mkdir -p $(METAL_ROOT)/faults
+	python3 eco/metal_gates.py --fault --placed $(METAL_LAYOUT)/10_final.v --def $(METAL_LAYOUT)/10_final.def \
+	  --changed $(METAL_NETLIST) --liberty $(METAL_LIBRARIES) --tcl $(METAL_ROOT)/faults/metal_edit.tcl \
+	  > $(METAL_ROOT)/faults/metal_gates.log 2>&1 && { echo "gates-fault: the simulation passed"; exit 1; } || true
+	grep "^check: .*, 1 differ" $(METAL_ROOT)/faults/metal_gates.log
+	grep "^  differs u_ring.data_reg\[0\]$$" $(METAL_ROOT)/faults/metal_gates.log
 
 .PHONY: metal equivalence
 

@@ -404,7 +404,10 @@ and an OAI22 joins them as D OR (select AND address 9). The 18 gates come
 from the island nearest to the register that they serve that still holds
 every kind the function needs, so that each function is wired inside one
 island. The script then simulates the ring node's 84 registers against the
-synthesis of the patched RTL on random words before it writes the edit.
+synthesis of the patched RTL on random words, and on every value of the
+registers and ports that the change reads, since random words all but never
+make a read of 0x09. ``make -f compact/metal.mk gates-fault`` leaves the
+REVISION gate off the read data and sees the simulation find it.
 
 ``eco/metal_stage.tcl`` connects the gates on the routed database, routes
 only the nets whose pins changed, and stops if any cell was added, removed,

@@ -652,19 +652,10 @@ def placement_order(netlist, edit):
     edit.cells = [(name, masters[name]) for name in order]
 
 
-def check(netlist, edit, changed):
-    """Next states of the edited registers against the changed netlist, on random words."""
-    instances = {name: instance for name, instance in netlist.instances.items()}
-    for name in edit.removed:
-        del instances[name]
-    added = {}
-    for name, master in edit.cells:
-        added[name] = type(next(iter(instances.values())))(name, master, {})
-    for name, pin, net in edit.connections:
-        added[name].pins[pin] = net
-    instances.update(added)
-    for name, pin, net in edit.rewired:
-        instances[name].pins[pin] = net
+def compare_registers(netlist, instances, changed, prefixes, rounds, draws=()):
+    """Registers of the changed netlist with the given name prefixes, those of them missing from an edited
+    copy of the placed netlist, and those whose next state differs from the changed netlist's, on the
+    random words of the rounds and on any further draws."""
     edited = Design.__new__(Design)
     edited.instances = instances
     edited.ports = netlist.ports
@@ -679,25 +670,43 @@ def check(netlist, edit, changed):
     edited.inverted_state = {}
     edited.caches = {}
 
-    keys = [key for key in changed.registers() if key.startswith(("u_enc.escape", "u_config.", "u_ring."))]
+    keys = [key for key in changed.registers() if key.startswith(prefixes)]
     placed = edited.registers()
     missing = [key for key in keys if key not in placed]
-    if missing:
-        print(f"check: registers missing from the edit: {missing[:10]}")
-        return 1
     wrong = set()
-    for seed in range(4):
-        draw = Round(seed)
+    if missing:
+        return keys, missing, wrong
+    for draw in [Round(seed) for seed in range(rounds)] + list(draws):
         edited.start(draw)
         changed.start(draw)
         for key in keys:
             if edited.value(placed[key].pins["D"]) != changed.value(changed.registers()[key].pins["D"]):
                 wrong.add(key)
+    return keys, missing, wrong
+
+
+def check(netlist, edit, changed):
+    """Next states of the edited registers against the changed netlist, on random words."""
+    instances = {name: instance for name, instance in netlist.instances.items()}
+    for name in edit.removed:
+        del instances[name]
+    added = {}
+    for name, master in edit.cells:
+        added[name] = type(next(iter(instances.values())))(name, master, {})
+    for name, pin, net in edit.connections:
+        added[name].pins[pin] = net
+    instances.update(added)
+    for name, pin, net in edit.rewired:
+        instances[name].pins[pin] = net
+
+    keys, missing, wrong = compare_registers(netlist, instances, changed, ("u_enc.escape", "u_config.", "u_ring."), 4)
+    if missing:
+        print(f"check: registers missing from the edit: {missing[:10]}")
+        return 1
     print(f"check: {len(keys)} registers of u_config, u_ring and the escape count, {len(wrong)} differ")
     for key in sorted(wrong)[:20]:
         print(f"  differs {key}")
     return 1 if wrong else 0
-
 
 if __name__ == "__main__":
     sys.exit(main())

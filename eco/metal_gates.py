@@ -13,8 +13,8 @@ import re
 import sys
 from pathlib import Path
 
-from eco1_cones import netlist_cells, Design, Round
-from eco2_gates import Netlist, Table, find, reset_tree, reset_net
+from eco1_cones import netlist_cells, Design, Exhaustive
+from eco2_gates import Netlist, compare_registers, find, reset_tree, reset_net
 
 # bits 7 and 5 of the carry cap: 128 (1000_0000) becomes 32 (0010_0000)
 CARRY_REGISTERS = [f"u_ring.{name}[{bit}]" for name in ("carry_cap", "enc_carry_cap", "dec_carry_cap") for bit in (7, 5)]
@@ -263,45 +263,47 @@ def build(netlist, spares, edit, places):
     return {"read_select_n": select_n, "address_upper": upper}
 
 
+class Sweep:
+    """Every combination of the named free inputs, one a bit, with random words for the others."""
+
+    def __init__(self, keys, seed):
+        self.exhaustive = Exhaustive(keys)
+        self.bits = self.exhaustive.bits
+        self.mask = self.exhaustive.mask
+        self.generator = random.Random(seed)
+        self.words = {}
+
+    def word(self, key):
+        if key in self.exhaustive.words:
+            return self.exhaustive.words[key]
+        if key not in self.words:
+            self.words[key] = self.generator.getrandbits(self.bits)
+        return self.words[key]
+
+
+# A read of 0x09 needs eight address bits and five framing bits at once, which random words of 64 bits
+# all but never give, so the registers and ports that the change reads are also swept through every value.
+SWEEP_KEYS = ([f"register u_ring.execute_address[{bit}]" for bit in range(8)] +
+              [f"register u_ring.{name}" for name in ("previous_valid", "idle_seen", "after_header", "execute",
+                                                      "execute_write")] +
+              ["register u_ring_reset.second_stage", "port ring_in_valid", "port test_mode", "port ring_rst_n"])
+
+
 def check(netlist, edit, changed):
-    """Next states of every ring node register against the synthesis of the patched RTL, on random words."""
+    """Next states of every ring node register against the synthesis of the patched RTL, on random words and
+    on every value of what the change reads."""
     instances = {name: type(instance)(name, instance.master, dict(instance.pins))
                  for name, instance in netlist.instances.items()}
     for name, pin, net in edit.connections + edit.rewired:
         instances[name].pins[pin] = net
-    edited = Design.__new__(Design)
-    edited.instances = instances
-    edited.ports = netlist.ports
-    edited.cells = netlist.cells
-    edited.driver = {}
-    for instance in instances.values():
-        cell = netlist.cells[instance.master]
-        for pin, net in instance.pins.items():
-            if pin in cell.outputs:
-                edited.driver[net] = (instance, pin)
-    edited.trees = {}
-    edited.inverted_state = {}
-    edited.caches = {}
-
-    keys = [key for key in changed.registers() if key.startswith("u_ring.")]
-    placed = edited.registers()
-    missing = [key for key in keys if key not in placed]
+    keys, missing, wrong = compare_registers(netlist, instances, changed, ("u_ring.",), 8, [Sweep(SWEEP_KEYS, 1)])
     if missing:
         print(f"check: ring node registers missing from the placed netlist: {missing[:10]}")
         return 1
-    wrong = set()
-    for seed in range(8):
-        draw = Round(seed)
-        edited.start(draw)
-        changed.start(draw)
-        for key in keys:
-            if edited.value(placed[key].pins["D"]) != changed.value(changed.registers()[key].pins["D"]):
-                wrong.add(key)
     print(f"check: {len(keys)} ring node registers, {len(wrong)} differ from the patched RTL's synthesis")
     for key in sorted(wrong):
         print(f"  differs {key}")
     return 1 if wrong else 0
-
 
 def main():
     parser = argparse.ArgumentParser()
@@ -312,6 +314,8 @@ def main():
     parser.add_argument("--tcl", required=True, type=Path, help="edit list for eco/metal_stage.tcl")
     parser.add_argument("--spares", default="spare_", help="name prefix of the spare cells")
     parser.add_argument("--prefix", default="metal_", help="name prefix of the new nets")
+    parser.add_argument("--fault", action="store_true",
+                        help="leave REVISION's gate off the read data, which the simulation must find")
     arguments = parser.parse_args()
 
     cells = netlist_cells([arguments.placed, arguments.changed], arguments.liberty)
@@ -320,6 +324,8 @@ def main():
     spares = Spares(netlist, places, arguments.spares)
     edit = Edit(netlist, spares, arguments.prefix)
     found = build(netlist, spares, edit, places)
+    if arguments.fault:
+        edit.rewired = [item for item in edit.rewired if not item[0].startswith(READ_REGISTER + "$")]
     edit.write(arguments.tcl)
 
     for name, net in found.items():

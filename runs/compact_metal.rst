@@ -131,7 +131,14 @@ database once its fingerprint matched, mapped the change and ran the stage.
 ``eco/metal_gates.py`` found the read select's complement and the OR of
 address bits 7 to 4 among the placed nets, took 18 gates from four islands in
 the gap, and its simulation of the ring node's 84 registers against the
-patched RTL's synthesis found none that differs. The stage connected 56 pins,
+patched RTL's synthesis found none that differs. That simulation ran on
+random words alone then. With the REVISION gate left off the read data it
+still found no difference, since random words all but never read 0x09, so it
+now also sweeps every value of the 13 ring registers, the ring reset's
+synchronizer and the three ports that the change reads. Swept, it finds the
+fault (``make -f compact/metal.mk gates-fault``: 1 differs,
+``u_ring.data_reg[0]``) and still passes the edit of metal-1, which it writes
+again unchanged. The stage connected 56 pins,
 routed the 38 nets whose pins changed in 42 s with no violation, and changed
 no cell. Its record (``build/compact/metal/layout/11_metal_record.txt``):
 

@@ -22,20 +22,20 @@
 +
 +  always_ff @(posedge clk) begin
 +    if (take && index == 8'd2) begin
-+      head_zero_q[1] <= pending_data_q[23:16] == 8'd0;
++      head_zero_q[1] <= pending_data_q[24:16] == 9'd0;
 +    end
 +    if (take && index == 8'd3) begin
-+      head_zero_q[2] <= held_spend_q == 8'd0;
++      head_zero_q[2] <= held_spend_q == 9'd0;
 +    end
 +    if (take && index == 8'd4) begin
-+      head_zero_q[3] <= pending_data_q[23:16] == 8'd0;
++      head_zero_q[3] <= pending_data_q[24:16] == 9'd0;
 +    end
 +  end
 +
 +  always_comb begin
 +    after_zero = 1'b0;
 +    if (after_scaled) begin
-+      after_zero = after_spend == 8'd0;
++      after_zero = after_spend == 9'd0;
 +    end else if (line_last) begin
 +      after_zero = head_zero_q[1];
 +    end else if (after_index == 9'd2) begin

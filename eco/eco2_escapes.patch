@@ -1,6 +1,6 @@
 --- a/rtl/tulip_config_sync.sv
 +++ b/rtl/tulip_config_sync.sv
-@@ -13,6 +13,8 @@ module tulip_config_sync (
+@@ -13,6 +13,8 @@
    output logic [6:0]  ring_status_flags,
    output logic [15:0] ring_enc_frames,
    output logic [15:0] ring_dec_frames,
@@ -9,7 +9,7 @@
    output logic        enc_cfg_loaded,
    output logic [1:0]  enc_cfg_ratio,
    output logic [8:0]  enc_cfg_nseg,
-@@ -23,6 +25,8 @@ module tulip_config_sync (
+@@ -23,6 +25,8 @@
    output logic [7:0]  dec_cfg_carry_cap,
    input  logic        enc_frame_start,
    input  logic [2:0]  enc_frame_flags,
@@ -18,8 +18,8 @@
    input  logic        dec_frame_start,
    input  logic [3:0]  dec_frame_flags
  );
-@@ -45,11 +49,12 @@ module tulip_config_sync (
-   // status, core side
+@@ -47,11 +51,12 @@
+   logic status_restart;
    logic [2:0] enc_flags;
    logic [3:0] dec_flags;
 +  logic [16:0] enc_escapes;
@@ -32,32 +32,28 @@
    logic status_ack;
    logic status_idle;
    logic status_post;
-@@ -139,6 +144,7 @@ module tulip_config_sync (
-   always_ff @(posedge core_clk) begin
-     if (!core_rst_n) begin
-       enc_flags <= 3'd0;
-+      enc_escapes <= 17'd0;
-       dec_flags <= 4'd0;
-       enc_count <= 16'd0;
-       dec_count <= 16'd0;
-@@ -146,6 +152,7 @@ module tulip_config_sync (
-     end else begin
+@@ -159,9 +164,11 @@
+     if (frame_start) begin
        if (enc_frame_start) begin
          enc_flags <= enc_frame_flags;
 +        enc_escapes <= {enc_frame_escape_overflow, enc_frame_escapes};
-         enc_count <= enc_count + 16'd1;
+         enc_count <= (status_restart ? 16'd0 : enc_count) + 16'd1;
+       end else if (status_restart) begin
+         enc_flags <= 3'd0;
++        enc_escapes <= 17'd0;
+         enc_count <= 16'd0;
        end
        if (dec_frame_start) begin
-@@ -175,7 +182,7 @@ module tulip_config_sync (
- 
-   always_ff @(posedge core_clk) begin
-     if (status_post) begin
+@@ -203,7 +210,7 @@
+       status_hold <= '0;
+     end else if (status_post) begin
+       status_toggle <= !status_toggle;
 -      status_hold <= {dec_flags, enc_flags, dec_count, enc_count};
 +      status_hold <= {enc_escapes, dec_flags, enc_flags, dec_count, enc_count};
      end
    end
  
-@@ -197,8 +204,10 @@ module tulip_config_sync (
+@@ -225,8 +232,10 @@
        ring_status_flags <= 7'd0;
        ring_enc_frames <= 16'd0;
        ring_dec_frames <= 16'd0;
@@ -71,7 +67,7 @@
  
 --- a/rtl/tulip_enc_input.sv
 +++ b/rtl/tulip_enc_input.sv
-@@ -22,7 +22,6 @@ module tulip_enc_input (
+@@ -22,7 +22,6 @@
    output logic [1:0]   frame_ratio,
    output logic [8:0]   frame_nseg,
    output logic [7:0]   frame_carry_cap,
@@ -79,7 +75,7 @@
    output logic [2:0]   frame_flags
  );
  
-@@ -33,7 +32,6 @@ module tulip_enc_input (
+@@ -33,7 +32,6 @@
    logic       first_line_q;
    logic [2:0] flags_q;
    logic       valid_q;
@@ -87,7 +83,7 @@
    logic [2:0] frame_flags_q;
    logic [1:0] ratio_q;
    logic [8:0] nseg_q;
-@@ -73,7 +71,6 @@ module tulip_enc_input (
+@@ -73,7 +71,6 @@
        first_line_q <= 1'b0;
        flags_q <= 3'd0;
        valid_q <= 1'b0;
@@ -95,7 +91,7 @@
        frame_flags_q <= 3'd0;
        ratio_q <= 2'd0;
        nseg_q <= 9'd256;
-@@ -81,7 +78,6 @@ module tulip_enc_input (
+@@ -81,7 +78,6 @@
      end else begin
        ready_q <= cfg_loaded && !stall_request && !odd_line_end;
        advance_q <= !stall_request;
@@ -103,7 +99,7 @@
        if (advance_q) begin
          valid_q <= taken;
        end
-@@ -131,7 +127,6 @@ module tulip_enc_input (
+@@ -131,7 +127,6 @@
    assign frame_ratio = ratio_q;
    assign frame_nseg = nseg_q;
    assign frame_carry_cap = carry_cap_q;
@@ -113,7 +109,7 @@
  endmodule
 --- a/rtl/tulip_encoder.sv
 +++ b/rtl/tulip_encoder.sv
-@@ -17,7 +17,9 @@ module tulip_encoder (
+@@ -17,7 +17,9 @@
    output logic         enc_cmp_eol,
    output logic [127:0] enc_cmp_data,
    output logic         frame_start,
@@ -124,7 +120,7 @@
  );
  
    localparam int STAGES = 11;
-@@ -80,7 +82,6 @@ module tulip_encoder (
+@@ -80,7 +82,6 @@
      .frame_ratio         (frame_ratio),
      .frame_nseg          (frame_nseg),
      .frame_carry_cap     (frame_carry_cap),
@@ -132,7 +128,7 @@
      .frame_flags         (frame_flags)
    );
  
-@@ -286,6 +287,35 @@ module tulip_encoder (
+@@ -286,6 +287,35 @@
      .section_shift  (section_shift)
    );
  
@@ -168,7 +164,7 @@
    // E8 to E10 merge levels and section assembly
    logic [255:0] section;
    logic [8:0]   packed_length;
-@@ -348,6 +378,9 @@ module tulip_encoder (
+@@ -348,6 +378,9 @@
    assign enc_cmp_eol = output_marks[0];
  
    coded_stride_fits : assert property (@(posedge clk) disable iff (!rst_n) (valid_q[8] && section_mode == tulip_fbc_pkg::MODE_CODED) |-> section_stride <= 5'd30);
@@ -180,7 +176,7 @@
  endmodule
 --- a/rtl/tulip_fbc.sv
 +++ b/rtl/tulip_fbc.sv
-@@ -45,6 +45,8 @@ module tulip_fbc (
+@@ -45,6 +45,8 @@
    logic [6:0] ring_status_flags;
    logic [15:0] ring_enc_frames;
    logic [15:0] ring_dec_frames;
@@ -189,7 +185,7 @@
    logic enc_cfg_loaded;
    logic [1:0] enc_cfg_ratio;
    logic [8:0] enc_cfg_nseg;
-@@ -55,6 +57,8 @@ module tulip_fbc (
+@@ -55,6 +57,8 @@
    logic [7:0] dec_cfg_carry_cap;
    logic enc_frame_start;
    logic [2:0] enc_frame_flags;
@@ -198,7 +194,7 @@
    logic dec_frame_start;
    logic [3:0] dec_frame_flags;
    logic unused_scan_in;
-@@ -91,7 +95,9 @@ module tulip_fbc (
+@@ -91,7 +95,9 @@
      .config_armed   (ring_config_armed),
      .status_flags   (ring_status_flags),
      .enc_frames     (ring_enc_frames),
@@ -209,7 +205,7 @@
    );
  
    tulip_config_sync u_config (
-@@ -109,6 +115,8 @@ module tulip_fbc (
+@@ -109,6 +115,8 @@
      .ring_status_flags   (ring_status_flags),
      .ring_enc_frames     (ring_enc_frames),
      .ring_dec_frames     (ring_dec_frames),
@@ -218,7 +214,7 @@
      .enc_cfg_loaded      (enc_cfg_loaded),
      .enc_cfg_ratio       (enc_cfg_ratio),
      .enc_cfg_nseg        (enc_cfg_nseg),
-@@ -119,6 +127,8 @@ module tulip_fbc (
+@@ -119,6 +127,8 @@
      .dec_cfg_carry_cap   (dec_cfg_carry_cap),
      .enc_frame_start     (enc_frame_start),
      .enc_frame_flags     (enc_frame_flags),
@@ -227,7 +223,7 @@
      .dec_frame_start     (dec_frame_start),
      .dec_frame_flags     (dec_frame_flags)
    );
-@@ -143,7 +153,9 @@ module tulip_fbc (
+@@ -143,7 +153,9 @@
      .enc_cmp_eol   (enc_cmp_eol),
      .enc_cmp_data  (enc_cmp_data),
      .frame_start   (enc_frame_start),
@@ -240,7 +236,7 @@
    tulip_decoder u_dec (
 --- a/rtl/tulip_ring_node.sv
 +++ b/rtl/tulip_ring_node.sv
-@@ -14,7 +14,9 @@ module tulip_ring_node (
+@@ -14,7 +14,9 @@
    output logic        config_armed,
    input  logic [6:0]  status_flags,
    input  logic [15:0] enc_frames,
@@ -251,7 +247,7 @@
  );
  
    localparam logic [15:0] BLOCK_ID = 16'h7FBC;
-@@ -25,6 +27,7 @@ module tulip_ring_node (
+@@ -25,6 +27,7 @@
    localparam logic [7:0] ADDRESS_STATUS = 8'h04;
    localparam logic [7:0] ADDRESS_ENC_FRAMES = 8'h05;
    localparam logic [7:0] ADDRESS_DEC_FRAMES = 8'h06;
@@ -259,7 +255,7 @@
    localparam logic [7:0] ADDRESS_ARM = 8'h08;
    localparam logic [1:0] RATIO_RESET = 2'd0;
    localparam logic [8:0] SEGMENTS_MIN = 9'd16;
-@@ -174,9 +177,10 @@ module tulip_ring_node (
+@@ -174,9 +177,10 @@
        ADDRESS_RATIO: read_value = {14'd0, ratio};
        ADDRESS_SEGMENTS: read_value = {7'd0, nseg};
        ADDRESS_CARRY_CAP: read_value = {8'd0, carry_cap};

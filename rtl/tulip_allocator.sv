@@ -8,7 +8,7 @@ module tulip_allocator (
   input  logic [1:0] ratio,
   input  logic [8:0] nseg,
   input  logic [7:0] carry_cap,
-  input  logic [7:0] spend,
+  input  logic [8:0] spend,
   output logic [7:0] nominal,
   output logic [7:0] cap
 );
@@ -178,12 +178,12 @@ module tulip_allocator (
     endcase
   end
 
-  // spend memory, two spends a word
+  // spend memory, two spends a word, in bits 8:0 and 24:16
   logic        pending_write_q;
   logic [7:0]  pending_address_q;
   logic [31:0] pending_data_q;
-  logic [7:0]  held_spend_q;
-  logic [15:0] first_pair_q;
+  logic [8:0]  held_spend_q;
+  logic [17:0] first_pair_q;
   logic [8:0]  previous_segments_q;
 
   logic        pair_done;
@@ -207,14 +207,14 @@ module tulip_allocator (
       held_spend_q <= spend;
     end
     if (take && index == 8'd4) begin
-      first_pair_q[7:0] <= spend;
+      first_pair_q[8:0] <= spend;
     end
     if (take && index == 8'd5) begin
-      first_pair_q[15:8] <= spend;
+      first_pair_q[17:9] <= spend;
     end
     if (pair_done) begin
       pending_address_q <= {line_parity_q, index[7:1]};
-      pending_data_q <= index[0] ? {8'd0, spend, 8'd0, held_spend_q} : {16'd0, 8'd0, spend};
+      pending_data_q <= index[0] ? {7'd0, spend, 7'd0, held_spend_q} : {23'd0, spend};
     end
   end
 
@@ -226,7 +226,7 @@ module tulip_allocator (
   logic [7:0]  read_word_q;
   logic        landing_q;
   logic [1:0]  count_q;
-  logic [15:0] slot_q [SLOTS];
+  logic [17:0] slot_q [SLOTS];
 
   logic [7:0]  previous_words;
   logic        line_restart;
@@ -268,7 +268,7 @@ module tulip_allocator (
   end
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
-    logic [15:0] shifted;
+    logic [17:0] shifted;
 
     if (i == SLOTS - 1) begin : g_top
       assign shifted = slot_q[i];
@@ -280,7 +280,7 @@ module tulip_allocator (
       if (i == 0 && line_restart) begin
         slot_q[i] <= first_pair_q;
       end else if (land && landing_slot == 2'(i)) begin
-        slot_q[i] <= {memory_read_data[23:16], memory_read_data[7:0]};
+        slot_q[i] <= {memory_read_data[24:16], memory_read_data[8:0]};
       end else begin
         slot_q[i] <= shifted;
       end
@@ -298,7 +298,7 @@ module tulip_allocator (
 
   // nominal of the segment after next, a segment ahead of its use
   logic        after_scaled;
-  logic [7:0]  after_spend;
+  logic [8:0]  after_spend;
   logic [8:0]  after_length;
   logic [13:0] factor;
   logic [22:0] product;
@@ -307,8 +307,8 @@ module tulip_allocator (
 
   assign after_scaled = !first_line && after_index >= 9'(FIXED_NOMINALS) && after_index < previous_segments_q;
   assign pop = take && after_scaled && (after_index[0] || after_index + 9'd1 == previous_segments_q);
-  assign after_spend = after_index[0] ? slot_q[0][15:8] : slot_q[0][7:0];
-  assign after_length = 9'(after_spend) + 9'd2;
+  assign after_spend = after_index[0] ? slot_q[0][17:9] : slot_q[0][8:0];
+  assign after_length = after_spend + 9'd2;
   assign factor = {scale_q[13:2], (division_phase_q == 2'd3) ? digits[5:4] : scale_q[1:0]};
   assign product = 23'(after_length) * 23'(factor);
   assign share = product[22:8];
@@ -372,7 +372,7 @@ module tulip_allocator (
   nominals_within_line : assert property (@(posedge clk) disable iff (!rst_n) (take && line_last) |-> nominal_sum <= line_budget);
   nominal_ceiling : assert property (@(posedge clk) disable iff (!rst_n) take |-> nominal_q <= 8'd128);
   length_sum_fits : assert property (@(posedge clk) disable iff (!rst_n) take |-> 17'(line_first ? 16'd0 : length_sum_q) + 17'(spend) + 17'd2 <= 17'hffff);
-  spend_ceiling : assert property (@(posedge clk) disable iff (!rst_n) take |-> spend <= 8'd254);
+  spend_ceiling : assert property (@(posedge clk) disable iff (!rst_n) take |-> spend <= 9'd256);
   spend_read_after_write : assert property (@(posedge clk) disable iff (!rst_n) issue |-> !first_line_q && read_word_q < previous_words);
   scale_fits : assert property (@(posedge clk) disable iff (!rst_n) division_phase_q == 2'd1 |-> {7'd0, remainder_q[14:6]} < divisor_q);
   scale_first_digit : assert property (@(posedge clk) disable iff (!rst_n) division_phase_q == 2'd1 |-> {7'd0, remainder_q[14:4]} < divisor_triple);

@@ -43,6 +43,8 @@ module tulip_config_sync (
   logic config_request;
 
   // status, core side
+  logic status_link_rst_n;
+  logic status_restart;
   logic [2:0] enc_flags;
   logic [3:0] dec_flags;
   logic [15:0] enc_count;
@@ -61,9 +63,11 @@ module tulip_config_sync (
 
   // A post loads the held word and flips the toggle on the same edge, and only
   // once the other side has acknowledged the previous toggle, so the held word
-  // never changes while the other side may be taking it. A reset clears the
-  // toggles but never the held words, so a toggle change that a reset causes
-  // only hands over a word that is already stable.
+  // never changes while the other side may be taking it. Only a ring reset
+  // resets a toggle: it returns the configuration toggle to 0, which at most
+  // hands the core the last posted word again, and, seen on core_clk, clears
+  // the status post and its held word, whose toggle the ring domain follows
+  // while in reset. A core reset leaves both crossings alone.
 
   tulip_sync u_config_ack_sync (
     .clk (ring_clk),
@@ -136,23 +140,51 @@ module tulip_config_sync (
   end
 
   // status snapshot, core side
+  // A core reset keeps the snapshot and any post of it, and marks the counts
+  // for a restart: the first start of frame after it counts 1 and clears the
+  // other half's part.
+  logic frame_start;
+
+  assign frame_start = core_rst_n && (enc_frame_start || dec_frame_start);
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      enc_flags <= 3'd0;
-      dec_flags <= 4'd0;
-      enc_count <= 16'd0;
-      dec_count <= 16'd0;
-      status_dirty <= 1'b0;
-    end else begin
+      status_restart <= 1'b1;
+    end else if (frame_start) begin
+      status_restart <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (frame_start) begin
       if (enc_frame_start) begin
         enc_flags <= enc_frame_flags;
-        enc_count <= enc_count + 16'd1;
+        enc_count <= (status_restart ? 16'd0 : enc_count) + 16'd1;
+      end else if (status_restart) begin
+        enc_flags <= 3'd0;
+        enc_count <= 16'd0;
       end
       if (dec_frame_start) begin
         dec_flags <= dec_frame_flags;
-        dec_count <= dec_count + 16'd1;
+        dec_count <= (status_restart ? 16'd0 : dec_count) + 16'd1;
+      end else if (status_restart) begin
+        dec_flags <= 4'd0;
+        dec_count <= 16'd0;
       end
-      status_dirty <= enc_frame_start || dec_frame_start || (status_dirty && !status_post);
+    end
+  end
+
+  tulip_sync u_ring_reset_sync (
+    .clk (core_clk),
+    .d   (ring_rst_n),
+    .q   (status_link_rst_n)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!status_link_rst_n) begin
+      status_dirty <= 1'b0;
+    end else begin
+      status_dirty <= frame_start || (status_dirty && !status_post);
     end
   end
 
@@ -163,18 +195,14 @@ module tulip_config_sync (
   );
 
   assign status_idle = status_toggle == status_ack;
-  assign status_post = core_rst_n && status_idle && status_dirty;
+  assign status_post = status_link_rst_n && status_idle && status_dirty;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!status_link_rst_n) begin
       status_toggle <= 1'b0;
+      status_hold <= '0;
     end else if (status_post) begin
       status_toggle <= !status_toggle;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (status_post) begin
       status_hold <= {dec_flags, enc_flags, dec_count, enc_count};
     end
   end
@@ -205,7 +233,7 @@ module tulip_config_sync (
   // held words stay still while their toggle is in flight
   config_hold_stable: assert property (@(posedge ring_clk) disable iff (!ring_rst_n)
                                        !config_idle |=> $stable(config_hold));
-  status_hold_stable: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  status_hold_stable: assert property (@(posedge core_clk) disable iff (!status_link_rst_n)
                                        !status_idle |=> $stable(status_hold));
 
 endmodule

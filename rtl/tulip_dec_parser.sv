@@ -21,7 +21,7 @@ module tulip_dec_parser
   output logic         take_line_first,
   output logic         take_line_last,
   output logic         take_frame_first,
-  output logic [7:0]   take_spend,
+  output logic [8:0]   take_spend,
   output logic [3:0]   errors,
 
   output logic         section_valid,
@@ -217,10 +217,10 @@ module tulip_dec_parser
 
   always_comb begin
     case (mode)
-      MODE_ZERO: take_spend = 8'd0;
-      MODE_FLAT: take_spend = 8'd30;
-      MODE_CODED: take_spend = {stride + 5'd1, 3'b000};
-      default: take_spend = 8'(budget - 9'd2);
+      MODE_ZERO: take_spend = 9'd0;
+      MODE_FLAT: take_spend = 9'd30;
+      MODE_CODED: take_spend = {6'(stride) + 6'd1, 3'b000};
+      default: take_spend = budget - 9'd2;
     endcase
   end
 

@@ -105,7 +105,7 @@ module tulip_decoder
   logic         take_line_first;
   logic         take_line_last;
   logic         take_frame_first;
-  logic [7:0]   take_spend;
+  logic [8:0]   take_spend;
   logic [3:0]   errors;
   logic [7:0]   nominal;
   logic [7:0]   cap;

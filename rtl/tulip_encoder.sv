@@ -225,7 +225,7 @@ module tulip_encoder (
     .ratio       (frame_ratio),
     .nseg        (frame_nseg),
     .carry_cap   (frame_carry_cap),
-    .spend       (spend),
+    .spend       ({1'b0, spend}),
     .nominal     (nominal),
     .cap         (cap)
   );

@@ -367,6 +367,173 @@ def summary(case, encoded):
     return f"{case.name:12s} {len(encoded.words):5d} words  {shares}  nominals up to {100 * fill:.1f}% of the line budget"
 
 
+# streams for the decoder alone, which no encoder writes
+
+class StreamAllocator(tm.Allocator):
+    # A coded section over its budget can take its line past the slot, so the checks of a whole line, which
+    # hold for every line that the encoder writes, are left out.
+    def finish_line(self):
+        return self.spends
+
+
+@dataclass
+class Stream:
+    name: str
+    config: tm.Config
+    frames: list
+
+
+def lane_chunk(rng, length, last_bits_set=False):
+    # three codes at k = 7, the first line's parameter, whose quotients add up to length - 24
+    quotients = np.bincount(rng.integers(0, 3, size=length - 3 * (tm.FIRST_LINE_K + 1)), minlength=3)
+    remainders = rng.integers(0, 1 << tm.FIRST_LINE_K, size=3)
+    if last_bits_set:
+        remainders[2] |= 3 << (tm.FIRST_LINE_K - 2)
+    chunk = 0
+    position = 0
+    for quotient, remainder in zip(quotients.tolist(), remainders.tolist()):
+        chunk |= ((1 << quotient) - 1 | remainder << (quotient + 1)) << position
+        position += quotient + 1 + tm.FIRST_LINE_K
+    return chunk
+
+
+# A section is (mode, stride, full last lane); the stride and lane apply to coded sections alone.
+ESCAPE_SECTION = (tm.ESCAPE, 0, False)
+
+
+def stream_section(section, budget, rng):
+    mode, stride, full_last_lane = section
+    if mode == tm.ZERO:
+        return tm.ZERO, tm.ZERO_LENGTH
+    if mode == tm.FLAT:
+        return tm.FLAT | int(rng.integers(0, 1 << 30)) << tm.HEADER_BITS, tm.FLAT_LENGTH
+    if mode == tm.CODED:
+        value = tm.CODED | stride << tm.STRIDE_FIELD
+        for lane in range(tm.SEGMENT_PIXELS):
+            if lane == tm.SEGMENT_PIXELS - 1 and full_last_lane:
+                chunk = lane_chunk(rng, stride, True)
+            else:
+                # lane 7 of a stride-31 section leaves the section's last two bits clear unless asked
+                longest = stride if lane < tm.SEGMENT_PIXELS - 1 else min(stride, tm.MAX_STRIDE - 2)
+                chunk = lane_chunk(rng, int(rng.integers(3 * (tm.FIRST_LINE_K + 1), longest + 1)))
+            value |= chunk << (tm.CODED_HEADER_BITS + lane * stride)
+        return value, tm.CODED_HEADER_BITS + tm.SEGMENT_PIXELS * stride
+    value, _ = tm.escape_section(rng.integers(0, 1 << tm.SAMPLE_BITS, size=tm.SEGMENT_SAMPLES), budget)
+    return value, budget
+
+
+def stream_words(config, frames, rng):
+    allocator = StreamAllocator(config)
+    words = []
+    for frame in frames:
+        spends = None
+        for line, sections in enumerate(frame):
+            allocator.start_line(spends)
+            value = 0
+            position = 0
+            for s in range(config.nseg):
+                section, length = stream_section(sections.get(s, ESCAPE_SECTION), allocator.budget(), rng)
+                allocator.account(length)
+                value |= section << position
+                position += length
+            spends = allocator.finish_line()
+            count = -(-position // tm.WORD_BITS)
+            for index, word in enumerate(tm.split_words(value, count)):
+                words.append((int(line == 0 and index == 0), int(index == count - 1), word))
+    return words
+
+
+def decode_frames(config, words):
+    memory = tm.PreviousLine()
+    allocator = StreamAllocator(config)
+    lines = []
+    frame = -1
+    line = 0
+    index = 0
+    while index < len(words):
+        if words[index][0]:
+            frame += 1
+            line = 0
+        reader = tm.WordReader(words, index)
+        decoded = tm.decode_line(config, reader, frame, line, memory, allocator)
+        assert [word[1] for word in words[index:index + reader.count]] == [0] * (reader.count - 1) + [1]
+        assert not any(word[0] for word in words[index + 1:index + reader.count])
+        decoded.first_word = index
+        lines.append(decoded)
+        index += reader.count
+        line += 1
+    return lines
+
+
+def stride_frames():
+    # stride 31, the longest, and 24 to 30 at segment 5 under a line of 120-bit escape sections
+    frames = [[{5: (tm.CODED, stride, False)}, {}] for stride in [tm.MAX_STRIDE] + list(range(24, tm.MAX_STRIDE))]
+
+    # stride 31 at either half of a word of the spend memory, on the last segment and under the fixed
+    # nominals, with carry into it on the next line
+    frames += [[{s: (tm.CODED, tm.MAX_STRIDE, False)}, {s - 1: (tm.FLAT, 0, False)}] for s in (1, 4, 5, 6, 7, 15)]
+
+    # lane 7 out to the section's last bit
+    frames.append([{5: (tm.CODED, tm.MAX_STRIDE, True)}, {}])
+
+    # from bit 126 of a word, so that the section ends with the third word
+    zero = (tm.ZERO, 0, False)
+    frames.append([{1: zero, 2: zero, 3: zero, 4: (tm.CODED, tm.MAX_STRIDE, False)}, {}])
+
+    # a frame without a section error, and the start of frame that reports it
+    frames += [[{}, {}], [{}, {}]]
+    return frames
+
+
+STREAMS = [
+    Stream("stride31", tm.Config(0, 16, 128), stride_frames()),
+]
+
+
+def stream_config(stream, late_change):
+    if late_change:
+        return tm.Config(stream.config.ratio, stream.config.nseg, stream.config.carry_cap, eco1=True)
+    return stream.config
+
+
+def build_stream(stream, late_change):
+    config = stream_config(stream, late_change)
+    rng = np.random.default_rng([SEED] + list(stream.name.encode()))
+    words = stream_words(config, stream.frames, rng)
+    lines = decode_frames(config, words)
+    lines_per_frame = len(stream.frames[0])
+    assert all(len(frame) == lines_per_frame for frame in stream.frames)
+    assert len(lines) == len(stream.frames) * lines_per_frame
+
+    # every section parsed in the mode that it was written in
+    for line in lines:
+        sections = stream.frames[line.frame][line.line]
+        assert line.modes == [sections.get(s, ESCAPE_SECTION)[0] for s in range(config.nseg)], (line.frame, line.line)
+
+    # P = 11 x 120 + 258 = 1,578, S = 256 x 1,056 // 1,578 = 171, nominal(4) = 32 + 120 x 171 // 256
+    assert lines[0].lengths[5] == 258 and lines[1].nominals[4:6] == [112, 128], lines[1].nominals
+
+    segments = []
+    budgets = []
+    for line in lines:
+        for s, data in enumerate(tm.pixels_to_segments(line.pixels)):
+            segments.append((int(line.line == 0 and s == 0), int(s == config.nseg - 1), data))
+        for mode, length, budget in zip(line.modes, line.lengths, line.budgets):
+            budgets.append(int(length > budget) << 16 | mode << 12 | budget)
+    sections = [index for line in lines for index in line.section_words()]
+    files = {
+        "config": hex_lines((config.ratio, config.nseg, config.carry_cap, len(stream.frames), lines_per_frame,
+                             len(segments), len(words), 0), 8),
+        "words": hex_lines((marked(*word, 128) for word in words), 33),
+        "decoded": hex_lines((marked(*segment, 240) for segment in segments), 61),
+        "sections": hex_lines(sections, 8),
+        "budgets": hex_lines(budgets, 8),
+    }
+    over = {line.frame for line in lines if any(length > budget for length, budget in zip(line.lengths, line.budgets))}
+    report = f"{stream.name:12s} {len(words):5d} words  {len(stream.frames)} frames for the decoder, {len(over)} with a section over its budget"
+    return {f"{stream.name}_{kind}.hex": HEADER + "\n" + text for kind, text in files.items()}, report
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true", help="compare with the files on disk and write nothing")
@@ -378,6 +545,13 @@ def main():
         files, encoded = build(case)
         expected.update(files)
         print(summary(case, encoded))
+
+    # the options that the late changes' patches add also give the streams their allocator
+    late_change = any(getattr(arguments, option, False) for option in ("eco1", "eco2", "metal"))
+    for stream in STREAMS:
+        files, report = build_stream(stream, late_change)
+        expected.update(files)
+        print(report)
 
     if not arguments.check:
         arguments.dir.mkdir(parents=True, exist_ok=True)

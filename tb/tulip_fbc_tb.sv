@@ -219,6 +219,71 @@ module tulip_fbc_tb;
     loaded = entry;
   endtask
 
+  // A stream for the decoder alone has no pixels, and its lines may overrun their slots. Each entry of its
+  // budgets file holds the model's budget of a section, its mode in bits 13:12, and in bit 16 whether the
+  // section is longer than its budget.
+  logic [31:0] budget_file [0:FILE_ENTRIES-1];
+  logic [16:0] stream_budgets[$];
+
+  task automatic load_stream(input string name, output tulip_case loaded);
+    tulip_case entry;
+    string prefix;
+    int segments;
+    int words;
+    prefix = {case_directory, "/", name};
+    need_file({prefix, "_config.hex"});
+    need_file({prefix, "_words.hex"});
+    need_file({prefix, "_decoded.hex"});
+    need_file({prefix, "_sections.hex"});
+    need_file({prefix, "_budgets.hex"});
+    $readmemh({prefix, "_config.hex"}, config_file);
+    entry = new(name);
+    entry.ratio = config_file[0];
+    entry.nseg = config_file[1];
+    entry.carry_cap = config_file[2];
+    entry.frames = config_file[3];
+    entry.lines = config_file[4];
+    segments = config_file[5];
+    words = config_file[6];
+    if (segments != entry.frames * entry.lines * entry.nseg || segments >= FILE_ENTRIES || words < 1 || words >= FILE_ENTRIES) begin
+      fail_now($sformatf("stream %s states %0d segments and %0d words", name, segments, words));
+    end
+    word_file[words - 1] = '1;
+    word_file[words] = '1;
+    decoded_file[segments - 1] = '1;
+    decoded_file[segments] = '1;
+    section_file[segments - 1] = '1;
+    section_file[segments] = '1;
+    budget_file[segments - 1] = '1;
+    budget_file[segments] = '1;
+    $readmemh({prefix, "_words.hex"}, word_file);
+    $readmemh({prefix, "_decoded.hex"}, decoded_file);
+    $readmemh({prefix, "_sections.hex"}, section_file);
+    $readmemh({prefix, "_budgets.hex"}, budget_file);
+    if (word_file[words - 1] === '1 || word_file[words] !== '1) fail_now($sformatf("%s_words.hex does not hold %0d words", prefix, words));
+    if (decoded_file[segments - 1] === '1 || decoded_file[segments] !== '1) fail_now($sformatf("%s_decoded.hex does not hold %0d segments", prefix, segments));
+    if (section_file[segments - 1] === '1 || section_file[segments] !== '1) fail_now($sformatf("%s_sections.hex does not hold %0d entries", prefix, segments));
+    if (budget_file[segments - 1] === '1 || budget_file[segments] !== '1) fail_now($sformatf("%s_budgets.hex does not hold %0d entries", prefix, segments));
+    stream_budgets.delete();
+    for (int i = 0; i < segments; i++) begin
+      entry.decoded.push_back(decoded_file[i]);
+      entry.sections.push_back(int'(section_file[i]));
+      stream_budgets.push_back(budget_file[i][16:0]);
+      if (i % (entry.lines * entry.nseg) == 0) entry.frame_segment.push_back(i);
+    end
+    for (int i = 0; i < words; i++) begin
+      entry.words.push_back(word_file[i]);
+      if (word_file[i][129]) entry.frame_word.push_back(i);
+    end
+    if (entry.frame_word.size() != entry.frames || entry.frame_word[0] != 0) fail_now($sformatf("stream %s: %0d frames marked in its words, %0d stated", name, entry.frame_word.size(), entry.frames));
+    entry.frame_segment.push_back(segments);
+    entry.frame_word.push_back(words);
+    entry.id = case_list.size();
+    case_list.push_back(entry);
+    $display("stream %s: ratio %0d, nseg %0d, carry_cap %0d, %0d frames of %0d lines, %0d words", name, entry.ratio, entry.nseg, entry.carry_cap, entry.frames, entry.lines, words);
+    loaded = entry;
+  endtask
+
   // encoder input
   source_item_t source_queue[$];
   int source_position = 0;
@@ -1423,6 +1488,124 @@ module tulip_fbc_tb;
     end
     wait_drained("markers");
     settle_idle();
+
+    // coded sections longer than their budgets, up to stride 31
+    test_stride31();
+  endtask
+
+  // decoder output kept for the budget read back from escape sections
+  bit keep_decoded = 0;
+  segment_t kept_decoded[$];
+
+  always @(posedge core_clk) begin
+    if (keep_decoded && dec_pix_valid === 1'b1 && dec_pix_ready) kept_decoded.push_back({dec_pix_sof, dec_pix_eol, dec_pix_data});
+  end
+
+  // Each sample of an escape section is rebuilt with a one below its last kept bit, which gives the number
+  // of bits that it kept and so the budget that the decoder parsed it at. -1 if no budget of 32 bits or more
+  // fits.
+  function automatic int escape_budget(input logic [239:0] data);
+    int kept [24];
+    int planes;
+    int longer;
+    for (int j = 0; j < 24; j++) begin
+      logic [9:0] sample;
+      sample = data[30 * (j / 3) + 10 * (2 - j % 3) +: 10];
+      kept[j] = -1;
+      for (int b = 9; b >= 0; b--) begin
+        if (sample[b]) kept[j] = 9 - b;
+      end
+      if (kept[j] < 0) return -1;
+    end
+    planes = kept[23];
+    longer = 0;
+    while (longer < 23 && kept[longer] == planes + 1) longer++;
+    for (int j = longer; j < 24; j++) begin
+      if (kept[j] != planes) return -1;
+    end
+    if (2 + 24 * planes + longer < 32) return -1;
+    return 2 + 24 * planes + longer;
+  endfunction
+
+  // Frames of two lines for the decoder alone, each but the last two with a coded section longer than its
+  // budget on the first line: stride 31, the longest, and 24 to 30 at segment 5; stride 31 at segments 1,
+  // 4, 5, 6, 7 and 15 under carry on the second line; lane 7 out to the last bit of the section; and a
+  // section that starts at bit 126 of a word. The second line of every frame is parsed at the budgets that
+  // the first line's spends give, and STATUS is read at each start of frame after the first. A frame that
+  // comes out wrong ends the test, because the parser may then have lost the line ends and the starts of
+  // frame after it.
+  task automatic test_stride31();
+    tulip_case entry;
+    expected_segment_t expected;
+    logic [15:0] status;
+    bit section_error;
+    logic [15:0] frames_before;
+    int base;
+    int first;
+    int last;
+    int wrong;
+    int first_wrong;
+    int budget;
+    string diagnosis;
+    string mode_names [4];
+    mode_names = '{"zero", "flat", "coded", "escape"};
+    load_stream("stride31", entry);
+    configure(entry);
+    set_traffic(0, 0, 100, 100);
+    ring.read(8'h06, frames_before);
+    base = expected_segments.size();
+    kept_decoded.delete();
+    keep_decoded = 1;
+    for (int frame = 0; frame < entry.frames; frame++) begin
+      for (int word = entry.frame_word[frame]; word < entry.frame_word[frame + 1]; word++) begin
+        feed_raw.push_back(entry.words[word]);
+        feed_raw_line.push_back(0);
+      end
+      first = entry.frame_segment[frame];
+      last = entry.frame_segment[frame + 1] - 1;
+      section_error = 0;
+      for (int segment = first; segment <= last; segment++) begin
+        expected.segment = entry.decoded[segment];
+        expected.case_id = entry.id;
+        expected.line = segment / entry.nseg;
+        expected.index = segment % entry.nseg;
+        expected.case_word = entry.sections[segment];
+        expected.section_word = -1;
+        expected.check_data = 1;
+        expected_segments.push_back(expected);
+        if (stream_budgets[segment][16]) section_error = 1;
+      end
+      wait_decoded(base + first);
+      settle_ring();
+      if (frame > 0) read_expect(8'h04, status, $sformatf("STATUS after the start of stream frame %0d", frame));
+      read_expect(8'h06, frames_before + 16'(frame + 1), $sformatf("DEC_FRAMES after the start of stream frame %0d", frame));
+      status = section_error ? 16'h0040 : 16'h0000;
+      wait_decoded(base + last);
+
+      // The first section that came out wrong started where the model put it, so an escape section there
+      // shows the budget that it was parsed at.
+      wrong = 0;
+      for (int segment = last; segment >= first; segment--) begin
+        if (kept_decoded[segment] !== entry.decoded[segment]) begin
+          wrong++;
+          first_wrong = segment;
+        end
+      end
+      if (wrong > 0) begin
+        if (stream_budgets[first_wrong][13:12] == 2'd3) begin
+          budget = escape_budget(kept_decoded[first_wrong].data);
+          diagnosis = $sformatf(", an escape section of %0d bits parsed at %s", stream_budgets[first_wrong][8:0], budget < 0 ? "no budget" : $sformatf("a budget of %0d bits", budget));
+        end else begin
+          diagnosis = $sformatf(", a %s section", mode_names[stream_budgets[first_wrong][13:12]]);
+        end
+        $display("stream %s frame %0d: %0d segments came out wrong, the first at line %0d segment %0d%s",
+                 entry.name, frame, wrong, first_wrong / entry.nseg % entry.lines, first_wrong % entry.nseg, diagnosis);
+        fail_now($sformatf("stream %s: frame %0d came out wrong", entry.name, frame));
+      end
+    end
+    wait_drained("stride31");
+    settle_idle();
+    keep_decoded = 0;
   endtask
 
   initial begin
@@ -1447,6 +1630,7 @@ module tulip_fbc_tb;
       "markers": test_markers();
       "split_config": test_split_config();
       "reset_edges": test_reset_edges();
+      "stride31": test_stride31();
       default: report_error($sformatf("no test named '%s'", test_name));
     endcase
     finish_test();

@@ -2,7 +2,7 @@ module tulip_dec_fields
   import tulip_fbc_pkg::*;
 (
   input  logic         clk,
-  input  logic [255:0] section_bits,
+  input  logic [257:0] section_bits,
   input  logic [8:0]   section_budget,
   output logic [247:0] lane_payload,
   output logic         lane_direct
@@ -49,7 +49,7 @@ module tulip_dec_fields
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic [248:0] shifted [6];
 
-    assign shifted[0] = 249'(section_bits[255:CODED_HEADER_BITS]);
+    assign shifted[0] = 249'(section_bits[257:CODED_HEADER_BITS]);
 
     for (genvar b = 0; b < 5; b++) begin : g_level
       assign shifted[b + 1] = stride[b] ? shifted[b] >> (i << b) : shifted[b];

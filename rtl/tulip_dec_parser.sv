@@ -25,7 +25,7 @@ module tulip_dec_parser
   output logic [3:0]   errors,
 
   output logic         section_valid,
-  output logic [255:0] section_bits,
+  output logic [257:0] section_bits,
   output logic [8:0]   section_budget,
   output logic         section_line_first,
   output logic         section_line_last,
@@ -58,16 +58,20 @@ module tulip_dec_parser
   // words at the pointer
   logic [1:0]   slot_1;
   logic [1:0]   slot_2;
+  logic [1:0]   slot_3;
   logic [127:0] word_0;
   logic [127:0] word_1;
   logic [127:0] word_2;
+  logic         word_3_first;
   logic         sof_0;
 
   assign slot_1 = read_slot + 2'd1;
   assign slot_2 = read_slot + 2'd2;
+  assign slot_3 = read_slot + 2'd3;
   assign word_0 = slot_data[read_slot];
   assign word_1 = slot_data[slot_1];
   assign word_2 = slot_data[slot_2];
+  assign word_3_first = slot_data[slot_3][0];
   assign sof_0 = slot_sof[read_slot];
 
   // mode and stride at the pointer, the shift being left to the field stage
@@ -134,6 +138,8 @@ module tulip_dec_parser
   logic [5:0] floor_two;
   logic [5:0] ceil_two;
   logic [5:0] ceil_three;
+  logic [5:0] floor_three;
+  logic [5:0] ceil_four;
   logic [3:0] coded_offset_high;
 
   assign stride_base = {1'b0, offset} + 8'(CODED_HEADER_BITS);
@@ -150,31 +156,34 @@ module tulip_dec_parser
   assign floor_two = 6'd32 - {1'b0, stride_words};
   assign ceil_two = ceil_two_signed[6] ? 6'd0 : ceil_two_signed[5:0];
   assign ceil_three = 6'd32 + {5'd0, low_zero} - {1'b0, stride_words};
+  // only stride 31 from offset 126 up reaches the fourth word, 258 bits from bit 126 or 127
+  assign floor_three = 6'd48 - {1'b0, stride_words};
+  assign ceil_four = 6'd48 + {5'd0, low_zero} - {1'b0, stride_words};
   assign coded_offset_high = stride_words[3:0] + stride[3:0];
 
   logic       complete_coded;
-  logic [1:0] floor_coded;
-  logic [1:0] ceil_coded;
+  logic [2:0] floor_coded;
+  logic [2:0] ceil_coded;
 
   assign complete_coded = !coded_limit[7] && {3'b0, stride} <= coded_limit;
-  assign floor_coded = {1'b0, {1'b0, stride} >= floor_one} + {1'b0, {1'b0, stride} >= floor_two};
-  assign ceil_coded = 2'd1 + {1'b0, {1'b0, stride} >= ceil_two} + {1'b0, {1'b0, stride} >= ceil_three};
+  assign floor_coded = 3'({1'b0, stride} >= floor_one) + 3'({1'b0, stride} >= floor_two) + 3'({1'b0, stride} >= floor_three);
+  assign ceil_coded = 3'd1 + 3'({1'b0, stride} >= ceil_two) + 3'({1'b0, stride} >= ceil_three) + 3'({1'b0, stride} >= ceil_four);
 
   // Pick by mode. The last section of a line gives up the rest of its word.
   logic       complete;
-  logic [1:0] words_done;
+  logic [2:0] words_done;
   logic [6:0] offset_next;
 
   always_comb begin
     case (mode)
       MODE_ZERO: begin
         complete = end_zero <= room;
-        words_done = last_section ? end_zero[8:7] + {1'b0, end_zero[6:0] != 7'd0} : end_zero[8:7];
+        words_done = {1'b0, last_section ? end_zero[8:7] + {1'b0, end_zero[6:0] != 7'd0} : end_zero[8:7]};
         offset_next = end_zero[6:0];
       end
       MODE_FLAT: begin
         complete = end_flat <= room;
-        words_done = last_section ? end_flat[8:7] + {1'b0, end_flat[6:0] != 7'd0} : end_flat[8:7];
+        words_done = {1'b0, last_section ? end_flat[8:7] + {1'b0, end_flat[6:0] != 7'd0} : end_flat[8:7]};
         offset_next = end_flat[6:0];
       end
       MODE_CODED: begin
@@ -184,7 +193,7 @@ module tulip_dec_parser
       end
       default: begin
         complete = end_escape <= room;
-        words_done = last_section ? end_escape[8:7] + {1'b0, end_escape[6:0] != 7'd0} : end_escape[8:7];
+        words_done = {1'b0, last_section ? end_escape[8:7] + {1'b0, end_escape[6:0] != 7'd0} : end_escape[8:7]};
         offset_next = end_escape[6:0];
       end
     endcase
@@ -230,15 +239,15 @@ module tulip_dec_parser
   assign take_frame_first = take_sof;
 
   // words that leave the ring
-  logic [1:0] leaving;
+  logic [2:0] leaving;
 
   always_comb begin
     if (drop_word) begin
-      leaving = 2'd1;
+      leaving = 3'd1;
     end else if (advance) begin
       leaving = words_done;
     end else begin
-      leaving = 2'd0;
+      leaving = 3'd0;
     end
   end
 
@@ -252,8 +261,8 @@ module tulip_dec_parser
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      leave_mask[i] = 2'(i) < leaving;
-      last_mask[i] = line_end && 2'(i + 1) == leaving;
+      leave_mask[i] = 3'(i) < leaving;
+      last_mask[i] = line_end && 3'(i + 1) == leaving;
       sof_at[i] = slot_sof[2'(read_slot + 2'(i))];
       eol_at[i] = slot_eol[2'(read_slot + 2'(i))];
     end
@@ -267,7 +276,7 @@ module tulip_dec_parser
   logic [2:0] count_next;
 
   assign fill = word_valid && space && run;
-  assign count_next = count - {1'b0, leaving} + {2'b0, fill};
+  assign count_next = count - leaving + {2'b0, fill};
 
   always_ff @(posedge clk) begin
     if (fill) begin
@@ -284,7 +293,7 @@ module tulip_dec_parser
       count <= 3'd0;
       space <= 1'b0;
     end else begin
-      read_slot <= read_slot + leaving;
+      read_slot <= read_slot + leaving[1:0];
       write_slot <= write_slot + {1'b0, fill};
       count <= count_next;
       space <= count_next < 3'd4;
@@ -331,7 +340,7 @@ module tulip_dec_parser
       end
       if (line_end || drop_word) begin
         first_word <= 1'b1;
-      end else if (leaving != 2'd0) begin
+      end else if (leaving != 3'd0) begin
         first_word <= 1'b0;
       end
       if (line_end) begin
@@ -378,8 +387,8 @@ module tulip_dec_parser
   end
 
   // section to the field stage
-  logic [383:0] window;
-  assign window = {word_2, word_1, word_0};
+  logic [384:0] window;
+  assign window = {word_3_first, word_2, word_1, word_0};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -390,7 +399,7 @@ module tulip_dec_parser
   end
 
   always_ff @(posedge clk) begin
-    section_bits <= window[{2'b0, offset} +: 256];
+    section_bits <= window[{2'b0, offset} +: 258];
     section_budget <= budget;
     section_line_first <= line_start;
     section_line_last <= last_section;
@@ -401,7 +410,7 @@ module tulip_dec_parser
   // checks
   budget_ceiling : assert property (@(posedge clk) disable iff (!rst_n) advance |-> budget <= 9'd256);
   carry_ceiling : assert property (@(posedge clk) disable iff (!rst_n) advance |-> carry_next <= 9'd254);
-  ring_bounds : assert property (@(posedge clk) disable iff (!rst_n) count <= 3'd4 && {1'b0, leaving} <= count);
-  section_in_ring : assert property (@(posedge clk) disable iff (!rst_n) advance |-> {1'b0, words_done} <= count);
+  ring_bounds : assert property (@(posedge clk) disable iff (!rst_n) count <= 3'd4 && leaving <= count);
+  section_in_ring : assert property (@(posedge clk) disable iff (!rst_n) advance |-> words_done <= count);
 
 endmodule

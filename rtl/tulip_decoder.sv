@@ -112,7 +112,7 @@ module tulip_decoder
   logic         request_ready;
 
   logic         section_valid;
-  logic [255:0] section_bits;
+  logic [257:0] section_bits;
   logic [8:0]   section_budget;
   logic         section_line_first;
   logic         section_line_last;

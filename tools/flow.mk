@@ -72,7 +72,10 @@ $(LAYOUT_DIR)/7_shift.odb: $(LAYOUT_DIR)/7_cts.odb flow/shift_hold.tcl constrain
 $(LAYOUT_DIR)/9_route.odb: $(LAYOUT_DIR)/7_shift.odb flow/route.tcl $(LAYOUT_TIMED)
 	$(call LAYOUT_RUN,9_route,flow/route.tcl)
 
-$(LAYOUT_DIR)/10_final.odb: $(LAYOUT_DIR)/9_route.odb flow/finish.tcl flow/merge_gds.py flow/scan_trace.tcl $(LAYOUT_TIMED)
+$(LAYOUT_DIR)/9_repair.odb: $(LAYOUT_DIR)/9_route.odb flow/route_repair.tcl $(LAYOUT_TIMED)
+	$(call LAYOUT_RUN,9_repair,flow/route_repair.tcl)
+
+$(LAYOUT_DIR)/10_final.odb: $(LAYOUT_DIR)/9_repair.odb flow/finish.tcl flow/merge_gds.py flow/scan_trace.tcl $(LAYOUT_TIMED)
 	$(call LAYOUT_RUN,10_final,flow/finish.tcl)
 
 $(LAYOUT_DIR)/10_final.def $(LAYOUT_DIR)/10_final.gds: $(LAYOUT_DIR)/10_final.odb ;

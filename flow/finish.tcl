@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] scan_trace.tcl]
 
-load_corners 9_route 1
+load_corners 9_repair 1
 
 # fill every gap in the rows
 filler_placement $fill_cells

@@ -114,6 +114,11 @@ set route_setup_margin 5
 set route_hold_margin 10
 set route_iterations 64
 
+# repair on the routed database: the aims of setup at the slow corner and hold at the fast one, in ps, on
+# the stage's own extraction
+set repair_setup_aim 2
+set repair_hold_aim 2
+
 # finish
 set fill_cells [concat {*}[lmap vt $vt_flavours { lmap size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { string cat ${size}_ASAP7_75t_$vt } }]]
 set cell_gds [lmap vt $vt_flavours { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }]

@@ -1,0 +1,33 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+# Timing of the routed database on its own extraction. Where setup at the slow corner or hold at the fast
+# one misses its aim, the stage repairs it on the routed database: the repair sizes and buffers cells on the
+# failing paths, places them legally, routes their nets again and extracts once more. A layout that meets
+# both aims passes through unchanged.
+load_corners 9_route 1
+set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $route_layer_adjustment
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_layers
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/9_repair_before.spef
+read_spef -corner slow $results_dir/9_repair_before.spef
+read_spef -corner fast $results_dir/9_repair_before.spef
+report_stage 9_repair_before
+
+set setup_slack [sta::worst_slack -corner slow -max]
+set hold_slack [sta::worst_slack -corner fast -min]
+if {$setup_slack < $repair_setup_aim || $hold_slack < $repair_hold_aim} {
+  puts [format "repair: setup %.1f ps against %.1f, hold %.1f ps against %.1f" \
+    $setup_slack $repair_setup_aim $hold_slack $repair_hold_aim]
+  repair_routed $repair_setup_aim $repair_hold_aim
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $results_dir/9_repair.spef
+  read_spef -corner slow $results_dir/9_repair.spef
+  read_spef -corner fast $results_dir/9_repair.spef
+  report_stage 9_repair
+  report_checks -path_delay max -group_path_count 10 -corner slow -digits 1 -fields {slew cap fanout} \
+    > $results_dir/9_repair_setup.rpt
+} else {
+  puts "repair: nothing to repair"
+}
+save_stage 9_repair

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] corners.tcl]
 
-# Shift mode is repaired for hold under its own constraints too, because it makes hold and removal checks
-# that functional mode cuts or can't see, such as a raw reset that test_mode passes to its registers.
+# Shift mode is repaired for hold under its own constraints too, because it makes the hold checks of the
+# scan paths, from each flip-flop to the scan input of the next on its chain, which functional mode cuts
+# with scan_en at 0. Its constraints hold both resets at 1, so it times no reset path.
 set sdc_file $shift_sdc_file
 load_corners 7_cts 1
 estimate_parasitics -placement

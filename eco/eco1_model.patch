@@ -46,7 +46,7 @@
  import sys
  from dataclasses import dataclass
  from pathlib import Path
-@@ -265,6 +266,22 @@
+@@ -278,6 +279,22 @@
              np.stack((background, busy_segment, noise(1, width, rng)[0]))]
  
  
@@ -69,7 +69,7 @@
  def three_frames(config, rng):
      width = config.width
      return [photo(3, width, rng), text(3, width, rng), mosaic(3, width, rng, ("noise", "gradient"))]
-@@ -292,6 +309,7 @@
+@@ -305,6 +322,7 @@
      Case("nearflat3", tm.Config(1, 17), near_flat),
      Case("nearflat4", tm.Config(2, 32), near_flat),
      Case("blankline2", tm.Config(0, 256), blank_lines),
@@ -77,7 +77,7 @@
  ]
  
  
-@@ -305,9 +323,11 @@
+@@ -330,9 +348,11 @@
      return sof << (width + 1) | eol << width | data
  
  
@@ -90,7 +90,7 @@
      assert len({image.shape for image in frames}) == 1
      lines_per_frame = frames[0].shape[0]
      segments = tm.frames_to_segments(frames)
-@@ -319,8 +339,9 @@
+@@ -347,8 +367,9 @@
              if line.line > 0:
                  assert np.array_equal(line.pixels, frames[line.frame][line.line]), (case.name, line.frame, line.line)
  
@@ -101,7 +101,7 @@
      sections = [index for line in encoded.lines for index in line.section_words()]
      files = {
          "config": hex_lines(config, 8),
-@@ -343,11 +364,12 @@
+@@ -538,11 +559,12 @@
      parser = argparse.ArgumentParser()
      parser.add_argument("--check", action="store_true", help="compare with the files on disk and write nothing")
      parser.add_argument("--dir", type=Path, default=CASES_DIR)

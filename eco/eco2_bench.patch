@@ -1,6 +1,15 @@
 --- a/tb/tulip_fbc_tb.sv
 +++ b/tb/tulip_fbc_tb.sv
-@@ -150,6 +150,7 @@ module tulip_fbc_tb;
+@@ -7,7 +7,7 @@
+   localparam int PRINT_LIMIT = 10;
+ 
+   // stage advances from the input taking a start of frame to the encoder's status snapshot
+-  localparam int SNAPSHOT_ADVANCES = 0;
++  localparam int SNAPSHOT_ADVANCES = 8;
+ 
+   // clocks and resets
+   real core_period_ns = 1.0667;
+@@ -153,6 +153,7 @@
    logic [129:0] word_file [0:FILE_ENTRIES-1];
    logic [241:0] decoded_file [0:FILE_ENTRIES-1];
    logic [31:0] section_file [0:FILE_ENTRIES-1];
@@ -8,7 +17,7 @@
  
    task automatic need_file(input string path);
      int descriptor;
-@@ -165,6 +166,7 @@ module tulip_fbc_tb;
+@@ -168,6 +169,7 @@
      string problem;
      int segments;
      int words;
@@ -16,7 +25,7 @@
      foreach (case_list[i]) begin
        if (case_list[i].name == name) begin
          loaded = case_list[i];
-@@ -177,6 +179,7 @@ module tulip_fbc_tb;
+@@ -180,6 +182,7 @@
      need_file({prefix, "_words.hex"});
      need_file({prefix, "_decoded.hex"});
      need_file({prefix, "_sections.hex"});
@@ -24,7 +33,7 @@
      $readmemh({prefix, "_config.hex"}, config_file);
      entry = new(name);
      entry.ratio = config_file[0];
-@@ -211,6 +214,12 @@ module tulip_fbc_tb;
+@@ -214,6 +217,12 @@
        entry.sections.push_back(int'(section_file[i]));
      end
      for (int i = 0; i < words; i++) entry.words.push_back(word_file[i]);
@@ -37,7 +46,7 @@
      problem = entry.index_frames();
      if (problem != "") fail_now($sformatf("case %s: %s", name, problem));
      entry.id = case_list.size();
-@@ -275,12 +284,20 @@ module tulip_fbc_tb;
+@@ -343,12 +352,20 @@
    int memory_open_words = 0;
    bit memory_open_sof = 0;
    int memory_lines_visible = 0;
@@ -59,7 +68,7 @@
        report_error($sformatf("enc_cmp gave a word that no case expects: sof %b eol %b data %032h", actual.sof, actual.eol, actual.data));
      end else begin
        expected = expected_words[expected_word_position];
-@@ -322,11 +339,13 @@ module tulip_fbc_tb;
+@@ -390,11 +407,13 @@
      if (enc_cmp_valid === 1'b1 && enc_cmp_ready) begin
        if (!core_sync_second) report_error("enc_cmp transfer at an edge at which the core is held in reset");
        transfer_count++;
@@ -73,7 +82,7 @@
      memory_lines_visible <= memory_line_start.size();
    end
  
-@@ -546,15 +565,31 @@ module tulip_fbc_tb;
+@@ -614,15 +633,31 @@
    int memory_plan = 0;
    int memory_plan_lines = 0;
  
@@ -108,7 +117,7 @@
        expected.word = entry.words[word];
        expected.case_id = entry.id;
        expected.line = entry.word_line[word];
-@@ -565,9 +600,11 @@ module tulip_fbc_tb;
+@@ -633,9 +668,11 @@
    endtask
  
    // memory_base is the memory's index of the frame's first word
@@ -122,7 +131,7 @@
        expected.segment = entry.decoded[segment];
        expected.case_id = entry.id;
        expected.line = segment / entry.nseg;
-@@ -579,11 +616,11 @@ module tulip_fbc_tb;
+@@ -647,11 +684,11 @@
      end
    endtask
  
@@ -139,7 +148,7 @@
    endtask
  
    task automatic queue_case(input tulip_case entry);
-@@ -663,6 +700,7 @@ module tulip_fbc_tb;
+@@ -731,6 +768,7 @@
      feed_raw_position = feed_raw.size();
      accept_cycle.delete();
      latency_has_predecessor = 0;
@@ -147,7 +156,7 @@
    endtask
  
    // configuration
-@@ -719,6 +757,57 @@ module tulip_fbc_tb;
+@@ -787,6 +825,57 @@
      if (value !== expected) report_error($sformatf("%s reads %04h, expected %04h", what, value, expected));
    endtask
  
@@ -205,7 +214,7 @@
    task automatic set_traffic(input int source_gap, input int feed_gap, input int cmp_ready, input int pix_ready);
      source_gap_percent = source_gap;
      feed_gap_percent = feed_gap;
-@@ -847,8 +936,110 @@ module tulip_fbc_tb;
+@@ -915,8 +1004,110 @@
        $display("%s: mean line cycles %.2f in and %.2f out, %0d allowed", names[i], enc_mean, dec_mean, allowed);
        if (enc_line_starts.size() > 2 && round_cycles(enc_mean) > allowed) report_error($sformatf("%s: the encoder takes %.2f cycles a line", names[i], enc_mean));
        if (dec_line_starts.size() > 2 && round_cycles(dec_mean) > allowed) report_error($sformatf("%s: the decoder takes %.2f cycles a line", names[i], dec_mean));
@@ -316,7 +325,7 @@
    endtask
  
    // The reset falls between two edges while all four core ports carry traffic. Every output that is high
-@@ -906,7 +1097,11 @@ module tulip_fbc_tb;
+@@ -974,7 +1165,11 @@
      tulip_case first;
      tulip_case second;
      int pass_lines;
@@ -328,7 +337,7 @@
      load_case("ratio3", first);
      load_case("ratio4", second);
      set_traffic(0, 0, 80, 80);
-@@ -916,15 +1111,19 @@ module tulip_fbc_tb;
+@@ -984,15 +1179,19 @@
      // a complete pass that the memory keeps
      queue_case(first);
      wait_drained("first pass");
@@ -348,7 +357,7 @@
      abort_streams(pass_lines, 0);
      for (int frame = 0; frame < first.frames; frame++) queue_decoder_frame(first, frame, first.frame_word[frame]);
      queue_case(first);
-@@ -944,7 +1143,9 @@ module tulip_fbc_tb;
+@@ -1012,7 +1211,9 @@
      settle_ring();
      read_expect(8'h05, 16'd1, "ENC_FRAMES at the first frame after a core reset");
      read_expect(8'h06, 16'd1, "DEC_FRAMES at the first frame after a core reset");
@@ -358,7 +367,7 @@
      read_expect(8'h01, 16'(second.ratio), "RATIO after a core reset");
      read_expect(8'h02, 16'(second.nseg), "SEGMENTS after a core reset");
  
-@@ -969,8 +1170,68 @@ module tulip_fbc_tb;
+@@ -1037,8 +1238,60 @@
      release_core_reset(0);
      wait_ready("the second core reset");
      wait_drained("the pass after the second core reset");
@@ -416,18 +425,10 @@
 +    if (source_position < first + 16 || source_position > first + length) begin
 +      report_error($sformatf("%s fell at segment %0d, not inside the frame of segments %0d to %0d", what, source_position, first, first + length - 1));
 +    end
-+  endtask
-+
-+  // releases the core reset with nothing offered and waits until both halves are ready
-+  task automatic release_core_idle();
-+    @(posedge core_clk);
-+    #0.4;
-+    core_rst_n = 1'b1;
-+    wait_ready("a core reset");
    endtask
  
    task automatic check_ring_protocol();
-@@ -1047,12 +1308,14 @@ module tulip_fbc_tb;
+@@ -1115,12 +1368,14 @@
      read_expect(8'h04, 16'd0, "STATUS after a ring reset");
      read_expect(8'h05, 16'd0, "ENC_FRAMES after a ring reset");
      read_expect(8'h06, 16'd0, "DEC_FRAMES after a ring reset");
@@ -442,7 +443,7 @@
    endtask
  
    task automatic find_default_case(output tulip_case found);
-@@ -1074,6 +1337,16 @@ module tulip_fbc_tb;
+@@ -1142,6 +1397,16 @@
      if (ring.arm_writes % 2 == 0) ring.arm(2'b11);
      ring_reset_midframe(second, 1);
      settle_idle();
@@ -459,7 +460,44 @@
    endtask
  
    // ring_rst_n falls between two ring_clk edges. A run of beats that is still being copied between E0
-@@ -1383,6 +1656,7 @@ module tulip_fbc_tb;
+@@ -1371,6 +1636,7 @@
+       source_queue.push_back(item);
+     end
+     if (eol_missing) source_queue[source_queue.size() - 1].segment.eol = 1'b0;
++    escape_frames.push_back(entry.escape_reads[frame * entry.lines]);
+     for (int word = entry.frame_word[frame]; word < end_word; word++) begin
+       expected.word = entry.words[word];
+       expected.case_id = entry.id;
+@@ -1472,6 +1738,7 @@
+         core_reset_idle();
+         repeat (300) @(negedge core_clk);
+         read_status(16'(leading + 2), 16'h0002, 16'd0, $sformatf("after a core reset that follows frame C, %0d cycles behind frame B, with ENC_FRAMES at %0d before B", spacing, leading), kept);
++        read_expect(8'h07, entry.escape_reads[0][15:0], "ESCAPES of frame B after the core reset");
+         resets++;
+         if (!kept) lost++;
+       end
+@@ -1504,6 +1771,7 @@
+       core_reset_idle();
+       repeat (300) @(negedge core_clk);
+       read_status(16'd2, 16'h0000, 16'd1, $sformatf("after a core reset with E0 at edge %0d after the decoder's first segment", delay + 1), kept);
++      read_expect(8'h07, entry.escape_reads[0][15:0], "ESCAPES of the decoder's frame after the core reset");
+       resets++;
+       if (!kept) lost++;
+     end
+@@ -1543,10 +1811,12 @@
+       drop_ring_reset(0);
+       release_ring_reset('{});
+       read_status(16'd0, 16'h0000, 16'd0, $sformatf("after a ring reset, with ENC_FRAMES at %0d before it", frames), kept);
++      read_expect(8'h07, 16'd0, "ESCAPES after a ring reset");
+       @(negedge core_clk);
+       core_reset_idle();
+       repeat (300) @(negedge core_clk);
+       read_status(16'd0, 16'h0000, 16'd0, $sformatf("after a ring reset and a core reset, with ENC_FRAMES at %0d before them", frames), kept);
++      read_expect(8'h07, 16'd0, "ESCAPES after a ring reset and a core reset");
+ 
+       // the core reset loaded the ring's reset values
+       configure(entry);
+@@ -1702,6 +1972,7 @@
        read_expect(8'h04, status[step], $sformatf("STATUS after start of frame %0d", step));
        read_expect(8'h05, 16'(step + 1), $sformatf("ENC_FRAMES after start of frame %0d", step));
        read_expect(8'h06, 16'(decoder_frames), $sformatf("DEC_FRAMES after start of frame %0d", step));
@@ -467,7 +505,7 @@
      end
      wait_drained("markers");
      settle_idle();
-@@ -1404,7 +1678,11 @@ module tulip_fbc_tb;
+@@ -1841,7 +2112,11 @@
        "ratios": test_ratios();
        "starved": test_starved();
        "short": test_short();
@@ -482,7 +520,7 @@
        "markers": test_markers();
 --- a/tb/tulip_ring_agent.sv
 +++ b/tb/tulip_ring_agent.sv
-@@ -69,7 +69,6 @@ module tulip_ring_agent (
+@@ -69,7 +69,6 @@
        ADDRESS_RATIO: return ratio;
        ADDRESS_SEGMENTS: return segments;
        ADDRESS_CARRY_CAP: return carry_cap;
@@ -490,7 +528,7 @@
        default: return 16'd0;
      endcase
    endfunction
-@@ -167,7 +166,7 @@ module tulip_ring_agent (
+@@ -167,7 +166,7 @@
              store(execute_address, ring_in_data);
            end else begin
              expected_read = 1;
@@ -501,7 +539,7 @@
          end
 --- a/tb/tulip_tb_pkg.sv
 +++ b/tb/tulip_tb_pkg.sv
-@@ -75,6 +75,9 @@ package tulip_tb_pkg;
+@@ -75,6 +75,9 @@
      segment_t decoded[$];
      int sections[$];
  

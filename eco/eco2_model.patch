@@ -1,6 +1,6 @@
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -148,6 +148,7 @@ class Case:
+@@ -148,6 +148,7 @@
      builder: object
      exact_from_second_line: bool = False
      three_word_ends: bool = False
@@ -8,7 +8,7 @@
  
  
  def workload(config, rng):
-@@ -326,6 +327,17 @@ CASES = [
+@@ -326,6 +327,17 @@
  ]
  
  
@@ -26,7 +26,7 @@
  # files
  
  def three_word_places(encoded):
-@@ -348,10 +360,19 @@ def marked(sof, eol, data, width):
+@@ -348,10 +360,19 @@
      return sof << (width + 1) | eol << width | data
  
  
@@ -49,7 +49,7 @@
          case = dataclasses.replace(case, config=dataclasses.replace(case.config, eco1=True))
      assert len({image.shape for image in frames}) == 1
      lines_per_frame = frames[0].shape[0]
-@@ -367,9 +388,10 @@ def build(case, eco1=False):
+@@ -367,9 +388,10 @@
              if line.line > 0:
                  assert np.array_equal(line.pixels, frames[line.frame][line.line]), (case.name, line.frame, line.line)
  
@@ -62,7 +62,7 @@
      sections = [index for line in encoded.lines for index in line.section_words()]
      files = {
          "config": hex_lines(config, 8),
-@@ -378,6 +400,13 @@ def build(case, eco1=False):
+@@ -378,6 +400,13 @@
          "decoded": hex_lines((marked(*segment, 240) for segment in decoded.segments), 61),
          "sections": hex_lines(sections, 8),
      }
@@ -76,7 +76,7 @@
      return {f"{case.name}_{kind}.hex": HEADER + "\n" + text for kind, text in files.items()}, encoded
  
  
-@@ -393,11 +422,12 @@ def main():
+@@ -560,11 +589,12 @@
      parser.add_argument("--check", action="store_true", help="compare with the files on disk and write nothing")
      parser.add_argument("--dir", type=Path, default=CASES_DIR)
      parser.add_argument("--eco1", action="store_true", help="cases of the first late change")
@@ -93,7 +93,7 @@
  
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -560,17 +560,53 @@ class BlankLine(unittest.TestCase):
+@@ -560,17 +560,53 @@
          self.assertEqual(sum(lines[2].nominals), 23449)
  
  
@@ -151,7 +151,7 @@
              header, lines = read_hex(make_cases.CASES_DIR / f"{case.name}_{kind}.hex")
              self.assertEqual(header, make_cases.HEADER)
              for line in lines:
-@@ -581,7 +617,8 @@ class CaseFiles(unittest.TestCase):
+@@ -581,7 +617,8 @@
          self.assertEqual(len(config), 8)
          ratio, nseg, carry_cap, frames, lines_per_frame, segment_count, word_count, revision = config
          self.assertEqual((ratio, nseg, carry_cap), (case.config.ratio, case.config.nseg, case.config.carry_cap))
@@ -161,7 +161,7 @@
          self.assertEqual(segment_count, frames * lines_per_frame * nseg)
          self.assertEqual(len(values["pixels"]), segment_count)
          self.assertEqual(len(values["decoded"]), segment_count)
-@@ -610,6 +647,8 @@ class CaseFiles(unittest.TestCase):
+@@ -610,6 +647,8 @@
          self.assertEqual(sections, [index for line in encoded.lines for index in line.section_words()])
          self.assertEqual(sections, sorted(sections))
          self.assertEqual(sections[-1], word_count - 1)
@@ -170,7 +170,7 @@
  
      def test_check_fails_on_edited_file(self):
          with tempfile.TemporaryDirectory() as folder:
-@@ -624,8 +663,8 @@ class CaseFiles(unittest.TestCase):
+@@ -624,8 +663,8 @@
  
      def run_check(self, folder):
          saved = sys.argv
@@ -183,7 +183,7 @@
                  return make_cases.main()
 --- a/model/tulip_model.py
 +++ b/model/tulip_model.py
-@@ -22,6 +22,7 @@ SAMPLE_MASK = (1 << SAMPLE_BITS) - 1
+@@ -22,6 +22,7 @@
  PIXEL_MASK = (1 << 30) - 1
  
  NOMINAL_BUDGET = (120, 80, 60, 60)
@@ -191,7 +191,7 @@
  RATIO_NAMES = ("2:1", "3:1", "4:1", "4:1")
  
  ZERO, FLAT, CODED, ESCAPE = range(4)
-@@ -465,6 +466,30 @@ def encode_stream(config, segments):
+@@ -465,6 +466,30 @@
      return EncoderOutput(words, lines, status)
  
  

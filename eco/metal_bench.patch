@@ -64,7 +64,7 @@
    // ring_out_valid changes only just after a rising edge of ring_clk
 --- a/tb/tulip_fbc_tb.sv
 +++ b/tb/tulip_fbc_tb.sv
-@@ -120,6 +120,10 @@
+@@ -123,6 +123,10 @@
    int segment_mismatches = 0;
    bit outputs_known = 0;
  
@@ -75,7 +75,7 @@
    task automatic report_error(input string message);
      errors++;
      if (errors <= 3 * PRINT_LIMIT) $display("ERROR at cycle %0d: %s", cycle, message);
-@@ -1239,12 +1243,15 @@
+@@ -1299,12 +1303,15 @@
      read_expect(8'h00, 16'h7FBC, "ID");
      read_expect(8'h01, 16'd0, "RATIO after reset");
      read_expect(8'h02, 16'd256, "SEGMENTS after reset");
@@ -93,7 +93,7 @@
      ring.write(8'h40, 16'h5555);
      read_expect(8'h40, 16'd0, "an unmapped address after a write");
      ring.write(8'h02, 16'd5);
-@@ -1311,7 +1318,7 @@
+@@ -1371,7 +1378,7 @@
      read_expect(8'h07, 16'd0, "ESCAPES after a ring reset");
      read_expect(8'h01, 16'd0, "RATIO after a ring reset");
      read_expect(8'h02, 16'd256, "SEGMENTS after a ring reset");
@@ -102,7 +102,7 @@
      settle_ring();
      queue_frame(entry, 0);
      wait_drained("the frame after a ring reset");
-@@ -1319,8 +1326,142 @@
+@@ -1379,8 +1386,142 @@
    endtask
  
    task automatic find_default_case(output tulip_case found);
@@ -247,7 +247,7 @@
    endtask
  
    task automatic test_ring_reset();
-@@ -1459,7 +1600,7 @@
+@@ -1519,7 +1660,7 @@
      release_ring_reset('{});
      read_expect(8'h01, 16'd0, "RATIO after a ring reset");
      read_expect(8'h02, 16'd256, "SEGMENTS after a ring reset");
@@ -256,7 +256,7 @@
      ring.stage(coded.ratio, coded.nseg, coded.carry_cap);
  
      // with nothing armed since, each half must go on with the configuration that it holds
-@@ -1703,6 +1844,7 @@
+@@ -2100,6 +2241,7 @@
      string plusarg_cases;
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
@@ -264,7 +264,7 @@
      if ($value$plusargs("cases=%s", plusarg_cases)) case_directory = plusarg_cases;
      source_random = 32'h9E3779B9 ^ (seed * 32'd2654435761);
      cmp_random = 32'h7F4A7C15 ^ (seed * 32'd40503);
-@@ -1721,7 +1863,10 @@
+@@ -2118,7 +2260,10 @@
          test_escape_overflow();
        end
        "core_reset": test_core_reset();
@@ -275,4 +275,4 @@
 +      end
        "markers": test_markers();
        "split_config": test_split_config();
-       "reset_edges": test_reset_edges();
+       "reset_edges": begin

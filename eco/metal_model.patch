@@ -74,7 +74,7 @@
      config = (case.config.ratio, case.config.nseg, case.config.carry_cap, len(frames), lines_per_frame,
                len(segments), len(encoded.words), revision)
      sections = [index for line in encoded.lines for index in line.section_words()]
-@@ -423,11 +445,13 @@
+@@ -590,11 +612,13 @@
      parser.add_argument("--dir", type=Path, default=CASES_DIR)
      parser.add_argument("--eco1", action="store_true", help="cases of the first late change")
      parser.add_argument("--eco2", action="store_true", help="cases of both late changes, with the escape counts")

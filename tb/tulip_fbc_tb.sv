@@ -6,6 +6,9 @@ module tulip_fbc_tb;
   localparam int FILE_ENTRIES = 16384;
   localparam int PRINT_LIMIT = 10;
 
+  // stage advances from the input taking a start of frame to the encoder's status snapshot
+  localparam int SNAPSHOT_ADVANCES = 0;
+
   // clocks and resets
   real core_period_ns = 1.0667;
   real core_high_ns = 0.533;
@@ -1354,6 +1357,220 @@ module tulip_fbc_tb;
     settle_idle();
   endtask
 
+  // the first line of a case's frame sent as a frame of its own, for the encoder and, if decoded, the decoder
+  task automatic queue_line_frame(input tulip_case entry, input int frame, input bit eol_missing, input bit decoded);
+    source_item_t item;
+    expected_word_t expected;
+    expected_segment_t segment_expected;
+    int end_word;
+    end_word = entry.frame_word[frame];
+    while (end_word < entry.frame_word[frame + 1] && entry.word_line[end_word] == frame * entry.lines) end_word++;
+    for (int segment = entry.frame_segment[frame]; segment < entry.frame_segment[frame] + entry.nseg; segment++) begin
+      item.segment = entry.pixels[segment];
+      item.line_start = segment == entry.frame_segment[frame];
+      source_queue.push_back(item);
+    end
+    if (eol_missing) source_queue[source_queue.size() - 1].segment.eol = 1'b0;
+    for (int word = entry.frame_word[frame]; word < end_word; word++) begin
+      expected.word = entry.words[word];
+      expected.case_id = entry.id;
+      expected.line = entry.word_line[word];
+      expected.index = entry.word_index[word];
+      expected.slot = slot_words(entry.ratio, entry.nseg);
+      expected_words.push_back(expected);
+    end
+    if (!decoded) return;
+    for (int segment = entry.frame_segment[frame]; segment < entry.frame_segment[frame] + entry.nseg; segment++) begin
+      segment_expected.segment = entry.decoded[segment];
+      segment_expected.case_id = entry.id;
+      segment_expected.line = segment / entry.nseg;
+      segment_expected.index = segment % entry.nseg;
+      segment_expected.case_word = entry.sections[segment];
+      segment_expected.section_word = memory_plan + entry.sections[segment] - entry.frame_word[frame];
+      segment_expected.check_data = 1;
+      expected_segments.push_back(segment_expected);
+    end
+    memory_plan += end_word - entry.frame_word[frame];
+    memory_plan_lines++;
+  endtask
+
+  // releases the core reset with nothing offered and waits until both halves are ready
+  task automatic release_core_idle();
+    @(posedge core_clk);
+    #0.4;
+    core_rst_n = 1'b1;
+    wait_ready("a core reset");
+  endtask
+
+  // a core reset sampled low at five edges from the next one, with every stream dropped
+  task automatic core_reset_idle();
+    core_rst_n = 1'b0;
+    repeat (4) @(posedge core_clk);
+    abort_streams(0, 0);
+    release_core_idle();
+  endtask
+
+  // reads the three status registers; kept is 0 if any differs
+  task automatic read_status(input logic [15:0] enc_frames, input logic [15:0] status, input logic [15:0] dec_frames, input string what, output bit kept);
+    logic [15:0] value [3];
+    ring.read(8'h05, value[0]);
+    ring.read(8'h04, value[1]);
+    ring.read(8'h06, value[2]);
+    kept = value[0] === enc_frames && value[1] === status && value[2] === dec_frames;
+    if (!kept) begin
+      report_error($sformatf("%s: ENC_FRAMES %04h STATUS %04h DEC_FRAMES %04h, expected %04h %04h %04h",
+                             what, value[0], value[1], value[2], enc_frames, status, dec_frames));
+    end
+  endtask
+
+  task automatic find_line_case(output tulip_case found);
+    load_case("nearflat2", found);
+    if (found.ratio != 0 || found.nseg != 16 || found.carry_cap != 128) fail_now("nearflat2 is not coded at 2:1 with 16 segments and a carry cap of 128");
+  endtask
+
+  // A core reset right after a start of frame must not lose the snapshot of that start of frame. Frame C
+  // starts 20 to 60 cycles after frame B, so that for the short spacings B's post still waits for its
+  // acknowledgement, and E0 follows C's snapshot at once. Each spacing is tried after one and after two
+  // leading frames, so that C's post moves the toggle either way. B ends without eol, and only C's
+  // snapshot reports that.
+  task automatic test_status_core_reset();
+    tulip_case entry;
+    int first;
+    longint b_start;
+    longint c_start;
+    int decoded_first;
+    bit kept;
+    int lost;
+    int resets;
+    find_line_case(entry);
+    set_traffic(0, 0, 100, 100);
+    feed_hold = 1;
+    configure(entry);
+    @(negedge core_clk);
+    core_reset_idle();
+    lost = 0;
+    resets = 0;
+    for (int spacing = 20; spacing <= 60; spacing += 2) begin
+      for (int leading = 1; leading <= 2; leading++) begin
+        for (int frame = 0; frame < leading; frame++) queue_line_frame(entry, 0, 0, 0);
+        wait_drained("the leading frames");
+        repeat (400) @(negedge core_clk);
+        read_expect(8'h05, 16'(leading), "ENC_FRAMES before frame B");
+        read_expect(8'h04, 16'h0000, "STATUS before frame B");
+
+        first = source_queue.size();
+        queue_line_frame(entry, 0, 1, 0);
+        while (source_position <= first) @(negedge core_clk);
+        b_start = enc_line_starts[$];
+        while (cycle < b_start + spacing - 1) @(negedge core_clk);
+        first = source_queue.size();
+        queue_line_frame(entry, 0, 0, 0);
+        while (source_position <= first) @(negedge core_clk);
+        c_start = enc_line_starts[$];
+        if (c_start != b_start + spacing) report_error($sformatf("frame C started %0d cycles after frame B, not %0d", c_start - b_start, spacing));
+        repeat (SNAPSHOT_ADVANCES) @(negedge core_clk);
+        core_reset_idle();
+        repeat (300) @(negedge core_clk);
+        read_status(16'(leading + 2), 16'h0002, 16'd0, $sformatf("after a core reset that follows frame C, %0d cycles behind frame B, with ENC_FRAMES at %0d before B", spacing, leading), kept);
+        resets++;
+        if (!kept) lost++;
+      end
+    end
+
+    // The decoder's snapshot follows the encoder's by a few cycles, while the encoder's post waits for its
+    // acknowledgement. The decoder's first segment leaving shows that its parser has taken the word with
+    // sof, and E0 comes 1 to 17 cycles after that. The decoder is fed the first frame's line alone.
+    feed_line_limit = 1;
+    for (int delay = 0; delay <= 16; delay += 4) begin
+      decoded_first = expected_segments.size();
+      queue_line_frame(entry, 0, 0, 1);
+      while (expected_word_position < expected_words.size() || memory_lines_visible < memory_plan_lines) @(negedge core_clk);
+      repeat (400) @(negedge core_clk);
+      read_expect(8'h05, 16'd1, "ENC_FRAMES before the decoder's frame");
+      read_expect(8'h06, 16'd0, "DEC_FRAMES before the decoder's frame");
+      first = source_queue.size();
+      queue_line_frame(entry, 0, 0, 0);
+      while (source_position <= first) @(negedge core_clk);
+      c_start = enc_line_starts[$];
+      repeat (SNAPSHOT_ADVANCES) @(negedge core_clk);
+      feed_hold = 0;
+      while (!accept_cycle.exists(memory_line_start[0])) @(negedge core_clk);
+      if (accept_cycle[memory_line_start[0]] - c_start > SNAPSHOT_ADVANCES + 4) begin
+        report_error($sformatf("the decoder took its first word %0d cycles after the encoder's start of frame", accept_cycle[memory_line_start[0]] - c_start));
+      end
+      wait_decoded(decoded_first);
+      repeat (delay) @(negedge core_clk);
+      feed_hold = 1;
+      core_reset_idle();
+      repeat (300) @(negedge core_clk);
+      read_status(16'd2, 16'h0000, 16'd1, $sformatf("after a core reset with E0 at edge %0d after the decoder's first segment", delay + 1), kept);
+      resets++;
+      if (!kept) lost++;
+    end
+    $display("%0d of %0d core resets lost a snapshot", lost, resets);
+    feed_hold = 0;
+    feed_line_limit = 1 << 30;
+    settle_idle();
+  endtask
+
+  // After a ring reset the status registers read 0 until the next start of frame, and a core reset alone
+  // must not bring back the snapshot that the ring reset cleared. One to four frames, each posted alone,
+  // come before the ring reset, so that the last post leaves the toggle either way. A dropped segment ahead
+  // of them makes the first snapshot report enc_no_sof.
+  task automatic test_status_ring_reset();
+    tulip_case entry;
+    source_item_t item;
+    bit kept;
+    find_line_case(entry);
+    set_traffic(0, 0, 100, 100);
+    feed_hold = 1;
+    configure(entry);
+    @(negedge core_clk);
+    core_reset_idle();
+    for (int frames = 1; frames <= 4; frames++) begin
+      item.segment = entry.pixels[0];
+      item.segment.sof = 1'b0;
+      item.line_start = 0;
+      source_queue.push_back(item);
+      for (int frame = 0; frame < frames; frame++) begin
+        queue_line_frame(entry, 0, 0, 0);
+        wait_drained("a frame before the ring reset");
+        repeat (100) @(negedge core_clk);
+      end
+      repeat (300) @(negedge core_clk);
+      read_status(16'(frames), frames == 1 ? 16'h0004 : 16'h0000, 16'd0, $sformatf("after %0d frames since a core reset", frames), kept);
+
+      drop_ring_reset(0);
+      release_ring_reset('{});
+      read_status(16'd0, 16'h0000, 16'd0, $sformatf("after a ring reset, with ENC_FRAMES at %0d before it", frames), kept);
+      @(negedge core_clk);
+      core_reset_idle();
+      repeat (300) @(negedge core_clk);
+      read_status(16'd0, 16'h0000, 16'd0, $sformatf("after a ring reset and a core reset, with ENC_FRAMES at %0d before them", frames), kept);
+
+      // the core reset loaded the ring's reset values
+      configure(entry);
+    end
+
+    // The core keeps the configuration that it holds through a ring reset, after one ARM write since the
+    // last ring reset and after two. The frames after each ring reset, coded and decoded at 16 segments
+    // while the ring's armed configurations are back at 256, show it.
+    feed_hold = 0;
+    drop_ring_reset(0);
+    release_ring_reset('{});
+    for (int writes = 1; writes <= 2; writes++) begin
+      ring.stage(entry.ratio, entry.nseg, entry.carry_cap);
+      repeat (writes) ring.arm(2'b11);
+      settle_ring();
+      drop_ring_reset(0);
+      release_ring_reset('{});
+      read_expect(8'h02, 16'd256, "SEGMENTS after a ring reset");
+      queue_line_frame(entry, 0, 0, 1);
+      wait_drained($sformatf("the frame after a ring reset that follows %0d ARM writes", writes));
+    end
+    settle_idle();
+  endtask
+
   // case word of a frame's line and index, or -1
   function automatic int frame_word_at(input tulip_case entry, input int frame, input int line, input int index);
     int target;
@@ -1629,8 +1846,14 @@ module tulip_fbc_tb;
       "ring_reset": test_ring_reset();
       "markers": test_markers();
       "split_config": test_split_config();
-      "reset_edges": test_reset_edges();
+      "reset_edges": begin
+        test_reset_edges();
+        test_status_core_reset();
+        test_status_ring_reset();
+      end
       "stride31": test_stride31();
+      "status_core_reset": test_status_core_reset();
+      "status_ring_reset": test_status_ring_reset();
       default: report_error($sformatf("no test named '%s'", test_name));
     endcase
     finish_test();

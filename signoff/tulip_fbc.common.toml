@@ -53,6 +53,11 @@ scheme = "synchroniser"
 from = ["u_config.status_seen*"]
 reason = "the acknowledge returns through a two-stage synchronizer on core_clk"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_reset.second_stage*"]
+reason = "the synchronized ring reset enters a two-stage synchronizer on core_clk, whose output clears the status post and its held word"
+
 # resets
 [[crossing]]
 scheme = "reset"

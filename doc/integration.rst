@@ -62,7 +62,9 @@ every stored frame and changes it in this order:
 #. Write ARM = 2, with the staging registers unchanged, after the decoder has
    started the last frame stored with the old configuration and before it
    starts the first frame stored with the new one. DEC_FRAMES counts the
-   decoder's starts of frame.
+   decoder's starts of frame. The window lasts one frame, so that frame must be
+   longer than the time software takes to see DEC_FRAMES change and write ARM,
+   plus the 40 ns post.
 
 Each half applies a write to ARM at its first start of frame after the write
 has reached the core, which ``doc/interface.rst`` bounds. A further change
@@ -84,7 +86,8 @@ asserted and released at any time, because both of its edges are synchronized
 to its own clock, but it must be held low for as long as ``doc/interface.rst``
 requires, with the clock running. After a core reset both halves stay not
 ready until the ring domain has sent both armed configurations, which takes
-less than five ring_clk cycles.
+less than five ring_clk cycles from F2 of the core reset, or of a ring reset
+that ends later.
 
 Test
 ----

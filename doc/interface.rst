@@ -185,15 +185,21 @@ bit    name                  set when, during the frame
                              further segment escaped; reads 0 in the base revision
 =====  ====================  ====================================================================
 
-Each half keeps its flags from one start of frame to the next. When a start of
-frame is taken, the half's flags and frame count go into the status snapshot,
-its flags are cleared, and the snapshot is posted to the ring domain, where
-STATUS, ENC_FRAMES and DEC_FRAMES read it. A flag raised before the first start
-of frame after a reset is reported at that start of frame. Snapshots that
-follow one another faster than the ring domain takes them (about six ring_clk
-cycles) are merged, and the newest is read. After a ring reset the three
-registers read 0 until either half next takes a start of frame. After a core
-reset they keep their values until then, and the frame counts restart from 1.
+Each half keeps its flags from one start of frame to the next. Flags raised
+by the segment or word that starts a frame belong to the new frame. When a
+start of frame is taken, the half's flags and frame count go into the status
+snapshot, its flags are cleared, and the snapshot is posted to the ring domain,
+where STATUS, ENC_FRAMES and DEC_FRAMES read it. They show it at most seven
+ring_clk cycles after it is taken. A flag raised before the first start of
+frame after a reset is reported at that start of frame. Snapshots that follow
+one another faster than the ring domain takes them (about six ring_clk cycles)
+are merged, and the newest is read. After a ring reset the three registers
+read 0 until either half next takes a start of frame. A snapshot taken from
+seven ring_clk cycles before E0 of a ring reset until its F2 may be lost.
+A core reset loses no snapshot taken before it: the registers show the last
+one and keep it until the next start of frame, and the frame counts restart
+from 1. A snapshot that one half takes first after a
+core reset shows the other half's frame count 0 and its flags clear.
 In the ECO revision the encoder takes its start of frame for the snapshot
 later, as the next section describes.
 
@@ -298,6 +304,8 @@ case                                         outcome
 ===========================================  ======================================================
 sof on the first segment of a line           a new frame starts with that segment
 no sof yet since reset                       segments are taken and dropped, enc_no_sof is set
+                                             and no other flag; the first segment with sof
+                                             starts a frame
 sof on any other segment                     the segment is coded as usual, enc_sof_error is set
 eol on a segment that is not the line's      the line goes on to nseg segments, enc_eol_error is
 last, or missing on the last                 set
@@ -313,7 +321,9 @@ the last bit of the line is dropped, and the next word starts the next line.
 case                                         outcome
 ===========================================  ======================================================
 sof on the first word of a line              a new frame starts with that word
-no sof yet since reset                       words are taken and dropped, dec_no_sof is set
+no sof yet since reset                       words are taken and dropped, dec_no_sof is set and
+                                             no other flag; the first word with sof starts a
+                                             frame
 sof on any other word                        the word is parsed as usual, dec_sof_error is set
 eol on a word that is not the line's last,   the line goes on to nseg sections, dec_eol_error is
 or missing on the last                       set; later lines may be misparsed until the next

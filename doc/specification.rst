@@ -318,7 +318,10 @@ E11    word assembly and FIFO write
 Back-pressure from the compressed output stops the whole pipeline through its
 stage clock gates, from a registered stall that the FIFO's fill level raises
 early enough for the words still in flight. ``enc_pix_ready`` is a register
-output and is low while the pipeline is stopped.
+output and is low while the pipeline is stopped. The pipeline advances in
+every cycle in which it is not stopped, and ``enc_pix_ready`` is low only
+then, in the cycle after a line of odd nseg, and until the configuration has
+arrived after a core reset.
 
 Decoder
 -------
@@ -414,7 +417,10 @@ The two clocks are asynchronous. The armed configurations cross to the core
 as held data qualified by a toggle, which is synchronized in two stages, and a
 per-frame status snapshot crosses back the same way. After its reset the core
 asks for the armed configurations with a request level that crosses to the
-ring domain the same way. Every crossing is bounded by a maximum delay of one
+ring domain the same way. A core reset leaves both crossings as they are. The
+synchronized ring reset crosses to core_clk in two stages as well and clears
+the status post and its held word, so core_clk must run while ring_rst_n is
+low, at power-up too. Every crossing is bounded by a maximum delay of one
 core period.
 
 Each domain has an active-low reset, ``core_rst_n`` and ``ring_rst_n``. Both
@@ -435,7 +441,7 @@ synchronously, because the kit's scan flip-flops have no asynchronous reset.
 Datapath registers have no reset.
 
 The modes are func (``scan_en`` and ``test_mode`` at 0) and shift (both at 1,
-both clocks at 10 ns). Every register is on a scan chain except the two
-stages of each reset synchronizer: sixteen chains on core_clk and one on
+both clocks at 10 ns). Every register is on a scan chain, the two stages of
+each reset synchronizer included: sixteen chains on core_clk and one on
 ring_clk, balanced by length. Clock gates are integrated clock gating cells
 with their test enable on ``scan_en``.

@@ -173,6 +173,21 @@ class Edit:
         self.cells.append(instance)
         return name
 
+    def copy(self, label, instance, output, pins):
+        """A new cell of an existing cell's master with the given inputs."""
+        name = f"{self.prefix}{label}"
+        cell = f"{self.prefix}g_{label}"
+        pins = dict(pins)
+        pins[output] = name
+        copied = Instance(cell, instance.master, pins)
+        self.placed.instances[cell] = copied
+        self.placed.driver[name] = (copied, output)
+        for pin, net in pins.items():
+            if pin != output:
+                self.loads.setdefault(net, []).append((copied, pin))
+        self.cells.append(copied)
+        return name
+
     def rewire(self, instance, pin, net):
         old = instance.pins[pin]
         self.loads[old] = [(other, other_pin) for other, other_pin in self.loads.get(old, [])
@@ -207,6 +222,8 @@ class Unit:
         self.constants = {}
         self.registers = {}
         self.selects = {}
+        self.products = {}
+        self.copies = []
 
     def gate(self, label, kind, *inputs):
         return self.edit.gate(f"{self.tag}_{label}", kind, *inputs)
@@ -311,13 +328,23 @@ class Unit:
         take_signature = edit.enable(f"{name}.after_zero_q")
         take = self.find(take_signature, "take")
         take_n = self.gate("take_n", "INV", take)
+        # Where synthesis has no net of the position, it is formed from the index register and the line's
+        # first flag.
         index = [edit.signature(lambda bit=bit: self.index_bit(bit)) for bit in range(2)]
-        index_0 = self.find(index[0], "index[0]")
-        index_0_n = self.find(index[0], "index[0]_n", inverted=True)
-        index_1 = self.find(index[1], "index[1]")
+        first = lambda: self.positive(self.sources["line_first"])
+        index_q = lambda bit: self.qn(f"{name}.index_q[{bit}]")
+        index_0 = self.find(index[0], "index[0]", build=lambda: self.gate("index_0", "NOR2", index_q(0), first()))
+        index_0_n = self.find(index[0], "index[0]_n", inverted=True,
+                              build=lambda: self.gate("index_0_n", "OR2", index_q(0), first()))
+        index_1 = self.find(index[1], "index[1]", build=lambda: self.gate("index_1", "NOR2", index_q(1), first()))
         high = edit.signature(self.index_high_zero)
-        high_zero = self.find(high, "index[7:2]==0")
-        high_zero_n = self.find(high, "index[7:2]!=0", inverted=True)
+        high_parts = lambda: [self.products.get(key) or self.products.setdefault(
+            key, self.gate(key, "AND3", *[index_q(bit) for bit in bits])) for key, bits in
+            (("index_high_low", (2, 3, 4)), ("index_high_high", (5, 6, 7)))]
+        high_zero = self.find(high, "index[7:2]==0", build=lambda: self.gate("index_high_zero", "AO21",
+                                                                          *high_parts(), first()))
+        high_zero_n = self.find(high, "index[7:2]!=0", inverted=True,
+                                build=lambda: self.gate("index_high_nonzero", "AOI21", *high_parts(), first()))
 
         # zero flag of the segment after next
         line_last_n = self.qn(self.sources["line_last"])
@@ -328,19 +355,21 @@ class Unit:
         head = self.gate("head_zero", "OAI22", line_last_n, zero_n["head_zero_q[1]"], line_last, head_n)
         scaled = self.find(edit.enable(f"{name}.nominal_after_q[0]"), "take && after_scaled")
         unscaled = self.gate("take_unscaled", "NOR2", take_n, scaled)
-        slot = [self.qn(f"{name}.slot_q[0][{bit}]") for bit in range(16)]
-        parts = [self.gate(f"slot_zero_{part}", "AND4", *slot[4 * part:4 * part + 4]) for part in range(4)]
+        # two 9-bit spends a slot, each zero when all its bits are
+        slot = [self.qn(f"{name}.slot_q[0][{bit}]") for bit in range(18)]
+        parts = [self.gate(f"slot_zero_{part}", "AND4" if part % 2 == 0 else "AND5",
+                           *slot[[0, 4, 9, 13][part]:[4, 9, 13, 18][part]]) for part in range(4)]
         spend_zero = self.gate("after_spend_zero", "AO33", index_0, parts[2], parts[3], index_0_n, parts[0], parts[1])
         self.registers["after_zero_q"].pins["D"] = self.gate("after_zero_d", "AO222", scaled, spend_zero, unscaled,
                                                                head, take_n, self.zero_p)
 
         # flags of segments 1 to 3, a segment late from the spend registers
-        pending = [self.qn(f"{name}.pending_data_q[{bit}]") for bit in range(16, 24)]
-        held = [self.qn(f"{name}.held_spend_q[{bit}]") for bit in range(8)]
-        pending_n = self.gate("pending_zero_n", "NAND2", self.gate("pending_zero_0", "AND4", *pending[:4]),
-                              self.gate("pending_zero_1", "AND4", *pending[4:]))
-        held_n = self.gate("held_zero_n", "NAND2", self.gate("held_zero_0", "AND4", *held[:4]),
-                           self.gate("held_zero_1", "AND4", *held[4:]))
+        pending = [self.qn(f"{name}.pending_data_q[{bit}]") for bit in range(16, 25)]
+        held = [self.qn(f"{name}.held_spend_q[{bit}]") for bit in range(9)]
+        pending_n = self.gate("pending_zero_n", "NAND3", self.gate("pending_zero_0", "AND4", *pending[:4]),
+                              self.gate("pending_zero_1", "AND4", *pending[4:8]), pending[8])
+        held_n = self.gate("held_zero_n", "NAND3", self.gate("held_zero_0", "AND4", *held[:4]),
+                           self.gate("held_zero_1", "AND4", *held[4:8]), held[8])
         loads = {
             2: lambda: self.gate("load_2", "AND4", take, high_zero, index_1, index_0_n),
             3: lambda: self.gate("load_3", "AND4", take, high_zero, index_1, index_0),
@@ -357,44 +386,122 @@ class Unit:
 
         # capped values into the cap registers' last gates
         self.products = {}
-        self.gated = {}
+        self.copies = []
         for bit in range(8):
             self.cap_bit(bit)
         return list(self.registers.values())
 
     def cap_bit(self, bit):
+        """Every pin in the cap register's data cone that reads the configured cap (line) or the
+        configuration input (frame) takes the capped value instead, in the polarity that it reads, the
+        line's cleared under a zero spend above. A gate of the cone that other logic also reads is copied
+        for this bit, so that the other loads keep the old function."""
         edit = self.edit
         placed = edit.placed
         register = edit.register(f"{self.name}.cap_q[{bit}]")
-        gate, _ = placed.driver[register.pins["D"]]
-        if gate.master.startswith("INV"):
-            gate, _ = placed.driver[gate.pins["A"]]
-        pins = self.classify(gate, bit)
-        kinds = {kind for kind, _, _ in pins.values()}
-        if kinds != {"line", "frame"}:
-            sys.exit(f"eco1_gates: cap_q[{bit}] of {self.name}: {gate.master} {gate.name} reads {sorted(kinds)}")
-        for pin, (kind, negative, via) in sorted(pins.items()):
-            group, conjunction = group_of(gate.master, pin)
-            if group is None:
-                sys.exit(f"eco1_gates: cap_q[{bit}] of {self.name}: {gate.master} pin {pin}")
-            if kind == "line":
-                value = self.line_value(bit, negative, gate.pins[pin])
-                if bit < 7:
-                    # a zero spend above clears the line's term through its select
-                    if conjunction == negative:
-                        sys.exit(f"eco1_gates: cap_q[{bit}] of {self.name}: select of {pin} has no clear level")
-                    for other in sorted(gate.pins):
-                        if other not in pins and group_of(gate.master, other)[0] == group and (gate.name, other) not in self.gated:
-                            self.gated[gate.name, other] = True
-                            edit.rewire(gate, other, self.gated_select(gate.pins[other], conjunction))
+        line = self.qn(f"{self.name}.carry_cap_q[{bit}]")
+        frame = self.qn(f"{self.sources['carry_cap']}[{bit}]")
+        data = register.pins["D"]
+
+        def source(net):
+            """The register output that a net buffers or inverts, and whether the net reads it inverted."""
+            negative = True
+            while net not in (line, frame):
+                driver = placed.driver.get(net)
+                if driver is None or not re.match(r"(INV|BUF)x", driver[0].master):
+                    return None, None
+                negative ^= driver[0].master.startswith("INV")
+                net = driver[0].pins["A"]
+            return net, negative
+
+        exclusive = {}
+
+        def sole(net):
+            """Whether only this bit's data cone reads a net."""
+            if net == data:
+                return True
+            if net not in exclusive:
+                exclusive[net] = False
+                loads = edit.loads.get(net, [])
+                exclusive[net] = bool(loads) and all(
+                    instance is not register and instance.name in cone and sole(cone[instance.name])
+                    for instance, _ in loads)
+            return exclusive[net]
+
+        # cells of the cone, to a depth of five, by their output nets
+        cone = {}
+        level = [data]
+        for _ in range(5):
+            following = []
+            for net in level:
+                driver = placed.driver.get(net)
+                if driver is None:
+                    continue
+                instance, pin = driver
+                cell = placed.cells.get(instance.master)
+                if cell is None or cell.sequential or instance.name in cone:
+                    continue
+                cone[instance.name] = net
+                following += [instance.pins[name] for name in cell.inputs if name in instance.pins]
+            level = following
+
+        done = {}
+
+        def substitute(net, depth):
+            if net in done:
+                return done[net]
+            origin, negative = source(net)
+            if origin == line:
+                result = self.line_effective(bit, negative, net)
+            elif origin == frame:
+                result = self.frame_value(bit, negative, None, net)
+            elif depth == 0 or placed.driver.get(net) is None or placed.driver[net][0].name not in cone:
+                result = net
             else:
-                value = self.frame_value(bit, negative, via, gate.pins[pin])
-            if isinstance(value, int):
-                controlling = value == (0 if conjunction else 1)
-                siblings = [other for other in sorted(gate.pins)
-                            if other not in pins and group_of(gate.master, other)[0] == group]
-                value = self.constant(value) if controlling or not siblings else gate.pins[siblings[0]]
-            edit.rewire(gate, pin, value)
+                instance, output = placed.driver[net]
+                cell = placed.cells[instance.master]
+                changes = {}
+                for name in cell.inputs:
+                    if name in instance.pins:
+                        replaced = substitute(instance.pins[name], depth - 1)
+                        if replaced != instance.pins[name]:
+                            changes[name] = self.constant(replaced) if isinstance(replaced, int) else replaced
+                if not changes:
+                    result = net
+                elif sole(net):
+                    for name, replaced in sorted(changes.items()):
+                        edit.rewire(instance, name, replaced)
+                    result = net
+                else:
+                    pins = {name: changes.get(name, other) for name, other in instance.pins.items() if name != output}
+                    result = edit.copy(f"{self.tag}_cap_{bit}_{len(self.copies)}", instance, output, pins)
+                    self.copies.append(result)
+            done[net] = result
+            return result
+
+        replaced = substitute(data, 5)
+        if replaced != data:
+            replaced = self.constant(replaced) if isinstance(replaced, int) else replaced
+            edit.rewire(register, "D", replaced)
+        if not any(net != value for net, value in done.items() if source(net)[0] in (line, frame)):
+            sys.exit(f"eco1_gates: cap_q[{bit}] of {self.name} reads neither cap in its data cone")
+
+    def line_effective(self, bit, negative, limit_net):
+        """The line's capped value, cleared under a zero spend above, in the polarity that a pin reads."""
+        value = self.line_value(bit, negative, limit_net)
+        if isinstance(value, int):
+            return value
+        if "zero_above" not in self.products:
+            first_line_n = self.qn(f"{self.name}.first_line_q")
+            self.products["zero_above"] = self.gate("zero_above", "AND2", self.zero_p, first_line_n)
+            self.products["zero_above_n"] = self.gate("zero_above_n", "NAND2", self.zero_p, first_line_n)
+        key = ("effective", bit, negative)
+        if key not in self.products:
+            if negative:
+                self.products[key] = self.gate(f"line_cap_{bit}_cleared_n", "OR2", value, self.products["zero_above"])
+            else:
+                self.products[key] = self.gate(f"line_cap_{bit}_cleared", "AND2", value, self.products["zero_above_n"])
+        return self.products[key]
 
     def classify(self, gate, bit):
         """Pins of a cap gate that read carry_cap_q (line) or the configuration input (frame), directly,

@@ -17,6 +17,8 @@ COUNT_BITS = 16
 ESCAPE_ADDRESS = 0x07
 STATUS_ADDRESS = 0x04
 LOCAL_PINS = 8
+# bits that one new select gate drives, so that its output net stays within LOCAL_PINS
+GROUP_BITS = 4
 
 # A new register takes its clock leaf and chain place from the nearest placed register of its stage.
 KIN = [("u_enc.escape", r"u_enc\.(valid_q|frame_first_q|line_first_q|line_last_q)\[([7-9]|10)\]$"),
@@ -402,7 +404,7 @@ def build(netlist, edit):
 
     count = [f"u_enc.escape_count_q[{bit}]$_SDFFE_PP0P_" for bit in range(COUNT_BITS)]
     overflow = "u_enc.escape_overflow_q$_SDFFE_PP0P_"
-    frame = [f"u_config.enc_escapes[{bit}]$_SDFFE_PP0P_" for bit in range(COUNT_BITS + 1)]
+    frame = [f"u_config.enc_escapes[{bit}]$_DFFE_PP_" for bit in range(COUNT_BITS + 1)]
     hold = [f"u_config.status_hold[{39 + bit}]$_DFFE_PP_" for bit in range(COUNT_BITS + 1)]
     ring = [f"u_config.ring_escapes[{bit}]$_SDFFE_PP0P_" for bit in range(COUNT_BITS)] + \
            ["u_config.ring_escape_overflow$_SDFFE_PP0P_"]
@@ -470,14 +472,26 @@ def build(netlist, edit):
     edit.gate("overflow_next", "AOI21x1_ASAP7_75t_R", {"A1": overflow_n, "A2": full, "B": clear, "Y": data})
     edit.flop(overflow, netlist.register("u_enc.valid_q[8]").pins["CLK"], data, overflow_n)
 
-    # completed-frame copy, with the selects of the snapshot's encoder flags
+    # completed-frame copy, under the selects of the snapshot's encoder flags: they keep their value but at
+    # a start of frame, take the encoder's at its own start and clear at the decoder's first one after a
+    # core reset. The keep select reads the old start, whose loads take the new one above.
     flags = netlist.register("u_config.enc_flags[0]")
-    flag_cone = netlist.cone(flags.pins["D"], 3)
+    flag_cone = netlist.cone(flags.pins["D"], 4)
     old_n = old_start.pins["QN"]
-    take_n = find(netlist, [old_n, core_reset_n], lambda v: v[old_n] or not v[core_reset_n], flag_cone)
-    keep_n = find(netlist, [old_n, core_reset_n], lambda v: not v[old_n] or not v[core_reset_n], flag_cone)
-    if take_n is None or keep_n is None:
-        sys.exit("no selects of the encoder flags' snapshot")
+    restart_n = netlist.output("u_config.status_restart")
+    decoder_n = netlist.output("u_dec.frame_start")
+    keep_sources = [old_n, decoder_n, restart_n, core_reset_n]
+
+    def keep(v):
+        frame_start = v[core_reset_n] and not (v[old_n] and v[decoder_n])
+        return not frame_start or (v[restart_n] and v[old_n])
+
+    keep_p = find(netlist, keep_sources, keep, flag_cone)
+    keep_n = find(netlist, keep_sources, keep, flag_cone, wanted=False)
+    if keep_p is None or keep_n is None:
+        sys.exit("no keep select of the encoder flags' snapshot")
+    take_n = edit.net("escapes_take_n")
+    edit.gate("escapes_take_n", "OR2x2_ASAP7_75t_R", {"A": start_n, "B": keep_p, "Y": take_n})
     copy_sources = count_n + [overflow_n]
     for bit in range(COUNT_BITS + 1):
         data = edit.net(f"enc_escapes_next_{bit}")
@@ -485,25 +499,42 @@ def build(netlist, edit):
                   {"A1": take_n, "A2": copy_sources[bit], "B1": keep_n, "B2": frame_n[bit], "Y": data})
         edit.flop(frame[bit], flags.pins["CLK"], data, frame_n[bit])
 
-    # held snapshot word
+    # held snapshot word: loaded at a post, kept otherwise, and cleared while the ring reset, brought to
+    # core_clk, is low
     last = netlist.register("u_config.status_hold[38]")
     dirty = netlist.output("u_config.status_dirty")
     toggle = netlist.output("u_config.status_toggle")
     ack = netlist.output("u_config.u_status_ack_sync.second_stage")
-    post_sources = [dirty, toggle, ack, core_reset_n]
+    link = netlist.output("u_config.u_ring_reset_sync.second_stage")
+    post_sources = [dirty, toggle, ack, link]
 
     def post(v):
-        return not v[dirty] and v[toggle] == v[ack] and v[core_reset_n]
+        return not v[dirty] and v[toggle] == v[ack] and not v[link]
+
+    def hold_keep(v):
+        return not v[link] and not post(v)
 
     hold_cone = netlist.cone(last.pins["D"], 3)
-    post_p = find(netlist, post_sources, post, hold_cone, strong=True)
-    post_n = find(netlist, post_sources, post, hold_cone, wanted=False, strong=True)
-    if post_p is None or post_n is None:
-        sys.exit("no post select of the held status word")
+    # An inverted post is made where synthesis has none, a gate for each few bits, because the layout script
+    # places a new cell by its neighbours on small nets.
+    found = find(netlist, post_sources, post, hold_cone, wanted=False, strong=True)
+    post_n = [found] * (COUNT_BITS + 1)
+    if found is None:
+        post_p = find(netlist, post_sources, post, hold_cone, strong=True)
+        if post_p is None:
+            sys.exit("no post select of the held status word")
+        for bit in range(COUNT_BITS + 1):
+            group = bit // GROUP_BITS
+            post_n[bit] = edit.net(f"hold_post_n_{group}")
+            if bit % GROUP_BITS == 0:
+                edit.gate(f"hold_post_n_{group}", "INVx1_ASAP7_75t_R", {"A": post_p, "Y": post_n[bit]})
+    hold_keep_n = find(netlist, post_sources, hold_keep, hold_cone, wanted=False, strong=True)
+    if hold_keep_n is None:
+        sys.exit("no keep select of the held status word")
     for bit in range(COUNT_BITS + 1):
         data = edit.net(f"status_hold_next_{39 + bit}")
         edit.gate(f"status_hold_next_{39 + bit}", "OAI22x1_ASAP7_75t_R",
-                  {"A1": post_n, "A2": frame_n[bit], "B1": post_p, "B2": hold_n[bit], "Y": data})
+                  {"A1": post_n[bit], "A2": frame_n[bit], "B1": hold_keep_n, "B2": hold_n[bit], "Y": data})
         edit.flop(hold[bit], last.pins["CLK"], data, hold_n[bit])
 
     # ring side, with the take of the ring's status flags
@@ -545,9 +576,27 @@ def build(netlist, edit):
         beat = v[valid_net] and not v[after]
         return v[ring_reset_n] and not header and beat and not v[execute] and v[write]
 
+    # Where synthesis folds the reset into the data register's last gate, the select without it is taken
+    # and the reset is added to it.
     read_select = find(netlist, read_sources, read_beat, read_cone)
     if read_select is None:
-        sys.exit("no read select of the ring node's data register")
+        live_sources = header_sources + [valid_net]
+
+        def read_beat_live(v):
+            return read_beat({**v, ring_reset_n: True})
+
+        live = find(netlist, live_sources, read_beat_live, read_cone)
+        if live is None:
+            sys.exit("no read select of the ring node's data register")
+        live_reset_n = reset_net(netlist, ring_tree, True, ["u_ring.data_reg[0]"])
+        read_select = []
+        for bit in range(16):
+            group = bit // GROUP_BITS
+            read_select.append(edit.net(f"read_select_{group}"))
+            if bit % GROUP_BITS == 0:
+                edit.gate(f"read_select_{group}", "AND2x2_ASAP7_75t_R", {"A": live, "B": live_reset_n, "Y": read_select[-1]})
+    else:
+        read_select = [read_select] * 16
 
     address = [f"u_ring.execute_address[{bit}]" for bit in range(8)]
 
@@ -564,11 +613,11 @@ def build(netlist, edit):
             status = edit.net("read_status_15")
             edit.gate("read_status_15", "NOR2x1_ASAP7_75t_R", {"A": not_status, "B": ring_n[16], "Y": status})
             edit.gate(f"read_next_{bit}", "AO221x1_ASAP7_75t_R",
-                      {"A1": read_select, "A2": escape, "B1": read_select, "B2": status, "C": register.pins["D"],
-                       "Y": data})
+                      {"A1": read_select[bit], "A2": escape, "B1": read_select[bit], "B2": status,
+                       "C": register.pins["D"], "Y": data})
         else:
             edit.gate(f"read_next_{bit}", "AO21x1_ASAP7_75t_R",
-                      {"A1": read_select, "A2": escape, "B": register.pins["D"], "Y": data})
+                      {"A1": read_select[bit], "A2": escape, "B": register.pins["D"], "Y": data})
         edit.rewired.append((register.name, "D", data))
 
     # clock leaves and scan chains of the new registers

@@ -249,10 +249,18 @@ def build(netlist, spares, edit, places):
     select_sources = list(framing.values()) + [valid, root]
     select_n = find(netlist, select_sources, selected, candidates, wanted=False)
     upper = find(netlist, address[4:], lambda levels: any(level(levels, net) for net in address[4:]), candidates)
-    if select_n is None or upper is None:
-        sys.exit(f"read select complement {select_n}, upper address bits {upper}: not found")
     target = anchor(READ_REGISTER)
-    edit.group(["nor2", "nand2", "nor2", "nand2", "inv", "oai22"], target)
+    # Where synthesis folds the reset into the read data register's last gate, the select without it is
+    # taken, and the island's AOI22, its second pair on the low tie, adds the reset.
+    live = None
+    if select_n is None:
+        live = find(netlist, select_sources[:-1], lambda levels: selected({**levels, root: True}), candidates)
+    if (select_n is None and live is None) or upper is None:
+        sys.exit(f"read select complement {select_n}, upper address bits {upper}: not found")
+    edit.group(["nor2", "nand2", "nor2", "nand2", "inv", "oai22"] + (["aoi22"] if live else []), target)
+    if live is not None:
+        select_n = edit.gate("aoi22", "revision_select_n", target,
+                             {"A1": live, "A2": reset_net(netlist, tree, True, [READ_REGISTER])}, low=["B1", "B2"])
     both_set = edit.gate("nor2", "revision_a0_a3", target, {"A": address[0], "B": address[3]})
     either_set = edit.gate("nand2", "revision_a1_a2", target, {"A": address[1], "B": address[2]})
     low_clear = edit.gate("nor2", "revision_a1_a2_upper_clear", target, {"A": either_set, "B": upper})

@@ -164,9 +164,13 @@ ECO_FROZEN_eco1 := 11_eco1
 ECO_FROZEN_eco2 := 11_eco1 12_eco2
 # registers whose next state the changes alter, the new ones aside
 ECO_CHANGED_eco1 := u_enc.u_allocator.cap_q* u_dec.u_allocator.cap_q*
-ECO_CHANGED_eco2 := $(ECO_CHANGED_eco1) u_config.* u_ring.data_reg*
+# The second change takes the encoder's start of frame for the snapshot at E8: the registers that read it
+# are the snapshot's counts and flags of both halves (the first start of frame after a core reset clears
+# the other half's part), its pending flag and the restart mark.
+ECO_CHANGED_eco2 := $(ECO_CHANGED_eco1) u_config.enc_flags* u_config.enc_count* u_config.dec_flags* \
+	u_config.dec_count* u_config.status_dirty* u_config.status_restart* u_ring.data_reg*
 ECO_REASON_eco1 := the new flip-flops of the first change are new sinks on existing clock leaves, the registers next to them on a scan chain take a new scan input, and the logic of both allocators cap registers differs
-ECO_REASON_eco2 := the new flip-flops of both changes are new sinks on existing clock leaves, the cells that only the replaced logic read are removed, the registers next to them on a scan chain take a new scan input, and the logic of the registers that the changes alter differs: both allocators cap registers, the status snapshot, its ring-side registers and the frame count of the configuration crossing, and the ring node read data
+ECO_REASON_eco2 := the new flip-flops of both changes are new sinks on existing clock leaves, the cells that only the replaced logic read are removed, the registers next to them on a scan chain take a new scan input, and the logic of the registers that the changes alter differs: both allocators cap registers, the status snapshot's counts and flags and its pending and restart flags, which read the encoder's start of frame, and the ring node read data
 
 .PHONY: eco-frozen
 

@@ -214,8 +214,8 @@ specification and the change plan alone, before either change was laid out.
      - Both changes are hand-mapped gate edits on the routed database
        (``eco/eco1_gates.py``, ``eco/eco2_gates.py``) that reuse the existing
        logic and the flip-flops' inverted outputs, in place of fan-in cones
-       copied from a new synthesis (248 and 385 cells). They add 152 and 213
-       cells, 365 together, and move none.
+       copied from a new synthesis (248 and 385 cells). They add 166 and 224
+       cells, 390 together, and move none.
      - Goal ``eco_cells`` of ``signoff/tulip_fbc_eco.toml``; run records
        eco-1 to eco-6 (``runs/eco_routed.rst``).
    * - 20

@@ -25,6 +25,13 @@ stage                      work
 ``flow/global_place.tcl``  timing- and routability-driven global placement,
                            port buffers, design repair, legalization
 ``flow/detail_place.tcl``  detailed placement and setup repair
+``flow/scan_stitch.tcl``   scan chains stitched by location
+``flow/cts.tcl``           clock trees, setup and hold repair
+``flow/shift_hold.tcl``    hold repair under the shift constraints
+``flow/route.tcl``         global routing with repair, detailed routing
+``flow/route_repair.tcl``  on the routed database's extraction, setup and hold
+                           repair where either misses its aim of 2 ps
+``flow/finish.tcl``        fill, extraction, reports, GDS
 =========================  ======================================================
 
 ``flow/settings.tcl`` holds every setting, grouped by stage. The tools that
@@ -396,11 +403,13 @@ reset bits that change (bits 7 and 5 of the three registers) takes two gates
 on the register's data input: a register whose reset value goes from 1 to 0
 takes D AND rst_n (NAND2 and inverter), and one from 0 to 1 takes D OR NOT
 rst_n (inverter and NAND2), from the nearest net of the ring reset's tree. Bit
-0 of the read data takes six gates. The read select (a data beat of a read
-executed by this node) and the OR of address bits 7 to 4 exist as nets of the
-placed netlist, found by their function. Two NOR2 and two NAND2 decode bits 3
-to 0 as 1001 with the upper bits clear, an inverter takes the old data input,
-and an OAI22 joins them as D OR (select AND address 9). The 18 gates come
+0 of the read data takes seven gates. The read select (a data beat of a read
+executed by this node) without the ring reset and the OR of address bits 7 to
+4 exist as nets of the placed netlist, found by their function, and an AOI22
+with its second pair on the low tie adds the reset to the select, which
+synthesis folds into the register's last gate. Two NOR2 and two NAND2 decode
+bits 3 to 0 as 1001 with the upper bits clear, an inverter takes the old data
+input, and an OAI22 joins them as D OR (select AND address 9). The 19 gates come
 from the island nearest to the register that they serve that still holds
 every kind the function needs, so that each function is wired inside one
 island. The script then simulates the ring node's 84 registers against the

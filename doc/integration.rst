@@ -282,7 +282,7 @@ armed configurations (``doc/interface.rst``).
 
 For an integrator the revision is the compact derivative with the same die,
 pins, bump sites, clocks, port budgets, scan ports and chains, every cell in
-the same place, and the same masks below M1. The change uses 18 spare gates
+the same place, and the same masks below M1. The change uses 19 spare gates
 of four islands in the gap, all on ring_clk at 100 MHz. The GDS layers of M2
 to M7 and V1 to V6 differ, and so does M1, where the new vias add their pads
 on the spare cells' pins; those of the devices, V0, V7, M8, V8 and M9 do

@@ -273,7 +273,9 @@ The following hold on every line and are asserted by the testbench.
    On the first line of a frame nothing read from the line buffer or the
    spend memory is used.
 #. B(s) fits the 9-bit budget register (at most 256), and the line's running
-   sums fit 16 bits.
+   sums fit 16 bits. Spends are held at 9 bits, because in the decoder a coded
+   section of stride 31, which only corrupt memory carries, is 258 bits long,
+   spends 256 and gives w(s) = 258 on the line below.
 
 Configuration and frames
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -390,8 +392,9 @@ memory                macro                   per half  use
 line buffer           fakeram_256x128         4         a 512-bit word holds two segments and, in
                                                         the encoder, the shift of each for the line
                                                         below; address bit 7 is the line parity
-spend memory          fakeram7_256x32         1         two 16-bit spends a word; address bit 7 is
-                                                        the line parity
+spend memory          fakeram7_256x32         1         two 9-bit spends a word, in bits 8 to 0
+                                                        and 24 to 16; address bit 7 is the line
+                                                        parity
 compressed word FIFO  fakeregfile_128x64      2         128 words of 128 bits
 ====================  ======================  ========  ============================================
 

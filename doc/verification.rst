@@ -137,7 +137,8 @@ ring_reset                 ring reset alone in mid-frame after odd and even     
                            the next frame at the configuration that the core held
 markers                    missing sof, sof in mid-line, early and late eol at       Markers at the
                            both inputs, an overlong coded section, STATUS and        encoder and decoder
-                           frame counts after each frame                             inputs
+                           frame counts after each frame; then the decoder alone     inputs, Nominal
+                           on the ``stride31`` stream (below)                        budgets
 split_config               the encoder coding ``odd`` (3:1, 17 segments, cap 128)    Configuration transfer
                            while the decoder decodes a stored frame of
                            ``carrycap64`` (2:1, 64 segments, cap 64), both checked
@@ -161,8 +162,48 @@ reset_edges                core_rst_n falling between edges under traffic on all
                            valid beat, and a write in cycle 4 after three idle
                            cycles, with the packet after each cut one executed;
                            core traffic and configuration kept through the ring
-                           resets
+                           resets; then the status snapshots around resets       Status
+                           (below)
 =========================  ========================================================  ======================
+
+Status snapshots around resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``reset_edges`` run ends with two sequences on one-line frames of the
+first line of ``nearflat2`` (2:1, nseg 16, carry cap 128, ARM = 3), which also
+run alone as ``+test=status_core_reset`` and ``+test=status_ring_reset``.
+
+In the first, frame C follows frame B by 20 to 60 cycles (all 21 spacings,
+each after one and after two earlier frames, so that C's post moves the
+status toggle either way), and a core reset of five cycles has E0 on the
+first core edge after C's first segment is taken, or in the ECO revision
+after it leaves E8. 300 cycles after both halves are ready, ENC_FRAMES must
+read two more than before B and STATUS must read C's flags (B is sent
+without its eol). A decoder snapshot taken 1 to 17 edges before a core
+reset, just behind an encoder snapshot, must reach DEC_FRAMES too. That makes
+47 core resets.
+
+In the second, after one, two, three and four frames, each posted alone, a
+ring reset must clear STATUS, ENC_FRAMES and DEC_FRAMES (and ESCAPES in the
+ECO revision), and a core reset of five cycles after it, with nothing sent,
+must leave them at 0. A ring reset after one and after two writes to ARM
+must leave the core's configuration as it was.
+
+Coded sections over their budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``model/make_cases.py`` writes the ``stride31`` stream for the decoder
+alone: 18 frames of two lines at 2:1, nseg 16 and carry cap 128, built from
+the section format, with the pixels and budgets that the model decodes. Line
+0 of each frame but the last two carries one coded section longer than its
+budget: stride 31 at segment 5 (258 bits against 120, so w(5) = 258 and
+nominal(4) = 112 on line 1), strides 24 to 30 at segment 5, stride 31 at
+segments 1, 4, 5, 6, 7 and 15 after a flat section on line 1 so that carry
+flows, lane 7 filled to the section's last bit, and a stride-31 section from
+bit 126 of a word. Every pixel is checked against the model, STATUS must
+show ``dec_section_error`` at the next start of frame, and a wrong escape
+section is reported with the budget that it was parsed at. The ECO copies
+write the stream with their patched model, so it checks their cap rule too.
 
 The sequence of ``split_config``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -162,7 +162,7 @@ reset_edges                core_rst_n falling between edges under traffic on all
                            valid beat, and a write in cycle 4 after three idle
                            cycles, with the packet after each cut one executed;
                            core traffic and configuration kept through the ring
-                           resets; then the status snapshots around resets       Status
+                           resets; then the status snapshots around resets           Status
                            (below)
 =========================  ========================================================  ======================
 

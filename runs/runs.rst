@@ -158,6 +158,44 @@ compact-3                                     +4,433 ps shift                   
 signoff-   rebuild-14         --release       +14.5 ps func,   0       +7.1 ps (FF)  none      0                 PASS as release
 compact-                                      +4,403 ps shift                                                    run, record 20 of
 metal-2                                                                                                          20
+repair-1   ff6e1b3; d89c55a   routed, GDS     base +26.5 ps,   0       base +6.0 ps  none      0 (router)        grade repaired on
+                                              8533 -4.8 ps,            (FF)                                      the routed
+                                              compact +10.4                                                      database to
+                                              ps                                                                 -0.8 ps
+repair-2   b17aab2; f567a28   routed, GDS;    base +25.7 ps,   0       base +8.9,    none      0 (router)        98,096 / 101,130
+                              ECO and metal   8533 +3.4 ps,            8533 +9.9,                                cells; compact
+                              stages          compact +27.9            compact +9.4                              floorplan check
+                                              ps                       ps (FF)                                   failed one spare
+                                                                                                                 island
+eco-7      repair-2 base      11_eco1,        +25.7 ps         0       +8.9 ps (FF)  none      0 (router)        166 + 224 = 390
+                              12_eco2                                                                            cells, none moved;
+                                                                                                                 both equivalent
+signoff-   repair-2           whole sign-off  +35.1 ps func,   0       +9.0 ps (FF)  none      0                 PASS, recorded;
+11                            --record        +4,459 ps shift                                                    101.3 mW, IR
+                                                                                                                 2.07% / 2.63%
+signoff-   eco-7              whole sign-off  +34.7 ps func,   0       +9.1 ps (FF)  none      0                 PASS, recorded;
+eco-2                         --record        +4,432 ps shift                                                    frozen 0 changes,
+                                                                                                                 eco_cells 390
+signoff-   repair-2           whole sign-off  +8.2 ps func,    0       +8.8 ps (FF)  none      0                 PASS, recorded;
+8533-3                        --record        +4,473 ps shift                                                    115.4 mW, IR
+                                                                                                                 2.09% / 2.78%
+signoff-   repair-2           whole sign-off  +36.9 ps func,   0       +9.7 ps (FF)  none      0                 PASS, recorded,
+compact-4                     --record        +4,461 ps shift                                                    but the layout
+                                                                                                                 failed its own
+                                                                                                                 floorplan check
+repair-3   1204f72            compact         +29.4 ps         0       +10.0 ps      none      0 (router)        spare gates fixed
+                              routed, GDS;                             (FF)                                      after the tree;
+                              metal stage                                                                        floorplan check
+                                                                                                                 28 of 28
+metal-2    repair-3           metal stage,    +29.4 ps         0       +10.0 ps      none      0 (router)        19 spare gates,
+                              GDS                                      (FF)                                      0 cells changed;
+                                                                                                                 proof passed
+signoff-   repair-3           whole sign-off  +36.2 ps func,   0       +9.2 ps (FF)  none      0                 PASS, recorded;
+compact-5                     --record        +4,467 ps shift                                                    101.1 mW, IR
+                                                                                                                 1.25% / 2.14%
+signoff-   metal-2            whole sign-off  +36.1 ps func,   0       +9.2 ps (FF)  none      0                 PASS, recorded;
+compact-                      --record        +4,432 ps shift                                                    frozen 0 changes
+metal-3
 =========  =================  ==============  ===============  ======  ============  ========  ================  =================
 
 Records:
@@ -224,3 +262,9 @@ Records:
   (signoff-compact-metal-1), the five layouts and hand-off sets rebuilt
   from a clean checkout (rebuild-14), and both compact configurations' release
   runs on that build (signoff-compact-3, signoff-compact-metal-2).
+* ``repair.rst``: the repair of the status crossing, the spend at stride 31
+  and the parser's 258-bit section, with their tests, the layouts of the
+  repaired RTL (repair-1 to -3), the repair stage on the routed database, the
+  late changes and the metal change mapped again (eco-7, metal-2) and the sign-off runs of all five
+  configurations (signoff-11, signoff-eco-2, signoff-8533-3,
+  signoff-compact-4 and -5, signoff-compact-metal-3).

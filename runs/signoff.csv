@@ -3,86 +3,86 @@ tulip_fbc,bench_dec_latency_cycles,10
 tulip_fbc,bench_dec_line_cycles,256
 tulip_fbc,bench_dec_starved_latency_cycles,10
 tulip_fbc,bench_enc_line_cycles,256
-tulip_fbc,cell_area_um2,13878.2
+tulip_fbc,cell_area_um2,13882.2
 tulip_fbc,core_area_um2,53742.1
 tulip_fbc,die_area_um2,57911.3
-tulip_fbc,excepted_endpoints,328
+tulip_fbc,excepted_endpoints,330
 tulip_fbc,exceptions,18
-tulip_fbc,hold_slack_ns,0.009397
+tulip_fbc,hold_slack_ns,0.008982
 tulip_fbc,max_delays_ns,11.0667
 tulip_fbc,period_ns,1.0667
-tulip_fbc,power_mw,101.671
-tulip_fbc,setup_slack_ns,0.026581
-tulip_fbc,synth_cells,83526
-tulip_fbc,timed_endpoints,67854
-tulip_fbc,wire_length_um,678540
+tulip_fbc,power_mw,101.302
+tulip_fbc,setup_slack_ns,0.035051
+tulip_fbc,synth_cells,85289
+tulip_fbc,timed_endpoints,67945
+tulip_fbc,wire_length_um,690659
 tulip_fbc_8533,bench_dec_latency_cycles,10
 tulip_fbc_8533,bench_dec_line_cycles,256
 tulip_fbc_8533,bench_dec_starved_latency_cycles,10
 tulip_fbc_8533,bench_enc_line_cycles,256
-tulip_fbc_8533,cell_area_um2,14101.3
+tulip_fbc_8533,cell_area_um2,14176.4
 tulip_fbc_8533,core_area_um2,53742.1
 tulip_fbc_8533,die_area_um2,57911.3
-tulip_fbc_8533,excepted_endpoints,396
+tulip_fbc_8533,excepted_endpoints,398
 tulip_fbc_8533,exceptions,18
-tulip_fbc_8533,hold_slack_ns,0.008051
+tulip_fbc_8533,hold_slack_ns,0.008802
 tulip_fbc_8533,max_delays_ns,10.9375
 tulip_fbc_8533,period_ns,0.9375
-tulip_fbc_8533,power_mw,116.09
-tulip_fbc_8533,setup_slack_ns,0.031096
-tulip_fbc_8533,synth_cells,84614
-tulip_fbc_8533,timed_endpoints,68154
-tulip_fbc_8533,wire_length_um,688041
+tulip_fbc_8533,power_mw,115.416
+tulip_fbc_8533,setup_slack_ns,0.008174
+tulip_fbc_8533,synth_cells,85122
+tulip_fbc_8533,timed_endpoints,68245
+tulip_fbc_8533,wire_length_um,696745
 tulip_fbc_compact,bench_dec_latency_cycles,10
 tulip_fbc_compact,bench_dec_line_cycles,256
 tulip_fbc_compact,bench_dec_starved_latency_cycles,10
 tulip_fbc_compact,bench_enc_line_cycles,256
-tulip_fbc_compact,cell_area_um2,13969.9
+tulip_fbc_compact,cell_area_um2,13937
 tulip_fbc_compact,core_area_um2,44377.3
 tulip_fbc_compact,die_area_um2,48173.3
-tulip_fbc_compact,excepted_endpoints,396
+tulip_fbc_compact,excepted_endpoints,398
 tulip_fbc_compact,exceptions,18
-tulip_fbc_compact,hold_slack_ns,0.007124
+tulip_fbc_compact,hold_slack_ns,0.009155
 tulip_fbc_compact,max_delays_ns,11.0667
 tulip_fbc_compact,period_ns,1.0667
-tulip_fbc_compact,power_mw,101.171
-tulip_fbc_compact,setup_slack_ns,0.014465
-tulip_fbc_compact,synth_cells,84041
-tulip_fbc_compact,timed_endpoints,68250
-tulip_fbc_compact,wire_length_um,665010
+tulip_fbc_compact,power_mw,101.079
+tulip_fbc_compact,setup_slack_ns,0.036173
+tulip_fbc_compact,synth_cells,85547
+tulip_fbc_compact,timed_endpoints,68341
+tulip_fbc_compact,wire_length_um,656667
 tulip_fbc_compact_metal,bench_dec_latency_cycles,10
 tulip_fbc_compact_metal,bench_dec_line_cycles,256
 tulip_fbc_compact_metal,bench_dec_starved_latency_cycles,10
 tulip_fbc_compact_metal,bench_enc_line_cycles,256
-tulip_fbc_compact_metal,cell_area_um2,13969.9
+tulip_fbc_compact_metal,cell_area_um2,13937
 tulip_fbc_compact_metal,core_area_um2,44377.3
 tulip_fbc_compact_metal,die_area_um2,48173.3
-tulip_fbc_compact_metal,excepted_endpoints,396
+tulip_fbc_compact_metal,excepted_endpoints,398
 tulip_fbc_compact_metal,exceptions,18
-tulip_fbc_compact_metal,hold_slack_ns,0.007107
+tulip_fbc_compact_metal,hold_slack_ns,0.009241
 tulip_fbc_compact_metal,max_delays_ns,11.0667
 tulip_fbc_compact_metal,metal_cells,0
 tulip_fbc_compact_metal,period_ns,1.0667
-tulip_fbc_compact_metal,power_mw,101.171
-tulip_fbc_compact_metal,setup_slack_ns,0.014496
-tulip_fbc_compact_metal,synth_cells,84416
-tulip_fbc_compact_metal,timed_endpoints,68250
-tulip_fbc_compact_metal,wire_length_um,665450
+tulip_fbc_compact_metal,power_mw,101.079
+tulip_fbc_compact_metal,setup_slack_ns,0.036138
+tulip_fbc_compact_metal,synth_cells,86432
+tulip_fbc_compact_metal,timed_endpoints,68341
+tulip_fbc_compact_metal,wire_length_um,657100
 tulip_fbc_eco,bench_dec_latency_cycles,10
 tulip_fbc_eco,bench_dec_line_cycles,256
 tulip_fbc_eco,bench_dec_starved_latency_cycles,10
 tulip_fbc_eco,bench_enc_line_cycles,256
-tulip_fbc_eco,cell_area_um2,13939.8
+tulip_fbc_eco,cell_area_um2,13946.6
 tulip_fbc_eco,core_area_um2,53742.1
 tulip_fbc_eco,die_area_um2,57911.3
-tulip_fbc_eco,eco_cells,365
-tulip_fbc_eco,excepted_endpoints,396
+tulip_fbc_eco,eco_cells,390
+tulip_fbc_eco,excepted_endpoints,398
 tulip_fbc_eco,exceptions,18
-tulip_fbc_eco,hold_slack_ns,0.009399
+tulip_fbc_eco,hold_slack_ns,0.009123
 tulip_fbc_eco,max_delays_ns,11.0667
 tulip_fbc_eco,period_ns,1.0667
-tulip_fbc_eco,power_mw,101.613
-tulip_fbc_eco,setup_slack_ns,0.02656
-tulip_fbc_eco,synth_cells,84041
-tulip_fbc_eco,timed_endpoints,68154
-tulip_fbc_eco,wire_length_um,683611
+tulip_fbc_eco,power_mw,101.252
+tulip_fbc_eco,setup_slack_ns,0.034715
+tulip_fbc_eco,synth_cells,85547
+tulip_fbc_eco,timed_endpoints,68245
+tulip_fbc_eco,wire_length_um,695858

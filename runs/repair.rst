@@ -130,6 +130,13 @@ to +8.2 ps.
 
 In the base revision the coverage misses the three lines that clear the
 encoder's part of the snapshot when the decoder takes the first start of
-frame after a core reset; the ECO revision's testbench covers them. Not run:
-``make handoff``, ``make compare-release`` and a clean-checkout ``make
-signoff``.
+frame after a core reset; the ECO revision's testbench covers them.
+
+From a clean checkout of e33f914, ``make signoff SIGNOFF_FLAGS="--release -j
+12"`` (signoff-12) ended with status 0 in 115 minutes: the five layouts came
+out byte for byte as those above (their DEF compared with ``cmp``), the five
+release runs gave ``SIGNOFF PASS`` with their record checks passing (19 or 20
+of 19 or 20 items), and every own check, the fingerprint comparison and the
+mutant proof passed. ``make handoff`` on that build then passed all 29 of its
+items in 15 minutes. ``make compare-release`` against release 1.3 was not
+run, since the RTL of every configuration changed.

@@ -196,6 +196,12 @@ compact-5                     --record        +4,467 ps shift                   
 signoff-   metal-2            whole sign-off  +36.1 ps func,   0       +9.2 ps (FF)  none      0                 PASS, recorded;
 compact-                      --record        +4,432 ps shift                                                    frozen 0 changes
 metal-3
+signoff-   e33f914, clean     make signoff    base +35.1 ps,   0       base +9.0,    none      0                 all five PASS as
+12         checkout           --release,      ECO +34.7,               8533 +8.8,                                release runs,
+                              five            8533 +8.2,               compact +9.2                              records passing;
+                              configurations  compact +36.2            ps (FF)                                   layouts equal the
+                                              ps                                                                 working build's;
+                                                                                                                 handoff 29 of 29
 =========  =================  ==============  ===============  ======  ============  ========  ================  =================
 
 Records:
@@ -267,4 +273,5 @@ Records:
   repaired RTL (repair-1 to -3), the repair stage on the routed database, the
   late changes and the metal change mapped again (eco-7, metal-2) and the sign-off runs of all five
   configurations (signoff-11, signoff-eco-2, signoff-8533-3,
-  signoff-compact-4 and -5, signoff-compact-metal-3).
+  signoff-compact-4 and -5, signoff-compact-metal-3), and release 1.4's
+  clean-checkout ``make signoff`` (signoff-12).

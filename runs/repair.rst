@@ -1,7 +1,7 @@
 Status crossing and stride-31 repair
 ====================================
 
-Three faults of the RTL were repaired, each with a test that fails before the
+Four faults of the RTL were repaired, each with a test that fails before the
 repair and passes after it, and all five configurations were laid out again
 and signed off. Every layout ran with 8 threads; the sign-off runs ran two at
 a time with 6 jobs each.
@@ -55,7 +55,7 @@ layout              routed (SS)     final (SS)     hold (FF)    repair stage  pl
 ==================  ==============  =============  ===========  ============  ============
 base                +25.8 ps        +25.7 ps       +8.9 ps      nothing       98,096
 speed grade 8533    +3.5 ps         +3.4 ps        +9.9 ps      nothing       101,130
-compact derivative  +28.2 ps        +27.9 ps       +9.4 ps      nothing       98,497
+compact derivative  +28.2 ps        +27.9 ps       +9.4 ps      nothing       98,522
 ==================  ==============  =============  ===========  ============  ============
 
 The compact derivative's own floorplan check then failed one island
@@ -140,3 +140,33 @@ of 19 or 20 items), and every own check, the fingerprint comparison and the
 mutant proof passed. ``make handoff`` on that build then passed all 29 of its
 items in 15 minutes. ``make compare-release`` against release 1.3 was not
 run, since the RTL of every configuration changed.
+
+Report excerpts
+---------------
+
+The stride-31 stream on the RTL of 1ec1625, and on ff6e1b3 (spend repaired
+alone)::
+
+  stream stride31 frame 0: 12 segments came out wrong, the first at line 1 segment 4, an escape section of 112 bits parsed at a budget of 127 bits
+  stream stride31 frame 14: 1 segments came out wrong, the first at line 0 segment 5, a coded section
+
+The status test on the RTL of 1ec1625::
+
+  after a core reset that follows frame C, 20 cycles behind frame B, with ENC_FRAMES at 2 before B: ENC_FRAMES 0003 STATUS 0000 DEC_FRAMES 0000, expected 0004 0002 0000
+
+Speed grade 8533's first layout, ``9_repair.log``::
+
+  [INFO RCX-0910] Routed: setup slack -4.870, total -14.497, hold slack 8.834, pins at or over limits 0.
+  [INFO RCX-0911] Round 2 kept: setup slack -0.916, total -1.150, hold slack 8.864, pins at or over limits 0.
+
+signoff-12, ``make signoff SIGNOFF_FLAGS="--release -j 12"`` from a clean
+checkout of e33f914::
+
+  PASS  frozen       8 of 8 items passed, 366 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS tulip_fbc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS tulip_fbc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS tulip_fbc_8533: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS tulip_fbc_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  frozen       11 of 11 items passed, 375 s
+  SIGNOFF PASS tulip_fbc_compact_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults

@@ -30,6 +30,21 @@ proc save_stage {stage} {
   write_def $::results_dir/$stage.def
 }
 
+# Spare cells are fixed in two steps. The repair after the clock tree moves cells off the rails that sag
+# most, which took a spare flip-flop 3.5 um out of its island and spread one island's gates beyond 3 um,
+# but with the gates fixed before the tree is built the core tree came out about 60 ps later. The
+# flip-flops are fixed after detailed placement, the gates once the tree is legalized.
+proc fix_spares {pattern} {
+  set fixed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      incr fixed
+    }
+  }
+  puts "spare cells: $fixed cells of $pattern fixed in place"
+}
+
 proc macros_of {master pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

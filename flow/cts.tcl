@@ -97,15 +97,8 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 
-# The spare gates are fixed once the tree is legalized. They stay movable while it is built, since with
-# them fixed the core tree came out about 60 ps later, but the repair below moves cells off the rails that
-# sag most and spread one island's gates beyond 3 um of its centre.
 if {[info exists spare_cells]} {
-  foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-      $inst setPlacementStatus FIRM
-    }
-  }
+  fix_spares spare_*
 }
 
 # Hold repair covers the shift paths too, since their hold checks are those of functional mode. The

@@ -15,7 +15,7 @@ detailed_placement
 improve_placement
 optimize_mirroring
 if {[info exists spare_cells]} {
-  fix_spare_flops
+  fix_spares spare_*_flop_*
 }
 check_placement -verbose
 estimate_parasitics -placement

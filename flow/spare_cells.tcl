@@ -251,18 +251,3 @@ global_connect
 puts [format "spare cells: %d islands, %d cells, %.3f x %.3f um each%s" $islands [llength $spares] \
   [expr {$island_width / double($dbu)}] [expr {$island_height / double($dbu)}] \
   [expr {[llength $dropped] ? ", no room at [join $dropped {, }]" : ""}]]
-
-# Called once the spares are legalized with the rest. The spare flip-flops are fixed there, because the
-# repair after the clock tree moves cells off the rails that sag most and took one 3.5 um out of its island.
-# The gates stay movable until the clock tree is built (flow/cts.tcl fixes them there): with them fixed
-# here as well, the core clock tree came out about 60 ps later.
-proc fix_spare_flops {} {
-  set fixed 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match spare_*_flop_* [$inst getName]]} {
-      $inst setPlacementStatus FIRM
-      incr fixed
-    }
-  }
-  puts "spare cells: $fixed flip-flops fixed in place"
-}

@@ -52,6 +52,10 @@ nearflat2, 3, 4       each    16,    12        samples alternating 700 and 701, 
 blankline2            2:1     256    2 x 3     a busy line under a line of zero sections
                                                (nominals of 120), and under one with a single
                                                busy segment
+oddstall              2:1     21     114       carry cap 93; R and G within a few codes of
+                                               two levels drawn for the frame, B within 30 of
+                                               300, so that most sections are coded; for
+                                               stepped back-pressure at the end of odd lines
 ====================  ======  =====  ========  ==================================================
 
 Image quality
@@ -118,8 +122,9 @@ ratios (seeds 1, 2)        3:1 and 4:1 with random input gaps and back-pressure 
 starved                    one word every four cycles; the plain pipeline latency    Latency
                            must be exactly 10 cycles
 short                      128-pixel lines with heavy output stalls, the busy frame  Back-pressure,
-                           twice and then the frame whose lines end in three words   Stream format
-                           at once
+                           twice and then the frame whose lines end in three words   Stream format,
+                           at once; then ``oddstall`` under stepped back-pressure    Throughput, Memories
+                           (odd_stall, below)
 directed                   every other case back to back, with the line rate and     Stream format,
                            latency checked in both halves                            Throughput
 core_reset (seeds 1, 2)    core reset alone under traffic after odd and even         Resets
@@ -204,6 +209,29 @@ bit 126 of a word. Every pixel is checked against the model, STATUS must
 show ``dec_section_error`` at the next start of frame, and a wrong escape
 section is reported with the budget that it was parsed at. The ECO copies
 write the stream with their patched model, so it checks their cap rule too.
+
+Stepped back-pressure at odd lines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``short`` run ends with the ``oddstall`` frame (2:1, nseg 21, carry cap
+93, ARM = 3, 114 lines), which also runs alone as ``+test=odd_stall``, with
+``enc_pix_valid`` high in every cycle. ``enc_cmp_ready`` is held low until
+``enc_pix_ready`` has refused offers for 200 cycles with no transfer between
+them, so that the word FIFO is at its stall level; it is then high one cycle
+in every three to seven, so that the pipeline moves a cycle at a time, until
+the input takes the last segment of a line, and from the next cycle high for
+two to five lines, after which it is held again. The pipeline is then often
+stopped in the cycle after an odd line, so the run shows that the line
+buffer's spare cycle is taken in a cycle in which the pipeline advances:
+otherwise a window misses a pair of the line above (the encoder's assertions
+``window_in_time`` and ``window_present``) and the words differ from the
+model's. ``dec_pix_ready`` is stepped the same way, held until
+``dec_cmp_ready`` has refused for 200 cycles and let through a cycle at a
+time until the output gives a segment at a position of its line drawn for
+each step. Every word and segment is checked against the model, and the run
+fails with fewer than ten steps at either half. The frame draws from a seed
+of its own, so the ECO copies, whose patched model adds a case, hold the
+same frame.
 
 The sequence of ``split_config``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,6 @@
 --- a/tb/tulip_fbc_tb.sv
 +++ b/tb/tulip_fbc_tb.sv
-@@ -891,7 +891,7 @@
+@@ -1013,7 +1013,7 @@
      real dec_mean;
      int allowed;
      longint start;

@@ -46,8 +46,8 @@
  import sys
  from dataclasses import dataclass
  from pathlib import Path
-@@ -278,6 +279,22 @@
-             np.stack((background, busy_segment, noise(1, width, rng)[0]))]
+@@ -294,6 +295,22 @@
+     return [image]
  
  
 +def zero_head(config, rng):
@@ -69,15 +69,15 @@
  def three_frames(config, rng):
      width = config.width
      return [photo(3, width, rng), text(3, width, rng), mosaic(3, width, rng, ("noise", "gradient"))]
-@@ -305,6 +322,7 @@
+@@ -321,6 +338,7 @@
      Case("nearflat3", tm.Config(1, 17), near_flat),
      Case("nearflat4", tm.Config(2, 32), near_flat),
      Case("blankline2", tm.Config(0, 256), blank_lines),
 +    Case("zerohead", tm.Config(0, 16), zero_head),
+     Case("oddstall", tm.Config(0, 21, 93), odd_stall),
  ]
  
- 
-@@ -330,9 +348,11 @@
+@@ -347,9 +365,11 @@
      return sof << (width + 1) | eol << width | data
  
  
@@ -90,7 +90,7 @@
      assert len({image.shape for image in frames}) == 1
      lines_per_frame = frames[0].shape[0]
      segments = tm.frames_to_segments(frames)
-@@ -347,8 +367,9 @@
+@@ -364,8 +384,9 @@
              if line.line > 0:
                  assert np.array_equal(line.pixels, frames[line.frame][line.line]), (case.name, line.frame, line.line)
  
@@ -101,7 +101,7 @@
      sections = [index for line in encoded.lines for index in line.section_words()]
      files = {
          "config": hex_lines(config, 8),
-@@ -538,11 +559,12 @@
+@@ -555,11 +576,12 @@
      parser = argparse.ArgumentParser()
      parser.add_argument("--check", action="store_true", help="compare with the files on disk and write nothing")
      parser.add_argument("--dir", type=Path, default=CASES_DIR)

@@ -46,7 +46,7 @@
      problem = entry.index_frames();
      if (problem != "") fail_now($sformatf("case %s: %s", name, problem));
      entry.id = case_list.size();
-@@ -343,12 +352,20 @@
+@@ -427,12 +436,20 @@
    int memory_open_words = 0;
    bit memory_open_sof = 0;
    int memory_lines_visible = 0;
@@ -68,7 +68,7 @@
        report_error($sformatf("enc_cmp gave a word that no case expects: sof %b eol %b data %032h", actual.sof, actual.eol, actual.data));
      end else begin
        expected = expected_words[expected_word_position];
-@@ -390,11 +407,13 @@
+@@ -474,6 +491,7 @@
      if (enc_cmp_valid === 1'b1 && enc_cmp_ready) begin
        if (!core_sync_second) report_error("enc_cmp transfer at an edge at which the core is held in reset");
        transfer_count++;
@@ -76,13 +76,15 @@
        take_word({enc_cmp_sof, enc_cmp_eol, enc_cmp_data});
      end
      cmp_holding = enc_cmp_valid === 1'b1 && !enc_cmp_ready;
-     cmp_held = {enc_cmp_sof, enc_cmp_eol, enc_cmp_data};
-     enc_cmp_ready <= (chance(cmp_random, 100 - cmp_ready_percent) || !core_judging) ? 1'b0 : 1'b1;
+@@ -486,6 +504,7 @@
+     end else begin
+       enc_cmp_ready <= (chance(cmp_random, 100 - cmp_ready_percent) || !core_judging) ? 1'b0 : 1'b1;
+     end
 +    if (cmp_stopped) enc_cmp_ready <= cmp_allowed > 0;
      memory_lines_visible <= memory_line_start.size();
    end
  
-@@ -614,15 +633,31 @@
+@@ -713,15 +732,31 @@
    int memory_plan = 0;
    int memory_plan_lines = 0;
  
@@ -117,7 +119,7 @@
        expected.word = entry.words[word];
        expected.case_id = entry.id;
        expected.line = entry.word_line[word];
-@@ -633,9 +668,11 @@
+@@ -732,9 +767,11 @@
    endtask
  
    // memory_base is the memory's index of the frame's first word
@@ -131,7 +133,7 @@
        expected.segment = entry.decoded[segment];
        expected.case_id = entry.id;
        expected.line = segment / entry.nseg;
-@@ -647,11 +684,11 @@
+@@ -746,11 +783,11 @@
      end
    endtask
  
@@ -148,7 +150,7 @@
    endtask
  
    task automatic queue_case(input tulip_case entry);
-@@ -731,6 +768,7 @@
+@@ -830,6 +867,7 @@
      feed_raw_position = feed_raw.size();
      accept_cycle.delete();
      latency_has_predecessor = 0;
@@ -156,7 +158,7 @@
    endtask
  
    // configuration
-@@ -787,6 +825,57 @@
+@@ -886,6 +924,57 @@
      if (value !== expected) report_error($sformatf("%s reads %04h, expected %04h", what, value, expected));
    endtask
  
@@ -214,7 +216,7 @@
    task automatic set_traffic(input int source_gap, input int feed_gap, input int cmp_ready, input int pix_ready);
      source_gap_percent = source_gap;
      feed_gap_percent = feed_gap;
-@@ -915,8 +1004,110 @@
+@@ -1037,8 +1126,110 @@
        $display("%s: mean line cycles %.2f in and %.2f out, %0d allowed", names[i], enc_mean, dec_mean, allowed);
        if (enc_line_starts.size() > 2 && round_cycles(enc_mean) > allowed) report_error($sformatf("%s: the encoder takes %.2f cycles a line", names[i], enc_mean));
        if (dec_line_starts.size() > 2 && round_cycles(dec_mean) > allowed) report_error($sformatf("%s: the decoder takes %.2f cycles a line", names[i], dec_mean));
@@ -325,7 +327,7 @@
    endtask
  
    // The reset falls between two edges while all four core ports carry traffic. Every output that is high
-@@ -974,7 +1165,11 @@
+@@ -1096,7 +1287,11 @@
      tulip_case first;
      tulip_case second;
      int pass_lines;
@@ -337,7 +339,7 @@
      load_case("ratio3", first);
      load_case("ratio4", second);
      set_traffic(0, 0, 80, 80);
-@@ -984,15 +1179,19 @@
+@@ -1106,15 +1301,19 @@
      // a complete pass that the memory keeps
      queue_case(first);
      wait_drained("first pass");
@@ -357,7 +359,7 @@
      abort_streams(pass_lines, 0);
      for (int frame = 0; frame < first.frames; frame++) queue_decoder_frame(first, frame, first.frame_word[frame]);
      queue_case(first);
-@@ -1012,7 +1211,9 @@
+@@ -1134,7 +1333,9 @@
      settle_ring();
      read_expect(8'h05, 16'd1, "ENC_FRAMES at the first frame after a core reset");
      read_expect(8'h06, 16'd1, "DEC_FRAMES at the first frame after a core reset");
@@ -367,7 +369,7 @@
      read_expect(8'h01, 16'(second.ratio), "RATIO after a core reset");
      read_expect(8'h02, 16'(second.nseg), "SEGMENTS after a core reset");
  
-@@ -1037,8 +1238,60 @@
+@@ -1159,8 +1360,60 @@
      release_core_reset(0);
      wait_ready("the second core reset");
      wait_drained("the pass after the second core reset");
@@ -428,7 +430,7 @@
    endtask
  
    task automatic check_ring_protocol();
-@@ -1115,12 +1368,14 @@
+@@ -1237,12 +1490,14 @@
      read_expect(8'h04, 16'd0, "STATUS after a ring reset");
      read_expect(8'h05, 16'd0, "ENC_FRAMES after a ring reset");
      read_expect(8'h06, 16'd0, "DEC_FRAMES after a ring reset");
@@ -443,7 +445,7 @@
    endtask
  
    task automatic find_default_case(output tulip_case found);
-@@ -1142,6 +1397,16 @@
+@@ -1264,6 +1519,16 @@
      if (ring.arm_writes % 2 == 0) ring.arm(2'b11);
      ring_reset_midframe(second, 1);
      settle_idle();
@@ -460,7 +462,7 @@
    endtask
  
    // ring_rst_n falls between two ring_clk edges. A run of beats that is still being copied between E0
-@@ -1371,6 +1636,7 @@
+@@ -1493,6 +1758,7 @@
        source_queue.push_back(item);
      end
      if (eol_missing) source_queue[source_queue.size() - 1].segment.eol = 1'b0;
@@ -468,7 +470,7 @@
      for (int word = entry.frame_word[frame]; word < end_word; word++) begin
        expected.word = entry.words[word];
        expected.case_id = entry.id;
-@@ -1472,6 +1738,7 @@
+@@ -1594,6 +1860,7 @@
          core_reset_idle();
          repeat (300) @(negedge core_clk);
          read_status(16'(leading + 2), 16'h0002, 16'd0, $sformatf("after a core reset that follows frame C, %0d cycles behind frame B, with ENC_FRAMES at %0d before B", spacing, leading), kept);
@@ -476,7 +478,7 @@
          resets++;
          if (!kept) lost++;
        end
-@@ -1504,6 +1771,7 @@
+@@ -1626,6 +1893,7 @@
        core_reset_idle();
        repeat (300) @(negedge core_clk);
        read_status(16'd2, 16'h0000, 16'd1, $sformatf("after a core reset with E0 at edge %0d after the decoder's first segment", delay + 1), kept);
@@ -484,7 +486,7 @@
        resets++;
        if (!kept) lost++;
      end
-@@ -1543,10 +1811,12 @@
+@@ -1665,10 +1933,12 @@
        drop_ring_reset(0);
        release_ring_reset('{});
        read_status(16'd0, 16'h0000, 16'd0, $sformatf("after a ring reset, with ENC_FRAMES at %0d before it", frames), kept);
@@ -497,7 +499,7 @@
  
        // the core reset loaded the ring's reset values
        configure(entry);
-@@ -1702,6 +1972,7 @@
+@@ -1824,6 +2094,7 @@
        read_expect(8'h04, status[step], $sformatf("STATUS after start of frame %0d", step));
        read_expect(8'h05, 16'(step + 1), $sformatf("ENC_FRAMES after start of frame %0d", step));
        read_expect(8'h06, 16'(decoder_frames), $sformatf("DEC_FRAMES after start of frame %0d", step));
@@ -505,10 +507,10 @@
      end
      wait_drained("markers");
      settle_idle();
-@@ -1841,7 +2112,11 @@
-       "ratios": test_ratios();
-       "starved": test_starved();
-       "short": test_short();
+@@ -1967,7 +2238,11 @@
+         test_odd_stall();
+       end
+       "odd_stall": test_odd_stall();
 -      "directed": test_directed();
 +      "directed": begin
 +        test_directed();

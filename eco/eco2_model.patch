@@ -1,6 +1,6 @@
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -148,6 +148,7 @@
+@@ -149,6 +149,7 @@
      builder: object
      exact_from_second_line: bool = False
      three_word_ends: bool = False
@@ -8,7 +8,7 @@
  
  
  def workload(config, rng):
-@@ -326,6 +327,17 @@
+@@ -343,6 +344,17 @@
  ]
  
  
@@ -26,7 +26,7 @@
  # files
  
  def three_word_places(encoded):
-@@ -348,10 +360,19 @@
+@@ -365,10 +377,19 @@
      return sof << (width + 1) | eol << width | data
  
  
@@ -49,7 +49,7 @@
          case = dataclasses.replace(case, config=dataclasses.replace(case.config, eco1=True))
      assert len({image.shape for image in frames}) == 1
      lines_per_frame = frames[0].shape[0]
-@@ -367,9 +388,10 @@
+@@ -384,9 +405,10 @@
              if line.line > 0:
                  assert np.array_equal(line.pixels, frames[line.frame][line.line]), (case.name, line.frame, line.line)
  
@@ -62,7 +62,7 @@
      sections = [index for line in encoded.lines for index in line.section_words()]
      files = {
          "config": hex_lines(config, 8),
-@@ -378,6 +400,13 @@
+@@ -395,6 +417,13 @@
          "decoded": hex_lines((marked(*segment, 240) for segment in decoded.segments), 61),
          "sections": hex_lines(sections, 8),
      }
@@ -76,7 +76,7 @@
      return {f"{case.name}_{kind}.hex": HEADER + "\n" + text for kind, text in files.items()}, encoded
  
  
-@@ -560,11 +589,12 @@
+@@ -577,11 +606,12 @@
      parser.add_argument("--check", action="store_true", help="compare with the files on disk and write nothing")
      parser.add_argument("--dir", type=Path, default=CASES_DIR)
      parser.add_argument("--eco1", action="store_true", help="cases of the first late change")

@@ -75,7 +75,7 @@
    task automatic report_error(input string message);
      errors++;
      if (errors <= 3 * PRINT_LIMIT) $display("ERROR at cycle %0d: %s", cycle, message);
-@@ -1299,12 +1303,15 @@
+@@ -1421,12 +1425,15 @@
      read_expect(8'h00, 16'h7FBC, "ID");
      read_expect(8'h01, 16'd0, "RATIO after reset");
      read_expect(8'h02, 16'd256, "SEGMENTS after reset");
@@ -93,7 +93,7 @@
      ring.write(8'h40, 16'h5555);
      read_expect(8'h40, 16'd0, "an unmapped address after a write");
      ring.write(8'h02, 16'd5);
-@@ -1371,7 +1378,7 @@
+@@ -1493,7 +1500,7 @@
      read_expect(8'h07, 16'd0, "ESCAPES after a ring reset");
      read_expect(8'h01, 16'd0, "RATIO after a ring reset");
      read_expect(8'h02, 16'd256, "SEGMENTS after a ring reset");
@@ -102,7 +102,7 @@
      settle_ring();
      queue_frame(entry, 0);
      wait_drained("the frame after a ring reset");
-@@ -1379,8 +1386,142 @@
+@@ -1501,8 +1508,142 @@
    endtask
  
    task automatic find_default_case(output tulip_case found);
@@ -247,7 +247,7 @@
    endtask
  
    task automatic test_ring_reset();
-@@ -1519,7 +1660,7 @@
+@@ -1641,7 +1782,7 @@
      release_ring_reset('{});
      read_expect(8'h01, 16'd0, "RATIO after a ring reset");
      read_expect(8'h02, 16'd256, "SEGMENTS after a ring reset");
@@ -256,7 +256,7 @@
      ring.stage(coded.ratio, coded.nseg, coded.carry_cap);
  
      // with nothing armed since, each half must go on with the configuration that it holds
-@@ -2100,6 +2241,7 @@
+@@ -2222,6 +2363,7 @@
      string plusarg_cases;
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
@@ -264,7 +264,7 @@
      if ($value$plusargs("cases=%s", plusarg_cases)) case_directory = plusarg_cases;
      source_random = 32'h9E3779B9 ^ (seed * 32'd2654435761);
      cmp_random = 32'h7F4A7C15 ^ (seed * 32'd40503);
-@@ -2118,7 +2260,10 @@
+@@ -2244,7 +2386,10 @@
          test_escape_overflow();
        end
        "core_reset": test_core_reset();

@@ -21,7 +21,7 @@
  def segments_to_pixels(datas):
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -338,6 +338,23 @@
+@@ -355,6 +355,23 @@
  ]
  
  
@@ -45,7 +45,7 @@
  # files
  
  def three_word_places(encoded):
-@@ -369,9 +386,14 @@
+@@ -386,9 +403,14 @@
      return read
  
  
@@ -63,7 +63,7 @@
      if eco1 or eco2:
          case = dataclasses.replace(case, config=dataclasses.replace(case.config, eco1=True))
      assert len({image.shape for image in frames}) == 1
-@@ -388,8 +410,8 @@
+@@ -405,8 +427,8 @@
              if line.line > 0:
                  assert np.array_equal(line.pixels, frames[line.frame][line.line]), (case.name, line.frame, line.line)
  
@@ -74,7 +74,7 @@
      config = (case.config.ratio, case.config.nseg, case.config.carry_cap, len(frames), lines_per_frame,
                len(segments), len(encoded.words), revision)
      sections = [index for line in encoded.lines for index in line.section_words()]
-@@ -590,11 +612,13 @@
+@@ -607,11 +629,13 @@
      parser.add_argument("--dir", type=Path, default=CASES_DIR)
      parser.add_argument("--eco1", action="store_true", help="cases of the first late change")
      parser.add_argument("--eco2", action="store_true", help="cases of both late changes, with the escape counts")

@@ -328,6 +328,90 @@ module tulip_fbc_tb;
     end
   end
 
+  // Stepped back-pressure on an output. Its ready is held low until the half's input has refused an offer
+  // in 200 cycles with no transfer between them, then high one cycle in every three to seven, so that the
+  // pipeline moves a cycle at a time at its stall threshold, until the step ends (at the encoder, the input
+  // taking the last segment of a line); from the next cycle it is high for two to five lines, and then held
+  // again. Once the half's input has nothing left to take, the output runs free.
+  typedef struct {
+    bit on;
+    int phase;
+    int refusals;
+    int count;
+    int gap;
+    int lines;
+    int target;
+    int nseg;
+    int rounds;
+    int unsigned state;
+  } steps_t;
+
+  localparam int STEP_HELD = 0;
+  localparam int STEP_TRICKLE = 1;
+  localparam int STEP_FREE = 2;
+  localparam int STEP_REFUSALS = 200;
+
+  steps_t cmp_steps = '{on: 0, phase: STEP_HELD, refusals: 0, count: 0, gap: 3, lines: 0, target: 0, nseg: 1, rounds: 0, state: 6};
+  steps_t pix_steps = '{on: 0, phase: STEP_HELD, refusals: 0, count: 0, gap: 3, lines: 0, target: 0, nseg: 1, rounds: 0, state: 7};
+  int pix_step_index = 0;
+  bit pix_step_end;
+
+  function automatic void start_steps(ref steps_t steps, input int nseg, input int unsigned state);
+    steps.on = 1;
+    steps.phase = STEP_HELD;
+    steps.refusals = 0;
+    steps.nseg = nseg;
+    steps.rounds = 0;
+    steps.state = state;
+  endfunction
+
+  // refused: the half's input refused an offer at this edge; step_end: the step's event at this edge, once a
+  // line; moved: a transfer at the half's input at this edge; done: the half's input has nothing left
+  function automatic bit step_ready(ref steps_t steps, input bit refused, input bit step_end, input bit moved, input bit done);
+    bit ready;
+    ready = 1'b0;
+    if (done) begin
+      steps.phase = STEP_FREE;
+      steps.lines = 1 << 30;
+      return 1'b1;
+    end
+    case (steps.phase)
+      STEP_HELD: begin
+        if (moved) steps.refusals = 0;
+        else if (refused) steps.refusals++;
+        if (steps.refusals >= STEP_REFUSALS) begin
+          steps.phase = STEP_TRICKLE;
+          steps.count = 0;
+          steps.gap = 3 + int'(next_random(steps.state) % 5);
+        end
+      end
+      STEP_TRICKLE: begin
+        if (step_end) begin
+          steps.phase = STEP_FREE;
+          steps.lines = 2 + int'(next_random(steps.state) % 4);
+          steps.count = 0;
+          steps.rounds++;
+          ready = 1'b1;
+        end else if (++steps.count >= steps.gap) begin
+          steps.count = 0;
+          steps.gap = 3 + int'(next_random(steps.state) % 5);
+          ready = 1'b1;
+        end
+      end
+      default: begin
+        if (step_end) steps.count++;
+        if (steps.count >= steps.lines) begin
+          steps.phase = STEP_HELD;
+          steps.refusals = 0;
+          steps.target = int'(next_random(steps.state) % steps.nseg);
+        end else begin
+          ready = 1'b1;
+        end
+      end
+    endcase
+    return ready;
+  endfunction
+
   // encoder output and the memory port, which keeps each line's word count
   expected_word_t expected_words[$];
   int expected_word_position = 0;
@@ -394,7 +478,14 @@ module tulip_fbc_tb;
     end
     cmp_holding = enc_cmp_valid === 1'b1 && !enc_cmp_ready;
     cmp_held = {enc_cmp_sof, enc_cmp_eol, enc_cmp_data};
-    enc_cmp_ready <= (chance(cmp_random, 100 - cmp_ready_percent) || !core_judging) ? 1'b0 : 1'b1;
+    if (cmp_steps.on) begin
+      enc_cmp_ready <= step_ready(cmp_steps, enc_pix_valid && enc_pix_ready === 1'b0,
+                                  enc_pix_valid && enc_pix_ready === 1'b1 && enc_pix_eol,
+                                  enc_pix_valid && enc_pix_ready === 1'b1,
+                                  source_position >= source_queue.size()) && core_judging;
+    end else begin
+      enc_cmp_ready <= (chance(cmp_random, 100 - cmp_ready_percent) || !core_judging) ? 1'b0 : 1'b1;
+    end
     memory_lines_visible <= memory_line_start.size();
   end
 
@@ -550,7 +641,15 @@ module tulip_fbc_tb;
     end
     pix_holding = dec_pix_valid === 1'b1 && !dec_pix_ready;
     pix_held = {dec_pix_sof, dec_pix_eol, dec_pix_data};
-    dec_pix_ready <= (chance(pix_random, 100 - pix_ready_percent) || !core_judging) ? 1'b0 : 1'b1;
+    if (pix_steps.on) begin
+      pix_step_end = dec_pix_valid === 1'b1 && dec_pix_ready && pix_step_index == pix_steps.target;
+      if (dec_pix_valid === 1'b1 && dec_pix_ready) pix_step_index = dec_pix_eol ? 0 : pix_step_index + 1;
+      dec_pix_ready <= step_ready(pix_steps, dec_cmp_valid && dec_cmp_ready === 1'b0, pix_step_end,
+                                  dec_cmp_valid && dec_cmp_ready === 1'b1,
+                                  feed_line >= memory_plan_lines && feed_raw_position >= feed_raw.size()) && core_judging;
+    end else begin
+      dec_pix_ready <= (chance(pix_random, 100 - pix_ready_percent) || !core_judging) ? 1'b0 : 1'b1;
+    end
   end
 
   // offers refused while the core runs, which shows that back-pressure reached an input
@@ -881,6 +980,29 @@ module tulip_fbc_tb;
     wait_drained("short");
     settle_idle();
     expect_refusals("short");
+  endtask
+
+  // Stepped back-pressure at an odd nseg (oddstall: 2:1, nseg 21, carry cap 93, a frame of 114 lines that
+  // codes mostly in coded sections). The encoder's output is held until its input has refused for 200
+  // cycles, then let through a cycle at a time until the input takes a line's last segment, so that the
+  // pipeline is often stopped in the cycle after an odd line; the decoder's output is stepped the same way
+  // around a segment of its output lines chosen at random for each step. Every word and segment is checked
+  // against the model.
+  task automatic test_odd_stall();
+    tulip_case entry;
+    load_case("oddstall", entry);
+    configure(entry);
+    set_traffic(0, 0, 100, 100);
+    start_steps(cmp_steps, entry.nseg, 32'h5bd1e995 ^ seed);
+    start_steps(pix_steps, entry.nseg, 32'h27d4eb2f ^ seed);
+    pix_step_index = 0;
+    queue_case(entry);
+    wait_drained("odd_stall");
+    cmp_steps.on = 0;
+    pix_steps.on = 0;
+    settle_idle();
+    $display("odd_stall: %0d encoder steps and %0d decoder steps ended in a trickle", cmp_steps.rounds, pix_steps.rounds);
+    if (cmp_steps.rounds < 10 || pix_steps.rounds < 10) report_error("odd_stall: fewer than 10 steps at either half");
   endtask
 
   // directed cases, each back to back with every port free, the decoder reading from a full memory
@@ -1840,7 +1962,11 @@ module tulip_fbc_tb;
       "workload": test_workload();
       "ratios": test_ratios();
       "starved": test_starved();
-      "short": test_short();
+      "short": begin
+        test_short();
+        test_odd_stall();
+      end
+      "odd_stall": test_odd_stall();
       "directed": test_directed();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();

@@ -322,8 +322,8 @@ stage clock gates, from a registered stall that the FIFO's fill level raises
 early enough for the words still in flight. ``enc_pix_ready`` is a register
 output and is low while the pipeline is stopped. The pipeline advances in
 every cycle in which it is not stopped, and ``enc_pix_ready`` is low only
-then, in the cycle after a line of odd nseg, and until the configuration has
-arrived after a core reset.
+then, in the first cycle after a line of odd nseg in which the pipeline
+advances, and until the configuration has arrived after a core reset.
 
 Decoder
 -------

@@ -75,7 +75,7 @@
    output logic [2:0]   frame_flags
  );
  
-@@ -33,7 +32,6 @@
+@@ -34,7 +33,6 @@
    logic       first_line_q;
    logic [2:0] flags_q;
    logic       valid_q;
@@ -83,7 +83,7 @@
    logic [2:0] frame_flags_q;
    logic [1:0] ratio_q;
    logic [8:0] nseg_q;
-@@ -73,7 +71,6 @@
+@@ -78,7 +76,6 @@
        first_line_q <= 1'b0;
        flags_q <= 3'd0;
        valid_q <= 1'b0;
@@ -91,15 +91,15 @@
        frame_flags_q <= 3'd0;
        ratio_q <= 2'd0;
        nseg_q <= 9'd256;
-@@ -81,7 +78,6 @@
-     end else begin
-       ready_q <= cfg_loaded && !stall_request && !odd_line_end;
+@@ -87,7 +84,6 @@
+       ready_q <= cfg_loaded && !stall_request && !spare;
        advance_q <= !stall_request;
+       spare_q <= spare;
 -      frame_start_q <= new_frame;
        if (advance_q) begin
          valid_q <= taken;
        end
-@@ -131,7 +127,6 @@
+@@ -137,7 +133,6 @@
    assign frame_ratio = ratio_q;
    assign frame_nseg = nseg_q;
    assign frame_carry_cap = carry_cap_q;

@@ -28,6 +28,7 @@ module tulip_enc_input (
 
   logic       ready_q;
   logic       advance_q;
+  logic       spare_q;
   logic       started_q;
   logic [7:0] count_q;
   logic       first_line_q;
@@ -50,6 +51,7 @@ module tulip_enc_input (
   logic       sof_error;
   logic       eol_error;
   logic       odd_line_end;
+  logic       spare;
 
   assign accept = enc_pix_valid && ready_q;
   assign line_start = count_q == 8'd0;
@@ -61,13 +63,16 @@ module tulip_enc_input (
   assign sof_error = taken && enc_pix_sof && !line_start;
   assign eol_error = taken && (enc_pix_eol != last);
 
-  // the line buffer needs one spare cycle after every line of odd length
+  // The line buffer needs one spare cycle after every line of odd length, and the pipeline takes it only in a
+  // cycle in which it advances: the input stays closed from the odd line's last segment until then.
   assign odd_line_end = taken && last && nseg[0];
+  assign spare = odd_line_end || (spare_q && !advance_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
       advance_q <= 1'b1;
+      spare_q <= 1'b0;
       started_q <= 1'b0;
       count_q <= 8'd0;
       first_line_q <= 1'b0;
@@ -79,8 +84,9 @@ module tulip_enc_input (
       nseg_q <= 9'd256;
       carry_cap_q <= 8'd128;
     end else begin
-      ready_q <= cfg_loaded && !stall_request && !odd_line_end;
+      ready_q <= cfg_loaded && !stall_request && !spare;
       advance_q <= !stall_request;
+      spare_q <= spare;
       frame_start_q <= new_frame;
       if (advance_q) begin
         valid_q <= taken;

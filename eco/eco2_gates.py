@@ -268,6 +268,17 @@ def scan_chains(netlist):
     return chains
 
 
+def scan_buffer(netlist, instance):
+    """A buffer whose output reaches only scan inputs and scan outputs, through buffers."""
+    if not re.match(r"(BUF|HB)", instance.master):
+        return False
+    net = instance.pins["Y"]
+    if any(direction == "output" and port == net for direction, port in netlist.ports):
+        return True
+    loads = netlist.loads.get(net, [])
+    return bool(loads) and all(pin == "SI" or scan_buffer(netlist, load) for load, pin in loads)
+
+
 class Edit:
     def __init__(self, prefix):
         self.prefix = prefix
@@ -431,9 +442,11 @@ def build(netlist, edit):
         start_n = edit.net("frame_start_n")
         edit.gate("frame_start_n", "OR2x2_ASAP7_75t_R", {"A": passing_n, "B": frame_first, "Y": start_n})
 
-    # the snapshot's loads of the removed register take the new frame start, which has its polarity
+    # the snapshot's loads of the removed register take the new frame start, which has its polarity; its
+    # scan path (the next register's SI, or a buffer that the hold repair put in front of it) stays for the
+    # stage, which joins it to the removed register's own scan input
     for instance, pin in netlist.loads[old_start.pins["QN"]]:
-        if pin != "SI":
+        if pin != "SI" and not scan_buffer(netlist, instance):
             edit.rewired.append((instance.name, pin, start_n))
     edit.removed.append(old_start.name)
 

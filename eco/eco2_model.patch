@@ -8,7 +8,7 @@
  
  
  def workload(config, rng):
-@@ -343,6 +344,17 @@
+@@ -343,6 +344,24 @@
  ]
  
  
@@ -21,6 +21,13 @@
 +ECO2_CASES = [
 +    Case("overflow", tm.Config(2, 256), noise_lines, repeat_lines=258),
 +]
++
++
++def seed_index(case):
++    # a case draws from the seed of its place in the lists, oddstall, which draws from a seed of its own,
++    # left out; a case in neither list draws from the seed after them
++    seeded = [other for other in CASES + ECO2_CASES if other.name != "oddstall"]
++    return seeded.index(case) if case in seeded else len(seeded)
 +
 +
  # files
@@ -42,7 +49,7 @@
 +
 +
 +def build(case, eco1=False, eco2=False):
-+    rng = np.random.default_rng([SEED, (CASES + ECO2_CASES).index(case)])
++    rng = np.random.default_rng([SEED, seed_index(case)])
      frames = case.builder(case.config, rng)
 -    if eco1:
 +    if eco1 or eco2:

@@ -21,8 +21,8 @@
  def segments_to_pixels(datas):
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -355,6 +355,23 @@
- ]
+@@ -362,6 +362,23 @@
+     return seeded.index(case) if case in seeded else len(seeded)
  
  
 +def power_on(config, rng):
@@ -45,17 +45,16 @@
  # files
  
  def three_word_places(encoded):
-@@ -386,9 +403,14 @@
+@@ -393,9 +410,13 @@
      return read
  
  
 -def build(case, eco1=False, eco2=False):
--    rng = np.random.default_rng([SEED, (CASES + ECO2_CASES).index(case)])
+-    rng = np.random.default_rng([SEED, seed_index(case)])
 -    frames = case.builder(case.config, rng)
 +def case_random(case):
 +    # the metal cases share the seed after the others, so that they code one frame
-+    seeded = CASES + ECO2_CASES
-+    return np.random.default_rng([SEED, seeded.index(case) if case in seeded else len(seeded)])
++    return np.random.default_rng([SEED, seed_index(case)])
 +
 +
 +def build(case, eco1=False, eco2=False, metal=False):
@@ -63,7 +62,7 @@
      if eco1 or eco2:
          case = dataclasses.replace(case, config=dataclasses.replace(case.config, eco1=True))
      assert len({image.shape for image in frames}) == 1
-@@ -405,8 +427,8 @@
+@@ -412,8 +433,8 @@
              if line.line > 0:
                  assert np.array_equal(line.pixels, frames[line.frame][line.line]), (case.name, line.frame, line.line)
  
@@ -74,7 +73,7 @@
      config = (case.config.ratio, case.config.nseg, case.config.carry_cap, len(frames), lines_per_frame,
                len(segments), len(encoded.words), revision)
      sections = [index for line in encoded.lines for index in line.section_words()]
-@@ -607,11 +629,13 @@
+@@ -614,11 +635,13 @@
      parser.add_argument("--dir", type=Path, default=CASES_DIR)
      parser.add_argument("--eco1", action="store_true", help="cases of the first late change")
      parser.add_argument("--eco2", action="store_true", help="cases of both late changes, with the escape counts")

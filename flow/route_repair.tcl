@@ -8,6 +8,38 @@ load_corners 9_route 1
 set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $route_layer_adjustment
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_layers
 
+# Registers that a configuration names in clock_advance_registers take their clock from the net ahead of
+# their leaf buffer, one buffer earlier, so that the paths that they start gain that buffer's delay. Both
+# clock nets lose their wires and are routed again.
+if {[info exists clock_advance_registers] && [llength $clock_advance_registers]} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  foreach name $clock_advance_registers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "clock advance: no register $name"
+    }
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set drivers [lmap term [$leaf getITerms] { expr {[$term isOutputSignal] ? [$term getInst] : [continue]} }]
+    if {[llength $drivers] != 1 || ![regexp {^BUF} [[[lindex $drivers 0] getMaster] getName]]} {
+      error "clock advance: $name is not clocked by a leaf buffer"
+    }
+    set parent [[[lindex $drivers 0] findITerm A] getNet]
+    puts "clock advance: $name from [$leaf getName] to [$parent getName]"
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    foreach net [list $leaf $parent] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -droute_end_iter $route_iterations
+}
+
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/9_repair_before.spef
 read_spef -corner slow $results_dir/9_repair_before.spef

@@ -13,3 +13,7 @@ proc repair_routed {setup_aim hold_aim} {
     -route_args [list -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer \
       -droute_end_iter $::route_iterations]
 }
+
+# The grid builder feeds the ends of rails that run on over half a strap pitch past their last stack, as
+# beside the SRAMs at the south edge, with short straps of their own.
+set grid_options {-feed_rail_ends}

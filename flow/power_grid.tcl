@@ -1,5 +1,11 @@
 source [file join [file dirname [info script]] common.tcl]
 
+# options that only the layout tool at hand takes
+set grid_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 load_stage 2_scan
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -30,7 +36,9 @@ add_pdn_stripe -grid sram -layer M5 -width $sram_strap_width -pitch $sram_strap_
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $stack_cut_pitch
 
-pdngen -failed_via_report $results_dir/3_grid_failed_vias.rpt
+# A rail that ends at a macro or the core's edge more than half a strap pitch past its last stack is fed
+# from one side only; grid_options may ask for a short strap at such ends.
+pdngen {*}$grid_options -failed_via_report $results_dir/3_grid_failed_vias.rpt
 
 # Under each mesh strap a core stack and the mesh's own array both put V8 cuts on the M8/M9
 # crossing, 17 nm apart. The stack's V8 (a single row of cuts, where the mesh's array has two or
@@ -72,12 +80,14 @@ check_power_grid -net VSS
 
 # bump sites on the M9 straps at the bump pitch in both directions; VSS sits half a pitch up and on
 # the VSS strap nearest half a pitch over, so the two rails form a checkerboard
+# Only straps over nine tenths of the core's height count: the short straps at rail ends carry no bump.
 proc vertical_straps {net} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set least [expr {[[[ord::get_db_block] getCoreArea] dy] * 0.9}]
   set straps {}
   foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
     foreach box [$wire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box getDY] > [$box getDX]} {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box getDY] > [$box getDX] && [$box getDY] > $least} {
         lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
           [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
       }

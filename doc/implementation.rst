@@ -21,7 +21,8 @@ stage                      work
 ``flow/floorplan.tcl``     outline (frozen since RTL freeze), rows, macros,
                            halos, channel blockages, taps, pins (``flow/pins.tcl``)
 ``flow/scan_swap.tcl``     plain flip-flops to the kit's scan flip-flops
-``flow/power_grid.tcl``    rails, M8 and M9 straps, SRAM grids, bump sites
+``flow/power_grid.tcl``    rails, M8 and M9 straps, short straps at rail ends,
+                           SRAM grids, bump sites
 ``flow/global_place.tcl``  timing- and routability-driven global placement,
                            port buffers, design repair, legalization
 ``flow/detail_place.tcl``  detailed placement and setup repair
@@ -29,8 +30,10 @@ stage                      work
 ``flow/cts.tcl``           clock trees, setup and hold repair
 ``flow/shift_hold.tcl``    hold repair under the shift constraints
 ``flow/route.tcl``         global routing with repair, detailed routing
-``flow/route_repair.tcl``  on the routed database's extraction, setup and hold
-                           repair where either misses its aim of 2 ps
+``flow/route_repair.tcl``  registers that a configuration names clocked one
+                           buffer earlier; on the routed database's extraction,
+                           setup and hold repair where either misses its aim
+                           of 2 ps
 ``flow/finish.tcl``        fill, extraction, reports, GDS
 =========================  ======================================================
 
@@ -115,7 +118,10 @@ The rails on M1 and M2 are fed from M9 straps 0.8 um wide, one pair every
 12.5 um, through via stacks with a cut pitch of 0.114 um. M8 carries a mesh of
 0.4 um straps at a 1.62 um pitch, each lying on a rail of its own net, because
 full-width M8 straps over the rails of the other net block the via stacks. Each
-SRAM gets M5 straps over its M4 supply pins, stacked up to M8.
+SRAM gets M5 straps over its M4 supply pins, stacked up to M8. A rail that runs
+on over half a strap pitch past its last stack, as the rows that end at an
+SRAM do, gets a short M9 strap with its own stacks near its end, so that it is
+not fed from one side only (the base gets seven); these carry no bump.
 
 Supply enters at bump sites over the M9 straps on a 50 um pitch for each rail,
 VDD from 3.125 um and 12.5 um inside the core's lower left corner and VSS offset
@@ -198,7 +204,12 @@ period, SLVT on the division's cone and repair with a margin above the clock
 tree's skew close it (``runs/grade_8533.rst``). The repair margins are 40 ps
 at placement, 30 ps after the clock tree and 20 ps at global routing, against
 0, 10 and 5 ps for the base grade, because the tree spent up to 26 ps of skew
-between a division's launch and capture registers.
+between a division's launch and capture registers. At the repair stage on the
+routed database the four phase registers that start the divisions
+(``division_phase_q`` of both allocators) take their clock from the net ahead
+of their leaf buffer (``clock_advance_registers`` in
+``grade8533/settings.tcl``), which gives those paths that buffer's delay; their
+own inputs keep over 190 ps of setup slack.
 
 Port registers and clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -8,11 +8,65 @@ load_corners 9_route 1
 set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $route_layer_adjustment
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_layers
 
+# Each input port but those that every mode holds constant meets the logic through a buffer of its own,
+# as the port buffering after global placement leaves it. The setup repair after placement may
+# rebuild a port's buffer into the logic that it feeds; such a port gets a new buffer here, placed with
+# every other cell held where it stands, and its net is routed again. The repair below leaves every port's
+# buffer as it is; the stage saves them free again.
+set block [ord::get_db_block]
+proc port_buffer_terms {net} {
+  lmap term [$net getITerms] { expr {[regexp {^(BUF|HB)} [[[$term getInst] getMaster] getName]] ? $term : [continue]} }
+}
+set unbuffered {}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {[$port getName] in $constant_ports} continue
+  if {[llength [$net getITerms]] && ![llength [port_buffer_terms $net]]} {
+    lappend unbuffered $net
+  }
+}
+if {[llength $unbuffered]} {
+  global_route -start_incremental
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  foreach net $unbuffered {
+    set name [$net getName]
+    puts "port buffer: $name meets [llength [$net getITerms]] logic pins with no buffer"
+    insert_buffer -net $name -buffer_cell $scan_port_buffer -buffer_name port_buffer_$name -net_name port_net_$name
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -droute_end_iter $route_iterations
+}
+set port_buffers {}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL"} continue
+  foreach term [port_buffer_terms $net] {
+    if {![[$term getInst] isDoNotTouch]} {
+      [$term getInst] setDoNotTouch 1
+      lappend port_buffers [$term getInst]
+    }
+  }
+}
+
 # Registers that a configuration names in clock_advance_registers take their clock from the net ahead of
 # their leaf buffer, one buffer earlier, so that the paths that they start gain that buffer's delay. Both
 # clock nets lose their wires and are routed again.
 if {[info exists clock_advance_registers] && [llength $clock_advance_registers]} {
-  set block [ord::get_db_block]
   global_route -start_incremental
   foreach name $clock_advance_registers {
     set inst [$block findInst $name]
@@ -61,5 +115,8 @@ if {$setup_slack < $repair_setup_aim || $hold_slack < $repair_hold_aim} {
     > $results_dir/9_repair_setup.rpt
 } else {
   puts "repair: nothing to repair"
+}
+foreach inst $port_buffers {
+  $inst setDoNotTouch 0
 }
 save_stage 9_repair

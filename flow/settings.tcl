@@ -81,6 +81,8 @@ set placed_utilization_limit 0.60
 # scan stitching
 set scan_core_chains 16
 set scan_port_buffer BUFx2_ASAP7_75t_R
+# input ports that the constraints of every mode hold at a constant, which get no port buffer
+set constant_ports {scan_en test_mode}
 set scan_end_exceptions {*first_stage*}
 
 # corners after placement

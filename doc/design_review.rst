@@ -214,10 +214,12 @@ specification and the change plan alone, before either change was laid out.
      - Both changes are hand-mapped gate edits on the routed database
        (``eco/eco1_gates.py``, ``eco/eco2_gates.py``) that reuse the existing
        logic and the flip-flops' inverted outputs, in place of fan-in cones
-       copied from a new synthesis (248 and 385 cells). They add 166 and 224
-       cells, 390 together, and move none.
+       copied from a new synthesis (248 and 385 cells). On the layout of the
+       mended RTL they add 169 and 221 cells, 390 together, and move none
+       (eco-8).
      - Goal ``eco_cells`` of ``signoff/tulip_fbc_eco.toml``; run records
-       eco-1 to eco-6 (``runs/eco_routed.rst``).
+       eco-1 to eco-6 (``runs/eco_routed.rst``) and eco-8
+       (``runs/odd_stall.rst``).
    * - 20
      - The encoder's snapshot mixes frames. If the flags and ENC_FRAMES were
        taken when the input takes ``enc_pix_sof`` and the count when the

@@ -202,6 +202,40 @@ signoff-   e33f914, clean     make signoff    base +35.1 ps,   0       base +9.0
                               configurations  compact +36.2            ps (FF)                                   layouts equal the
                                               ps                                                                 working build's;
                                                                                                                  handoff 29 of 29
+mend-1     ceedb75            routed, GDS,    base +22.3,      0       base +8.3,    none      0 (router)        grade misses
+                              five            grade -12.1,             grade +9.9                                setup after its
+                              configurations  compact +27.8            ps (FF)                                   repair stage
+                                              ps
+grade-t1   mend-1 grade       clock tree      -12.1 ps         -130    +9.9 ps (FF)  none      0 (router)        no change: the
+to -t4                        skew on         (t1, t2),                                                          tree found no
+                              purpose,        -12.1 (t3),                                                        gain, repair
+                              repair price,   -5.0 (t4a),                                                        price too high;
+                              phase clocks    +2.4 ps (t4)                                                       t4 taken
+signoff-   mend-1 base        whole sign-off  met (figure      0       met           none      0                 FAIL: IR VSS
+13a                                           not kept)                                                          3.12% at a rail
+                                                                                                                 end
+mend-2     638f72d, short     routed, GDS,    base +22.1,      0       base +9.3,    none      0 (router)        IR fixed; grade's
+           straps at rail     five            grade +2.6,              grade +8.9,                               port buffer lost
+           ends               configurations  compact +19.7            compact +7.6                              at 5_place
+                                              ps                       ps (FF)
+signoff-   mend-2 grade       whole sign-off  +7.0 ps func     0       +6.4 ps (FF)  none      not reached       FAIL: electrical,
+8533-4a                                                                                                          enc_pix_valid
+                                                                                                                 unbuffered
+eco-8      mend-2 base        11_eco1,        +20.1 ps         0       +9.3 ps (FF)  none      0 (router)        169 + 221 = 390
+                              12_eco2                                                                            cells, none moved;
+                                                                                                                 both equivalent
+signoff-   mend-2 base        whole sign-off  +25.7 ps func,   0       +8.4 ps (FF)  none      0                 PASS, recorded;
+13                            --record        +4,428 ps shift                                                    101.7 mW, IR
+                                                                                                                 1.86% / 2.22%
+signoff-   mend-2 compact     whole sign-off  +27.5 ps func,   0       +7.8 ps (FF)  none      0                 PASS, recorded;
+compact-6                     --record        +4,400 ps shift                                                    101.4 mW, IR
+                                                                                                                 1.26% / 1.74%
+signoff-   eco-8, mend-2      whole sign-off  not finished     n/a     n/a           none      not reached       26, 20 and 20
+eco-3, -   grade, metal       --record                                                                           checks passed,
+8533-4,    stage                                                                                                 none failed, when
+compact-                                                                                                         committed; no
+                                                                                                                 verdict
+metal-4
 =========  =================  ==============  ===============  ======  ============  ========  ================  =================
 
 Records:
@@ -275,3 +309,8 @@ Records:
   configurations (signoff-11, signoff-eco-2, signoff-8533-3,
   signoff-compact-4 and -5, signoff-compact-metal-3), and release 1.4's
   clean-checkout ``make signoff`` (signoff-12).
+* ``odd_stall.rst``: the mend of the encoder input's spare cycle after an odd
+  line, with its test, the layouts of the mended RTL (mend-1, mend-2), the
+  grade's closing attempts (grade-t1 to -t4), the grid's short straps at rail
+  ends, the late changes mapped again (eco-8) and the sign-off runs of all
+  five configurations.

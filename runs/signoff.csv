@@ -20,19 +20,19 @@ tulip_fbc_8533,bench_dec_latency_cycles,10
 tulip_fbc_8533,bench_dec_line_cycles,256
 tulip_fbc_8533,bench_dec_starved_latency_cycles,10
 tulip_fbc_8533,bench_enc_line_cycles,256
-tulip_fbc_8533,cell_area_um2,14106.4
+tulip_fbc_8533,cell_area_um2,14106.8
 tulip_fbc_8533,core_area_um2,53742.1
 tulip_fbc_8533,die_area_um2,57911.3
 tulip_fbc_8533,excepted_endpoints,398
 tulip_fbc_8533,exceptions,18
-tulip_fbc_8533,hold_slack_ns,0.006374
+tulip_fbc_8533,hold_slack_ns,0.006234
 tulip_fbc_8533,max_delays_ns,10.9375
 tulip_fbc_8533,period_ns,0.9375
-tulip_fbc_8533,power_mw,115.26
-tulip_fbc_8533,setup_slack_ns,0.007018
+tulip_fbc_8533,power_mw,115.261
+tulip_fbc_8533,setup_slack_ns,0.006975
 tulip_fbc_8533,synth_cells,84725
 tulip_fbc_8533,timed_endpoints,68249
-tulip_fbc_8533,wire_length_um,694554
+tulip_fbc_8533,wire_length_um,694557
 tulip_fbc_compact,bench_dec_latency_cycles,10
 tulip_fbc_compact,bench_dec_line_cycles,256
 tulip_fbc_compact,bench_dec_starved_latency_cycles,10
@@ -54,35 +54,35 @@ tulip_fbc_compact_metal,bench_dec_latency_cycles,10
 tulip_fbc_compact_metal,bench_dec_line_cycles,256
 tulip_fbc_compact_metal,bench_dec_starved_latency_cycles,10
 tulip_fbc_compact_metal,bench_enc_line_cycles,256
-tulip_fbc_compact_metal,cell_area_um2,13937
+tulip_fbc_compact_metal,cell_area_um2,13960
 tulip_fbc_compact_metal,core_area_um2,44377.3
 tulip_fbc_compact_metal,die_area_um2,48173.3
 tulip_fbc_compact_metal,excepted_endpoints,398
 tulip_fbc_compact_metal,exceptions,18
-tulip_fbc_compact_metal,hold_slack_ns,0.009241
+tulip_fbc_compact_metal,hold_slack_ns,0.007782
 tulip_fbc_compact_metal,max_delays_ns,11.0667
 tulip_fbc_compact_metal,metal_cells,0
 tulip_fbc_compact_metal,period_ns,1.0667
-tulip_fbc_compact_metal,power_mw,101.079
-tulip_fbc_compact_metal,setup_slack_ns,0.036138
-tulip_fbc_compact_metal,synth_cells,86432
-tulip_fbc_compact_metal,timed_endpoints,68341
-tulip_fbc_compact_metal,wire_length_um,657100
+tulip_fbc_compact_metal,power_mw,101.384
+tulip_fbc_compact_metal,setup_slack_ns,0.02743
+tulip_fbc_compact_metal,synth_cells,84911
+tulip_fbc_compact_metal,timed_endpoints,68345
+tulip_fbc_compact_metal,wire_length_um,664877
 tulip_fbc_eco,bench_dec_latency_cycles,10
 tulip_fbc_eco,bench_dec_line_cycles,256
 tulip_fbc_eco,bench_dec_starved_latency_cycles,10
 tulip_fbc_eco,bench_enc_line_cycles,256
-tulip_fbc_eco,cell_area_um2,13946.6
+tulip_fbc_eco,cell_area_um2,13942.8
 tulip_fbc_eco,core_area_um2,53742.1
 tulip_fbc_eco,die_area_um2,57911.3
 tulip_fbc_eco,eco_cells,390
 tulip_fbc_eco,excepted_endpoints,398
 tulip_fbc_eco,exceptions,18
-tulip_fbc_eco,hold_slack_ns,0.009123
+tulip_fbc_eco,hold_slack_ns,0.008381
 tulip_fbc_eco,max_delays_ns,11.0667
 tulip_fbc_eco,period_ns,1.0667
-tulip_fbc_eco,power_mw,101.252
-tulip_fbc_eco,setup_slack_ns,0.034715
-tulip_fbc_eco,synth_cells,85547
-tulip_fbc_eco,timed_endpoints,68245
-tulip_fbc_eco,wire_length_um,695858
+tulip_fbc_eco,power_mw,101.633
+tulip_fbc_eco,setup_slack_ns,0.025686
+tulip_fbc_eco,synth_cells,85297
+tulip_fbc_eco,timed_endpoints,68249
+tulip_fbc_eco,wire_length_um,692708

@@ -282,9 +282,11 @@ specification and the change plan alone, before either change was laid out.
        their data's median, up to 78 um from their leaves, they delayed those
        leaves by up to 13.2 ps at FF.
      - Slack and clocks checks of the ECO revision's sign-off run
-       signoff-eco-2: hold at FF +9.4 ps as in the base, clock slew at TT
-       29.5 ps. ``make -f eco/eco.mk eco-leaf-arrivals``: no leaf later by
-       more than 2.6 ps (``runs/eco_routed.rst``).
+       signoff-eco-4: hold at FF +8.4 ps as in the base, clock slew at TT
+       35.9 ps at a new register of the first change (32.3 ps in the base).
+       ``make -f eco/eco.mk eco-leaf-arrivals`` on eco-8's layout: no leaf
+       later by more than 3.7 ps (``runs/odd_stall.rst``; 2.6 ps on the
+       layout of ``runs/eco_routed.rst``).
    * - 27
      - No test plan for the count.
      - minor

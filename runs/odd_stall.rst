@@ -135,27 +135,41 @@ Sign-off
 
 Each configuration's ``signoff run ... --record`` on the working build of
 mend-2 (eco-8 for the ECO revision, and the metal stage made again on the
-compact layout, 19 spare gates connected, its proof passing), two or three
-runs side by side with 2 to 6 jobs each. The runs of the ECO revision, the
-grade and the metal revision had not finished when this record was written;
-every check that they had reached had passed (the ECO revision's 26,
-among them frozen 8 of 8; the grade's 20, among them electrical 13 of 13 and
-slack; the metal revision's 20, among them frozen 11 of 11), but they give no
-verdict:
+compact layout, 19 spare gates connected, its proof passing), one to three
+runs side by side with 4 to 6 jobs each. All five gave ``SIGNOFF PASS``:
 
 ========================  ========  =========  =========  ===========  =========  ========  ========================================
 run                       verdict   setup SS   hold FF    IR VDD/VSS   power      cells     testbench and more
 ========================  ========  =========  =========  ===========  =========  ========  ========================================
 signoff-13 (base)         PASS      +25.7 ps   +8.4 ps    1.86/2.22%   101.7 mW   98,185    cov. 99.7/99.6%, mutants 29/30, 20/20
-signoff-eco-3 (ECO        not
-revision)                 finished
-signoff-8533-4 (speed     not
-grade 8533)               finished
+signoff-eco-4 (ECO        PASS      +25.7 ps   +8.4 ps    1.86/2.21%   101.6 mW   98,573    cov. 100.0/99.8%, mutants 30/30, 19/20;
+revision)                                                                                   frozen 8 of 8; clock slew 35.9 ps
+signoff-8533-5 (speed     PASS      +7.0 ps    +6.2 ps    2.08/2.50%   115.3 mW   100,619   cov. 100.0/99.8%, mutants 30/30, 19/20;
+grade 8533)                                                                                 clock slew 46.9 ps
 signoff-compact-6         PASS      +27.5 ps   +7.8 ps    1.26/1.74%   101.4 mW   98,932    cov. 100.0/99.8%, mutants 30/30, 19/20
 (compact derivative)
-signoff-compact-metal-4   not
-(metal revision)          finished
+signoff-compact-metal-5   PASS      +27.4 ps   +7.8 ps    1.26/1.74%   101.4 mW   98,932    cov. 100.0/99.8%, mutants 30/30, 19/20;
+(metal revision)                                                                            frozen 11 of 11
 ========================  ========  =========  =========  ===========  =========  ========  ========================================
+
+The ECO revision's worst clock slew, 35.9 ps at TT, is at one of the first
+change's new registers (``u_config.status_hold[50]``); the grade's, 46.9 ps,
+at one of the allocators' phase registers that the repair stage clocks from
+an upper branch of the tree. Both are within the limit of 60 ps.
+
+``make -f eco/eco.mk eco-leaf-arrivals``, run on the ECO layout as a clean
+checkout of 39709e2 built it (the same as eco-8's, byte for byte), finds the
+latest shift of a leaf's registers at FF on the second change's leaves
+(+3.7 ps on ``clknet_leaf_291_core_clk`` and ``clknet_leaf_288_core_clk``,
+16 to 23 registers each) and +1.6 ps at most after the first change.
+
+An earlier run of the ECO revision on the same layout, signoff-eco-3, also
+gave ``SIGNOFF PASS``, but it ended after the records of this work had been
+committed, and its figures did not reach ``runs/signoff.csv``; signoff-eco-4
+ran again to record them. The first runs of the grade and the metal revision
+on these layouts, signoff-8533-4 and signoff-compact-metal-4, were stopped
+unfinished with 20 checks passed each and none failed; signoff-8533-5 and
+signoff-compact-metal-5 ran again from the start.
 
 The own checks passed on all five layouts (``make checks`` and the
 configurations' ``checks`` and ``eco-checks`` targets: scan shift, four-state
@@ -168,9 +182,11 @@ a tile of the routing check (an error, not a verdict on the layout), and
 signoff-8533-4c was ended when the memory ran out again; a first run of the ECO revision on the
 layout of the late changes made on the mend-1 base was stopped, since the ECO
 copy of the base database is made once and had not been made again.
-Against release 1.4 the base's setup fell from +35.1 to +25.7 ps, the compact
-derivative's from +36.2 to +27.5 ps, and the base's VSS drop from 2.63% to
-2.22%.
+Against release 1.4 the base's setup fell from +35.1 to +25.7 ps, the ECO
+revision's from +34.7 to +25.7 ps, the grade's from +8.2 to +7.0 ps, the
+compact derivative's from +36.2 to +27.5 ps and the metal revision's from
++36.1 to +27.4 ps; the base's VSS drop fell from 2.63% to 2.22% and the
+grade's from 2.78% to 2.50%.
 
 Report excerpts
 ---------------
@@ -205,4 +221,7 @@ The verdicts of the sign-off runs::
 
   SIGNOFF PASS tulip_fbc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
   SIGNOFF PASS tulip_fbc_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS tulip_fbc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS tulip_fbc_8533: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS tulip_fbc_compact_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 

@@ -230,12 +230,23 @@ signoff-   mend-2 base        whole sign-off  +25.7 ps func,   0       +8.4 ps (
 signoff-   mend-2 compact     whole sign-off  +27.5 ps func,   0       +7.8 ps (FF)  none      0                 PASS, recorded;
 compact-6                     --record        +4,400 ps shift                                                    101.4 mW, IR
                                                                                                                  1.26% / 1.74%
-signoff-   eco-8, mend-2      whole sign-off  not finished     n/a     n/a           none      not reached       26, 20 and 20
-eco-3, -   grade, metal       --record                                                                           checks passed,
-8533-4,    stage                                                                                                 none failed, when
-compact-                                                                                                         committed; no
-                                                                                                                 verdict
+signoff-   eco-8, mend-2      whole sign-off  +25.7 ps func    0       +8.4 ps (FF)  none      0                 PASS, ended after
+eco-3                         --record                                                                           the records were
+                                                                                                                 committed; record
+                                                                                                                 lost
+signoff-   mend-2 grade,      whole sign-off  not finished     n/a     n/a           none      not reached       stopped with 20
+8533-4,    metal stage        --record                                                                           checks passed
+compact-                                                                                                         each, none failed
 metal-4
+signoff-   mend-2 grade       whole sign-off  +7.0 ps func,    0       +6.2 ps (FF)  none      0                 PASS, recorded;
+8533-5                        --record        +4,436 ps shift                                                    115.3 mW, IR
+                                                                                                                 2.08% / 2.50%
+signoff-   metal stage on     whole sign-off  +27.4 ps func,   0       +7.8 ps (FF)  none      0                 PASS, recorded;
+compact-   mend-2 compact     --record        +4,399 ps shift                                                    frozen 11 of 11;
+metal-5                                                                                                          IR 1.26% / 1.74%
+signoff-   eco-8, mend-2      whole sign-off  +25.7 ps func,   0       +8.4 ps (FF)  none      0                 PASS, recorded;
+eco-4                         --record        +4,424 ps shift                                                    frozen 8 of 8;
+                                                                                                                 IR 1.86% / 2.21%
 =========  =================  ==============  ===============  ======  ============  ========  ================  =================
 
 Records:

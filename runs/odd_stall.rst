@@ -188,6 +188,34 @@ compact derivative's from +36.2 to +27.5 ps and the metal revision's from
 +36.1 to +27.4 ps; the base's VSS drop fell from 2.63% to 2.22% and the
 grade's from 2.78% to 2.50%.
 
+Clean checkout
+--------------
+
+A clean checkout of 39709e2 built the five layouts with ``make`` (8 threads,
+beside the sign-off runs above); their DEF and GDS, and the synthesized, ECO
+and metal netlists, equal the working build's byte for byte (``cmp``). The
+checkout was then moved on to 75148e1, which changes only
+``runs/signoff.csv``, and ``make signoff SIGNOFF_FLAGS="--release -j 12"``
+(signoff-14) ran on that build:
+
+- base: ``SIGNOFF PASS`` as a release run, lock and record passing (19 of 19
+  figures); ``make checks`` passed.
+- ECO revision: ``SIGNOFF PASS`` as a release run, record 20 of 20 and frozen
+  8 of 8; ``make -f eco/eco.mk eco2-mutant-proof`` passed. Its own floorplan
+  check could not run: the checkout had been moved to another folder after
+  the build, and the ECO layout's link to the base's floorplan DEF holds the
+  absolute path of the old folder. With a link at the old place,
+  ``make -f eco/eco.mk eco-checks`` then passed every item.
+- speed grade 8533: ``SIGNOFF PASS`` as a release run, record 19 of 19;
+  ``make -f grade8533/grade.mk checks`` passed, the drop-in reference items
+  among them.
+- The compact derivative's run had just begun when signoff-14 was stopped for
+  lack of time, and the metal revision's was not reached, so signoff-14
+  gives no whole result and is no release.
+
+The three release runs' figures equal those of signoff-13, signoff-eco-4 and
+signoff-8533-5, bar the simulator's run time.
+
 Report excerpts
 ---------------
 

@@ -247,6 +247,10 @@ metal-5                                                                         
 signoff-   eco-8, mend-2      whole sign-off  +25.7 ps func,   0       +8.4 ps (FF)  none      0                 PASS, recorded;
 eco-4                         --record        +4,424 ps shift                                                    frozen 8 of 8;
                                                                                                                  IR 1.86% / 2.21%
+signoff-   clean checkout     make signoff    base, ECO and    0       as above      none      0                 base, ECO, grade
+14         of 39709e2 built,  --release       grade as                                                           PASS; stopped
+           run at 75148e1                     signoff-13,                                                        before compact
+                                              eco-4, 8533-5
 =========  =================  ==============  ===============  ======  ============  ========  ================  =================
 
 Records:

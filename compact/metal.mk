@@ -72,8 +72,7 @@ $(METAL_LAYOUT)/10_final.odb: compact/base_fingerprint.txt scripts/fingerprint.p
 	test -f $(METAL_START_DIR)/10_final.odb || { echo "metal: no routed database $(METAL_START_DIR)/10_final.odb"; exit 1; }
 	$(MAKE) --no-print-directory -f compact/metal.mk fingerprint-check
 	mkdir -p $(@D)
-	cp $(addprefix $(METAL_START_DIR)/,10_final.odb 10_final.spef 10_final.def 10_final.gds bump_sites.txt scan_chains.txt) $(@D)
-	ln -sfn $(abspath $(METAL_START_DIR)/1_floorplan.def) $(@D)/1_floorplan.def
+	cp $(addprefix $(METAL_START_DIR)/,10_final.odb 10_final.spef 10_final.def 10_final.gds bump_sites.txt scan_chains.txt 1_floorplan.def) $(@D)
 
 $(METAL_LAYOUT)/10_final.def $(METAL_LAYOUT)/10_final.gds: $(METAL_LAYOUT)/10_final.odb ;
 

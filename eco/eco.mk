@@ -56,8 +56,7 @@ ECO_FROZEN_DIR := $(dir $(ECO_FROZEN))
 $(ECO_LAYOUT)/10_final.odb:
 	test -f $(ECO_FROZEN) || { echo "eco: no routed database $(ECO_FROZEN)"; exit 1; }
 	mkdir -p $(@D)
-	cp $(ECO_FROZEN) $(ECO_FROZEN:.odb=.spef) $(ECO_FROZEN_DIR)bump_sites.txt $(@D)
-	ln -sfn $(abspath $(ECO_FROZEN_DIR)1_floorplan.def) $(@D)/1_floorplan.def
+	cp $(ECO_FROZEN) $(ECO_FROZEN:.odb=.spef) $(ECO_FROZEN_DIR)bump_sites.txt $(ECO_FROZEN_DIR)1_floorplan.def $(@D)
 
 $(ECO_LAYOUT)/%.v: $(ECO_LAYOUT)/%.odb tools/netlist.tcl
 	$(call NETLIST_RUN,$(ECO_LAYOUT),$*)

@@ -205,7 +205,10 @@ checkout was then moved on to 75148e1, which changes only
   check could not run: the checkout had been moved to another folder after
   the build, and the ECO layout's link to the base's floorplan DEF holds the
   absolute path of the old folder. With a link at the old place,
-  ``make -f eco/eco.mk eco-checks`` then passed every item.
+  ``make -f eco/eco.mk eco-checks`` then passed every item. The ECO and
+  metal recipes now copy that file with the others (5fda943); the ECO
+  floorplan check on a moved copy of the ECO layout folder then passed 24 of
+  24.
 - speed grade 8533: ``SIGNOFF PASS`` as a release run, record 19 of 19;
   ``make -f grade8533/grade.mk checks`` passed, the drop-in reference items
   among them.
